@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case. The table gives the fix and the test or run that covers it. A second round of cases arrived later and is listed after the first. Where a cover is planned rather than running today, the last column says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A naive stage needs about 43 multiplies and 27 adds, so a cell takes 37 to 52 frames' worth of slots and a step 10,700 to 12,300 cycles against about 8,200.
+     - serious
+     - Stored half-slopes, flux in coefficient form with the face area folded in, divisions and sqrt(gamma p/rho) in the shared unit, the H form of Heun. The iteration is 62 FMA and adder operations in 64 slots and 9 shared operations.
+     - ``model/schedule.py --check`` in CI; ``FIGURE step_cycles`` of ``+test=workload``
+   * - R2
+     - An as-soon-as-possible schedule keeps 61 to 73 register entries live against 32.
+     - serious
+     - Constants outside the file, SRAM read words used where they stand, late re-reads, bypass of single-use results.
+     - ``model/schedule.py --check`` (live entries at every cycle); every bench run bit-exact against the model
+   * - R3
+     - With two steps in flight, cells 125 to 130 of every tile would update with the next step's dt, and stage-1 cells could write ``cons`` as stage 2.
+     - serious
+     - Stage and step parity carried with every iteration; two lambda registers selected by parity.
+     - RTL assertions on lambda parity and the stage of each ``cons`` write; ``+test=workload`` over three steps; ``model/check_mass.py``
+   * - R4
+     - Repeater flops, a 12-cycle reciprocal and a two-cycle multiply give 19 to 21 cycles of CFL latency against 17.
+     - serious
+     - ``cfl_reduce`` in the west column: running maximum, one radix-16 division of at most 10 cycles rounded toward zero, the cap merged with rounding, no repeater flops: 14 cycles.
+     - RTL assertion of the 17-cycle bound; flat timing of the path (planned with the first routed top)
+   * - R5
+     - A core reset alone re-reads consumed FIFO words and takes a mid-packet word as a header; a link reset alone makes the core see 27 words in a 16-deep FIFO.
+     - serious
+     - Each reset also synchronized into the other domain, both FIFO sides held at zero while either is in reset, ready and valid low, minimum reset lengths stated.
+     - ``+test=core_reset``, ``+test=link_reset``, ``+test=both_resets``
+   * - R6
+     - Gated registers miss the synchronous reset, stay X, and an old stage resumes after a core reset.
+     - serious
+     - The clock-gate wrapper's enable is ORed with the synchronized reset.
+     - Four-state reset simulation (planned with the first netlist); ``+test=core_reset`` mid-step
+   * - R7
+     - A fixed dt_init with a hot, fast host ghost doubles the Courant number to 1.6.
+     - serious
+     - A speed pass before step 0, and the host ghost speeds of step n+1 in s_max.
+     - ``+test=boundary_jump``; ``model/check_sod.py``
+   * - R8
+     - With three lanes or a partner ghost in the middle of a tile, a lane reads a row or ghost before it is written.
+     - serious
+     - Readiness tracking in ``tile_seq`` stalls a reader that would pass a writer.
+     - ``+test=partner``; short LANES = 1 and 3 simulations (planned)
+   * - R9
+     - A 13 um spine breaks the 10 um channel rule, and the planned buses need about 325 wires against about 342 tracks.
+     - serious
+     - Top logic in a west column, spine of at most 10 um, one time-shared 64-bit bus each way.
+     - Channel-width script and the top's global-route overflow (planned with the top's floorplan)
+   * - R10
+     - A middle SRAM makes 900 to 1,000 nets cross it on M6 alone.
+     - serious
+     - SRAMs at the two ends only, logic in one piece.
+     - ``scripts/check_floorplan.py``; the tile's global-route congestion map
+   * - R11
+     - One strap a bump row drops about 2.3% against the top's 1.6%.
+     - serious
+     - A dense M8/M9 mesh of both nets at about 12.5 um pitch.
+     - Sign-off ``ir`` at the top with the bumps as sources (planned)
+   * - R12
+     - Without M8 over the spine its cells are fed through M7 180 um apart, a 2 to 3.3% drop.
+     - serious
+     - A VDD and VSS M8 pair over the spine.
+     - The top's IR map (planned)
+   * - m1
+     - The slope of cell 0 mixes the old ghost with the new face ghost.
+     - minor
+     - Ghosts are versioned by stage, and the host buffer of a step is written before its first slope.
+     - Bit-exact runs with per-step boundary values that change (``+test=workload``, ``+test=boundary_jump``)
+   * - m2
+     - A density of 1e-34 gives an infinite speed and dt = 0, and steps go on.
+     - minor
+     - Non-finite values and dt = 0 set the error flag and hold the next step.
+     - ``+test=nonphysical``
+   * - m3
+     - Back-pressure on ``host_out`` longer than a step drops or overwrites end states.
+     - minor
+     - ``step_seq`` holds a step until ``host_tx`` has room.
+     - ``+test=backpressure``
+   * - m4
+     - The macro's Liberty gives about 4.6 mW under the virus, above the specification's 3.5 mW.
+     - minor
+     - A run-time Liberty copy without internal power, plus ``power.macro_mw``.
+     - The sign-off power report (planned with the first routed tile)
+   * - m5
+     - Boundary flops on ``scan_en`` and ``test_mode`` would shift chain data onto them.
+     - minor
+     - Test, clock and reset ports are not registered.
+     - Scan shift simulation through every chain (planned with scan insertion)
+   * - m6
+     - At one lane the 2:1 outline at 66% is too small for an upright SRAM.
+     - minor
+     - Cell area checked at first synthesis; the core stays at the SRAM's height.
+     - ``scripts/check_floorplan.py``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ghost wait in one lane lets the other lane reach the next step's dt gate, and the single enable then stops the lane that still owes the step's last wave speed, so dt never arrives.
+     - serious
+     - The lanes run in lockstep on one iteration counter, so no lane issues a new step before every lane has issued the previous one, and the generator proves that an iteration's wave speeds are out before any later iteration reads lambda.
+     - ``model/schedule.py --check`` (wave-speed rule); ``+test=partner``
+   * - S2
+     - A middle runner end reads its partner's ghost one stage too new, and host ghosts are swapped while the last middle faces of a step are in the lanes.
+     - serious
+     - Two versions of every ghost, one a stage, each released only after the last iteration that reads it has issued.
+     - ``+test=partner``; ``model/check_mass.py``
+   * - S3
+     - After a core reset alone the host continues its packet, and its next beat is taken as a header; a link reset alone lets the core resume output in the middle of a packet.
+     - serious
+     - The link side keeps each stream's packet state: input is discarded through ``last`` and a cut output packet is closed with a zero beat with ``last``. After a link reset output restarts at a header.
+     - ``+test=core_reset``, ``+test=link_reset``
+   * - S4
+     - With three lanes, the middle lane overwrites the row at its segment start before the lane below reads it for their shared face; with two lanes the same happens when one lane falls behind.
+     - serious
+     - With two lanes the lockstep sweep computes the two cells beside the meeting face in the same frame. The fix for three lanes (holding the boundary rows) is not built.
+     - ``+test=workload`` for two lanes; open for three lanes (listed)

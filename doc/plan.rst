@@ -1,0 +1,109 @@
+Drumfish-FVS specification
+==========================
+
+Drumfish-FVS advances the gas state of six cylinders' intake and exhaust runners with a second-order MUSCL-HLLC finite-volume scheme and a two-stage Heun step. Six identical tiles (``fvs_tile``) each hold up to 256 cells of one cylinder's two runners. The top (``fvs_top``) feeds them from the host stream, exchanges ghost cells at runner ends, and reduces the CFL time step that gates every step. The block runs at 1.05 GHz (952 ps) at the slow corner on ASAP7.
+
+Equations
+---------
+
+We solve d(A U)/dt + d(A F)/dx = (0, p dA/dx, 0) for U = (rho, rho u, E) on a uniform spacing dx. The conservative state is stored per unit length, Q = A U. Primitive rows hold W = (rho, u, p). gamma, dx, the CFL number C (given to the top as C dx) and the cap dt_max are configuration.
+
+Arithmetic
+----------
+
+Every operation is on IEEE-754 binary32 words and is defined bit for bit, so the reference model reproduces every result.
+
+- Rounding is to nearest, ties to even, except the CFL division, which rounds toward zero.
+- Denormal inputs are read as zeros of their sign. A result is rounded with an unbounded exponent first. If its magnitude is then below 2^-126 it becomes a zero with the sign of the exact result, and if it is 2^128 or more it becomes an infinity.
+- Every NaN result is 0x7FC00000. NaN inputs, inf - inf, 0 * inf, 0/0, inf/inf and the square root of a negative nonzero value give it.
+- An exact zero sum of operands with opposite signs is +0.
+
+The lane and shared units offer these operations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Result
+     - Unit
+   * - fma(a, b, c)
+     - RN(a b + c), one rounding
+     - FMA
+   * - mul(a, b)
+     - fma(a, b, -0)
+     - FMA
+   * - sum(a, b)
+     - RN(a + b); equal to fma(a, 1, b)
+     - adder or FMA
+   * - half(a, b)
+     - RN((a + b)/2), one rounding; half(a, -0) equals mul(a, 0.5)
+     - adder (FMA for b = -0)
+   * - min(a, b), max(a, b)
+     - NaN if either is NaN, else the smaller or larger, with -0 < +0
+     - adder
+   * - sel(f, a, b)
+     - b if the sign bit of f is set, else a
+     - adder
+   * - div(a, b)
+     - RN(a / b)
+     - shared
+   * - sqrtg(a)
+     - RN(sqrt(RN(gamma a)))
+     - shared
+
+Operands may be negated or taken as magnitudes before an operation.
+
+Lane iteration
+--------------
+
+A lane runs one iteration every 32-cycle frame. An iteration computes the area-weighted HLLC flux of one new face and updates one cell with it and with the flux of the cell's other face, carried from the previous iteration. The operation list of an iteration is given, in the order of its data flow, in the reference model's kernel file, and the schedule generator and the model both use that list. Its steps are:
+
+- Reconstruction from stored half-slopes h: W_L = W_i + h_i and W_R = W_i+1 - h_i+1.
+- Sound speeds c = sqrtg(p/rho), Davis speeds S_L = min(u_L - c_L, u_R - c_R) and S_R = max(u_L + c_L, u_R + c_R).
+- The contact speed S* = (p_R - p_L + m_L u_L - m_R u_R)/(m_L - m_R) with m_K = rho_K (S_K - u_K), and p_LR = p_L + m_L (S* - u_L).
+- The upwind side K is R when the sign bit of S* is set, else L. The flux is A F = a U_K + b F_K + c (0, 1, S*) with q = A/(S_K - S*), b = -S* q, a = S_K S* q and c = S_K p_LR q. A face is supersonic when S_L >= 0 with K = L, or -S_R >= 0 with K = R, and then (a, b, c) = (0, A, 0).
+- The residual R_i = -(A F)_i+1/2 + (A F)_i-1/2 + p_i dA_i on momentum, where dA_i = A_i+1/2 - A_i-1/2 is word 3 of the primitive row.
+- Stage 1 forms Q* = Qn + lambda R and writes H = half(Qn, Q*) to ``cons``. Stage 2 forms Qn+1 = H + (lambda/2) R and writes it to ``cons``. Both write the primitive row of the new Q: rho = Q0/A, u = Q1/Q0 and p = (gamma - 1)(Q2 - (Q1/2) u)/A, with A from word 3 of ``cons``.
+
+The up-sweeping lane computes the right face of its cell and carries the left one. The down-sweeping lane computes the left face and carries the right one. A face-only iteration computes a face and suppresses every write, so that the first cell of a lane and of a runner inside a lane's segment has its other face.
+
+The budget of an iteration is 13 adder-only operations (selects, min, max, and the three two-operand halves), 28 FMA-only operations, 21 that either unit can take (sums and the halves of one operand), and 9 shared-unit operations. That is 62 of the 64 FMA and adder slots of a frame, and 9 of the shared unit's 10 slots a lane.
+
+Sweep, stages and steps
+-----------------------
+
+With two lanes, lane 0 sweeps up from cell 0 and lane 1 down from cell CELLS - 1, and they meet in the middle. The lanes run in lockstep on one iteration counter, so a stall holds every lane and the slope unit together, and the two cells beside the meeting face are computed in the same frame. Where one lane needs a face-only iteration that the other does not, the other lane runs an idle iteration in that frame.
+
+The iteration sequence of a stage, for lane 0, is a face-only iteration at the left end of cell 0, then cells 0 to the end of its segment, with another face-only iteration at the left end of cell SPLIT when SPLIT lies inside the segment. Lane 1 mirrors it. A stage of 256 cells in two runners of 128 has 129 iterations a lane, so a step has 258 frames, or 8,256 cycles.
+
+A new stage begins issuing in the frame after the last iteration of the previous stage. Each iteration carries its stage and the parity of its step through the pipeline. The tile holds two lambda registers, selected by parity. An incoming dt loads the register of the next parity, as lambda = div(dt, dx), and lambda/2 = half(lambda, -0). The first use of lambda by a step waits, with every lane and the slope unit held by one enable, until the register of its parity is valid. Every iteration produces its wave-speed results before any iteration issued one frame later first reads lambda, so a tile held at the dt gate has already sent the wave speed that the next dt needs.
+
+Ghosts
+------
+
+Each runner end has one ghost cell with zero slope. The source of each end is the host's boundary value for the current step, a wall (rho, -u, p of the end cell itself), or the end cell of a partner runner end, with its velocity negated where the configuration asks for it. A ghost used in a stage is the partner's value at the start of that stage. The tile keeps two versions of every ghost, one for each stage, and reads the version of the iteration's stage. A version is free for new data once the last iteration of the stage that reads it has issued. A lane that would read a version not yet valid stalls.
+
+Slope unit
+----------
+
+The slope unit forms the half-slopes of rho, u and p of a cell from the rows of the cell and its two neighbours (a ghost at a runner end): dl = W_i - W_i-1 and dr = W_i+1 - W_i by sum, then h = half(m, -0), where m is the one of dl and dr with the smaller magnitude when both are positive or both negative, and +0 otherwise (NaN if either is NaN). It writes words 0 to 2 of the slope row and keeps word 3. It runs far enough ahead of the lanes that a cell's half-slopes of the current stage are written before any lane reads them, and that it has read a row before the lane that updates it writes it.
+
+Speed pass
+----------
+
+Before step 0 of a run each tile forms max(abs(u) + sqrtg(div(p, rho))) over its active cells, the Davis bound of a first-order face, with two shared-unit operations a cell (about 512 cycles).
+
+CFL reduction
+-------------
+
+The top forms s_max, the largest of the six tiles' wave speeds of step n (or of the speed pass) and of the host ghost wave speeds sent with step n+1's boundary values, and dt(n+1) = min(dt_max, RZ(C dx / s_max)). max treats NaN as larger than every number, and a NaN, an infinite or zero s_max, or a dt that is zero or not finite, sets the CFL error. The path takes 14 cycles from the last tile's wave-speed port register to every tile's dt input register, against a limit of 17.
+
+Errors
+------
+
+A tile sets its sticky error flag when it writes a primitive row whose rho or p is not above zero, or a word that is not finite, or when it receives a dt that is zero or not finite. The top then starts no further step, sends an error packet, and ends the run with ``sched_done``.
+
+Reset
+-----
+
+(To be completed with the reset lengths once the RTL is written.)
