@@ -112,7 +112,7 @@ Adder
 
 Because the operands are ordered by magnitude, a difference is never negative. A massive cancellation can only happen when the exponents differ by one place or less, and then no bit has been shifted past the guard place, so three extra places are enough for exact rounding. ``ADD_HALF`` rounds the exact sum and then lowers the exponent by one. This is one rounding of the half sum, because scaling by two commutes with rounding when the exponent is unbounded, and the overflow and flush tests see the halved exponent.
 
-``ADD_MIN`` and ``ADD_MAX`` order the flushed operands with -0 below +0 and return the chosen flushed word, or the NaN if either operand is a NaN. ``ADD_SEL`` passes the modified word unchanged, NaNs and denormals included. These three are done in stage 1 and carried to the output.
+``ADD_MIN`` and ``ADD_MAX`` order the flushed operands with -0 below +0 and return the chosen flushed word, or the NaN if either operand is a NaN. ``ADD_SEL`` returns the chosen modified word, flushed to a signed zero if it is denormal and replaced by the NaN if it is a NaN, like every other result. These three are done in stage 1 and carried to the output.
 
 Divider and square root
 -----------------------
@@ -249,12 +249,11 @@ Verification
 
 We planted four faults, one at a time, and each made the run fail: rounding ties up instead of to even in the adder (25,704 misses), a root trial term one place off (129,630), a dropped remainder sticky bit in the shared unit (46,498), and a subtraction that ignored lost addend bits in the FMA (2,923). The last one first showed only 31 misses, so we added the family of products on a tie point with a far addend. Each testbench also builds and passes, on the full vector sets, in the project's four-state simulator.
 
-``run.py --model`` compares the reference with the lane model (``model/fp32.py``) on the same vectors. The two agree on every FMA, sum, halved sum, minimum, maximum, quotient and root. They differ on ``ADD_SEL`` (33,971 of 200,000 vectors), and every difference is a NaN or a denormal. The unit passes the selected word unchanged, as its interface asks. The model applies the specification's rules for NaN and denormal inputs (section Arithmetic) to sel as well, and returns the canonical NaN or a signed zero. One of the two must change before they agree, and the run exits nonzero until then.
+``run.py --model`` compares the reference with the lane model (``model/fp32.py``) on the same vectors. The two agree on every FMA, sum, halved sum, minimum, maximum, quotient and root. They also agree on ``ADD_SEL``, after the unit was changed to flush denormal words and return the canonical NaN on select as well (it passed the word unchanged at first, and 33,971 of 200,000 vectors differed).
 
 Not done
 --------
 
 - The shared unit is about twice its size target (see above).
-- ``ADD_SEL`` on NaN and denormal operands disagrees with the lane model (see above).
 - No equivalence check of the netlists against the RTL, and no simulation of a netlist.
 - No timing after placement: the figures above are synthesis estimates of each unit alone.
