@@ -302,7 +302,7 @@ The host writes all four words of every row before the first run. The solver rew
 Tile ports
 ----------
 
-Data and control ports are registered at the tile boundary. ``scan_*``, ``test_mode``, ``core_clk``, ``core_rst_n`` and ``tile_id`` are not.
+Data and control ports are registered at the tile boundary, and so is ``tile_id``, which is static. ``scan_*``, ``test_mode``, ``core_clk`` and ``core_rst_n`` are not.
 
 .. list-table::
    :header-rows: 1
