@@ -1,0 +1,24 @@
+source flow/common/libraries.tcl
+source flow/common/dont_use.tcl
+
+set tile_dir $::env(TILE_DIR)
+set tile_sdc constraints/fvs_tile_func.sdc
+file mkdir $tile_dir/reports
+
+set_thread_count 6
+
+# Opens the database of the stage before, with layers, wires and constraints.
+proc open_stage {name} {
+  global tile_dir tile_sdc
+  read_db $tile_dir/$name.odb
+  uplevel #0 {
+    source flow/common/layers.tcl
+    source flow/common/rc.tcl
+  }
+  read_sdc $tile_sdc
+}
+
+proc save_stage {name} {
+  global tile_dir
+  write_db $tile_dir/$name.odb
+}

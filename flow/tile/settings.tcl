@@ -1,0 +1,33 @@
+# FLOORPLAN
+set target_utilization 0.66     ;# cells and SRAMs over the core
+set outline_aspect 2.0          ;# width over height
+set row_height 0.27
+set site asap7sc7p5t
+set core_margin 2.16            ;# whole rows and M4 tracks, so SRAM pins land on track
+set pin_channel 5.0             ;# between the slope and prim SRAMs
+set macro_halo 1.0              ;# rows kept off an SRAM's sides
+set row_min_width 14.0          ;# shorter rows beside a macro get no tap
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS, west to east along the north edge
+set pin_layer M5
+set pin_depth 0.6
+set pins_west {bist_* bus_in_* tile_id* bus_out_*}
+set pins_centre {core_clk core_rst_n}
+set pins_east {step_* cfl_* scan_* test_mode}
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.0               ;# a VDD and a VSS strap in each pitch
+set sram_m5_pitch 2.16
+
+# PLACEMENT
+set place_density 0.70
+# Spreading of hot spots, as {instance_pattern left_sites right_sites} triples.
+set place_padding {}
