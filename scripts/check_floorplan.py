@@ -205,12 +205,17 @@ def main():
     record("srams face the logic", not facing,
            "pins of west SRAMs face east and of east ones west" if not facing else "facing away: " + ", ".join(facing))
 
+    # The core is taller than the SRAMs once the cells need more than the
+    # SRAM's height at 66%; the SRAMs then sit on the bottom edge alone.
     not_flush = []
     for sram in srams:
         height = lef[sram["master"]]["size"][1]
-        if abs(sram["y"] - core[1]) >= row_height or abs(sram["y"] + height - core[3]) >= row_height:
+        at_bottom = abs(sram["y"] - core[1]) < row_height
+        at_top = abs(sram["y"] + height - core[3]) < row_height
+        core_at_sram_height = core[3] - core[1] - height < row_height
+        if not at_bottom or (core_at_sram_height and not at_top):
             not_flush.append(f"{sram['name']} {sram['y']:.3f}..{sram['y'] + height:.3f}")
-    record("srams flush top and bottom", not not_flush,
+    record("srams flush with the core edges", not not_flush,
            f"core {core[1]:.3f}..{core[3]:.3f} um" + ("" if not not_flush else "; off: " + ", ".join(not_flush)))
 
     spans = sorted((sram["x"], sram["x"] + lef[sram["master"]]["size"][0]) for sram in srams)
