@@ -1,0 +1,12 @@
+set core_period 952
+set link_period 2000
+set test_level 0
+
+set link_budget 900             ;# host streams
+set core_budget 420             ;# scheduler
+set test_budget 0               ;# scan ports idle in func: only their wires are timed
+set reset_budget 0
+set reset_bound 400
+set crossing_bound 952
+
+source constraints/fvs_top_common.sdc

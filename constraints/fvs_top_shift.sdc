@@ -1,0 +1,12 @@
+set core_period 10000
+set link_period 10000
+set test_level 1
+
+set link_budget 3000            ;# every port: a tester at 100 MHz
+set core_budget 3000
+set test_budget 3000
+set reset_budget 3000
+set reset_bound 3400
+set crossing_bound 10000
+
+source constraints/fvs_top_common.sdc

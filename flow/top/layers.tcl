@@ -1,0 +1,3 @@
+# Signals and clocks use M2 to M7 at the top. M8 and M9 carry only the mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25

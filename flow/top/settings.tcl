@@ -1,0 +1,40 @@
+# FLOORPLAN
+set column_utilization 0.66     ;# own cells of the west column over its rows
+set station_pattern {*station*}
+set spine_rows 37               ;# 9.99 um between the two tile rows
+set edge_gap 4.05               ;# tile to die edge, least
+set tile_gap 4.32               ;# between tiles in a row, least
+set column_gap 4.32             ;# between the west column and the first tile column
+set channel_limit 10.0
+set x_grid 0.432                ;# common multiple of the site (0.054) and the M5 pitch (0.048)
+set row_height 0.27
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0          ;# shorter row pieces get no tap
+set tile_halo 0.27              ;# rows kept off the tiles: one row on the spine side
+
+# PINS, north to south along the west edge
+set pin_layers {M4 M6}
+set pins_host_in {host_in_valid host_in_ready host_in_data* host_in_last}
+set pins_scan {scan_en test_mode scan_in* scan_out*}
+set pins_clock {link_clk link_rst_n core_clk core_rst_n}
+set pins_sched {sched_start sched_done}
+set pins_host_out {host_out_valid host_out_ready host_out_data* host_out_last}
+
+# POWER GRID
+set bump_pitch 50.0
+set bump_first 25.0             ;# first site from the die's lower-left corner
+set bump_pad 16.0
+set bump_feed_step 4.0          ;# feed points along an M9 strap inside a pad
+set mesh_pitch 25.0             ;# each net's M8 and M9 straps; the nets alternate
+set mesh_width 1.6
+set mesh_vdd_offset 18.75       ;# VDD straps at 18.75 + 25k, VSS 12.5 um later
+set spine_pair_step 5.0         ;# M8 pair over the spine when the mesh leaves one net out
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.7
+
+# PLACEMENT
+set place_density 0.70
+set tie_separation 1.0

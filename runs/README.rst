@@ -1,0 +1,197 @@
+Runs
+====
+
+Tile runs
+---------
+
+Synthesis and placement runs of the tile, newest last. Runs R1 and later are of the tile's own RTL. Until that was complete, the flow was proven on stand-in netlists with the tile's exact ports and three ``fakeram_256x128`` instances, which are not kept in the repository. Stand-in A has synthetic multiply-add pipes, B is A with fewer of them, and C has the project's FP units, shared unit, port block, BIST and SRAM wrapper, with lanes of its own.
+
+Slack is the worst setup slack after detailed placement at the slow corner, with ideal clocks, the functional SDC, its derates and uncertainty. Utilization counts cells, taps and SRAMs over the core, as measured on the placed DEF. The SLVT share is of all standard cells, at synthesis and after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Cells
+     - Core (um)
+     - Utilization
+     - WNS / TNS (ps)
+     - SLVT
+     - Floorplan check
+     - Record
+   * - S1
+     - stand-in A
+     - 42,608
+     - 183.06 x 89.37
+     - 66.7 %
+     - +6.3 / 0
+     - 11.8 %, 8.5 %
+     - 10 passed, 1 failed
+     - ``tall_core.rst``
+   * - S2
+     - stand-in B
+     - 29,532
+     - 172.80 x 84.24
+     - 61.8 %
+     - +26.5 / 0
+     - 10.7 %, 8.5 %
+     - 11 passed, 0 failed
+     - ``floorplan_margin.rst``
+   * - S3a
+     - stand-in C
+     - 32,374
+     - 172.80 x 84.24
+     - 63.3 %
+     - +12.6 / 0
+     - 6.8 %, 7.3 %
+     - 11 passed, 0 failed
+     - ``tile_id_budget.rst``
+   * - S3b
+     - C, kept modules by exact name
+     - 32,708
+     - 172.80 x 84.24
+     - 62.0 % (floorplan)
+     - -1.9 / -3.2
+     - not recorded
+     - not run
+     - ``tile_id_budget.rst``
+   * - S3c
+     - C, ``tile_id`` at 95 ps, newer RTL
+     - 32,791
+     - 172.80 x 84.24
+     - 63.0 %
+     - +19.9 / 0
+     - 6.1 %, 5.6 %
+     - 11 passed, 0 failed
+     - ``tile_id_budget.rst``
+   * - R1
+     - ``fvs_tile``
+     - 74,411
+     - 215.46 x 105.57
+     - 67.3 %
+     - -18.9 / -21.2
+     - 9.3 %, 6.8 %
+     - 10 passed, 1 failed
+     - ``tile_first_placement.rst``
+   * - R2
+     - ``fvs_tile``, newer RTL, reset at 570 ps
+     - 75,429
+     - 216.54 x 106.11
+     - 67.5 %
+     - +6.1 / 0
+     - 9.8 %, 7.9 %
+     - 10 passed, 1 failed
+     - ``tile_first_placement.rst``
+   * - R3
+     - ``fvs_tile``, newer RTL
+     - 72,820
+     - 213.84 x 104.76
+     - 67.6 %
+     - +3.8 / 0
+     - 9.7 %, 5.8 %
+     - 10 passed, 1 failed
+     - ``tile_first_placement.rst``
+
+Early sign-off runs (lock, sdc, constrained, exceptions and taps, in both modes) on a throwaway configuration with the port limits of ``doc/constraints.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - On
+     - Result
+   * - S2, without port limits in the configuration
+     - FAIL: sdc, 12 of 20 items, each for a port that no ``[[timing.port]]`` covers
+   * - S2, with the port limits
+     - PARTIAL: lock, placement (taps), exceptions, constrained and sdc passed
+   * - S3c, with ``tile_id`` at 95 ps
+     - PARTIAL: all five passed
+   * - S1 (rows above the SRAMs)
+     - PARTIAL: all five passed
+   * - R1
+     - PARTIAL: all five passed
+   * - R2, reset at 570 ps
+     - PARTIAL: all five passed
+
+The floorplan check was also run on a copy of the S2 DEF with prim turned to R270 (DEF ``E``) and ``bus_in_data[0]`` moved to the south edge. It gave ``8 passed, 3 failed``: ``srams upright``, ``srams face the logic`` and ``signal pins north``.
+
+Top runs
+--------
+
+Runs of the top, newest last. T1 to T4 place a stand-in top (31,500 cells, the real ports, six stand-in tiles and three stand-in stations), and T5 onwards the top's own RTL. The tiles are stand-in abstracts: of the planned outline (172.8 x 86.4 um) up to T5, and of the tile's run R2 (220.86 x 110.43 um, its pins and supply straps) in T6. None of the stand-ins is kept in the repository. Slack is the worst setup slack after detailed placement at the slow corner with ideal clocks and the functional SDC. Overflow is that of global routing on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Die (um)
+     - West column
+     - WNS (ps)
+     - Overflow
+     - Floorplan check
+     - Record
+   * - T1
+     - stand-in top, column fence only
+     - 574.13 x 190.89
+     - 38.45 um, 65.5 %
+     - -384.2
+     - not run
+     - not run
+     - ``top_fences.rst``
+   * - T2
+     - stand-in top, column and station fences through repair
+     - 574.13 x 190.89
+     - 38.45 um, 65.5 %
+     - -2000.9
+     - not run
+     - not run
+     - ``top_fences.rst``
+   * - T3
+     - stand-in top, fences lifted after global placement
+     - 573.26 x 190.89
+     - 37.58 um, 65.8 %
+     - -154.9, then -21.6
+     - 1 track
+     - 25 passed, 0 failed
+     - ``top_fences.rst``
+   * - T4
+     - stand-in top, die to the bump column
+     - 583.63 x 190.89
+     - 37.58 um, 65.8 %
+     - -27.2
+     - 1 track
+     - not run
+     - ``top_bump_column.rst``
+   * - T5
+     - ``fvs_top``
+     - 589.68 x 190.89
+     - 54.00 um, 65.8 %
+     - -141.5
+     - 15,659 tracks
+     - 25 passed, 0 failed
+     - ``top_first_real.rst``
+   * - T5b
+     - ``fvs_top``, newer RTL
+     - 589.68 x 190.89
+     - 54.00 um, 65.8 %
+     - +16.0
+     - 13,468 tracks
+     - 25 passed, 0 failed
+     - ``top_first_real.rst``
+   * - T6
+     - ``fvs_top``, tile outline of R2
+     - 733.97 x 238.95
+     - 43.20 um, 65.7 %
+     - -141.1
+     - 18,114 tracks
+     - 25 passed, 0 failed
+     - ``top_first_real.rst``
+   * - T7
+     - T6 with tiles moved and turned, a pin moved
+     - 733.97 x 238.95
+     -
+     -
+     -
+     - 21 passed, 4 failed
+     - ``top_checks.rst``
