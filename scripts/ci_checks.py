@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Runs the project's checks in order and prints one line a check and a summary."""
+
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# CHECKS
+# name, command, and whether a failure stops the later checks
+CHECKS = [
+    ("schedule", "python3 model/schedule.py --check", False),
+    ("model_units", "python3 -m unittest discover -s tests/model -q", False),
+    ("sod", "python3 model/check_sod.py", False),
+    ("mass", "python3 model/check_mass.py", False),
+    ("fp_units", "python3 tests/fp/run.py", False),
+    ("periph_units", "python3 tests/periph/run.py", False),
+    ("tile_units", "python3 tests/tile/run.py", False),
+    ("top_units", "python3 tests/top/run.py", False),
+    ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench --out build/ci/tile_function", False),
+    ("signoff_top_function", "signoff run signoff/fvs_top.toml --only lock,design,bench --out build/ci/top_function", False),
+    ("place_tile", "make place-tile", True),
+    ("floorplan_tile", "python3 scripts/check_floorplan.py --def build/fvs_tile/3_place.def", False),
+    ("early_tile", "signoff run signoff/fvs_tile.toml --early build/fvs_tile/3_place.def", False),
+]
+
+
+def pending_keys():
+    """Own keys listed in signoff/pending: the first word of a row, without a colon."""
+    keys = {}
+    path = ROOT / "signoff" / "pending"
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or ":" in words[0]:
+            continue
+        keys[words[0]] = words[1] if len(words) > 1 else ""
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="names of the checks to run")
+    args = parser.parse_args()
+
+    listed = pending_keys()
+    log_dir = ROOT / "build" / "ci" / "logs"
+    log_dir.mkdir(parents=True, exist_ok=True)
+    passed = failed = known = 0
+    for name, command, stops in CHECKS:
+        if args.only and name not in args.only:
+            continue
+        started = time.time()
+        log = log_dir / f"{name}.log"
+        with open(log, "w") as out:
+            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+        seconds = time.time() - started
+        if result.returncode == 0:
+            passed += 1
+            print(f"PASS {name} ({seconds:.0f} s)")
+            continue
+        tail = log.read_text(errors="replace").splitlines()[-15:]
+        if name in listed:
+            known += 1
+            print(f"MISS {name} ({seconds:.0f} s), listed in signoff/pending: {listed[name]}")
+        else:
+            failed += 1
+            print(f"FAIL {name} ({seconds:.0f} s), exit {result.returncode}, log {log.relative_to(ROOT)}")
+        for line in tail:
+            print(f"    {line}")
+        if stops:
+            break
+    print(f"{known} listed misses")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
