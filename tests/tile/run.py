@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+import fp32  # noqa: E402
+import kernel  # noqa: E402
+
+BUILD = ROOT / "build" / "core" / "tests"
+THREADS = 4
+SIGN = 0x80000000
+
+RTL = ["fvs_pkg.sv", "lane_rom_pkg.sv", "tile_seq_pkg.sv", "lane_rom.sv", "lane.sv", "lane_regfile.sv",
+       "lane_return.sv", "clock_gate.sv", "fp_fma.sv", "fp_add.sv", "fp_lzc.sv", "rcp_sqrt.sv",
+       "rcp_sqrt_step.sv", "tile_seq_slots.sv"]
+TILE_RTL = RTL + ["tile_seq_sweep.sv", "tile_seq_speed.sv", "tile_seq.sv", "slope_unit.sv", "mbist.sv",
+                  "tile_port.sv", "sram_256x128.sv", "fvs_tile.sv"]
+
+
+def word(value):
+    return fp32.from_float(value)
+
+
+def row(*words):
+    value = 0
+    for index, w in enumerate(words):
+        value |= (w & 0xFFFFFFFF) << (32 * index)
+    return value
+
+
+def functions(gamma):
+    return {
+        "fma": fp32.fma, "mul": fp32.mul, "sum": fp32.sum, "half": fp32.half, "min": fp32.min,
+        "max": fp32.max, "sel": fp32.sel, "div": fp32.div, "sqrtg": lambda a: fp32.sqrtg(a, gamma),
+    }
+
+
+def evaluate(direction, values, gamma):
+    table = functions(gamma)
+    for result, name, operands in kernel.operations(direction):
+        arguments = []
+        for text in operands:
+            if text[0] == "-":
+                arguments.append(values[text[1:]] ^ SIGN)
+            else:
+                arguments.append(values[text])
+        values[result] = table[name](*arguments)
+    return values
+
+
+# LANE VECTORS
+
+def state(rng):
+    return [word(rng.uniform(0.6, 1.4)), word(rng.uniform(-120.0, 120.0)), word(rng.uniform(6e4, 1.6e5))]
+
+
+def slope(rng):
+    return [word(rng.uniform(-0.01, 0.01)), word(rng.uniform(-2.0, 2.0)), word(rng.uniform(-800.0, 800.0))]
+
+
+def lane_vectors(path, direction, count, seed):
+    rng = random.Random(seed)
+    gamma = word(1.4)
+    gm1 = word(0.4)
+    igm1 = fp32.div(word(1.0), gm1)
+    lam = [word(2.0e-6), word(3.0e-6)]
+    lam_half = [fp32.half(x, 0x80000000) for x in lam]
+    cells = [state(rng) for _ in range(count + 2)]
+    slopes = [slope(rng) for _ in range(count + 2)]
+    areas = [word(rng.uniform(1e-3, 2e-3)) for _ in range(count + 3)]
+    lines = ["%d %08x %08x %08x %08x %08x %08x %08x" % (count, gamma, gm1, igm1, lam[0], lam[1], lam_half[0],
+                                                        lam_half[1])]
+    carry = None
+    for i in range(count):
+        kind = 1 if i == 0 else 2
+        stage = rng.randrange(2)
+        parity = rng.randrange(2)
+        left, right = cells[i], cells[i + 1]
+        values = {
+            "L_rho": left[0], "L_u": left[1], "L_p": left[2],
+            "L_hrho": slopes[i][0], "L_hu": slopes[i][1], "L_hp": slopes[i][2],
+            "R_rho": right[0], "R_u": right[1], "R_p": right[2],
+            "R_hrho": slopes[i + 1][0], "R_hu": slopes[i + 1][1], "R_hp": slopes[i + 1][2],
+            "face_area": areas[i + 1],
+            "gm1": gm1, "igm1": igm1, "zero": 0, "negzero": 0x80000000,
+            "lam": lam_half[parity] if stage else lam[parity],
+        }
+        own = left if direction == "up" else right
+        own_darea = word(rng.uniform(-1e-4, 1e-4))
+        area = word(rng.uniform(1e-3, 2e-3))
+        cons = [fp32.mul(own[0], area), fp32.mul(fp32.mul(own[0], own[1]), area), word(rng.uniform(2e2, 4e2))]
+        values.update({"own_p": own[2], "own_darea": own_darea, "cons_0": cons[0], "cons_1": cons[1],
+                       "cons_2": cons[2], "cons_area": area})
+        values.update(carry or {"carry_0": 0, "carry_1": 0, "carry_2": 0})
+        values = evaluate(direction, values, gamma)
+        carry = {"carry_%d" % k: values["F%d" % k] for k in range(3)}
+        prim = row(values["rho"], values["u"], values["p"], 0)
+        names = kernel.CONS_ROW_STAGE2 if stage else kernel.CONS_ROW_STAGE1
+        cons_out = row(*[values[n] for n in names], 0)
+        left_slope = row(*slopes[i], areas[i + 1])
+        right_slope = row(*slopes[i + 1], areas[i + 2])
+        lines.append("%d %d %d %d %032x %032x %032x %032x %032x %032x %032x %032x %08x %08x" % (
+            kind, stage, parity, int(i == count - 1),
+            row(*left, 0), row(*right, 0), left_slope, right_slope,
+            row(own[0], own[1], own[2], own_darea), row(cons[0], cons[1], cons[2], area),
+            prim, cons_out, values["SL"], values["SR"]))
+    path.write_text("\n".join(lines) + "\n")
+
+
+# BUILD AND RUN
+
+def verilate(name, top, files, defines=()):
+    folder = BUILD / name
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", top,
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert", "-O2",
+               "--Mdir", str(folder / "obj"), "-o", top] + list(defines) + [str(f) for f in files]
+    log = folder / "build.log"
+    with open(log, "w") as handle:
+        done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=folder)
+    if done.returncode != 0:
+        print(log.read_text()[-3000:])
+        return None
+    return folder / "obj" / top
+
+
+def run(binary, arguments, log):
+    with open(log, "w") as handle:
+        done = subprocess.run([str(binary)] + arguments, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
+    text = log.read_text()
+    return done.returncode == 0 and "TEST PASS" in text and "Assertion failed" not in text, text
+
+
+def lane_tests(results):
+    tests = ROOT / "tests" / "tile"
+    for index, direction in ((0, "up"), (1, "down")):
+        files = [ROOT / "rtl" / f for f in RTL] + [tests / "icg_cell.sv", tests / "tb_lane.sv"]
+        binary = verilate("lane%d" % index, "tb_lane", files, ["-GINDEX=%d" % index])
+        for stall in (0, 20):
+            name = "lane %s stall %d%%" % (direction, stall)
+            if binary is None:
+                results.append((name, False, "build failed"))
+                continue
+            vectors = BUILD / ("lane%d_%d.hex" % (index, stall))
+            lane_vectors(vectors, direction, 24, seed=index * 100 + stall)
+            ok, text = run(binary, ["+vectors=%s" % vectors, "+stall=%d" % stall, "+verilator+seed+%d" % (stall + 1)],
+                           BUILD / ("lane%d_%d.log" % (index, stall)))
+            results.append((name, ok, text.strip().splitlines()[-3:] if not ok else ""))
+
+
+# TILE MODEL: one stage of one tile, with the specification's slopes, faces and updates
+
+def minmod(left, right):
+    if (left & 0x7FFFFFFF) > fp32.INF or (right & 0x7FFFFFFF) > fp32.INF:
+        return fp32.QNAN
+    if (left & 0x7FFFFFFF) and (right & 0x7FFFFFFF) and not ((left ^ right) & SIGN):
+        return left if (left & 0x7FFFFFFF) <= (right & 0x7FFFFFFF) else right
+    return 0
+
+
+class TileModel:
+    def __init__(self, cells, split, kinds, gamma, dx, area_a, area_b, prim, slope, cons):
+        self.cells, self.split, self.kinds = cells, split, kinds
+        self.gamma, self.dx, self.area_a, self.area_b = gamma, dx, area_a, area_b
+        self.gm1 = fp32.sum(gamma, fp32.ONE ^ SIGN)
+        self.igm1 = fp32.div(fp32.ONE, self.gm1)
+        self.memory = [prim, slope, cons]
+        self.lam = [None, None]
+        self.error = False
+
+    def end_cell(self, end):
+        return (0, self.split - 1, self.split, self.cells - 1)[end]
+
+    def load_dt(self, parity, dt):
+        lam = fp32.div(dt, self.dx)
+        self.lam[parity] = (lam, fp32.half(lam, fp32.NEGZERO))
+
+    def speed(self):
+        best = 0
+        for i in range(self.cells):
+            rho, u, p = self.memory[0][i][:3]
+            value = fp32.sum(u & 0x7FFFFFFF, fp32.sqrtg(fp32.div(p, rho), self.gamma))
+            if (value & 0x7FFFFFFF) > (best & 0x7FFFFFFF):
+                best = value & 0x7FFFFFFF
+        return best
+
+    def stage(self, stage, parity, host_ghosts):
+        cells, split = self.cells, self.split
+        prim, slope, cons = self.memory
+        state = [list(prim[i][:3]) for i in range(cells)]
+        ghosts = {}
+        for end in ((0, 1, 2, 3) if split != cells else (0, 3)):
+            if self.kinds[end] == 1:
+                g = list(state[self.end_cell(end)])
+                g[1] ^= SIGN
+                ghosts[end] = g
+            else:
+                ghosts[end] = list(host_ghosts[end])
+
+        def left_of(i):
+            if i == 0:
+                return ("g", 0)
+            if i == split:
+                return ("g", 2)
+            return ("c", i - 1)
+
+        def right_of(i):
+            if i == cells - 1:
+                return ("g", 3)
+            if i == split - 1:
+                return ("g", 1)
+            return ("c", i + 1)
+
+        def values_of(side):
+            return ghosts[side[1]] if side[0] == "g" else state[side[1]]
+
+        slopes = []
+        for i in range(cells):
+            below, above = values_of(left_of(i)), values_of(right_of(i))
+            slopes.append([fp32.half(minmod(fp32.sum(state[i][k], below[k] ^ SIGN), fp32.sum(above[k], state[i][k] ^ SIGN)),
+                                     fp32.NEGZERO) for k in range(3)])
+
+        def slope_of(side):
+            return [0, 0, 0] if side[0] == "g" else slopes[side[1]]
+
+        table = functions(self.gamma)
+
+        def face(left, right, area):
+            values = {"face_area": area, "igm1": self.igm1, "zero": 0, "negzero": fp32.NEGZERO}
+            for name, side in (("L", left), ("R", right)):
+                v, h = values_of(side), slope_of(side)
+                for k, field in enumerate(("rho", "u", "p")):
+                    values["%s_%s" % (name, field)] = v[k]
+                    values["%s_h%s" % (name, field)] = h[k]
+            for result, op, operands in kernel.FACE:
+                arguments = [values[t[1:]] ^ SIGN if t[0] == "-" else values[t] for t in operands]
+                values[result] = table[op](*arguments)
+            return values
+
+        # left face of every cell, and the right face of runner ends
+        left_faces = []
+        waves = 0
+        for i in range(cells):
+            side = left_of(i)
+            if side[0] == "g":
+                area = self.area_a if side[1] == 0 else self.area_b
+            else:
+                area = slope[i - 1][3]
+            left_faces.append(face(side, ("c", i), area))
+        right_faces = {}
+        for i in range(cells):
+            side = right_of(i)
+            if side[0] == "g":
+                right_faces[i] = face(("c", i), side, slope[i][3])
+            else:
+                right_faces[i] = left_faces[i + 1]
+        for f in left_faces + [right_faces[i] for i in right_faces]:
+            w = fp32.max(f["SL"] & 0x7FFFFFFF, f["SR"] & 0x7FFFFFFF)
+            if (w & 0x7FFFFFFF) > (waves & 0x7FFFFFFF):
+                waves = w
+        lam = self.lam[parity][stage]
+        new_prim, new_cons = [], []
+        for i in range(cells):
+            fl, fr = left_faces[i], right_faces[i]
+            values = {"carry_%d" % k: fl["F%d" % k] for k in range(3)}
+            values.update({"F%d" % k: fr["F%d" % k] for k in range(3)})
+            values.update({"own_p": prim[i][2], "own_darea": prim[i][3], "cons_0": cons[i][0], "cons_1": cons[i][1],
+                           "cons_2": cons[i][2], "cons_area": cons[i][3], "lam": lam, "gm1": self.gm1,
+                           "negzero": fp32.NEGZERO})
+            for result, op, operands in kernel.RESIDUAL_UP + kernel.UPDATE:
+                arguments = [values[t[1:]] ^ SIGN if t[0] == "-" else values[t] for t in operands]
+                values[result] = table[op](*arguments)
+            new_prim.append([values[n] for n in kernel.PRIM_ROW])
+            new_cons.append([values[n] for n in (kernel.CONS_ROW_STAGE2 if stage else kernel.CONS_ROW_STAGE1)])
+        for i in range(cells):
+            written = slopes[i] + new_prim[i] + new_cons[i]
+            if any(not fp32.is_finite(w) for w in written):
+                self.error = True
+            for w in (new_prim[i][0], new_prim[i][2]):
+                if (w & SIGN) or (w & 0x7F800000) == 0 or (w & 0x7FFFFFFF) > fp32.INF:
+                    self.error = True
+            slope[i][:3] = slopes[i]
+            prim[i][:3] = new_prim[i]
+            cons[i][:3] = new_cons[i]
+        return waves
+
+
+def runner_states(rng, count, shock):
+    states = []
+    for i in range(count):
+        if shock and i < count // 2:
+            states.append((word(1.2), word(rng.uniform(-5, 5)), word(1.3e5)))
+        else:
+            states.append((word(rng.uniform(0.9, 1.1)), word(rng.uniform(-40, 40)), word(rng.uniform(0.95e5, 1.05e5))))
+    return states
+
+
+def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False):
+    import fvs_model
+    rng = random.Random(seed)
+    gamma = word(1.4)
+    dx = word(0.01)
+    prim, slope, cons = [], [], []
+    runners = [(0, split), (split, cells)] if split != cells else [(0, cells)]
+    for first, last in runners:
+        count = last - first
+        areas = [word(1e-3 * (1.0 + 0.3 * k / count)) for k in range(count + 1)]
+        p, s, c = fvs_model.runner_rows(areas, runner_states(rng, count, first == 0), 1.4)
+        prim += [list(r) for r in p]
+        slope += [list(r) for r in s]
+        cons += [list(r) for r in c]
+    area_a = fp32.sum(cons[0][3], cons[0][3])
+    area_a = fp32.sum(fp32.mul(cons[0][3], word(2.0)), slope[0][3] ^ SIGN)
+    area_b = fp32.sum(fp32.mul(cons[split][3], word(2.0)), slope[split][3] ^ SIGN) if split != cells else 0
+    model = TileModel(cells, split, kinds, gamma, dx, area_a, area_b, prim, slope, cons)
+    lines = []
+    if bist:
+        lines.append("reg 9 00000100")
+        lines.append("bist 0 0")
+        lines.append("bist 1 0")
+    end_kind = sum(k << (2 * e) for e, k in enumerate(kinds))
+    for address, value in ((0x00, gamma), (0x01, model.gm1), (0x02, model.igm1), (0x03, dx), (0x04, cells),
+                           (0x05, split), (0x06, area_a), (0x07, area_b), (0x08, end_kind)):
+        lines.append("reg %x %08x" % (address, value))
+    for memory in range(3):
+        for index in range(cells):
+            lines.append("mem %d %d %032x" % (memory, index, row(*model.memory[memory][index])))
+    lines.append("reg c 00000001")
+    lines.append("wait_done 1")
+    lines.append("wave %08x" % model.speed())
+    done = 1
+    for step in range(steps):
+        parity = step & 1
+        dt = word(rng.uniform(2e-6, 4e-6))
+        model.load_dt(parity, dt)
+        hosts = {}
+        later = []
+        for version in range(2):
+            hosts[version] = {}
+            for end in range(4):
+                ghost = [word(rng.uniform(0.9, 1.1)), word(rng.uniform(-30, 30)), word(rng.uniform(0.95e5, 1.05e5))]
+                hosts[version][end] = ghost
+                if kinds[end] != 1 and (end in (0, 3) or split != cells):
+                    text = "ghost %d %d %08x %08x %08x" % (end, version, *ghost)
+                    (later if late_ghost and version == 1 else lines).append(text)
+        if not late_dt:
+            lines.append("dt %08x" % dt)
+        lines.append("go 0 %d" % parity)
+        lines.append("go 1 %d" % parity)
+        if late_dt:
+            lines.append("idle %d" % late_dt)
+            lines.append("dt %08x" % dt)
+        if later:
+            lines.append("idle %d" % late_ghost)
+            lines += later
+        wave = 0
+        for stage in range(2):
+            w = model.stage(stage, parity, hosts[stage])
+            wave = w if (w & 0x7FFFFFFF) > (wave & 0x7FFFFFFF) else wave
+        done += 2
+        lines.append("wait_done %d" % done)
+        lines.append("wave %08x" % wave)
+        lines.append("idle 300")
+        for memory in range(3):
+            for index in range(cells):
+                lines.append("check %d %d %032x" % (memory, index, row(*model.memory[memory][index])))
+    lines.append("error %d" % int(model.error))
+    path.write_text("\n".join(lines) + "\n")
+
+
+def tile_tests(results):
+    tests = ROOT / "tests" / "tile"
+    files = [ROOT / "rtl" / f for f in TILE_RTL] + [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv",
+                                                   tests / "tb_tile.sv"]
+    binary = verilate("tile", "tb_tile", files)
+    cases = [
+        ("tile 32 cells, split in the middle, host ends", 32, 16, (0, 1, 1, 0), 2, {}),
+        ("tile 40 cells, split in lane 0, wall ends", 40, 12, (1, 0, 0, 1), 1, {}),
+        ("tile 40 cells, split in lane 1", 40, 27, (0, 1, 0, 1), 1, {}),
+        ("tile 48 cells, one runner", 48, 48, (1, 0, 0, 0), 1, {}),
+        ("tile 8 cells, row readiness", 8, 4, (0, 1, 1, 0), 2, {}),
+        ("tile 16 cells, split in lane 0, row readiness", 16, 3, (1, 0, 1, 0), 2, {}),
+        ("tile 24 cells, dt after the stages, dt gate", 24, 12, (0, 1, 1, 0), 2, {"late_dt": 900}),
+        ("tile 24 cells, stage-2 ghosts late, ghost stall", 24, 12, (0, 0, 0, 0), 2, {"late_ghost": 1500}),
+        ("tile 256 cells, two runners of 128", 256, 128, (0, 1, 1, 0), 1, {}),
+        ("tile 24 cells, March test and virus between runs", 24, 12, (0, 1, 1, 0), 1, {"bist": True}),
+    ]
+    for index, (name, cells, split, kinds, steps, options) in enumerate(cases):
+        if binary is None:
+            results.append((name, False, "build failed"))
+            continue
+        commands = BUILD / ("tile%d.cmd" % index)
+        tile_commands(commands, cells, split, kinds, steps, seed=index + 7, **options)
+        ok, text = run(binary, ["+commands=%s" % commands], BUILD / ("tile%d.log" % index))
+        results.append((name, ok, text.strip().splitlines()[-14:] if not ok else ""))
+
+
+def lane_count_tests(results):
+    """Other lane counts: generate their schedule, build the tile and run one short case."""
+    tests = ROOT / "tests" / "tile"
+    for lanes in (1, 3):
+        name = "tile at LANES = %d, 32 cells, one step" % lanes
+        folder = BUILD / ("lanes%d" % lanes)
+        folder.mkdir(parents=True, exist_ok=True)
+        done = subprocess.run([sys.executable, str(ROOT / "model" / "schedule.py"), "--lanes", str(lanes),
+                               "--out", str(folder)], capture_output=True, text=True)
+        if done.returncode != 0:
+            results.append((name, False, done.stdout.strip().splitlines()[-1:]))
+            continue
+        package = (ROOT / "rtl" / "fvs_pkg.sv").read_text()
+        package = package.replace("parameter int LANES = 2;", "parameter int LANES = %d;" % lanes)
+        (folder / "fvs_pkg.sv").write_text(package)
+        generated = ("fvs_pkg.sv", "lane_rom_pkg.sv", "lane_rom.sv", "tile_seq_slots.sv")
+        files = [folder / f if f in generated else ROOT / "rtl" / f for f in TILE_RTL]
+        files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
+        binary = verilate("tile_lanes%d" % lanes, "tb_tile", files)
+        if binary is None:
+            results.append((name, False, "build failed"))
+            continue
+        commands = folder / "tile.cmd"
+        tile_commands(commands, 32, 12, (0, 1, 1, 0), 1, seed=lanes)
+        ok, text = run(binary, ["+commands=%s" % commands], folder / "tile.log")
+        results.append((name, ok, text.strip().splitlines()[-6:] if not ok else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", help="run the tests whose name holds this text")
+    args = parser.parse_args()
+    BUILD.mkdir(parents=True, exist_ok=True)
+    results = []
+    if not args.only or "lane" in args.only:
+        lane_tests(results)
+    if not args.only or "tile" in args.only:
+        tile_tests(results)
+    if not args.only or "LANES" in args.only:
+        lane_count_tests(results)
+    if args.only:
+        results = [r for r in results if args.only in r[0]]
+    passed = sum(1 for _, ok, _ in results if ok)
+    failed = len(results) - passed
+    for name, ok, detail in results:
+        print("%s %s %s" % ("PASS" if ok else "FAIL", name, detail if detail else ""))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,251 @@
+// Tile testbench: commands from a file drive the ports, memories are loaded and checked by back door.
+module tb_tile;
+  import fvs_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic bus_in_valid = 1'b0;
+  logic [2:0] bus_in_tile = 3'd0;
+  logic [15:0] bus_in_addr = '0;
+  logic [63:0] bus_in_data = '0;
+  logic bus_out_valid;
+  logic [7:0] bus_out_tag;
+  logic [63:0] bus_out_data;
+  logic step_go = 1'b0;
+  logic step_stage = 1'b0;
+  logic step_parity = 1'b0;
+  logic step_dt_valid = 1'b0;
+  logic [31:0] step_dt = '0;
+  logic step_done;
+  logic step_error;
+  logic cfl_valid;
+  logic [31:0] cfl_wave;
+  logic bist_start = 1'b0;
+  logic [1:0] bist_mode = '0;
+  logic bist_done;
+  logic bist_fail;
+  logic [3:0] scan_out;
+
+  always #5 clk = !clk;
+
+  fvs_tile dut (
+    .core_clk(clk),
+    .core_rst_n(rst_n),
+    .tile_id(3'd0),
+    .bus_in_valid(bus_in_valid),
+    .bus_in_tile(bus_in_tile),
+    .bus_in_addr(bus_in_addr),
+    .bus_in_data(bus_in_data),
+    .bus_out_valid(bus_out_valid),
+    .bus_out_tag(bus_out_tag),
+    .bus_out_data(bus_out_data),
+    .step_go(step_go),
+    .step_stage(step_stage),
+    .step_parity(step_parity),
+    .step_dt_valid(step_dt_valid),
+    .step_dt(step_dt),
+    .step_done(step_done),
+    .step_error(step_error),
+    .cfl_valid(cfl_valid),
+    .cfl_wave(cfl_wave),
+    .bist_start(bist_start),
+    .bist_mode(bist_mode),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(4'd0),
+    .scan_out(scan_out)
+  );
+
+  // OUTPUT EVENTS
+  int done_count = 0;
+  logic [31:0] waves [$];
+  int end_words = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (step_done) begin
+      done_count <= done_count + 1;
+      $display("step_done %0d at cycle %0d", done_count + 1, cycle);
+    end
+    if (step_go) begin
+      $display("step_go stage %0d at cycle %0d", step_stage, cycle);
+    end
+    if (cfl_valid) begin
+      waves.push_back(cfl_wave);
+    end
+    if (bus_out_valid && bus_out_tag[4:3] == 2'd1) begin
+      end_words <= end_words + 1;
+    end
+  end
+
+  // COMMANDS
+  int errors = 0;
+  int virus_cycles = 0;
+  logic toggle_last = 1'b0;
+
+  task automatic bus_write(input logic [15:0] address, input logic [63:0] data);
+    @(negedge clk);
+    bus_in_valid = 1'b1;
+    bus_in_addr = address;
+    bus_in_data = data;
+    @(negedge clk);
+    bus_in_valid = 1'b0;
+  endtask
+
+  task automatic pulse_go(input logic stage, input logic parity);
+    @(negedge clk);
+    step_go = 1'b1;
+    step_stage = stage;
+    step_parity = parity;
+    @(negedge clk);
+    step_go = 1'b0;
+  endtask
+
+  task automatic pulse_dt(input logic [31:0] value);
+    @(negedge clk);
+    step_dt_valid = 1'b1;
+    step_dt = value;
+    @(negedge clk);
+    step_dt_valid = 1'b0;
+  endtask
+
+  function automatic logic [127:0] peek(input int memory, input int row);
+    case (memory)
+      0: peek = dut.u_sram_prim.u_macro.memory[row];
+      1: peek = dut.u_sram_slope.u_macro.memory[row];
+      default: peek = dut.u_sram_cons.u_macro.memory[row];
+    endcase
+  endfunction
+
+  initial begin
+    string path;
+    string command;
+    int file;
+    int memory;
+    int row;
+    int count;
+    int code;
+    logic [127:0] value;
+    logic [31:0] word;
+    logic [31:0] second;
+    logic [31:0] third;
+    longint limit;
+    int mismatches;
+    if (!$value$plusargs("commands=%s", path)) begin
+      $fatal(1, "no +commands");
+    end
+    file = $fopen(path, "r");
+    repeat (8) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    mismatches = 0;
+    while ($fscanf(file, "%s", command) == 1) begin
+      if (command == "reg") begin
+        code = $fscanf(file, "%h %h", row, word);
+        bus_write(16'(row), {32'd0, word});
+      end else if (command == "mem") begin
+        code = $fscanf(file, "%d %d %h", memory, row, value);
+        case (memory)
+          0: dut.u_sram_prim.u_macro.memory[row] = value;
+          1: dut.u_sram_slope.u_macro.memory[row] = value;
+          default: dut.u_sram_cons.u_macro.memory[row] = value;
+        endcase
+      end else if (command == "ghost") begin
+        code = $fscanf(file, "%d %d %h %h %h", row, memory, word, second, third);
+        bus_write({2'd3, 8'd0, 2'(row), 1'(memory), 1'b0, 2'd0}, {32'd0, word});
+        bus_write({2'd3, 8'd0, 2'(row), 1'(memory), 1'b0, 2'd1}, {32'd0, second});
+        bus_write({2'd3, 8'd0, 2'(row), 1'(memory), 1'b0, 2'd2}, {32'd0, third});
+      end else if (command == "dt") begin
+        code = $fscanf(file, "%h", word);
+        pulse_dt(word);
+      end else if (command == "go") begin
+        code = $fscanf(file, "%d %d", memory, row);
+        pulse_go(1'(memory), 1'(row));
+      end else if (command == "wait_done") begin
+        code = $fscanf(file, "%d", count);
+        limit = cycle + 200000;
+        while (done_count < count && cycle < limit) begin
+          @(posedge clk);
+        end
+        if (done_count < count) begin
+          $display("timeout waiting for step_done %0d at cycle %0d", count, cycle);
+          errors++;
+        end
+      end else if (command == "wave") begin
+        code = $fscanf(file, "%h", word);
+        limit = cycle + 200000;
+        while (waves.size() == 0 && cycle < limit) begin
+          @(posedge clk);
+        end
+        if (waves.size() == 0) begin
+          $display("timeout waiting for a wave speed");
+          errors++;
+        end else begin
+          second = waves.pop_front();
+          if (second != word) begin
+            $display("wave speed %h, expected %h", second, word);
+            errors++;
+          end
+        end
+      end else if (command == "check") begin
+        code = $fscanf(file, "%d %d %h", memory, row, value);
+        if (peek(memory, row) !== value) begin
+          if (mismatches < 12) begin
+            $display("memory %0d row %0d: %h, expected %h", memory, row, peek(memory, row), value);
+          end
+          mismatches++;
+          errors++;
+        end
+      end else if (command == "error") begin
+        code = $fscanf(file, "%d", count);
+        if (step_error !== 1'(count)) begin
+          $display("step_error %b, expected %0d", step_error, count);
+          errors++;
+        end
+      end else if (command == "bist") begin
+        code = $fscanf(file, "%d %d", memory, count);
+        @(negedge clk);
+        bist_start = 1'b1;
+        bist_mode = 2'(memory);
+        @(negedge clk);
+        bist_start = 1'b0;
+        limit = cycle + 200000;
+        while (bist_done && cycle < limit) begin
+          @(posedge clk);
+        end
+        while (!bist_done && cycle < limit) begin
+          @(posedge clk);
+          if (dut.virus) begin
+            virus_cycles++;
+            if (virus_cycles > 1 && dut.g_lane[0].u_lane.toggle == toggle_last) begin
+              errors++;
+              $display("virus: lane operands hold at cycle %0d", cycle);
+            end
+            toggle_last = dut.g_lane[0].u_lane.toggle;
+          end
+        end
+        if (!bist_done || bist_fail !== 1'(count)) begin
+          $display("BIST mode %0d: done %b fail %b, expected fail %0d", memory, bist_done, bist_fail, count);
+          errors++;
+        end
+        @(posedge clk);
+      end else if (command == "idle") begin
+        code = $fscanf(file, "%d", count);
+        repeat (count) @(posedge clk);
+      end
+    end
+    $fclose(file);
+    $display("tile: %0d errors, %0d mismatching rows, %0d end words, %0d cycles, %0d virus cycles", errors, mismatches,
+             end_words, cycle, virus_cycles);
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL");
+    end
+    $finish;
+  end
+
+endmodule
