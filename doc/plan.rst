@@ -106,4 +106,19 @@ A tile sets its sticky error flag when it writes a primitive row whose rho or p 
 Reset
 -----
 
-(To be completed with the reset lengths once the RTL is written.)
+Each reset pin is synchronized in its own domain and used synchronously, and each is also synchronized into the other domain. In scan test mode the pin itself is selected. While either domain is in reset, both sides of each host FIFO hold their pointers at zero, ``host_in_ready`` and ``host_out_valid`` stay low, and no port accepts a transfer while the logic behind it is in reset. The clock-gate wrapper's enable is ORed with the domain's synchronized reset, so gated registers see the reset.
+
+- A core reset alone clears everything in flight in the core domain and the tiles: the run, the lanes, the queues and the ghost versions. Memories and the tile configuration registers are kept. The link side keeps the packet state of each stream. It discards host input through the next ``last`` when the reset cut a packet, and closes an output packet that the reset cut with one beat of zeros with ``last`` set.
+- A link reset alone clears the host FIFOs and the link side. The tiles' memories and configuration are kept, and output restarts at a packet header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+   * - ``core_rst_n``
+     - 20 core_clk cycles and 10 link_clk cycles
+   * - ``link_rst_n``
+     - 20 core_clk cycles and 10 link_clk cycles
+
+The lengths cover the two-stage synchronizers in both domains and the FIFO pointer handshake (15.8 ns at the nominal periods), the reset pipeline to the tiles (at most 6 core_clk cycles) and the clock gates, which pass edges while the reset is asserted. doc/top.rst derives them.
