@@ -121,4 +121,4 @@ Each reset pin is synchronized in its own domain and used synchronously, and eac
    * - ``link_rst_n``
      - 20 core_clk cycles and 10 link_clk cycles
 
-The lengths cover the two-stage synchronizers in both domains and the FIFO pointer handshake (15.8 ns at the nominal periods), the reset pipeline to the tiles (at most 6 core_clk cycles) and the clock gates, which pass edges while the reset is asserted. doc/top.rst derives them.
+The lengths cover the two-stage synchronizers in both domains and the FIFO pointer handshake (15.8 ns at the nominal periods), the reset pipeline to the tiles (at most 6 core_clk cycles) and the clock gates, which pass edges while the reset is asserted. The top's design notes derive them (section Minimum lengths).
