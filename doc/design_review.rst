@@ -138,3 +138,31 @@ Second round
      - serious
      - With two lanes the lockstep sweep computes the two cells beside the meeting face in the same frame. The fix for three lanes (holding the boundary rows) is not built.
      - ``+test=workload`` for two lanes; open for three lanes (listed)
+
+Findings during design
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A wall ghost has zero slope while the end cell's velocity slope does not, so the wall face carries mass: 7.2e-5 of a runner's mass over 300 steps, the same in the double-precision solver.
+     - minor
+     - None yet. The zero-slope ghost is the plan's rule. Mirroring the end cell's half-slopes into a wall ghost would close the wall to rounding.
+     - ``model/check_mass.py`` balances each runner's mass against its wall-face flux and holds the rest to rounding
+   * - D2
+     - With three lanes no modulo schedule was found within 32 FMA, 32 adder and 10 shared slots and 32 register entries: one shared-slot conflict remains on the contact speed with the register file full.
+     - serious
+     - None yet. LANES = 3 does not build; 1 and 2 do.
+     - ``model/schedule.py --check --lanes 3`` (fails, listed)
+   * - D3
+     - The top's spine overflows in global routing by 13,000 to 18,000 tracks, mostly from six 33-bit wave-speed buses running to the west column.
+     - serious
+     - Wave speeds merged in the spine stations, one maximum and six valid bits a hop.
+     - The top's global-route overflow (run after the fix)

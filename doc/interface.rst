@@ -178,7 +178,7 @@ Chip to host:
      - none
      - the run stopped; immediate bits [5:0] are the tiles' error flags and bit 8 a CFL error
 
-A packet whose type is unknown, or whose length field disagrees with its ``last``, is dropped up to its ``last`` beat and counted in the top's status register.
+A packet whose type is unknown, or whose length field disagrees with its ``last``, is dropped up to its ``last`` beat and counted in the top's status register. A row read is the exception: its count field gives the rows to send back, and the packet itself is the header alone.
 
 Top registers (target 14)
 -------------------------
