@@ -33,7 +33,7 @@ The top ``fvs_top`` wraps the six tiles with the logic of the west column: the h
    * - CFL reduction
      - ``cfl_reduce``, ``top_srt_divide``, ``top_srt_step``, ``top_speed_key``
      - core
-     - running maximum, division, cap, dt to the tiles
+     - running maximum, division, cap, dt to the spine
    * - sequencer
      - ``step_seq``
      - core
@@ -45,7 +45,7 @@ The top ``fvs_top`` wraps the six tiles with the logic of the west column: the h
    * - spine
      - ``top_bus_arbiter``, ``spine_station``
      - core
-     - bus into the tiles, OR chain out of them
+     - bus, run signals and reset out to the tiles, OR chain and wave-speed maximum back
 
 Host link
 ---------
@@ -59,11 +59,11 @@ The output arbiter takes packets whole, in the order end states, error, BIST res
 Resets
 ------
 
-Each reset pin is synchronized in its own domain and in the other one, so each domain has two synchronized resets. A side is held while either of its resets is asserted.
+Each reset pin is synchronized in its own domain and in the other one, so each domain has two synchronized resets. A side is held while either of its resets is asserted. Each synchronized reset is registered once more before it fans out. In test mode the synchronizers pass the pin, and synthesis may build that bypass in a form which still passes the pin when ``test_mode`` is 0. The pin's delay bound from the port then reaches only these four registers, not the logic behind them.
 
 - Held sides take no beat, offer none, and keep their FIFO pointers at zero.
 - A FIFO side clears its pointer only once it also sees the other side held, through one more synchronizer. The pointer that the other side samples therefore never jumps while that side is running.
-- A core reset resets every core register, so nothing stays in flight. The tiles take it through one register each, alike for all six, so their slot counts start together. A link reset leaves the tiles, the run and the configuration alone.
+- A core reset resets every core register, so nothing stays in flight. It travels east through one register in each station, which also resets that station. The tiles of columns 0 and 1 take it through two and one more registers, so all six tiles leave reset in the same cycle and their slot counts start together. In test mode the pin drives the tiles' resets directly. A link reset leaves the tiles, the run and the configuration alone.
 - The link side keeps each stream's packet state through a core reset. If the host was inside an input packet, its remaining beats are thrown away through the next ``last``. If an output packet was cut, one beat of zeros with ``last`` set closes it.
 - A link reset makes the decoder give up a packet whose payload it still waits for, and makes the arbiter drop the rest of the packet it was sending, so output restarts at a header. A packet that the output FIFO held is lost as well, so a link reset can cost two packets.
 - The decoder's answers and the end states that were not yet sent wait while the link is held, and a run goes on, held at the next step's second stage if its end states cannot leave.
@@ -71,13 +71,13 @@ Each reset pin is synchronized in its own domain and in the other one, so each d
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A synchronizer of two stages passes a pin change after more than one and at most three cycles of its clock, allowing one for metastability. From a pin falling at time 0, with T\ :sub:`c` = 0.952 ns and T\ :sub:`l` = 2.0 ns:
+A synchronizer of two stages passes a pin change after more than one and at most three cycles of its clock, allowing one for metastability, and the register behind it adds one more. From a pin falling at time 0, with T\ :sub:`c` = 0.952 ns and T\ :sub:`l` = 2.0 ns:
 
-- The far side is held by 3 T\ :sub:`l` = 6.0 ns (core reset) or 3 T\ :sub:`c` (link reset). Each hold crosses back through its own register and a synchronizer, so each side sees the other held by 4 T\ :sub:`c` + 3 T\ :sub:`l` = 9.8 ns or 4 T\ :sub:`l` + 3 T\ :sub:`c` = 10.9 ns.
-- Both pointers are zero one cycle later, by 11.8 ns.
-- The zero pointers must pass the other side's pointer synchronizers, 3 T\ :sub:`l` or 3 T\ :sub:`c`, before that side leaves its hold, which it does no earlier than one cycle after the pin rises. The link side binds: 11.8 + 6.0 - 2.0 = 15.8 ns.
+- The far side is held by 4 T\ :sub:`l` = 8.0 ns (core reset) or 4 T\ :sub:`c` (link reset). Each hold crosses back through its own register and a synchronizer, so each side sees the other held by 5 T\ :sub:`c` + 3 T\ :sub:`l` = 10.8 ns or 5 T\ :sub:`l` + 3 T\ :sub:`c` = 12.9 ns.
+- Both pointers are zero one cycle later, by 13.8 ns.
+- The zero pointers must pass the other side's pointer synchronizers, 3 T\ :sub:`l` or 3 T\ :sub:`c`, before that side leaves its hold, which it does no earlier than two cycles after the pin rises. The link side binds: 13.8 + 6.0 - 4.0 = 15.8 ns.
 
-The reset pipeline to the tiles (synchronizer, our register, the tile's register) and the clock gates' one cycle of latency delay the tiles' reset by at most 6 core cycles at both ends, so the tiles see nearly the full length, far more than the few cycles their gated registers need.
+The reset pipeline to the tiles (synchronizer, the register behind it, three station registers, the tile's register) and the clock gates' one cycle of latency delay the tiles' reset by at most 9 core cycles at both ends, so the tiles see nearly the full length, far more than the few cycles their gated registers need.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,9 @@ Boundary buffer
 
 Boundary packets fill two banks in turn, so the packet of step n + 1 loads while step n runs. The buffer has three readers, and each counts the banks it has finished with: the sequencer, which issues step n's first stage only once bank n is loaded, the ghost exchange and the CFL reduction. A bank is free again when all three have moved past it, and a third packet waits in the decoder until then. The banks form a plain queue across runs: packets sent before a start serve steps 0 and 1.
 
-While a bank loads, it keeps the largest wave speed (word 3) over the ends whose ``GHOST_SRC`` kind is host, as an order key, for the reduction.
+While a bank loads, it keeps the largest wave speed (word 3) over the ends whose ``GHOST_SRC`` kind is host, as an order key, for the reduction. Each beat's key is registered before it joins the maximum, so a bank counts as loaded one cycle after its last beat. The decoder needs four cycles at least before the next packet's first beat, so the bank in use never changes under it.
+
+After an error stop no bank is read again before a core reset, and a run started meanwhile ends at once. From the stop on, the decoder therefore reads a boundary packet through its last beat and throws it away, so that the banks never back up the input and a read of ``STATUS`` behind them is answered. Such a packet does not count as dropped. The reference model keeps these packets queued, but since its runs also end at once while an error flag is set, the outputs are the same.
 
 Ghost exchange
 --------------
@@ -178,7 +180,11 @@ The words of every end after a step's second stage go to a single end-state buff
 CFL reduction
 -------------
 
-Reduction r gives dt(r): reduction 0 takes the tiles' speed-pass speeds, reduction n + 1 those of step n, and each takes the host ghost speeds of bank r. The reduction of the last step's speeds only collects them, and the run ends after it. A tile's ``cfl_valid`` is taken as one pulse for each step. Speeds are compared as order keys, with NaN above every number, and the running value starts at +0, so that the maximum is never below +0, as the model's is.
+Reduction r gives dt(r): reduction 0 takes the tiles' speed-pass speeds, reduction n + 1 those of step n, and each takes the host ghost speeds of bank r. The reduction of the last step's speeds only collects them, and the run ends after it. A tile's ``cfl_valid`` is taken as one pulse for each step.
+
+The spine stations merge the tiles' speeds on their way west. Each station registers the largest of its two tiles' new speeds and the word from the station to its east, and adds its tiles' bits to a valid bit for each tile. A tile's speed is a maximum of magnitudes, so its sign bit is clear. For such words the unsigned order of the integers is the FP32 order, with +0 lowest and every NaN above +inf, so the stations compare them as integers and drop bit 31. A column without a new speed sends +0.
+
+``cfl_reduce`` keeps the running maximum of the merged word, the bank's host speed and its own value, which starts at +0 as the model's maximum does. The host speed comes from the boundary buffer as an order key. A key of +0 or above carries the word in its low 31 bits (a NaN key gives a NaN word), and a lower key becomes +0, since it cannot raise the maximum. Counted on the far column (tiles 2 and 5):
 
 .. list-table::
    :header-rows: 1
@@ -188,28 +194,32 @@ Reduction r gives dt(r): reduction 0 takes the tiles' speed-pass speeds, reducti
    * - 0
      - the last tile's wave-speed port register
    * - 1
-     - top input registers of the six speeds and the bank's host speed
+     - station 2: the larger of tiles 2 and 5, valid bits
    * - 2
-     - running maximum, by all-pairs comparison of eight keys (six speeds, host speed, running value)
+     - station 1: with tiles 1 and 4
    * - 3
-     - division set-up: special cases, exponent, divisor bounds and multiples
-   * - 4 to 10
-     - seven radix-16 steps, each two radix-4 digits with the second selected for all five first digits
-   * - 11
-     - sign of the final residual
-   * - 12
-     - quotient, corrected by the residual's sign and truncated to 24 bits
+     - station 0: with tiles 0 and 3, in the west column, beside the host speed taken one cycle earlier
+   * - 4
+     - running maximum of three words, all pairs compared at once, and the start of the division
+   * - 5
+     - division set-up: special cases, exponent, divisor bounds and multiples, the digits of the first iteration
+   * - 6 to 12
+     - seven radix-16 iterations of two radix-4 digits, each selecting the digits of the next at its end, the last of them also rounding both candidate quotients
    * - 13
-     - cap with ``DT_MAX``, error test, output register to the tiles
-   * - 14
-     - every tile's dt input register
+     - the residual's sign picks a candidate, cap with ``DT_MAX``, error test, output register
+   * - 14 to 16
+     - stations 0, 1 and 2
+   * - 17
+     - the dt input registers of tiles 2 and 5 (those of the nearer columns one and two cycles earlier)
 
-The division is SRT with digits -2 to 2 on a carry-save residual. The digit is selected from a four-fraction-bit estimate against bounds chosen for each eighth of the divisor range, which keep the residual within two thirds of the divisor. 28 quotient bits leave at least 25 significant ones, and truncation after the sign correction rounds toward zero. Results below 2^-126 become zero and those of 2^128 or more infinity, as the specification's Arithmetic section says. The path is 14 cycles against the specification's limit of 17, and an assertion in ``cfl_reduce`` checks the bound on every dt, counted from the later of the last speed and the host speeds.
+The division is SRT with digits -2 to 2 on a carry-save residual. The digit is selected from a four-fraction-bit estimate against bounds chosen for each eighth of the divisor range, which keep the residual within two thirds of the divisor. The digits of an iteration are selected at the end of the one before, the second for each of the five first digits that may come, so every iteration starts from registered digits. The quotient and the quotient less one unit are formed on the fly from the digits, and both are rounded with the last digits, so the sign of the final residual only picks one of them. 28 quotient bits leave at least 25 significant ones, and truncation after the sign correction rounds toward zero. Results below 2^-126 become zero and those of 2^128 or more infinity, as the specification's Arithmetic section says. ``DT_MAX``'s order key and tests are registered, so a write of ``DT_MAX`` takes effect one cycle later.
+
+The path is 17 cycles, the specification's limit. An assertion in ``cfl_reduce`` checks the bound on every dt. It counts from the later of the last merged word and the host speed at its input, and adds the three station stages each way and the tile's register.
 
 Sequencer
 ---------
 
-On a start the sequencer writes ``SPEED`` in every tile, then waits for every tile's speed pass to end, for dt(0), and for step 0's host ghosts. It issues the two stages of step 0, and then each further stage as soon as no tile would hold more than two: a step's first stage once its boundary values are in, a step's second stage once the previous step's end states have left. Each dt goes to the tiles as soon as it is computed. The run ends with ``sched_done`` when every step has completed, its end states have left and the last reduction has collected its speeds.
+A start is taken one cycle after its conditions hold, because it clears the run state of three units and is registered for that. The conditions cannot fall back meanwhile, since a pending start keeps new tile accesses and BIST out. On a start the sequencer writes ``SPEED`` in every tile, then waits for every tile's speed pass to end, for dt(0), and for step 0's host ghosts. It issues the two stages of step 0, and then each further stage as soon as no tile would hold more than two: a step's first stage once its boundary values are in, a step's second stage once the previous step's end states have left. Each dt goes to the tiles as soon as it is computed. The run ends with ``sched_done`` when every step has completed, its end states have left and the last reduction has collected its speeds.
 
 Errors
 ~~~~~~
@@ -221,12 +231,14 @@ The reference model finishes a step before it looks at the error flags, loads dt
 - Once the completed steps' end states have left and every stage that can still finish has finished, the sequencer waits 128 cycles for late flags, sends the error packet with the flags as they stand, and pulses ``sched_done``.
 - A run started while an error flag is set sends the error packet and ends at once.
 
-A tile can be left inside a stage after an error, and the boundary banks and ghost versions keep what the stopped run left in them, so the host applies a core reset before the next run.
+A tile can be left inside a stage after an error, and the boundary banks and ghost versions keep what the stopped run left in them, so the host applies a core reset before the next run. Boundary packets that come before that reset are read and thrown away (see Boundary buffer).
 
 Spine
 -----
 
-The bus into the tiles leaves a register in the west column and is registered again at each station before it reaches the column's two tiles and the next station. The bus out is an OR chain: station c registers tile c, tile c + 3 and station c + 1. A tile drives zeros outside its slot, so the OR needs no gating. Tile t drives in cycles t modulo 8, so its words reach the west column in these slots, all different:
+The bus into the tiles leaves a register in the west column and is registered again at each station before it reaches the column's two tiles and the next station. The run signals (``step_go``, ``step_stage``, ``step_parity``, ``step_dt_valid`` and ``step_dt``) pass the same registers, so a tile in column c sees them c + 1 cycles after the west column sent them, go and dt alike and in the order they were sent. The core reset takes the same way (see Resets), and the tiles' speeds come back merged (see CFL reduction). The tiles' done, error and BIST signals go straight to the west column.
+
+The bus out is an OR chain: station c registers tile c, tile c + 3 and station c + 1. A tile drives zeros outside its slot, so the OR needs no gating. Tile t drives in cycles t modulo 8, so its words reach the west column in these slots, all different:
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +263,59 @@ Each station asserts that at most one of its three inputs is valid in any cycle.
 Test and clock gating
 ---------------------
 
-Scan chains 0 to 3 run through the tiles in order, tile 0 first. Chains 4 and 5 hold the top's own flops and are stitched in layout, so ``scan_out[5:4]`` is tied low in the RTL. Every clock gate takes ``scan_en`` as its test enable. We gate the FIFO entries, the boundary bank entries, the ghost source words, the end-state buffer and the divider, all of which load rarely or idle for most of a step.
+Scan chains 0 to 3 run through the tiles in order, tile 0 first. Chains 4 and 5 hold the top's own flops and are stitched in layout, so ``scan_out[5:4]`` is tied low in the RTL. Every clock gate takes ``scan_en`` as its test enable. We gate the FIFO entries, the boundary bank entries, the ghost source words, the end-state buffer and the divider's set-up and iteration registers, all of which load rarely or idle for most of a step.
+
+Clock domain crossings
+----------------------
+
+The top has two clocks, ``core_clk`` and ``link_clk``, and two reset pins. Everything that crosses between them is listed below, as the sign-off's crossing check wants it in the top's configuration:
+
+- the Gray pointers of both host FIFOs, each into a two-stage synchronizer of the other clock
+- the hold handshake of each FIFO side, a register (``write_hold_q``, ``read_hold_q``) into a two-stage synchronizer of the other side
+- the FIFO words, which the other side reads only behind the synchronized write pointer
+- both reset pins, each into a two-stage synchronizer in each clock domain.
+
+In the shift mode ``test_mode`` is 1 and the synchronizers pass the pins straight to the resets, so the reset entry holds for the functional mode only, and the shift mode has an entry of its own.
+
+.. code-block:: toml
+
+   [[crossing]]
+   scheme = "reset"
+   from = ["core_rst_n", "link_rst_n"]
+   modes = ["func"]
+   reason = "reset pins into two-stage reset synchronizers in both clock domains"
+
+   [[crossing]]
+   scheme = "other"
+   from = ["core_rst_n", "link_rst_n"]
+   modes = ["shift"]
+   reason = "test mode bypasses the reset synchronizers, so the pins drive the resets directly"
+
+   [[crossing]]
+   scheme = "synchroniser"
+   from = ["u_host_rx.u_fifo.write_gray", "u_host_tx.u_fifo.read_gray"]
+   reason = "Gray pointers from link_clk into two-stage synchronizers on core_clk"
+
+   [[crossing]]
+   scheme = "synchroniser"
+   from = ["u_host_rx.u_fifo.read_gray", "u_host_tx.u_fifo.write_gray"]
+   reason = "Gray pointers from core_clk into two-stage synchronizers on link_clk"
+
+   [[crossing]]
+   scheme = "synchroniser"
+   from = ["u_host_rx.u_fifo.write_hold_q", "u_host_rx.u_fifo.read_hold_q",
+           "u_host_tx.u_fifo.write_hold_q", "u_host_tx.u_fifo.read_hold_q"]
+   reason = "hold handshake of the FIFO sides, one register into a two-stage synchronizer"
+
+   [[crossing]]
+   scheme = "qualified"
+   from = ["u_host_rx.u_fifo.g_entry*.word*", "u_host_tx.u_fifo.g_entry*.word*"]
+   reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
 
 Verification
 ------------
 
-``tests/top/run.py`` builds the unit tests with Verilator and runs one of them again in the second simulator. With ``--planted`` it also checks that each planted fault makes a test fail.
+``tests/top/run.py`` builds the unit tests with Verilator and runs one of them again in the second simulator. With ``--planted`` it also checks that each planted fault makes a test fail, and ``--build`` moves the builds and logs out of ``build/top``.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +324,9 @@ Verification
      - Covers
    * - ``link_tb``
      - both FIFOs and the arbiter, looped back in the core domain, under random gaps and stalls, with core, link and both resets of the minimum length at random phases and from a random start state. It checks packet framing, the closing beat and the ports held in reset
+   * - ``station_tb``
+     - the station's maximum against FP32 compares: every pair of +0, +inf, the canonical NaN, the largest and smallest normals, denormals and a NaN of another payload, on each two of the three inputs, stale speeds without their valid bit, and 20,000 random cycles, with the valid bits checked as well
    * - ``cfl_tb``
-     - 3,000 reductions against vectors that ``tests/top/cfl_vectors.py`` draws from the reference model, special values included, with the 13 cycles from the last speed to ``dt_valid`` checked on every one
+     - the three stations and ``cfl_reduce`` together, with 3,000 reductions against vectors that ``tests/top/cfl_vectors.py`` draws from the reference model, special values included (tile speeds only of the kinds a tile sends). It checks dt and the CFL error bit for bit, and on every reduction the exact cycle in which dt reaches the far tiles, 17 cycles after the last tile speed at most
 
-The whole top was run against a behavioural stand-in of the tile, with runs, partner and host ghosts, both error kinds, BIST, dropped packets and resets in mid-run. The stand-in is not part of the repository, so those runs are not repeated here. The top-level testbench covers the same ground with the real tile.
+``tests/bench/run.py`` runs the whole top with the real tile in the top-level testbench.

@@ -30,7 +30,10 @@ module bnd_buffer (
 
   // BANK COUNTS
   // Each reader keeps its own count of banks taken, modulo 4; a bank is free again once every
-  // reader has moved past it, and at most two banks are ever loaded ahead of a reader.
+  // reader has moved past it, and at most two banks are ever loaded ahead of a reader. A bank
+  // counts as loaded a cycle after its last beat, once its speed maximum is complete. The
+  // decoder needs four cycles at least before the next packet's first beat.
+  logic       commit_q;
   logic [1:0] loaded;
   logic [1:0] step_count;
   logic [1:0] ghost_count;
@@ -50,13 +53,15 @@ module bnd_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      commit_q <= 1'b0;
       loaded <= 2'd0;
       step_count <= 2'd0;
       ghost_count <= 2'd0;
       speed_count <= 2'd0;
     end
     else begin
-      if (load_commit) begin
+      commit_q <= load_commit;
+      if (commit_q) begin
         loaded <= loaded + 2'd1;
       end
       if (step_take) begin
@@ -98,10 +103,16 @@ module bnd_buffer (
   assign ghost_word = words[ghost_count[0]][ghost_index];
 
   // HOST SPEED MAXIMUM
+  // A beat's key is registered first. The packet's maximum runs in a register of its own, which
+  // every beat also copies to its bank, so that no bank is chosen on the way to the compare.
   logic [31:0] beat_key;
-  logic [31:0] bank_key [2];
-  logic [31:0] running_key;
+  logic        key_valid;
+  logic        key_first;
+  logic        key_bank;
+  logic [31:0] key_q;
+  logic [31:0] packet_key;
   logic [31:0] next_key;
+  logic [31:0] bank_key [2];
 
   top_speed_key u_key (
     .valid(host_end[load_index]),
@@ -109,12 +120,32 @@ module bnd_buffer (
     .key  (beat_key)
   );
 
-  assign running_key = (load_index == 5'd0) ? 32'd0 : bank_key[loaded[0]];
-  assign next_key = (beat_key > running_key) ? beat_key : running_key;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_valid <= 1'b0;
+    end
+    else begin
+      key_valid <= load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_first <= load_index == 5'd0;
+    key_bank <= loaded[0];
+    key_q <= beat_key;
+  end
+
+  assign next_key = (key_first | (key_q > packet_key)) ? key_q : packet_key;
+
+  always_ff @(posedge clk) begin
+    if (key_valid) begin
+      packet_key <= next_key;
+    end
+  end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_speed
     always_ff @(posedge clk) begin
-      if (load_valid & (loaded[0] == 1'(bank))) begin
+      if (key_valid & (key_bank == 1'(bank))) begin
         bank_key[bank] <= next_key;
       end
     end

@@ -1,5 +1,7 @@
 // CFL reduction: largest wave speed of the six tiles and the host ghosts, then dt for every tile.
-module cfl_reduce (
+module cfl_reduce #(
+  parameter int STATIONS = 3                 // spine stations between a tile and this unit
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -10,9 +12,9 @@ module cfl_reduce (
   input  logic             enable,           // no error has stopped the run
   input  logic [15:0]      steps,
 
-  // TILE WAVE SPEEDS
-  input  logic [5:0]       wave_valid,
-  input  logic [5:0][31:0] wave,
+  // TILE WAVE SPEEDS, merged by the spine stations
+  input  logic [5:0]       wave_valid,       // tiles whose speed is in wave
+  input  logic [30:0]      wave,             // FP32 word with a clear sign, compared as an integer
 
   // HOST GHOST SPEEDS
   input  logic             speed_ready,
@@ -24,35 +26,30 @@ module cfl_reduce (
   input  logic [31:0]      dt_max,
 
   // TIME STEP
-  output logic             dt_valid,         // to every tile's dt input register
+  output logic             dt_valid,         // to the first spine station
   output logic [31:0]      dt,
   output logic             dt_error,         // CFL error, with dt_valid
   output logic             final_collected   // the last step's speeds have come in
 );
 
   localparam int LIMIT = 17;                 // cycles from the last speed to the tiles' dt registers
-  localparam logic [31:0] KEY_ZERO = 32'h8000_0000;
 
-  // INPUT REGISTERS, cycle 1
-  logic [5:0]       wave_valid_q;
-  logic [5:0][31:0] wave_q;
-  logic             speed_valid_q;
-  logic [31:0]      speed_key_q;
+  // HOST SPEED REGISTER
+  // The host speeds come as an order key. Keys of +0 and above carry bit 31, and their low bits
+  // are then the word itself, or a NaN for the NaN key. Lower keys cannot raise the maximum,
+  // which starts at +0, and become +0 here.
+  logic        speed_valid_q;
+  logic [30:0] speed_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wave_valid_q <= 6'd0;
       speed_valid_q <= 1'b0;
+      speed_word <= 31'd0;
     end
     else begin
-      wave_valid_q <= wave_valid;
       speed_valid_q <= speed_take;
+      speed_word <= (speed_take & speed_key[31]) ? speed_key[30:0] : 31'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    wave_q <= wave;
-    speed_key_q <= speed_key;
   end
 
   // REDUCTION STATE
@@ -62,51 +59,33 @@ module cfl_reduce (
   logic [5:0]  collected;
   logic        speed_in;
   logic        need_speed;
-  logic [31:0] largest;
+  logic [30:0] largest;
   logic        launch;
 
   assign need_speed = reduction < {1'b0, steps};
   assign final_collected = reduction > {1'b0, steps};
   assign speed_take = run_active & need_speed & ~speed_in & ~speed_valid_q & speed_ready;
 
-  // RUNNING MAXIMUM, cycle 2
-  // All pairs are compared at once and the winner is picked by an AND-OR, which is shallower
-  // than a tree of three compare-and-select levels. Ties go to the lower index.
-  logic [7:0][31:0] candidates;
-  logic [7:0][7:0]  above;           // above[i][j]: candidate i wins against candidate j
-  logic [7:0]       winner;
-  logic [31:0]      largest_next;
+  // RUNNING MAXIMUM
+  // The three words are compared as integers, as the stations do, and all pairs at once.
+  logic        wave_over_speed;
+  logic        wave_over_largest;
+  logic        speed_over_largest;
+  logic [30:0] largest_next;
 
-  for (genvar tile = 0; tile < 6; tile++) begin : g_key
-    top_speed_key u_key (
-      .valid(wave_valid_q[tile]),
-      .value(wave_q[tile]),
-      .key  (candidates[tile])
-    );
-  end
-
-  assign candidates[6] = speed_valid_q ? speed_key_q : 32'd0;
-  assign candidates[7] = largest;
-
-  for (genvar first = 0; first < 8; first++) begin : g_row
-    for (genvar second = 0; second < 8; second++) begin : g_column
-      if (first < second) begin : g_compare
-        assign above[first][second] = candidates[first] >= candidates[second];
-      end
-      else if (first > second) begin : g_mirror
-        assign above[first][second] = ~above[second][first];
-      end
-      else begin : g_self
-        assign above[first][second] = 1'b1;
-      end
-    end
-    assign winner[first] = &above[first];
-  end
+  assign wave_over_speed = wave >= speed_word;
+  assign wave_over_largest = wave >= largest;
+  assign speed_over_largest = speed_word >= largest;
 
   always_comb begin
-    largest_next = 32'd0;
-    for (int index = 0; index < 8; index++) begin
-      largest_next = largest_next | (winner[index] ? candidates[index] : 32'd0);
+    if (wave_over_speed & wave_over_largest) begin
+      largest_next = wave;
+    end
+    else if (~wave_over_speed & speed_over_largest) begin
+      largest_next = speed_word;
+    end
+    else begin
+      largest_next = largest;
     end
   end
 
@@ -115,7 +94,7 @@ module cfl_reduce (
   logic       complete;
   logic       clear;
 
-  assign collected_next = collected | wave_valid_q;
+  assign collected_next = collected | wave_valid;
   assign speed_in_next = speed_in | speed_valid_q;
   assign complete = run_active & ~launch & (&collected_next) & (speed_in_next | ~need_speed);
   assign clear = launch | (complete & ~need_speed);
@@ -133,7 +112,7 @@ module cfl_reduce (
     if (!rst_n | run_start | clear) begin
       collected <= 6'd0;
       speed_in <= 1'b0;
-      largest <= KEY_ZERO;
+      largest <= 31'd0;
     end
     else begin
       collected <= collected_next;
@@ -151,73 +130,90 @@ module cfl_reduce (
     end
   end
 
-  // DIVISION, cycles 3 to 12
-  // The running maximum starts at +0, so its key always has the top bit set and the word is the
-  // key's low 31 bits.
+  // DIVISION
   logic        quotient_done;
-  logic [31:0] quotient;
+  logic [31:0] quotient_high;
+  logic [31:0] quotient_low;
+  logic        use_low;
   logic        divisor_bad;
 
   top_srt_divide u_divide (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .start      (launch),
-    .dividend   (cfl_dx),
-    .divisor    ({1'b0, largest[30:0]}),
-    .done       (quotient_done),
-    .quotient   (quotient),
-    .divisor_bad(divisor_bad)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .start        (launch),
+    .dividend     (cfl_dx),
+    .divisor      ({1'b0, largest}),
+    .done         (quotient_done),
+    .quotient_high(quotient_high),
+    .quotient_low (quotient_low),
+    .use_low      (use_low),
+    .divisor_bad  (divisor_bad)
   );
 
-  // CAP AND OUTPUT REGISTER, cycle 13
-  logic [31:0] quotient_key;
+  // CAP
+  // DT_MAX is configuration, so its key and tests are registered ahead of their use. A denormal
+  // cap is read as a zero of its sign.
+  logic [31:0] cap_key_next;
   logic [31:0] cap_key;
   logic        cap_nan;
-  logic        quotient_nan;
-  logic        cap_smaller;
   logic        cap_bad;
-  logic        quotient_bad;
-  logic [31:0] dt_next;
-  logic        dt_bad;
-
-  top_speed_key u_quotient_key (
-    .valid(1'b1),
-    .value(quotient),
-    .key  (quotient_key)
-  );
+  logic [31:0] cap_word;
 
   top_speed_key u_cap_key (
     .valid(1'b1),
     .value(dt_max),
-    .key  (cap_key)
+    .key  (cap_key_next)
   );
 
-  assign cap_nan = cap_key == 32'hffff_ffff;
-  assign quotient_nan = quotient_key == 32'hffff_ffff;
-  assign cap_smaller = cap_key < quotient_key;
-
-  // The quotient is already canonical; a denormal cap is read as a zero of its sign.
-  always_comb begin
-    if (cap_nan | quotient_nan) begin
-      dt_next = 32'h7fc0_0000;
-    end
-    else if (!cap_smaller) begin
-      dt_next = quotient;
-    end
-    else if (dt_max[30:23] == 8'd0) begin
-      dt_next = {dt_max[31], 31'd0};
-    end
-    else begin
-      dt_next = dt_max;
-    end
+  always_ff @(posedge clk) begin
+    cap_key <= cap_key_next;
+    cap_nan <= cap_key_next == 32'hffff_ffff;
+    cap_bad <= (dt_max[30:23] == 8'd0) | (dt_max[30:23] == 8'hff);
+    cap_word <= (dt_max[30:23] == 8'd0) ? {dt_max[31], 31'd0} : dt_max;
   end
 
-  // A zero or non-finite dt, or a NaN, infinite or zero maximum speed, is a CFL error. The test of
-  // dt is made on both candidates ahead of the compare that picks one.
-  assign cap_bad = (dt_max[30:23] == 8'd0) | (dt_max[30:23] == 8'hff);
-  assign quotient_bad = (quotient[30:23] == 8'd0) | (quotient[30:23] == 8'hff);
-  assign dt_bad = divisor_bad | cap_nan | quotient_nan | (cap_smaller ? cap_bad : quotient_bad);
+  // OUTPUT REGISTER
+  // Both rounded quotients are capped side by side, and the residual's sign picks one last.
+  logic [1:0][31:0] capped_dt;
+  logic [1:0]       capped_bad;
+
+  for (genvar candidate = 0; candidate < 2; candidate++) begin : g_cap
+    logic [31:0] quotient;
+    logic [31:0] quotient_key;
+    logic        quotient_nan;
+    logic        quotient_bad;
+    logic        cap_smaller;
+    logic [31:0] result;
+
+    assign quotient = (candidate == 0) ? quotient_high : quotient_low;
+
+    // The quotient is canonical, so its key needs no case for denormals, and the top fraction
+    // bit tells a NaN from an infinity.
+    assign quotient_nan = &quotient[30:22];
+    assign quotient_key = {~quotient[31], quotient[30:0] ^ {31{quotient[31]}}};
+    assign cap_smaller = cap_key < quotient_key;
+
+    // The quotient is already canonical.
+    always_comb begin
+      if (cap_nan | quotient_nan) begin
+        result = 32'h7fc0_0000;
+      end
+      else if (!cap_smaller) begin
+        result = quotient;
+      end
+      else begin
+        result = cap_word;
+      end
+    end
+
+    assign capped_dt[candidate] = result;
+
+    // A zero or non-finite dt, or a NaN, infinite or zero maximum speed, is a CFL error. The
+    // test of dt is made on both candidates ahead of the compare that picks one.
+    assign quotient_bad = (quotient[30:23] == 8'd0) | (quotient[30:23] == 8'hff);
+    assign capped_bad[candidate] = divisor_bad | cap_nan | quotient_nan | (cap_smaller ? cap_bad : quotient_bad);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,14 +226,14 @@ module cfl_reduce (
 
   always_ff @(posedge clk) begin
     if (quotient_done) begin
-      dt <= dt_next;
-      dt_error <= dt_bad;
+      dt <= use_low ? capped_dt[1] : capped_dt[0];
+      dt_error <= use_low ? capped_bad[1] : capped_bad[0];
     end
   end
 
   // LATENCY CHECK
-  // Counts from the cycle after the last speed or the host speeds arrived (cycle 1) to dt_valid,
-  // which the tiles register one cycle later.
+  // Counts from the cycle after the last speed or the host speeds reached this unit to dt_valid.
+  // The stations add their stages both ways, and the tile registers dt once more.
   logic [4:0] latency;
 
   always_ff @(posedge clk) begin
@@ -255,7 +251,8 @@ module cfl_reduce (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dt_valid |-> (latency + 5'd1 <= 5'(LIMIT - 1)))
-  else $error("dt reached the tiles %0d cycles after the last wave speed, limit %0d", latency + 5'd2, LIMIT);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dt_valid |-> (latency + 5'(2 * STATIONS + 1) <= 5'(LIMIT)))
+  else $error("dt reached the tiles %0d cycles after the last wave speed, limit %0d", latency + 5'(2 * STATIONS + 1),
+              LIMIT);
 
 endmodule

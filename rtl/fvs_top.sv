@@ -34,49 +34,56 @@ module fvs_top (
   // RESETS
   // Each reset is synchronized in its own domain and, to hold the FIFOs and the packet framing,
   // in the other one too.
-  logic core_reset_n;        // core reset in core_clk
-  logic link_reset_n;        // link reset in link_clk
-  logic core_link_reset_n;   // link reset in core_clk
-  logic link_core_reset_n;   // core reset in link_clk
+  logic core_sync_n;
+  logic link_sync_n;
+  logic core_link_sync_n;
+  logic link_core_sync_n;
 
   reset_sync u_core_reset (
     .clk      (core_clk),
     .rst_pin_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_n    (core_reset_n)
+    .rst_n    (core_sync_n)
   );
 
   reset_sync u_link_reset (
     .clk      (link_clk),
     .rst_pin_n(link_rst_n),
     .test_mode(test_mode),
-    .rst_n    (link_reset_n)
+    .rst_n    (link_sync_n)
   );
 
   reset_sync u_link_reset_core (
     .clk      (core_clk),
     .rst_pin_n(link_rst_n),
     .test_mode(test_mode),
-    .rst_n    (core_link_reset_n)
+    .rst_n    (core_link_sync_n)
   );
 
   reset_sync u_core_reset_link (
     .clk      (link_clk),
     .rst_pin_n(core_rst_n),
     .test_mode(test_mode),
-    .rst_n    (link_core_reset_n)
+    .rst_n    (link_core_sync_n)
   );
 
-  // The tiles take the core reset from one register each, alike for all six so that their slot
-  // counts start together; in test mode the pin drives them.
-  logic [TILES-1:0] tile_reset_q;
-  logic [TILES-1:0] tile_reset_n;
+  // Each synchronized reset is registered once more before it fans out. The test-mode bypass
+  // of a synchronizer may be built in a form that still passes the pin when test_mode is 0,
+  // and the pin's delay bound from the port then reaches only these registers.
+  logic core_reset_n;        // core reset in core_clk
+  logic link_reset_n;        // link reset in link_clk
+  logic core_link_reset_n;   // link reset in core_clk
+  logic link_core_reset_n;   // core reset in link_clk
 
   always_ff @(posedge core_clk) begin
-    tile_reset_q <= {TILES{core_reset_n}};
+    core_reset_n <= core_sync_n;
+    core_link_reset_n <= core_link_sync_n;
   end
 
-  assign tile_reset_n = test_mode ? {TILES{core_rst_n}} : tile_reset_q;
+  always_ff @(posedge link_clk) begin
+    link_reset_n <= link_sync_n;
+    link_core_reset_n <= link_core_sync_n;
+  end
 
   // TILE PORTS
   logic [TILES-1:0]        tile_bus_in_valid;
@@ -94,6 +101,12 @@ module fvs_top (
   logic [TILES-1:0]        tile_bist_fail;
   logic [TILES-1:0][3:0]   tile_scan_in;
   logic [TILES-1:0][3:0]   tile_scan_out;
+  logic [TILES-1:0]        tile_reset_n;
+  logic [TILES-1:0]        tile_step_go;
+  logic [TILES-1:0]        tile_step_stage;
+  logic [TILES-1:0]        tile_step_parity;
+  logic [TILES-1:0]        tile_step_dt_valid;
+  logic [TILES-1:0][31:0]  tile_step_dt;
 
   logic        step_go;
   logic        step_stage;
@@ -207,57 +220,109 @@ module fvs_top (
   );
 
   // SPINE STATIONS
-  // Station c serves tile c below the spine and tile c + 3 above it.
-  logic [3:0]       station_in_valid;
-  logic [3:0][2:0]  station_in_tile;
-  logic [3:0][15:0] station_in_addr;
-  logic [3:0][63:0] station_in_data;
-  logic [3:0]       station_out_valid;
-  logic [3:0][7:0]  station_out_tag;
-  logic [3:0][63:0] station_out_data;
+  // Station c serves tile c below the spine and tile c + 3 above it. Each registers the bus, the
+  // run signals and the reset on their way east, and the OR chain and the wave speeds on their
+  // way west.
+  localparam int COLUMNS = 3;
+
+  logic [COLUMNS:0]        station_in_valid;
+  logic [COLUMNS:0][2:0]   station_in_tile;
+  logic [COLUMNS:0][15:0]  station_in_addr;
+  logic [COLUMNS:0][63:0]  station_in_data;
+  logic [COLUMNS:0]        station_out_valid;
+  logic [COLUMNS:0][7:0]   station_out_tag;
+  logic [COLUMNS:0][63:0]  station_out_data;
+  logic [COLUMNS:0]        station_reset_n;
+  logic [COLUMNS:0]        station_go;
+  logic [COLUMNS:0]        station_stage;
+  logic [COLUMNS:0]        station_parity;
+  logic [COLUMNS:0]        station_dt_valid;
+  logic [COLUMNS:0][31:0]  station_dt;
+  logic [COLUMNS:0][5:0]   station_wave_valid;
+  logic [COLUMNS:0][30:0]  station_wave;
+  logic [COLUMNS-1:0]      column_reset_n;
 
   assign station_in_valid[0] = west_bus_valid;
   assign station_in_tile[0] = west_bus_tile;
   assign station_in_addr[0] = west_bus_addr;
   assign station_in_data[0] = west_bus_data;
-  assign station_out_valid[3] = 1'b0;
-  assign station_out_tag[3] = 8'd0;
-  assign station_out_data[3] = 64'd0;
+  assign station_reset_n[0] = core_reset_n;
+  assign station_go[0] = step_go;
+  assign station_stage[0] = step_stage;
+  assign station_parity[0] = step_parity;
+  assign station_dt_valid[0] = step_dt_valid;
+  assign station_dt[0] = step_dt;
+  assign station_out_valid[COLUMNS] = 1'b0;
+  assign station_out_tag[COLUMNS] = 8'd0;
+  assign station_out_data[COLUMNS] = 64'd0;
+  assign station_wave_valid[COLUMNS] = 6'd0;
+  assign station_wave[COLUMNS] = 31'd0;
 
-  for (genvar column = 0; column < 3; column++) begin : g_station
-    spine_station u_station (
-      .clk           (core_clk),
-      .rst_n         (core_reset_n),
-      .west_in_valid (station_in_valid[column]),
-      .west_in_tile  (station_in_tile[column]),
-      .west_in_addr  (station_in_addr[column]),
-      .west_in_data  (station_in_data[column]),
-      .bus_in_valid  (station_in_valid[column+1]),
-      .bus_in_tile   (station_in_tile[column+1]),
-      .bus_in_addr   (station_in_addr[column+1]),
-      .bus_in_data   (station_in_data[column+1]),
-      .lower_valid   (tile_bus_out_valid[column]),
-      .lower_tag     (tile_bus_out_tag[column]),
-      .lower_data    (tile_bus_out_data[column]),
-      .upper_valid   (tile_bus_out_valid[column+3]),
-      .upper_tag     (tile_bus_out_tag[column+3]),
-      .upper_data    (tile_bus_out_data[column+3]),
-      .east_valid    (station_out_valid[column+1]),
-      .east_tag      (station_out_tag[column+1]),
-      .east_data     (station_out_data[column+1]),
-      .west_out_valid(station_out_valid[column]),
-      .west_out_tag  (station_out_tag[column]),
-      .west_out_data (station_out_data[column])
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_station
+    spine_station #(
+      .COLUMN (column),
+      .COLUMNS(COLUMNS)
+    ) u_station (
+      .clk             (core_clk),
+      .rst_pin_n       (core_rst_n),
+      .test_mode       (test_mode),
+      .west_reset_n    (station_reset_n[column]),
+      .east_reset_n    (station_reset_n[column+1]),
+      .tile_reset_n    (column_reset_n[column]),
+      .west_in_valid   (station_in_valid[column]),
+      .west_in_tile    (station_in_tile[column]),
+      .west_in_addr    (station_in_addr[column]),
+      .west_in_data    (station_in_data[column]),
+      .bus_in_valid    (station_in_valid[column+1]),
+      .bus_in_tile     (station_in_tile[column+1]),
+      .bus_in_addr     (station_in_addr[column+1]),
+      .bus_in_data     (station_in_data[column+1]),
+      .west_go         (station_go[column]),
+      .west_stage      (station_stage[column]),
+      .west_parity     (station_parity[column]),
+      .west_dt_valid   (station_dt_valid[column]),
+      .west_dt         (station_dt[column]),
+      .step_go         (station_go[column+1]),
+      .step_stage      (station_stage[column+1]),
+      .step_parity     (station_parity[column+1]),
+      .step_dt_valid   (station_dt_valid[column+1]),
+      .step_dt         (station_dt[column+1]),
+      .lower_valid     (tile_bus_out_valid[column]),
+      .lower_tag       (tile_bus_out_tag[column]),
+      .lower_data      (tile_bus_out_data[column]),
+      .upper_valid     (tile_bus_out_valid[column+COLUMNS]),
+      .upper_tag       (tile_bus_out_tag[column+COLUMNS]),
+      .upper_data      (tile_bus_out_data[column+COLUMNS]),
+      .east_valid      (station_out_valid[column+1]),
+      .east_tag        (station_out_tag[column+1]),
+      .east_data       (station_out_data[column+1]),
+      .west_out_valid  (station_out_valid[column]),
+      .west_out_tag    (station_out_tag[column]),
+      .west_out_data   (station_out_data[column]),
+      .lower_wave_valid(tile_cfl_valid[column]),
+      .lower_wave      (tile_cfl_wave[column]),
+      .upper_wave_valid(tile_cfl_valid[column+COLUMNS]),
+      .upper_wave      (tile_cfl_wave[column+COLUMNS]),
+      .east_wave_valid (station_wave_valid[column+1]),
+      .east_wave       (station_wave[column+1]),
+      .west_wave_valid (station_wave_valid[column]),
+      .west_wave       (station_wave[column])
     );
 
-    assign tile_bus_in_valid[column] = station_in_valid[column+1];
-    assign tile_bus_in_tile[column] = station_in_tile[column+1];
-    assign tile_bus_in_addr[column] = station_in_addr[column+1];
-    assign tile_bus_in_data[column] = station_in_data[column+1];
-    assign tile_bus_in_valid[column+3] = station_in_valid[column+1];
-    assign tile_bus_in_tile[column+3] = station_in_tile[column+1];
-    assign tile_bus_in_addr[column+3] = station_in_addr[column+1];
-    assign tile_bus_in_data[column+3] = station_in_data[column+1];
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      localparam int TILE = column + row * COLUMNS;
+
+      assign tile_bus_in_valid[TILE] = station_in_valid[column+1];
+      assign tile_bus_in_tile[TILE] = station_in_tile[column+1];
+      assign tile_bus_in_addr[TILE] = station_in_addr[column+1];
+      assign tile_bus_in_data[TILE] = station_in_data[column+1];
+      assign tile_reset_n[TILE] = column_reset_n[column];
+      assign tile_step_go[TILE] = station_go[column+1];
+      assign tile_step_stage[TILE] = station_stage[column+1];
+      assign tile_step_parity[TILE] = station_parity[column+1];
+      assign tile_step_dt_valid[TILE] = station_dt_valid[column+1];
+      assign tile_step_dt[TILE] = station_dt[column+1];
+    end
   end
 
   // SPINE BUS FROM THE TILES
@@ -334,6 +399,7 @@ module fvs_top (
   logic         start_pending;
   logic         bist_busy;
   logic         boundary_free;
+  logic         boundary_discard;
   logic         boundary_valid;
   logic [4:0]   boundary_index;
   logic [127:0] boundary_data;
@@ -342,42 +408,44 @@ module fvs_top (
   logic         bist_virus;
 
   assign tile_hold = run_active | start_pending | bist_busy;
+  assign boundary_discard = cfl_error | (|error_flags);
 
   pkt_decode u_decode (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .link_rst_n     (core_link_reset_n),
-    .beat_valid     (in_beat_valid),
-    .beat_data      (in_beat_data),
-    .beat_last      (in_beat_last),
-    .beat_ready     (in_beat_ready),
-    .tile_hold      (tile_hold),
-    .tile_quiet     (tile_quiet),
-    .top_write      (top_write),
-    .top_address    (top_address),
-    .top_value      (top_value),
-    .top_read_value (top_read_value),
-    .tile_write_done(tile_write_done),
-    .bus_request    (bus_request[REQUEST_DECODER]),
-    .bus_tile       (bus_request_tile[REQUEST_DECODER]),
-    .bus_addr       (bus_request_addr[REQUEST_DECODER]),
-    .bus_data       (bus_request_data[REQUEST_DECODER]),
-    .bus_grant      (bus_grant[REQUEST_DECODER]),
-    .spine_valid    (spine_valid),
-    .spine_tag      (spine_tag),
-    .spine_data     (spine_data),
-    .boundary_free  (boundary_free),
-    .boundary_valid (boundary_valid),
-    .boundary_index (boundary_index),
-    .boundary_data  (boundary_data),
-    .boundary_commit(boundary_commit),
-    .bist_start     (bist_request),
-    .bist_virus     (bist_virus),
-    .answer_valid   (packet_valid[SOURCE_ANSWER]),
-    .answer_data    (packet_data[SOURCE_ANSWER]),
-    .answer_last    (packet_last[SOURCE_ANSWER]),
-    .answer_ready   (packet_ready[SOURCE_ANSWER]),
-    .dropped        (dropped)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .link_rst_n      (core_link_reset_n),
+    .beat_valid      (in_beat_valid),
+    .beat_data       (in_beat_data),
+    .beat_last       (in_beat_last),
+    .beat_ready      (in_beat_ready),
+    .tile_hold       (tile_hold),
+    .tile_quiet      (tile_quiet),
+    .top_write       (top_write),
+    .top_address     (top_address),
+    .top_value       (top_value),
+    .top_read_value  (top_read_value),
+    .tile_write_done (tile_write_done),
+    .bus_request     (bus_request[REQUEST_DECODER]),
+    .bus_tile        (bus_request_tile[REQUEST_DECODER]),
+    .bus_addr        (bus_request_addr[REQUEST_DECODER]),
+    .bus_data        (bus_request_data[REQUEST_DECODER]),
+    .bus_grant       (bus_grant[REQUEST_DECODER]),
+    .spine_valid     (spine_valid),
+    .spine_tag       (spine_tag),
+    .spine_data      (spine_data),
+    .boundary_free   (boundary_free),
+    .boundary_discard(boundary_discard),
+    .boundary_valid  (boundary_valid),
+    .boundary_index  (boundary_index),
+    .boundary_data   (boundary_data),
+    .boundary_commit (boundary_commit),
+    .bist_start      (bist_request),
+    .bist_virus      (bist_virus),
+    .answer_valid    (packet_valid[SOURCE_ANSWER]),
+    .answer_data     (packet_data[SOURCE_ANSWER]),
+    .answer_last     (packet_last[SOURCE_ANSWER]),
+    .answer_ready    (packet_ready[SOURCE_ANSWER]),
+    .dropped         (dropped)
   );
 
   // BOUNDARY BUFFER
@@ -477,8 +545,10 @@ module fvs_top (
   assign bus_request_data[REQUEST_SEQUENCER] = 64'd0;
 
   // CFL REDUCTION
-  // Its output register drives every tile's dt input directly, one cycle across the spine.
-  cfl_reduce u_cfl (
+  // The stations merge the tiles' speeds on their way west, and dt passes them on its way east.
+  cfl_reduce #(
+    .STATIONS(COLUMNS)
+  ) u_cfl (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -486,8 +556,8 @@ module fvs_top (
     .run_active     (run_active),
     .enable         (reduce_enable),
     .steps          (steps),
-    .wave_valid     (tile_cfl_valid),
-    .wave           (tile_cfl_wave),
+    .wave_valid     (station_wave_valid[0]),
+    .wave           (station_wave[0]),
     .speed_ready    (speed_ready),
     .speed_key      (speed_key),
     .speed_take     (speed_take),
@@ -582,11 +652,11 @@ module fvs_top (
       .bus_out_valid(tile_bus_out_valid[tile]),
       .bus_out_tag  (tile_bus_out_tag[tile]),
       .bus_out_data (tile_bus_out_data[tile]),
-      .step_go      (step_go),
-      .step_stage   (step_stage),
-      .step_parity  (step_parity),
-      .step_dt_valid(step_dt_valid),
-      .step_dt      (step_dt),
+      .step_go      (tile_step_go[tile]),
+      .step_stage   (tile_step_stage[tile]),
+      .step_parity  (tile_step_parity[tile]),
+      .step_dt_valid(tile_step_dt_valid[tile]),
+      .step_dt      (tile_step_dt[tile]),
       .step_done    (tile_step_done[tile]),
       .step_error   (tile_step_error[tile]),
       .cfl_valid    (tile_cfl_valid[tile]),

@@ -227,6 +227,7 @@ module ghost_xchg (
   // WRITE ENGINE
   typedef enum logic [1:0] {
     ENGINE_IDLE,
+    ENGINE_SELECT,
     ENGINE_LOAD,
     ENGINE_SEND
   } engine_t;
@@ -240,6 +241,8 @@ module ghost_xchg (
   logic [31:0] ghost_u;
   logic [31:0] ghost_p;
   logic [4:0]  partner;
+  logic        from_host;
+  logic        negate;
 
   always_comb begin
     first_eligible = 5'd0;
@@ -250,7 +253,6 @@ module ghost_xchg (
     end
   end
 
-  assign partner = ghost_partner[current];
   assign boundary_index = current;
 
   always_ff @(posedge clk) begin
@@ -261,8 +263,11 @@ module ghost_xchg (
       case (engine)
         ENGINE_IDLE: begin
           if (run_active & (|eligible)) begin
-            engine <= ENGINE_LOAD;
+            engine <= ENGINE_SELECT;
           end
+        end
+        ENGINE_SELECT: begin
+          engine <= ENGINE_LOAD;
         end
         ENGINE_LOAD: begin
           engine <= ENGINE_SEND;
@@ -286,19 +291,32 @@ module ghost_xchg (
     end
   end
 
+  // The end's source is looked up a cycle ahead of its words, so that no load selects twice in a
+  // row. The host's words are taken then, and a partner's words replace them at the load.
+  always_ff @(posedge clk) begin
+    if (engine == ENGINE_SELECT) begin
+      partner <= ghost_partner[current];
+      from_host <= ghost_kind[current] == KIND_HOST;
+      negate <= ghost_negate[current];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine == ENGINE_SELECT) begin
+      ghost_rho <= boundary_word[31:0];
+      ghost_u <= boundary_word[63:32];
+      ghost_p <= boundary_word[95:64];
+    end
+    else if ((engine == ENGINE_LOAD) & ~from_host) begin
+      ghost_rho <= source_rho[partner];
+      ghost_u <= {source_u[partner][31] ^ negate, source_u[partner][30:0]};
+      ghost_p <= source_p[partner];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (engine == ENGINE_LOAD) begin
       word_index <= 2'd0;
-      if (ghost_kind[current] == KIND_HOST) begin
-        ghost_rho <= boundary_word[31:0];
-        ghost_u <= boundary_word[63:32];
-        ghost_p <= boundary_word[95:64];
-      end
-      else begin
-        ghost_rho <= source_rho[partner];
-        ghost_u <= {source_u[partner][31] ^ ghost_negate[current], source_u[partner][30:0]};
-        ghost_p <= source_p[partner];
-      end
     end
     else if (bus_grant) begin
       word_index <= word_index + 2'd1;

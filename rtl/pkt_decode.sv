@@ -33,6 +33,7 @@ module pkt_decode (
 
   // BOUNDARY BUFFER
   input  logic         boundary_free,
+  input  logic         boundary_discard,    // a run stopped on an error: boundary packets are thrown away
   output logic         boundary_valid,
   output logic [4:0]   boundary_index,
   output logic [127:0] boundary_data,
@@ -361,9 +362,14 @@ module pkt_decode (
           end
         end
 
+        // After an error stop no bank is read again before a core reset, so a boundary packet
+        // is read through its last beat and thrown away, and never holds up the packets behind it.
         BOUNDARY_WAIT: begin
           if (flushing) begin
             state <= HEAD;
+          end
+          else if (boundary_discard) begin
+            state <= DROP;
           end
           else if (boundary_free) begin
             state <= BOUNDARY_BEAT;
@@ -490,12 +496,20 @@ module pkt_decode (
   assign count_drop = ((state == DISPATCH) & ~(known & length_ok))
                       | ((pop_row | pop_boundary) & ~beat_fits);
 
+  // The count lags by a cycle, which no read sees: the next header is decoded two cycles later
+  // at the earliest.
+  logic count_drop_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count_drop_q <= 1'b0;
       dropped <= 8'd0;
     end
-    else if (count_drop) begin
-      dropped <= dropped + 8'd1;
+    else begin
+      count_drop_q <= count_drop;
+      if (count_drop_q) begin
+        dropped <= dropped + 8'd1;
+      end
     end
   end
 

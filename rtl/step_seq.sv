@@ -95,13 +95,22 @@ module step_seq (
 
   // START
   // A start waits for the decoder to finish a tile access and for BIST to end, since the tiles
-  // take those only while idle.
+  // take those only while idle. It clears the run state of three units, so it is registered. The
+  // conditions hold meanwhile, because a pending start keeps new tile accesses and BIST out.
   logic begin_run;
   logic finish_run;
 
   assign run_active = state != IDLE;
-  assign begin_run = (state == IDLE) & start_pending & tile_quiet & ~bist_busy;
   assign run_start = begin_run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      begin_run <= 1'b0;
+    end
+    else begin
+      begin_run <= (state == IDLE) & start_pending & tile_quiet & ~bist_busy & ~begin_run;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,8 +159,10 @@ module step_seq (
       speed_flags <= 6'd0;
     end
     else begin
+      if (advance) begin
+        done_all <= done_all + 17'd1;
+      end
       if (counting) begin
-        done_all <= done_all + 17'(advance);
         for (int tile = 0; tile < 6; tile++) begin
           ahead[tile] <= ahead[tile] + 2'(done_q[tile]) - 2'(advance);
         end
@@ -189,6 +200,7 @@ module step_seq (
   logic        bad_dt_sent;
   logic [16:0] stop_step;
   logic [16:0] clean_steps;
+  logic [16:0] clean_next;            // clean_steps + 1, the step a new tile error stops after
   logic        tile_error_new;
   logic        dt_error_new;
   logic        stop_now;
@@ -222,8 +234,8 @@ module step_seq (
     else begin
       if (tile_error_new) begin
         tile_stop <= 1'b1;
-        if (clean_steps + 17'd1 < stop_step) begin
-          stop_step <= clean_steps + 17'd1;
+        if (clean_next < stop_step) begin
+          stop_step <= clean_next;
         end
       end
       if (dt_error_new) begin
@@ -239,7 +251,7 @@ module step_seq (
   logic        stepping;
   logic [15:0] go_step;
   logic        go_stage;
-  logic [16:0] queued;
+  logic [1:0]  queued;                // stages issued that not every tile has finished
   logic        issue;
 
   logic        queue_room;
@@ -248,14 +260,22 @@ module step_seq (
 
   assign go_step = goes[16:1];
   assign go_stage = goes[0];
-  assign queued = goes - done_all;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | begin_run) begin
+      queued <= 2'd0;
+    end
+    else begin
+      queued <= queued + 2'(issue) - 2'(advance);
+    end
+  end
 
   // The tests are registered, so no stage issues in the cycle after another or after an error
   // came in, while they catch up.
   logic stop_seen;
 
   always_ff @(posedge clk) begin
-    queue_room <= queued[16:1] == 16'd0;
+    queue_room <= ~queued[1];
     step_allowed <= {1'b0, go_step} < stop_step;
     packet_out <= {1'b0, packet_step} >= {1'b0, go_step};
     stop_seen <= stop_now;
@@ -299,22 +319,27 @@ module step_seq (
   // STEP COMPLETION
   // A step counts as completed once every tile has finished its second stage and no error has
   // come in for 32 cycles after that, the time a last row's error flag may lag its done pulse.
+  // The compares are registered: they only start or stop the wait.
   logic       step_finished;
-  logic       clean_blocked;
+  logic       clean_at_stop;
   logic [4:0] clean_wait;
 
-  assign step_finished = done_all[16:1] > clean_steps[15:0];
-  assign clean_blocked = tile_stop | (clean_steps >= stop_step) | ~counting;
+  always_ff @(posedge clk) begin
+    step_finished <= done_all[16:1] > clean_steps[15:0];
+    clean_at_stop <= clean_steps >= stop_step;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n | begin_run) begin
       clean_steps <= 17'd0;
+      clean_next <= 17'd1;
       clean_wait <= 5'd0;
     end
-    else if (step_finished & ~clean_blocked & ~tile_error_new) begin
+    else if (step_finished & ~clean_at_stop & ~tile_stop & counting & ~tile_error_new) begin
       clean_wait <= clean_wait + 5'd1;
       if (clean_wait == 5'd31) begin
-        clean_steps <= clean_steps + 17'd1;
+        clean_steps <= clean_next;
+        clean_next <= clean_next + 17'd1;
       end
     end
     else begin
@@ -343,17 +368,25 @@ module step_seq (
   logic [16:0] target;
   logic [16:0] stage_limit;
   logic [16:0] dt_limit;
+  logic        stage_first;
+  logic        dt_first;
   logic        settled;
   logic [6:0]  report_wait;
 
   assign stage_limit = {stop_step[15:0], 1'b0};
   assign dt_limit = {dt_count[15:0], 1'b0};
 
+  // The smallest of the three is found over two cycles, which the wait below hides.
   always_ff @(posedge clk) begin
-    if ((stage_limit < goes) & (stage_limit < dt_limit)) begin
+    stage_first <= (stage_limit < goes) & (stage_limit < dt_limit);
+    dt_first <= dt_limit < goes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_first) begin
       target <= stage_limit;
     end
-    else if (dt_limit < goes) begin
+    else if (dt_first) begin
       target <= dt_limit;
     end
     else begin
@@ -393,6 +426,10 @@ module step_seq (
   end
 
   assign error_data = {TYPE_ERROR, TARGET_TOP, 88'd0, 23'd0, cfl_error, 2'd0, error_flags};
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queued != 2'd3)
+  else $error("three stages queued in a tile");
 
   // STATE MACHINE
   logic normal_end;

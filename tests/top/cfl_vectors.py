@@ -15,6 +15,9 @@ from fvs_model import largest  # noqa: E402
 SPECIALS = [0x00000000, 0x80000000, 0x00000001, 0x807fffff, 0x7f800000, 0xff800000, 0x7fc00000,
             0x7f800001, 0xffc00000, 0x00800000, 0x7f7fffff, 0x3f800000, 0xbf800000]
 
+# A tile's speed is a maximum of magnitudes: +0, a positive normal, +inf or the canonical NaN.
+TILE_SPECIALS = [0x00000000, 0x7f800000, 0x7fc00000, 0x00800000, 0x7f7fffff, 0x3f800000]
+
 
 def word(rng, low=100, high=150):
     """A random FP32 word: mostly positive normals near one, sometimes any class."""
@@ -29,10 +32,20 @@ def word(rng, low=100, high=150):
     return (rng.randrange(low, high) << 23) | rng.getrandbits(23)
 
 
+def tile_speed(rng):
+    """A word that a tile can send as its wave speed."""
+    pick = rng.random()
+    if pick < 0.05:
+        return rng.choice(TILE_SPECIALS)
+    if pick < 0.10:
+        return (rng.randrange(1, 255) << 23) | rng.getrandbits(23)
+    return (rng.randrange(115, 135) << 23) | rng.getrandbits(23)
+
+
 def vector(rng):
     cfl_dx = word(rng, 110, 130)
     dt_max = word(rng, 100, 140)
-    waves = [word(rng, 115, 135) for _ in range(6)]
+    waves = [tile_speed(rng) for _ in range(6)]
     host = word(rng, 115, 135)
     host_valid = rng.random() < 0.8
     speed = largest(waves + ([host] if host_valid else []))

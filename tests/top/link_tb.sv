@@ -22,15 +22,30 @@ module link_tb;
   end
 
   // DESIGN
+  // The resets as the top makes them: synchronized, then registered once more.
+  logic core_sync_n;
+  logic link_sync_n;
+  logic core_link_sync_n;
+  logic link_core_sync_n;
   logic core_reset_n;
   logic link_reset_n;
   logic core_link_reset_n;
   logic link_core_reset_n;
 
-  reset_sync u_core_reset (.clk(core_clk), .rst_pin_n(core_rst_n), .test_mode(1'b0), .rst_n(core_reset_n));
-  reset_sync u_link_reset (.clk(link_clk), .rst_pin_n(link_rst_n), .test_mode(1'b0), .rst_n(link_reset_n));
-  reset_sync u_link_reset_core (.clk(core_clk), .rst_pin_n(link_rst_n), .test_mode(1'b0), .rst_n(core_link_reset_n));
-  reset_sync u_core_reset_link (.clk(link_clk), .rst_pin_n(core_rst_n), .test_mode(1'b0), .rst_n(link_core_reset_n));
+  reset_sync u_core_reset (.clk(core_clk), .rst_pin_n(core_rst_n), .test_mode(1'b0), .rst_n(core_sync_n));
+  reset_sync u_link_reset (.clk(link_clk), .rst_pin_n(link_rst_n), .test_mode(1'b0), .rst_n(link_sync_n));
+  reset_sync u_link_reset_core (.clk(core_clk), .rst_pin_n(link_rst_n), .test_mode(1'b0), .rst_n(core_link_sync_n));
+  reset_sync u_core_reset_link (.clk(link_clk), .rst_pin_n(core_rst_n), .test_mode(1'b0), .rst_n(link_core_sync_n));
+
+  always @(posedge core_clk) begin
+    core_reset_n <= core_sync_n;
+    core_link_reset_n <= core_link_sync_n;
+  end
+
+  always @(posedge link_clk) begin
+    link_reset_n <= link_sync_n;
+    link_core_reset_n <= link_core_sync_n;
+  end
 
   logic         host_in_valid = 1'b0;
   logic         host_in_ready;

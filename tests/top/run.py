@@ -13,7 +13,6 @@ BUILD = ROOT / "build" / "top"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELLS = FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 THREADS = 3
-VECTORS = BUILD / "cfl" / "vectors.hex"
 
 WRAPPERS = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", CELLS]
 
@@ -26,11 +25,16 @@ BENCHES = {
                  "+test=both_resets +seed=4", "+test=traffic +seed=5 +stall=60 +loop_stall=90 +gaps=0",
                  "+test=traffic +seed=6 +verilator+rand+reset+2 +verilator+seed+6"],
     },
+    "station": {
+        "top": "station_tb",
+        "files": WRAPPERS + ["rtl/spine_station.sv", "tests/top/station_tb.sv"],
+        "runs": ["+verilator+seed+1", "+verilator+seed+2"],
+    },
     "cfl": {
         "top": "cfl_tb",
         "files": WRAPPERS + ["rtl/top_speed_key.sv", "rtl/top_srt_step.sv", "rtl/top_srt_divide.sv",
-                             "rtl/cfl_reduce.sv", "tests/top/cfl_tb.sv"],
-        "runs": [f"+vectors={VECTORS} +count=3000"],
+                             "rtl/cfl_reduce.sv", "rtl/spine_station.sv", "tests/top/cfl_tb.sv"],
+        "runs": ["+vectors={vectors} +count=3000"],
     },
 }
 
@@ -46,23 +50,40 @@ PLANTED = [
      "ready_q <= committed <= (ADDR+2)'(DEPTH);"),
     ("link", "rtl/async_fifo.sv", "assign read_valid = (read_gray != write_gray_sync) & ~read_hold;",
      "assign read_valid = (read_gray != write_gray_sync);"),
+    ("station", "rtl/spine_station.sv", "assign lower_over_upper = lower_wave[30:0] >= upper_wave[30:0];",
+     "assign lower_over_upper = $signed(lower_wave[30:0]) >= $signed(upper_wave[30:0]);"),
+    ("station", "rtl/spine_station.sv", "assign lower_wins = lower_wave_valid & (lower_over_upper | ~upper_wave_valid)",
+     "assign lower_wins = (lower_over_upper | ~upper_wave_valid)"),
+    ("station", "rtl/spine_station.sv", "| (6'(upper_wave_valid) << (COLUMN + COLUMNS));",
+     "| (6'(upper_wave_valid) << COLUMN);"),
     ("cfl", "rtl/top_srt_divide.sv", "8'sd14,  8'sd12};", "8'sd14,  8'sd11};"),
-    ("cfl", "rtl/top_srt_divide.sv", "assign result_exponent = quotient_bits[26] ? exponent : exponent - 10'd1;",
-     "assign result_exponent = exponent;"),
-    ("cfl", "rtl/cfl_reduce.sv", "assign candidates[6] = speed_valid_q ? speed_key_q : 32'd0;",
-     "assign candidates[6] = 32'd0;"),
-    ("cfl", "rtl/top_speed_key.sv", "key = zero ? 32'h8000_0000 : {1'b1, value[30:0]};",
-     "key = {1'b1, value[30:0]};"),
+    ("cfl", "rtl/top_srt_divide.sv", "result_exponent = bits[26] ? biased : biased - 10'd1;",
+     "result_exponent = biased;"),
+    ("cfl", "rtl/top_srt_divide.sv",
+     "assign use_low = residual_sum[WIDTH-1] ^ residual_carry[WIDTH-1] ^ carry_in_top;",
+     "assign use_low = residual_sum[WIDTH-1] ^ residual_carry[WIDTH-1];"),
+    ("cfl", "rtl/cfl_reduce.sv", "speed_word <= (speed_take & speed_key[31]) ? speed_key[30:0] : 31'd0;",
+     "speed_word <= 31'd0;"),
+    ("cfl", "rtl/cfl_reduce.sv", "assign wave_over_largest = wave >= largest;", "assign wave_over_largest = 1'b1;"),
+    ("cfl", "rtl/cfl_reduce.sv", "& (&collected_next) &", "& (&collected) &"),
     ("cfl", "rtl/top_speed_key.sv", "assign nan = (value[30:23] == 8'hff) & (value[22:0] != 23'd0);",
      "assign nan = 1'b0;"),
 ]
 
 
+def vectors_file():
+    return BUILD / "cfl" / "vectors.hex"
+
+
 def prepare():
     """Writes the CFL vectors from the reference model."""
-    VECTORS.parent.mkdir(parents=True, exist_ok=True)
-    command = [sys.executable, str(ROOT / "tests/top/cfl_vectors.py"), str(VECTORS), "--count", "3000"]
+    vectors_file().parent.mkdir(parents=True, exist_ok=True)
+    command = [sys.executable, str(ROOT / "tests/top/cfl_vectors.py"), str(vectors_file()), "--count", "3000"]
     return subprocess.run(command, cwd=ROOT).returncode == 0
+
+
+def arguments_of(plusargs):
+    return shlex.split(plusargs.format(vectors=vectors_file()))
 
 
 def file_list(folder, files, replaced=None):
@@ -119,7 +140,7 @@ def unit_tests(selected):
             if binary is None:
                 results.append((label, False))
                 continue
-            code, output = run([str(binary)] + shlex.split(plusargs), BUILD / name / f"run{index}.log")
+            code, output = run([str(binary)] + arguments_of(plusargs), BUILD / name / f"run{index}.log")
             results.append((label, passed(code, output)))
     return results
 
@@ -128,7 +149,7 @@ def second_simulator():
     name, plusargs = SECOND
     folder = BUILD / name
     listing = file_list(folder, BENCHES[name]["files"])
-    command = ["poppy", "sim", "-f", str(listing), "--top", BENCHES[name]["top"]] + shlex.split(plusargs)
+    command = ["poppy", "sim", "-f", str(listing), "--top", BENCHES[name]["top"]] + arguments_of(plusargs)
     code, output = run(command, folder / "poppy.log")
     return [(f"{name} {plusargs} in the second simulator", passed(code, output))]
 
@@ -151,7 +172,7 @@ def planted_faults():
         caught = False
         if binary is not None:
             for index, plusargs in enumerate(bench["runs"]):
-                code, output = run([str(binary)] + shlex.split(plusargs), folder / f"run{index}.log")
+                code, output = run([str(binary)] + arguments_of(plusargs), folder / f"run{index}.log")
                 if not passed(code, output):
                     caught = True
                     break
@@ -160,12 +181,16 @@ def planted_faults():
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("benches", nargs="*", help="benches to run (default: all)")
+    parser.add_argument("--build", type=Path, help="folder for the builds and logs (default: build/top)")
     parser.add_argument("--planted", action="store_true", help="also check that every planted fault is caught")
     parser.add_argument("--no-second", action="store_true", help="skip the run in the second simulator")
     arguments = parser.parse_args()
 
+    if arguments.build:
+        BUILD = arguments.build if arguments.build.is_absolute() else ROOT / arguments.build
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
     if not prepare():
