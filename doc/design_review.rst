@@ -33,7 +33,7 @@ First round
    * - R4
      - Repeater flops, a 12-cycle reciprocal and a two-cycle multiply give 19 to 21 cycles of CFL latency against 17.
      - serious
-     - ``cfl_reduce`` in the west column: running maximum, one radix-16 division of at most 10 cycles rounded toward zero, the cap merged with rounding, no repeater flops: 14 cycles.
+     - ``cfl_reduce`` in the west column: running maximum, one radix-16 division of at most 10 cycles rounded toward zero, the cap merged with rounding. After the spine fix (D3) the wave speeds and dt pass one register a spine station, and the path is 17 cycles on the farthest tile.
      - RTL assertion of the 17-cycle bound; flat timing of the path (planned with the first routed top)
    * - R5
      - A core reset alone re-reads consumed FIFO words and takes a mid-packet word as a header; a link reset alone makes the core see 27 words in a 16-deep FIFO.

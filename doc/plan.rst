@@ -96,7 +96,7 @@ Before step 0 of a run each tile forms max(abs(u) + sqrtg(div(p, rho))) over its
 CFL reduction
 -------------
 
-The top forms s_max, the largest of the six tiles' wave speeds of step n (or of the speed pass) and of the host ghost wave speeds sent with step n+1's boundary values, and dt(n+1) = min(dt_max, RZ(C dx / s_max)). max treats NaN as larger than every number, and a NaN, an infinite or zero s_max, or a dt that is zero or not finite, sets the CFL error. The path takes 14 cycles from the last tile's wave-speed port register to every tile's dt input register, against a limit of 17.
+The top forms s_max, the largest of the six tiles' wave speeds of step n (or of the speed pass) and of the host ghost wave speeds sent with step n+1's boundary values, and dt(n+1) = min(dt_max, RZ(C dx / s_max)). max treats NaN as larger than every number, and a NaN, an infinite or zero s_max, or a dt that is zero or not finite, sets the CFL error. The path takes 17 cycles from the last tile's wave-speed port register to the dt input register of the farthest tile, the limit: three spine stations merge the tiles' wave speeds, the running maximum and ten cycles of division follow, and three station registers carry dt back along the spine. Nearer tiles get dt one or two cycles earlier.
 
 Errors
 ------
