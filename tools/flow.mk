@@ -3,6 +3,9 @@ SHELL := bash
 
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
+OPENROAD := openroad
+KLAYOUT := klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 TILE_DIR ?= build/fvs_tile
 TILE_NETLIST := $(TILE_DIR)/synth/fvs_tile.v
@@ -17,7 +20,9 @@ TILE_RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv rtl/fvs_top.sv,$(wild
 endif
 
 TILE_SDC := constraints/fvs_tile_func.sdc constraints/fvs_tile_common.sdc
-LAYOUT_COMMON := $(wildcard flow/common/*.tcl) flow/tile/load.tcl flow/tile/settings.tcl $(TILE_SDC)
+LAYOUT_COMMON := $(wildcard flow/common/*.tcl) flow/tile/load.tcl flow/tile/settings.tcl \
+  flow/tile/reports.tcl flow/tile/census.tcl $(TILE_SDC) constraints/fvs_tile_flow.sdc
+TILE_VIEWS := $(TILE_DIR)/views/fvs_tile.lef $(foreach corner,slow fast typical,$(TILE_DIR)/views/fvs_tile_$(corner).lib)
 
 # SYNTHESIS
 $(TILE_NETLIST): tools/fvs_tile_synth.tcl $(TILE_RTL) $(TILE_SDC) flow/common/dont_use.tcl
@@ -31,7 +36,7 @@ $(TILE_NETLIST): tools/fvs_tile_synth.tcl $(TILE_RTL) $(TILE_SDC) flow/common/do
 layout_stage = mkdir -p $(TILE_DIR)/logs && TILE_DIR=$(TILE_DIR) $(LAYOUT) -exit $< \
   > $(TILE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TILE_DIR)/logs/$(1).log; exit 1; }
 
-$(TILE_DIR)/2_1_floorplan.odb: flow/tile/floorplan.tcl $(TILE_NETLIST) $(LAYOUT_COMMON)
+$(TILE_DIR)/2_1_floorplan.odb: flow/tile/floorplan.tcl flow/tile/scan.tcl $(TILE_NETLIST) $(LAYOUT_COMMON)
 	$(call layout_stage,2_1_floorplan)
 	cat $(TILE_DIR)/reports/floorplan.rpt
 
@@ -44,7 +49,60 @@ $(TILE_DIR)/2_3_pdn.odb: flow/tile/pdn.tcl $(TILE_DIR)/2_2_macros.odb $(LAYOUT_C
 $(TILE_DIR)/2_4_pins.odb: flow/tile/pins.tcl $(TILE_DIR)/2_3_pdn.odb $(LAYOUT_COMMON)
 	$(call layout_stage,2_4_pins)
 
-$(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def &: flow/tile/place.tcl flow/tile/census.tcl \
-    $(TILE_DIR)/2_4_pins.odb $(LAYOUT_COMMON)
+$(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def $(TILE_DIR)/scan_chains.txt &: flow/tile/place.tcl \
+    flow/tile/scan.tcl $(TILE_DIR)/2_4_pins.odb $(LAYOUT_COMMON)
 	$(call layout_stage,3_place)
-	cat $(TILE_DIR)/reports/place_slack.rpt
+	cat $(TILE_DIR)/reports/3_place_slack.rpt
+
+$(TILE_DIR)/4_cts.odb: flow/tile/cts.tcl $(TILE_DIR)/3_place.odb $(LAYOUT_COMMON)
+	$(call layout_stage,4_cts)
+	cat $(TILE_DIR)/reports/4_cts_slack.rpt
+
+# Global routing, repair on its routes and detailed routing. The script stops
+# before detailed routing while the global route overflows or misses timing.
+$(TILE_DIR)/5_1_grt.odb $(TILE_DIR)/5_2_route.odb &: flow/tile/route.tcl $(TILE_DIR)/4_cts.odb $(LAYOUT_COMMON)
+	$(call layout_stage,5_route)
+	grep -E 'GRT-9010|GRT-9011' $(TILE_DIR)/logs/5_route.log || true
+	cat $(TILE_DIR)/reports/5_1_grt_slack.rpt
+	grep 'DRT-0199' $(TILE_DIR)/logs/5_route.log | tail -1
+
+$(TILE_DIR)/6_final.odb $(TILE_DIR)/final.def &: flow/tile/final.tcl $(TILE_DIR)/5_2_route.odb $(LAYOUT_COMMON)
+	$(call layout_stage,6_final)
+	cat $(TILE_DIR)/reports/6_final_slack.rpt
+
+# VIEWS
+# Each corner's timing view in a session of its own; the slow one also
+# writes the abstract.
+$(TILE_VIEWS) &: flow/tile/views.tcl constraints/fvs_tile_views.sdc $(TILE_DIR)/6_final.odb $(LAYOUT_COMMON)
+	for corner in slow fast typical; do \
+	  export VIEW_CORNER=$$corner VIEW_STAGE=6_final; $(call layout_stage,views_$$corner); \
+	done
+	head -1 $(TILE_DIR)/reports/views_typical_clock.rpt
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the
+# cells' GDS as instances. Its technology file names the LEF files by full
+# path, since a relative one would count from the DEF's folder. The SRAM has
+# no GDS and stays an empty cell.
+$(TILE_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef --reference-dir $(abspath $(TILE_DIR))
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY=fakeram_256x128 $(KLAYOUT) -zz -rd design_name=fvs_tile -rd in_def=$< \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(TILE_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/gds.log; exit 1; }
+
+# PICTURES
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+  $(OPENROAD) -no_init -exit flow/tile/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+
+runs/fvs_tile_placed.png: $(TILE_DIR)/3_place.def flow/tile/picture.tcl
+	$(call picture,$<,$@)
+
+runs/fvs_tile_routed.png: $(TILE_DIR)/final.def flow/tile/picture.tcl
+	$(call picture,$<,$@)
