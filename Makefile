@@ -1,14 +1,31 @@
 include tools/flow.mk
 include tools/top.mk
 
-.PHONY: synth-tile place-tile check-tile-floorplan clean
+.PHONY: synth-tile place-tile cts-tile route-tile views-tile gds-tile pictures-tile \
+  check-tile-floorplan check-tile-routed check-tile-scan clean
 
 synth-tile: $(TILE_NETLIST)
 
 place-tile: $(TILE_DIR)/3_place.def
 
+cts-tile: $(TILE_DIR)/4_cts.odb
+
+route-tile: $(TILE_DIR)/final.def
+
+views-tile: $(TILE_VIEWS)
+
+gds-tile: $(TILE_DIR)/final.gds
+
+pictures-tile: runs/fvs_tile_placed.png runs/fvs_tile_routed.png
+
 check-tile-floorplan: $(TILE_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $<
+
+check-tile-routed: $(TILE_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $<
+
+check-tile-scan: $(TILE_DIR)/final.def $(TILE_DIR)/scan_chains.txt
+	python3 scripts/check_scan_chains.py --def $< --chains $(TILE_DIR)/scan_chains.txt
 
 clean:
 	rm -rf $(TILE_DIR)

@@ -8,7 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis $test_level [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES

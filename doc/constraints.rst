@@ -61,7 +61,16 @@ Minimum delays (hold). The shortest path into the tile is the top register's clo
 Exceptions
 ----------
 
-The only exception is the case analysis on ``scan_en`` and ``test_mode`` (0 in ``func``, 1 in ``shift``). There are no false paths and no multicycle paths.
+The only exception in the two modes is the case analysis on ``scan_en`` and ``test_mode`` (0 in ``func``, 1 in ``shift``). There are no false paths and no multicycle paths. The layout's SDC below adds one multicycle path, which sign-off never reads.
+
+Constraints of the layout and of the views
+------------------------------------------
+
+Layout reads ``constraints/fvs_tile_flow.sdc``, which is the functional SDC with two changes. ``scan_en`` is not held by case analysis, so that the timer sees the shift paths from each flop's QN into the next one's SI and hold repair pads them at both corners. With ``scan_en`` held low, as in ``func``, the timer would not see them, while sign-off checks them in ``shift``. And because ``scan_en`` switches only in shift, whose clock is ten times slower, its paths get a multicycle of 10 for setup, with hold kept at the same edge. Timed at 952 ps, the enable's buffer tree to 14,000 SE pins became the worst endpoint of the tile and held up the repair of the functional paths.
+
+The SDC is read again once the clock tree is built, with ``::clock_tree_built`` set, so that every port budget counts from the tree's mean arrival at the registers.
+
+The timing views for the top are written from ``constraints/fvs_tile_views.sdc``, which is the layout's SDC without the ``set_driving_cell`` lines. A driving cell at the clock port would be counted into every arc of the view, and the top's own buffers drive the tile's pins anyway. The SDC of each mode still sets the drivers, which sign-off requires.
 
 Limits for the sign-off configuration
 -------------------------------------

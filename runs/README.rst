@@ -92,6 +92,39 @@ Slack is the worst setup slack after detailed placement at the slow corner, with
      - 9.7 %, 5.8 %
      - 10 passed, 1 failed
      - ``tile_first_placement.rst``
+   * - R4
+     - ``fvs_tile``, newer RTL, with scan
+     - 73,110
+     - 221.40 x 108.54
+     - 67.9 %
+     - +2.0 / 0
+     - 9.7 %, 7.5 %
+     - 11 passed, 0 failed
+     - ``tile_routed.rst``
+
+From R4 on the tile goes on to a routed database. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R4: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells, routed
+     - Utilization, routed
+     - Setup / hold (ps)
+     - Overflow
+     - Router violations
+     - SLVT, routed
+     - Checks
+     - Record
+   * - R4
+     - 82,232
+     - 69.6 %
+     - +17.7 / +7.2 (sign-off +24.4 / +6.9)
+     - 0
+     - 0
+     - 10.7 %
+     - 11 and 9 passed, 0 failed
+     - ``tile_routed.rst``
 
 Early sign-off runs (lock, sdc, constrained, exceptions and taps, in both modes) on a throwaway configuration with the port limits of ``doc/constraints.rst``:
 

@@ -34,7 +34,7 @@ def read_lef(paths):
             elif name is None:
                 continue
             elif words[0] == "CLASS" and not macros[name]["class"]:
-                macros[name]["class"] = words[1]
+                macros[name]["class"] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -163,7 +163,8 @@ def main():
     srams = [component for component in design["components"]
              if lef.get(component["master"], {}).get("class") == "BLOCK"]
     used = sum(lef[component["master"]]["size"][0] * lef[component["master"]]["size"][1]
-               for component in design["components"] if component["master"] in lef)
+               for component in design["components"]
+               if component["master"] in lef and lef[component["master"]]["class"] != "CORE SPACER")
     unknown = sorted({component["master"] for component in design["components"] if component["master"] not in lef})
     target = 100 * float(settings["target_utilization"])
     utilization = 100 * used / core_area

@@ -8,10 +8,28 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/$sram_master.lef
 
-# LIBERTY, SLOW CORNER
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# LIBERTY
+# A session times the slow corner unless timing_corners names others (slow,
+# fast, typical). RVT comes first, since the first file sets the units. The
+# SRAM has one typical view, which serves every corner.
+if {![info exists timing_corners]} {
+  set timing_corners slow
 }
-read_liberty $platform/lib/NLDM/$sram_master.lib
+set corner_tags {slow SS fast FF typical TT}
+set liberty_groups {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} $liberty_groups {
+      read_liberty {*}$corner_option \
+        $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[dict get $corner_tags $corner]_nldm_$date
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/$sram_master.lib
+}

@@ -8,7 +8,7 @@ set logic_cells 0
 set dbu [$census_block getDbUnitsPerMicron]
 foreach inst [$census_block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   set name [string map {\\ ""} [$inst getName]]
   set slash [string first / $name]
   set module [expr {$slash < 0 ? "(top)" : [string range $name 0 [expr {$slash - 1}]]}]
@@ -19,7 +19,10 @@ foreach inst [$census_block getInsts] {
   incr vt_cells($vt)
   incr logic_cells
 }
-set census [open $tile_dir/reports/census.rpt w]
+if {![info exists census_report]} {
+  set census_report $tile_dir/reports/census.rpt
+}
+set census [open $census_report w]
 puts $census [format "%-28s %8s %10s" instance cells area_um2]
 foreach module [lsort -dictionary [array names module_cells]] {
   puts $census [format "%-28s %8d %10.1f" $module $module_cells($module) $module_area($module)]

@@ -1,11 +1,13 @@
 source flow/tile/load.tcl
 source flow/tile/settings.tcl
+source flow/tile/scan.tcl
 
 # NETLIST
 read_verilog $tile_dir/synth/fvs_tile.v
 link_design fvs_tile
 
 # AREA OF CELLS AND SRAMS
+# Flops count at the size of their scan twins, which replace them below.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -13,6 +15,10 @@ set sram_area 0.0
 set sram_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [[ord::get_db] findMaster $twin]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set sram_area [expr {$sram_area + $area}]
@@ -42,6 +48,9 @@ initialize_floorplan -die_area $die -core_area $core -site $site
 source $platform/openRoad/make_tracks.tcl
 source flow/common/layers.tcl
 source flow/common/rc.tcl
+
+# SCAN FLOPS
+swap_scan_flops
 read_sdc $tile_sdc
 
 set utilization [expr {100.0 * ($cell_area + $sram_area) / ($width * $height)}]

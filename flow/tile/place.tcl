@@ -1,5 +1,7 @@
 source flow/tile/load.tcl
 source flow/tile/settings.tcl
+source flow/tile/scan.tcl
+source flow/tile/reports.tcl
 open_stage 2_4_pins
 
 set block [ord::get_db_block]
@@ -8,6 +10,12 @@ set block [ord::get_db_block]
 foreach {pattern left right} $place_padding {
   set_placement_padding -instances [get_cells -hierarchical $pattern] -left $left -right $right
 }
+
+# SCAN CHAINS
+# A first placement without timing gives the flops the places that the chains
+# follow. The placement below starts again with the chains' nets.
+global_placement -density $place_density
+stitch_scan_chains $scan_chains $scan_band $tile_dir/scan_chains.txt
 
 # PORT BUFFERS
 # buffer_ports passes over the inputs under case analysis, so those get their
@@ -43,14 +51,8 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-set reports $tile_dir/reports
-report_worst_slack -max -digits 1 > $reports/place_slack.rpt
-report_tns -digits 1 >> $reports/place_slack.rpt
-report_worst_slack -min -digits 1 >> $reports/place_slack.rpt
-report_checks -path_delay max -group_path_count 20 -format end > $reports/place_ends.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
-report_design_area > $reports/place_area.rpt
+report_stage 3_place
+set census_report $tile_dir/reports/3_place_census.rpt
 source flow/tile/census.tcl
 
 global_connect

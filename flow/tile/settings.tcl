@@ -27,7 +27,37 @@ set m7_width 0.544
 set m7_pitch 10.0               ;# a VDD and a VSS strap in each pitch
 set sram_m5_pitch 2.16
 
+# SCAN
+set scan_chains 4
+set scan_band 2.16              ;# height of one pass of a chain's serpentine
+
 # PLACEMENT
 set place_density 0.70
 # Spreading of hot spots, as {instance_pattern left_sites right_sites} triples.
-set place_padding {}
+# The clock gates of the register files' entries share their enable logic and
+# would sit side by side, with the first buffers of their trees beside them.
+set place_padding {*u_regfile.g_entry*u_gate* 12 12}
+
+# CLOCK TREE
+# Slew at the slow corner. The specification's 60 ps holds at typical, which
+# is about two thirds of the slow corner's edge.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 75
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set sram_gate_master ICGx5_ASAP7_75t_R
+
+# REPAIR
+set cts_setup_margin 10         ;# for the wires still to come
+set hold_margin 5               ;# hold inside the top reads a few ps worse than alone
+set grt_setup_margin 5
+
+# ROUTING
+set route_gate_setup -10        ;# ps of setup slack at global route, at least
+set route_gate_hold -5
+set route_seed 1
+
+# FILL
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# every Vt, for its implant
