@@ -29,3 +29,9 @@ check-tile-scan: $(TILE_DIR)/final.def $(TILE_DIR)/scan_chains.txt
 
 clean:
 	rm -rf $(TILE_DIR)
+
+# PROJECT CHECKS
+.PHONY: check
+
+check:
+	python3 scripts/ci_checks.py
