@@ -22,9 +22,13 @@ CHECKS = [
     ("top_units", "python3 tests/top/run.py", False),
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench --out build/ci/tile_function", False),
     ("signoff_top_function", "signoff run signoff/fvs_top.toml --only lock,design,bench --out build/ci/top_function", False),
-    ("place_tile", "make place-tile", True),
-    ("floorplan_tile", "python3 scripts/check_floorplan.py --def build/fvs_tile/3_place.def", False),
+    ("route_tile", "make route-tile views-tile", True),
+    ("floorplan_tile", "make check-tile-floorplan check-tile-routed", False),
+    ("scan_tile", "make check-tile-scan", False),
     ("early_tile", "signoff run signoff/fvs_tile.toml --early build/fvs_tile/3_place.def", False),
+    ("place_top", "make place-top", True),
+    ("floorplan_top", "make check-top-floorplan", False),
+    ("early_top", "signoff run signoff/fvs_top.toml --early build/fvs_top/3_place.def", False),
 ]
 
 
