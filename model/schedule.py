@@ -13,13 +13,15 @@ REGS = 32
 FLAGS = 4
 MAX_LANES = 3
 LANE_OFFSET = (0, 16)
-RF_TURNAROUND = 2         # result cycle to first register-file operand
+RF_TURNAROUND = 2         # result cycle to first register-file operand, counted at the operand select
 READ_TO_USE = 3           # slot cycle to first cycle the captured word stands
-FETCH_AHEAD = 3           # ROM fetch to issue
+FETCH_AHEAD = 3           # ROM fetch to operand select
+SELECT_AHEAD = {"fma": 1, "add": 1, "shared": 0}   # operand select to the cycle the unit takes its operands
 FMA_RULE = 7
 SHARED_LIMIT = 10
 SHARED_EXTRA = 1          # issue register at the tile; the return buffer passes an arriving result through
-SLOPE_ADDS = (4, 5, 6, 7, 8, 9, 11, 12, 13)
+SLOPE_ADDS = (5, 6, 7, 8, 9, 10, 12, 13, 14)   # slope unit steps at which its adder takes operands
+SLOPE_DONE = 18           # first step at which the slope unit's row is complete
 SOFT_TILE = False         # searching: a shared-unit slot conflict costs instead of failing
 
 # SRAM-resident inputs: name -> (memory, side, word)
@@ -46,6 +48,7 @@ SOURCES = (
     + ["CARRY%d" % k for k in range(3)]
 )
 SELECT_SOURCES = ["FLAG", "FMA0", "FMA1", "ADD0", "ADD1", "SHR0", "SHR1"]
+LATE_SOURCES = ["NONE", "FMA", "ADD"]   # a result taken at the unit in the cycle it appears
 ADD_OPS = {"sum": 0, "half": 1, "min": 2, "max": 3, "sel": 4}
 UNIT_BYPASS = {"fma": "FMA", "add": "ADD", "shared": "SHR"}
 
@@ -221,6 +224,7 @@ class Scheduler:
         return False
 
     def sram_ok(self, op, time, commit=False):
+        """SRAM words of an operation selected at the given cycle."""
         needed = [SRAM_INPUTS[arg] for arg, _ in op.args if arg in SRAM_INPUTS]
         if not needed:
             return True
@@ -291,7 +295,7 @@ class Scheduler:
                 if op.name in kernel.WAVE:
                     if not self.tables.tile_free("wave", time + self.ready[unit]):
                         continue
-                if not self.sram_ok(op, time):
+                if not self.sram_ok(op, time - SELECT_AHEAD[unit]):
                     continue
                 op.unit = unit
                 op.time = time
@@ -302,7 +306,7 @@ class Scheduler:
                     self.tables.lane[unit][time % FRAME] = op.name
                 if op.name in kernel.WAVE:
                     self.tables.take_tile("wave", time + self.ready[unit], op.name)
-                self.sram_ok(op, time, commit=True)
+                self.sram_ok(op, time - SELECT_AHEAD[unit], commit=True)
                 return
         if self.relaxed:
             for time in range(earliest, earliest + FRAME):
@@ -317,38 +321,58 @@ class Scheduler:
 
 # ALLOCATION
 
+def select_time(op):
+    return op.time - SELECT_AHEAD[op.unit]
+
+
 def choose_sources(ops, by_name, sched):
     """Operand source of every port and the register-file lifetime of every value."""
     ready = sched.ready
+    sched.late_forbidden = 0
+
+    # The return buffer's pass-through already stands before the select, so shared results are never late.
+    def late_source(op, producer, port):
+        if producer.unit == "shared":
+            if not SOFT_TILE:
+                raise ScheduleError("%s takes %s late at port %s" % (op.name, producer.name, port))
+            sched.late_forbidden += 1
     rf_reads = {}
     flag_reads = {}
     for op in ops:
         op.ports = map_ports(op)
         op.sources = {}
         for port, (arg, negate) in op.ports.items():
+            # ages count from the operand select; a result of the unit's own cycle is taken late, at the unit
+            select = select_time(op)
             if port == "sel":
                 producer = by_name[arg]
                 result = producer.time + ready[producer.unit]
-                age = op.time - result
-                if age < 0:
+                age = select - result
+                if op.time < result:
                     raise ScheduleError("%s reads the sign of %s early" % (op.name, arg))
-                if age == 0:
+                if age < 0:
+                    late_source(op, producer, port)
+                    op.sources[port] = ("LATE_" + UNIT_BYPASS[producer.unit], None)
+                elif age == 0:
                     op.sources[port] = (UNIT_BYPASS[producer.unit] + "0", None)
                 else:
                     op.sources[port] = ("FLAG", False)
-                    flag_reads.setdefault(arg, []).append(op.time)
+                    flag_reads.setdefault(arg, []).append(select)
                 continue
             if arg in by_name:
                 producer = by_name[arg]
                 result = producer.time + ready[producer.unit]
-                age = op.time - result
-                if age < 0:
+                age = select - result
+                if op.time < result:
                     raise ScheduleError("%s reads %s before its result" % (op.name, arg))
-                if age <= 1:
+                if age < 0:
+                    late_source(op, producer, port)
+                    op.sources[port] = ("LATE_" + UNIT_BYPASS[producer.unit], negate)
+                elif age <= 1:
                     op.sources[port] = (UNIT_BYPASS[producer.unit] + str(age), negate)
                 elif age >= RF_TURNAROUND:
                     op.sources[port] = ("RF", negate)
-                    rf_reads.setdefault(arg, []).append(op.time)
+                    rf_reads.setdefault(arg, []).append(select)
                 continue
             if arg in SRAM_INPUTS:
                 memory, _, word = SRAM_INPUTS[arg]
@@ -449,7 +473,7 @@ def replay(lat, slope_base, assign):
             if not sched.tables.tile_free("wave", done):
                 raise ScheduleError("wave slot of %s" % op.name)
             sched.tables.take_tile("wave", done, op.name)
-        if not sched.sram_ok(op, op.time, commit=True):
+        if not sched.sram_ok(op, select_time(op), commit=True):
             uncovered += 1
     # FMA chains limited by an FMA producer stay within the rule
     late = 0
@@ -467,7 +491,7 @@ def replay(lat, slope_base, assign):
     result.values = values
     result.flags = flags
     result.lat = lat
-    result.late = late + 4 * uncovered
+    result.late = late + 4 * uncovered + 4 * sched.late_forbidden
     result.uncovered = uncovered
     place_writes(result)
     place_slope_unit(result)
@@ -636,7 +660,7 @@ def place_slope_unit(result):
         raise ScheduleError("no slope-row read slot for the slope unit")
     sched.tables.take_tile("slope", read, ("slope", "read"))
     write = None
-    for offset in range(17, 30):
+    for offset in range(SLOPE_DONE, 30):
         time = base + offset
         if time >= read + READ_TO_USE and sched.tables.tile_free("slope", time):
             write = time
@@ -732,7 +756,7 @@ def prove(result, frame=FRAME):
                       "%s reads %s before it is ready" % (op.name, arg))
             elif arg in SRAM_INPUTS:
                 memory, side, _ = SRAM_INPUTS[arg]
-                check(covered(sched, memory, side, op.time), "%s reads %s outside every window" % (op.name, arg))
+                check(covered(sched, memory, side, select_time(op)), "%s reads %s outside every window" % (op.name, arg))
     check(covered(sched, "prim", "O", result.prim_write), "primitive write word 3 outside its window")
     check(covered(sched, "cons", "O", result.cons_write), "conservative write word 3 outside its window")
 
@@ -745,15 +769,18 @@ def prove(result, frame=FRAME):
             if arg in by_name and by_name[arg].unit == "fma":
                 producer = by_name[arg]
                 fma_edges.append((producer.name, op.name, op.time - producer.time))
-    earliest_rf = lat["LAT_FMA"] + RF_TURNAROUND
+    # An FMA result reaches the next FMA through the late bypass, the two bypass registers of the select
+    # and then the register file; the dependences that wait for an FMA result must not need the file.
+    earliest_rf = lat["LAT_FMA"] + RF_TURNAROUND + SELECT_AHEAD["fma"]
     check(lat["LAT_FMA"] <= FMA_RULE, "FMA bypass read at %d cycles > %d" % (lat["LAT_FMA"], FMA_RULE))
-    check(earliest_rf <= FMA_RULE, "FMA register-file read at %d cycles > %d" % (earliest_rf, FMA_RULE))
     for producer, consumer, distance in fma_edges:
         check(distance >= lat["LAT_FMA"], "%s reads %s after %d cycles" % (consumer, producer, distance))
     limited = [e for e in fma_edges if last_arrival(by_name, ready, by_name[e[1]]) == e[0]]
     for producer, consumer, distance in limited:
         check(distance <= FMA_RULE, "%s waits %d cycles for %s" % (consumer, distance, producer))
-    facts.append("FMA to FMA: %d dependences, a result readable %d cycles after the producer's read "
+        sources = [s for p, s in by_name[consumer].sources.items() if by_name[consumer].ports[p][0] == producer]
+        check(all(s[0] != "RF" for s in sources), "%s reads %s from the register file" % (consumer, producer))
+    facts.append("FMA to FMA: %d dependences, a result readable %d cycles after the producer's issue "
                  "(bypass) or %d (register file); %d dependences where the FMA result is the last operand, "
                  "all read within %d cycles (longest %d)"
                  % (len(fma_edges), lat["LAT_FMA"], earliest_rf, len(limited), FMA_RULE,
@@ -781,7 +808,7 @@ def prove(result, frame=FRAME):
 
     # dt-gate deadlock rule: wave speeds before the next frame's first lambda read
     wave_done = max(by_name[n].time + ready[by_name[n].unit] for n in kernel.WAVE)
-    lam_first = min(op.time for op in ops if any(a == "lam" for a, _ in op.args))
+    lam_first = min(select_time(op) for op in ops if any(a == "lam" for a, _ in op.args))
     check(wave_done < lam_first + frame,
           "wave speeds at %d, next frame's lambda read at %d" % (wave_done, lam_first + frame))
     facts.append("wave speeds ready at cycle %d, lambda first read at %d (next iteration at %d)"
@@ -883,9 +910,11 @@ def symbolic_check(result):
             for port, (source, _) in op.sources.items():
                 arg = op.ports[port][0]
                 if source == "RF":
-                    reads.append((base + op.time - 1, "rf", (result.reg[arg] + iteration) % REGS, (arg, iteration)))
+                    reads.append((base + select_time(op) - 1, "rf", (result.reg[arg] + iteration) % REGS,
+                                  (arg, iteration)))
                 elif source == "FLAG":
-                    reads.append((base + op.time, "flag", (result.flag_reg[arg] + iteration) % FLAGS, (arg, iteration)))
+                    reads.append((base + select_time(op), "flag", (result.flag_reg[arg] + iteration) % FLAGS,
+                                  (arg, iteration)))
     reads.sort()
     events_all = [(t, 1, kind, entry, value) for t, kind, entry, value in writes] + \
                  [(t, 0, kind, entry, value) for t, kind, entry, value in reads]
@@ -913,6 +942,8 @@ FIELDS = [
     ("fma_negate_product", 1), ("fma_negate_addend", 1),
     ("add_valid", 1), ("add_op", 3), ("add_src_a", 5), ("add_src_b", 5), ("add_reg_a", 5), ("add_reg_b", 5),
     ("add_negate_a", 1), ("add_negate_b", 1), ("add_select_src", 3), ("add_flag", 2),
+    ("fma_late_a", 2), ("fma_late_b", 2), ("fma_late_c", 2), ("add_late_a", 2), ("add_late_b", 2),
+    ("add_select_late", 2),
     ("shared_valid", 1), ("shared_op", 1), ("shared_src_x", 5), ("shared_src_y", 5),
     ("shared_reg_x", 5), ("shared_reg_y", 5), ("shared_age", 3), ("shared_pop", 1), ("pop_age", 3),
     ("fma_write", 1), ("fma_dest", 5), ("add_write", 1), ("add_dest", 5), ("shared_write", 1), ("shared_dest", 5),
@@ -924,6 +955,8 @@ FIELDS = [
     ("lam_read", 1), ("lam_gate", 1), ("lam_age", 3),
 ]
 UNIT_CODE = {"fma": 0, "add": 1, "shared": 2}
+LATE_CODE = {name: index for index, name in enumerate(LATE_SOURCES)}
+PORT_FIELDS = ("fma_src_a", "fma_src_b", "fma_src_c", "add_src_a", "add_src_b", "shared_src_x", "shared_src_y")
 CARRY_PORTS = {("fma", "a"): 0, ("fma", "b"): 1, ("fma", "c"): 2, ("add", "a"): 3, ("add", "b"): 4}
 
 
@@ -954,38 +987,50 @@ def rom_rows(result, direction):
     for op in ops:
         t = op.time
         unit = op.unit
+        # the FMA and adder fields sit in the row of the operand select
+        s = t - SELECT_AHEAD[unit]
+
+        def put_source(field, source):
+            if source.startswith("LATE_"):
+                put(s, field.replace("_src_", "_late_"), LATE_CODE[source[5:]])
+            else:
+                put(s, field, SRC_CODE[source])
+
         if unit == "fma":
-            put(t, "fma_valid", 1)
+            put(s, "fma_valid", 1)
             negate_product = 0
             for port in ("a", "b", "c"):
                 source, negate = op.sources[port]
                 arg = op.ports[port][0]
-                put(t, "fma_src_" + port, SRC_CODE[source])
+                put_source("fma_src_" + port, source)
                 if source == "RF":
-                    put(t, "fma_reg_" + port, reg_field(arg, t))
+                    put(s, "fma_reg_" + port, reg_field(arg, s))
                 if port in ("a", "b") and negate:
                     negate_product ^= 1
                 if port == "c":
-                    put(t, "fma_negate_addend", int(negate))
+                    put(s, "fma_negate_addend", int(negate))
                 if arg == "lam":
-                    lam_times.append(t)
-            put(t, "fma_negate_product", negate_product)
+                    lam_times.append(s)
+            put(s, "fma_negate_product", negate_product)
         elif unit == "add":
-            put(t, "add_valid", 1)
-            put(t, "add_op", ADD_OPS[op.kind])
+            put(s, "add_valid", 1)
+            put(s, "add_op", ADD_OPS[op.kind])
             for port in ("a", "b"):
                 source, negate = op.sources[port]
                 arg = op.ports[port][0]
-                put(t, "add_src_" + port, SRC_CODE[source])
+                put_source("add_src_" + port, source)
                 if source == "RF":
-                    put(t, "add_reg_" + port, reg_field(arg, t))
-                put(t, "add_negate_" + port, int(negate))
+                    put(s, "add_reg_" + port, reg_field(arg, s))
+                put(s, "add_negate_" + port, int(negate))
             if "sel" in op.sources:
                 source, _ = op.sources["sel"]
                 arg = op.ports["sel"][0]
-                put(t, "add_select_src", SEL_CODE[source])
+                if source.startswith("LATE_"):
+                    put(s, "add_select_late", LATE_CODE[source[5:]])
+                else:
+                    put(s, "add_select_src", SEL_CODE[source])
                 if source == "FLAG":
-                    put(t, "add_flag", flag_field(arg, t))
+                    put(s, "add_flag", flag_field(arg, s))
         else:
             put(t, "shared_valid", 1)
             put(t, "shared_op", 0 if op.kind == "div" else 1)
@@ -1094,6 +1139,16 @@ def emit_pkg(result, path):
         lines.append("  parameter logic [4:0] SRC_%s = 5'd%d;" % (name, index))
     for index, name in enumerate(SELECT_SOURCES):
         lines.append("  parameter logic [2:0] SELECT_%s = 3'd%d;" % (name, index))
+    for index, name in enumerate(LATE_SOURCES):
+        lines.append("  parameter logic [1:0] LATE_%s = 2'd%d;" % (name, index))
+    lines.append("")
+    lines.append("  // SOURCES THE SCHEDULE TAKES AT EACH OPERAND PORT, ONE BIT A SOURCE CODE")
+    rows = rom_rows(result, "up") + rom_rows(result, "down")
+    for field in PORT_FIELDS:
+        used = 0
+        for row in rows:
+            used |= 1 << row.get(field, 0)
+        lines.append("  parameter logic [31:0] USED_%s = 32'h%08x;" % (field.replace("_src", "").upper(), used))
     lines.append("")
     lines.append("endpackage")
     path.write_text("\n".join(lines) + "\n")
@@ -1238,6 +1293,7 @@ def rom_check(result, direction, iterations=12, seed=3):
     flags = [0] * FLAGS
     carry_regs = [0, 0, 0]
     issued = {"fma": {}, "add": {}, "shared": {}}
+    entering = {}
     prim_word, cons_word = [0, 0, 0], [0, 0, 0]
     fails = []
     end = FRAME * (iterations + 1) + result.latency
@@ -1262,35 +1318,45 @@ def rom_check(result, direction, iterations=12, seed=3):
             if unit:
                 return issued[unit].get(time - ready[unit] - int(name[-1]), 0)
             return captured[{"P": "prim", "S": "slope", "C": "cons"}[name[0]]][int(name[1])]
+        def late(code):
+            # a result of the next cycle, taken at the unit
+            unit = {"FMA": "fma", "ADD": "add", "SHR": "shared"}[LATE_SOURCES[code]]
+            return issued[unit].get(time + 1 - ready[unit], 0)
+
+        def port(unit, name):
+            if row.get("%s_late_%s" % (unit, name)):
+                return late(row["%s_late_%s" % (unit, name)])
+            return value(row.get("%s_src_%s" % (unit, name), 0), row.get("%s_reg_%s" % (unit, name), 0))
+
         results = {u: issued[u].get(time - ready[u], 0) for u in ("fma", "add", "shared")}
-        operand = {}
+        operand = entering.get(time, {})
+        # the FMA and adder take the operands selected here in the next cycle
         if row.get("fma_valid"):
-            a = value(row.get("fma_src_a", 0), row.get("fma_reg_a", 0))
-            b = value(row.get("fma_src_b", 0), row.get("fma_reg_b", 0))
-            c = value(row.get("fma_src_c", 0), row.get("fma_reg_c", 0))
-            operand.update({0: a, 1: b, 2: c})
+            a, b, c = port("fma", "a"), port("fma", "b"), port("fma", "c")
+            entering.setdefault(time + 1, {}).update({0: a, 1: b, 2: c})
             if row.get("fma_negate_product"):
                 a ^= fp32.SIGN
             if row.get("fma_negate_addend"):
                 c ^= fp32.SIGN
-            issued["fma"][time] = fp32.fma(a, b, c)
+            issued["fma"][time + 1] = fp32.fma(a, b, c)
         if row.get("add_valid"):
-            a = value(row.get("add_src_a", 0), row.get("add_reg_a", 0))
-            b = value(row.get("add_src_b", 0), row.get("add_reg_b", 0))
-            operand.update({3: a, 4: b})
+            a, b = port("add", "a"), port("add", "b")
+            entering.setdefault(time + 1, {}).update({3: a, 4: b})
             if row.get("add_negate_a"):
                 a ^= fp32.SIGN
             if row.get("add_negate_b"):
                 b ^= fp32.SIGN
             op = row.get("add_op", 0)
             select_name = SELECT_SOURCES[row.get("add_select_src", 0)]
-            if select_name == "FLAG":
+            if row.get("add_select_late"):
+                select = late(row["add_select_late"]) >> 31
+            elif select_name == "FLAG":
                 select = flags[(row.get("add_flag", 0) + frame) % FLAGS]
             else:
                 unit = {"FMA": "fma", "ADD": "add", "SHR": "shared"}[select_name[:3]]
                 select = issued[unit].get(time - ready[unit] - int(select_name[-1]), 0) >> 31
-            issued["add"][time] = [fp32.sum(a, b), fp32.half(a, b), fp32.min(a, b), fp32.max(a, b),
-                                   b if select else a][op]
+            issued["add"][time + 1] = [fp32.sum(a, b), fp32.half(a, b), fp32.min(a, b), fp32.max(a, b),
+                                       b if select else a][op]
         if row.get("shared_valid"):
             x = value(row.get("shared_src_x", 0), row.get("shared_reg_x", 0))
             y = value(row.get("shared_src_y", 0), row.get("shared_reg_y", 0))
@@ -1304,11 +1370,11 @@ def rom_check(result, direction, iterations=12, seed=3):
             flags[(row.get("flag_dest", 0) + frame) % FLAGS] = results[unit] >> 31
         for k in range(3):
             if row.get("carry_write", 0) >> k & 1 and time // FRAME - row.get("carry_age", 0) >= 0:
-                carry_regs[k] = operand[row.get("carry_port", 0)]
+                carry_regs[k] = operand.get(row.get("carry_port", 0), 0)
             if row.get("prim_fill", 0) >> k & 1:
                 prim_word[k] = results["shared"]
             if row.get("prim_take", 0) >> k & 1:
-                prim_word[k] = operand[row.get("take_port", 0)]
+                prim_word[k] = operand.get(row.get("take_port", 0), 0)
             if row.get("cons_fill_stage1", 0) >> k & 1:
                 cons_word[k] = results["add"]
         # writes of iteration i at their slots
@@ -1389,6 +1455,32 @@ def search(lat):
     return best
 
 
+def search_from(lat, base, assign):
+    """Anneal a known table into one that meets the current rules, moved later by up to two cycles.
+    Of the seeds that prove at the smallest move, the table with the fewest frames in flight is kept."""
+    global SOFT_TILE
+    for shift in range(3):
+        start = {name: (unit, time + shift) for name, (unit, time) in assign.items()}
+        proved = []
+        for seed in (1, 2, 3):
+            SOFT_TILE = True
+            try:
+                annealed, _ = improve(lat, base + shift, start, steps=200000, seed=seed)
+            except ScheduleError:
+                continue
+            SOFT_TILE = False
+            try:
+                result = build_fixed(lat, base + shift, annealed)
+                prove(result)
+            except ScheduleError:
+                continue
+            proved.append((result.latency // FRAME, cost(result), seed, result))
+        SOFT_TILE = False
+        if proved:
+            return min(proved, key=lambda p: p[:3])[3]
+    raise ScheduleError("annealing the committed table found no schedule that meets every proof")
+
+
 def build_fixed(lat, base, assign):
     result = replay(lat, base, assign)
     result.assign = assign
@@ -1401,10 +1493,10 @@ def table_path(lanes):
     return ROOT / "model" / ("lane_schedule_%d.json" % lanes)
 
 
-def save_table(result, lanes):
+def save_table(result, lanes, note=""):
     import json
     data = {
-        "generated": "by model/schedule.py --search; the operation cycles of one lane iteration",
+        "generated": "by model/schedule.py --search%s; the operation cycles of one lane iteration" % note,
         "lanes": lanes,
         "slope_base": result.sched.slope_base,
         "operations": {name: [unit, time] for name, (unit, time) in sorted(result.assign.items())},
@@ -1423,6 +1515,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="prove the committed schedule, write nothing")
     parser.add_argument("--search", action="store_true", help="search a new schedule and store its table")
+    parser.add_argument("--start", action="store_true", help="with --search: anneal the committed table")
     parser.add_argument("--frame", type=int, default=FRAME, help="frame length to prove against")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--lanes", type=int, help="lane count, default the package's")
@@ -1432,7 +1525,11 @@ def main():
     lanes = args.lanes or lat["LANES"]
     set_lanes(lanes)
     try:
-        if args.search:
+        if args.search and args.start:
+            base, assign = load_table(lanes)
+            result = search_from(lat, base, assign)
+            save_table(result, lanes, " --start, annealed from the table before")
+        elif args.search:
             result = search(lat)
             save_table(result, lanes)
         else:

@@ -95,7 +95,10 @@ module fvs_tile
   logic mbist_done;
   logic mbist_fail;
 
-  tile_port u_port (
+  // The sequencer holds one word an end until the port takes it, so two entries keep the bus busy.
+  tile_port #(
+    .QUEUE_DEPTH(2)
+  ) u_port (
     .core_clk(core_clk),
     .rst_n(rst_n),
     .tile_id(tile_id),
@@ -221,6 +224,7 @@ module fvs_tile
 
   // SEQUENCER
   logic advance;
+  logic advance_sram;
   logic [4:0] frame_cycle;
   lane_desc_t [LANES-1:0] lane_desc;
   logic [1:0][31:0] lambda;
@@ -228,6 +232,8 @@ module fvs_tile
   logic [1:0] lambda_valid;
   logic [LANES-1:0] lam_request;
   logic [LANES-1:0] lam_parity;
+  logic [LANES-1:0] lam_request_next;
+  logic [LANES-1:0] lam_parity_next;
   logic [LANES-1:0] lane_wave_valid;
   logic [LANES-1:0] lane_wave_end;
   logic [LANES-1:0] lane_wave_parity;
@@ -262,6 +268,7 @@ module fvs_tile
     .core_clk(core_clk),
     .rst_n(rst_n),
     .virus(virus),
+    .virus_next(virus_active),
     .cfg_dx(cfg_dx),
     .cfg_area_a(cfg_area_a),
     .cfg_area_b(cfg_area_b),
@@ -295,6 +302,7 @@ module fvs_tile
     .end_p(end_p),
     .end_ready(end_ready),
     .advance(advance),
+    .advance_sram(advance_sram),
     .frame_cycle(frame_cycle),
     .lane_desc(lane_desc),
     .lambda(lambda),
@@ -302,6 +310,8 @@ module fvs_tile
     .lambda_valid(lambda_valid),
     .lam_request(lam_request),
     .lam_parity(lam_parity),
+    .lam_request_next(lam_request_next),
+    .lam_parity_next(lam_parity_next),
     .lane_wave_valid(lane_wave_valid),
     .lane_wave_end(lane_wave_end),
     .lane_wave_parity(lane_wave_parity),
@@ -386,6 +396,8 @@ module fvs_tile
       .wave_value(lane_wave_value[l]),
       .lam_request(lam_request[l]),
       .lam_parity(lam_parity[l]),
+      .lam_request_next(lam_request_next[l]),
+      .lam_parity_next(lam_parity_next[l]),
       .cons_stage(lane_cons_stage[l])
     );
   end
@@ -485,7 +497,7 @@ module fvs_tile
         request_wdata_q[m] <= mbist_wdata;
         request_solver_q[m] <= 1'b0;
       end else if (status_busy) begin
-        if (advance) begin
+        if (advance_sram) begin
           request_valid_q[m] <= solver_valid[m];
           request_write_q[m] <= solver_write[m];
           request_row_q[m] <= solver_row[m];
@@ -502,7 +514,7 @@ module fvs_tile
     end
 
     // A solver access waits for the solver's next edge, so its word arrives in solver time.
-    assign sram_enable[m] = request_valid_q[m] && (!request_solver_q[m] || advance);
+    assign sram_enable[m] = request_valid_q[m] && (!request_solver_q[m] || advance_sram);
   end
 
   sram_256x128 u_sram_prim (
@@ -549,7 +561,11 @@ module fvs_tile
     end
     host_read_memory <= {host_read_memory[0], host_req_mem};
     if (host_read_pending[1]) begin
-      host_rdata <= sram_rdata[host_read_memory[1]];
+      case (host_read_memory[1])
+        MEM_PRIM: host_rdata <= sram_rdata[MEM_PRIM];
+        MEM_SLOPE: host_rdata <= sram_rdata[MEM_SLOPE];
+        default: host_rdata <= sram_rdata[MEM_CONS];
+      endcase
     end
   end
 

@@ -38,6 +38,12 @@ package lane_rom_pkg;
     logic [4:0] shared_src_x;
     logic shared_op;
     logic shared_valid;
+    logic [1:0] add_select_late;
+    logic [1:0] add_late_b;
+    logic [1:0] add_late_a;
+    logic [1:0] fma_late_c;
+    logic [1:0] fma_late_b;
+    logic [1:0] fma_late_a;
     logic [1:0] add_flag;
     logic [2:0] add_select_src;
     logic add_negate_b;
@@ -59,17 +65,17 @@ package lane_rom_pkg;
     logic fma_valid;
   } rom_word_t;
 
-  parameter int ROM_WIDTH = 156;
+  parameter int ROM_WIDTH = 168;
   parameter int FLAGS = 4;
-  parameter int AGES = 7;
+  parameter int AGES = 8;
   parameter int FETCH_AHEAD = 3;
   parameter int RETURN_DEPTH = 6;
   parameter int SCHEDULE_LANES = 2;
   parameter int LANE_OFFSET [3] = '{0, 16, 0};
-  parameter int LAMBDA_SLOT = 0;
-  parameter int SLOPE_BASE = 6;
+  parameter int LAMBDA_SLOT = 1;
+  parameter int SLOPE_BASE = 8;
   parameter int SLOPE_READ = 4;
-  parameter int SLOPE_WRITE = 17;
+  parameter int SLOPE_WRITE = 18;
 
   // OPERAND SOURCES
   parameter logic [4:0] SRC_RF = 5'd0;
@@ -108,5 +114,17 @@ package lane_rom_pkg;
   parameter logic [2:0] SELECT_ADD1 = 3'd4;
   parameter logic [2:0] SELECT_SHR0 = 3'd5;
   parameter logic [2:0] SELECT_SHR1 = 3'd6;
+  parameter logic [1:0] LATE_NONE = 2'd0;
+  parameter logic [1:0] LATE_FMA = 2'd1;
+  parameter logic [1:0] LATE_ADD = 2'd2;
+
+  // SOURCES THE SCHEDULE TAKES AT EACH OPERAND PORT, ONE BIT A SOURCE CODE
+  parameter logic [31:0] USED_FMA_A = 32'h0a800215;
+  parameter logic [31:0] USED_FMA_B = 32'h0120047d;
+  parameter logic [31:0] USED_FMA_C = 32'h0013800f;
+  parameter logic [31:0] USED_ADD_A = 32'h140bc389;
+  parameter logic [31:0] USED_ADD_B = 32'h00103867;
+  parameter logic [31:0] USED_SHARED_X = 32'h0000402b;
+  parameter logic [31:0] USED_SHARED_Y = 32'h00040019;
 
 endpackage

@@ -58,70 +58,8 @@ module slope_unit
     end
   end
 
-  // ADDER
-  logic [31:0] add_a;
-  logic [31:0] add_b;
-  logic negate_b;
-  add_op_t add_op;
-  logic [31:0] add_result;
-  logic [31:0] limited;
-  logic toggle;
-
-  always_comb begin
-    add_a = '0;
-    add_b = '0;
-    negate_b = 1'b0;
-    add_op = ADD_SUM;
-    if (active[4] || active[5] || active[6]) begin
-      for (int k = 0; k < 3; k++) begin
-        if (active[4 + k]) begin
-          add_a = centre[k];
-          add_b = below[k];
-        end
-      end
-      negate_b = 1'b1;
-    end else if (active[7] || active[8] || active[9]) begin
-      for (int k = 0; k < 3; k++) begin
-        if (active[7 + k]) begin
-          add_a = above[k];
-          add_b = centre[k];
-        end
-      end
-      negate_b = 1'b1;
-    end else if (active[11] || active[12] || active[13]) begin
-      add_a = limited;
-      add_b = 32'h8000_0000;
-      add_op = ADD_HALF;
-    end else if (aux) begin
-      add_a = aux_a;
-      add_b = aux_b;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      toggle <= 1'b0;
-    end else begin
-      toggle <= virus ? !toggle : 1'b0;
-    end
-  end
-
-  fp_add u_add (
-    .clk(clk),
-    .a(virus ? (toggle ? 32'h3fd5_5555 : 32'h402a_aaaa) : add_a),
-    .b(virus ? (toggle ? 32'hbf2a_aaaa : 32'h3e55_5555) : add_b),
-    .op(virus ? ADD_SUM : add_op),
-    .negate_a(1'b0),
-    .negate_b(negate_b && !virus),
-    .abs_a(aux && !virus),
-    .abs_b(1'b0),
-    .select(1'b0),
-    .result(add_result)
-  );
-
-  assign aux_result = add_result;
-
   // MINMOD: the smaller difference when both have one sign, +0 otherwise, NaN from NaN
+  logic [31:0] add_result;
   logic [2:0][31:0] left_difference;
   logic [31:0] left;
   logic [31:0] right;
@@ -132,7 +70,7 @@ module slope_unit
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      if (active[7 + k]) begin
+      if (active[8 + k]) begin
         left_difference[k] <= add_result;
       end
     end
@@ -141,7 +79,7 @@ module slope_unit
   always_comb begin
     left = left_difference[0];
     for (int k = 1; k < 3; k++) begin
-      if (active[10 + k]) begin
+      if (active[11 + k]) begin
         left = left_difference[k];
       end
     end
@@ -162,18 +100,82 @@ module slope_unit
     end
   end
 
+  // OPERAND SELECT
+  // The adder takes its operands from registers, one step after they are chosen: the differences below at
+  // steps 4 to 6, above at 7 to 9, and the halves of the limited differences, as they leave minmod, at 11 to 13.
+  logic [31:0] add_a;
+  logic [31:0] add_b;
+  logic negate_b;
+  logic abs_a;
+  add_op_t add_op;
+  logic toggle;
+
   always_ff @(posedge clk) begin
-    if (active[10] || active[11] || active[12]) begin
-      limited <= choice;
+    if (!rst_n) begin
+      toggle <= 1'b0;
+    end else begin
+      toggle <= virus ? !toggle : 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    add_a <= '0;
+    add_b <= '0;
+    negate_b <= 1'b0;
+    abs_a <= 1'b0;
+    add_op <= ADD_SUM;
+    if (virus) begin
+      add_a <= toggle ? 32'h3fd5_5555 : 32'h402a_aaaa;
+      add_b <= toggle ? 32'hbf2a_aaaa : 32'h3e55_5555;
+    end else if (active[4] || active[5] || active[6]) begin
+      for (int k = 0; k < 3; k++) begin
+        if (active[4 + k]) begin
+          add_a <= centre[k];
+          add_b <= below[k];
+        end
+      end
+      negate_b <= 1'b1;
+    end else if (active[7] || active[8] || active[9]) begin
+      for (int k = 0; k < 3; k++) begin
+        if (active[7 + k]) begin
+          add_a <= above[k];
+          add_b <= centre[k];
+        end
+      end
+      negate_b <= 1'b1;
+    end else if (active[11] || active[12] || active[13]) begin
+      add_a <= choice;
+      add_b <= 32'h8000_0000;
+      add_op <= ADD_HALF;
+    end else if (aux) begin
+      add_a <= aux_a;
+      add_b <= aux_b;
+      abs_a <= 1'b1;
+    end
+  end
+
+  // ADDER
+  fp_add u_add (
+    .clk(clk),
+    .a(add_a),
+    .b(add_b),
+    .op(add_op),
+    .negate_a(1'b0),
+    .negate_b(negate_b),
+    .abs_a(abs_a),
+    .abs_b(1'b0),
+    .select(1'b0),
+    .result(add_result)
+  );
+
+  assign aux_result = add_result;
 
   // HALF-SLOPES AND THE ROW WRITTEN BACK
   logic [2:0][31:0] half_slope;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      if (active[14 + k]) begin
+      if (active[15 + k]) begin
         half_slope[k] <= add_result;
       end
     end

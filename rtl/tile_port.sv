@@ -1,5 +1,7 @@
 // Registered tile boundary with the tile registers, ghost store and spine bus sender.
-module tile_port (
+module tile_port #(
+  parameter int QUEUE_DEPTH = 8                   // end-cell words, a power of two from 2 to 8
+) (
   input  logic                   core_clk,
   input  logic                   rst_n,
   input  logic [2:0]             tile_id,
@@ -383,7 +385,9 @@ module tile_port (
   end
 
   // END-CELL QUEUE
-  localparam int QUEUE_DEPTH = 8;
+  // The count moves in steps of 8 / QUEUE_DEPTH, so that bit 3 marks a full queue at every depth.
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam logic [3:0] COUNT_STEP = 4'(8 / QUEUE_DEPTH);
 
   logic [1:0]  queue_index  [QUEUE_DEPTH];
   logic        queue_stage  [QUEUE_DEPTH];
@@ -391,9 +395,9 @@ module tile_port (
   logic [31:0] queue_rho    [QUEUE_DEPTH];
   logic [31:0] queue_u      [QUEUE_DEPTH];
   logic [31:0] queue_p      [QUEUE_DEPTH];
-  logic [2:0]  queue_write_ptr;
-  logic [2:0]  queue_read_ptr;
-  logic [3:0]  queue_count;
+  logic [POINTER_BITS-1:0] queue_write_ptr;
+  logic [POINTER_BITS-1:0] queue_read_ptr;
+  logic [3:0]              queue_count;
   logic        queue_push;
   logic        queue_pop;
   logic        queue_pair;     // pair of the head entry to send next
@@ -415,23 +419,23 @@ module tile_port (
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      queue_write_ptr <= 3'd0;
-      queue_read_ptr <= 3'd0;
-      queue_count <= 4'd0;
+      queue_write_ptr <= '0;
+      queue_read_ptr <= '0;
+      queue_count <= '0;
       queue_pair <= 1'b0;
     end
     else begin
       if (queue_push) begin
-        queue_write_ptr <= queue_write_ptr + 3'd1;
+        queue_write_ptr <= queue_write_ptr + 1'b1;
       end
       if (queue_pop) begin
-        queue_read_ptr <= queue_read_ptr + 3'd1;
+        queue_read_ptr <= queue_read_ptr + 1'b1;
       end
       if (queue_push & ~queue_pop) begin
-        queue_count <= queue_count + 4'd1;
+        queue_count <= queue_count + COUNT_STEP;
       end
       else if (queue_pop & ~queue_push) begin
-        queue_count <= queue_count - 4'd1;
+        queue_count <= queue_count - COUNT_STEP;
       end
       if (send_end) begin
         queue_pair <= ~queue_pair;
@@ -505,6 +509,8 @@ module tile_port (
   end
 
   // PROTOCOL CHECKS
+  a_queue_depth: assert property (@(posedge core_clk) QUEUE_DEPTH == 2 ** POINTER_BITS && QUEUE_DEPTH >= 2 && QUEUE_DEPTH <= 8);
+
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
       assert (!bus_out_valid || slot == tile_q)

@@ -7,6 +7,7 @@ module tile_seq
   input  logic core_clk,
   input  logic rst_n,
   input  logic virus,
+  input  logic virus_next,                  // virus in the next cycle
 
   // configuration
   input  logic [31:0] cfg_dx,
@@ -47,7 +48,8 @@ module tile_seq
   input  logic end_ready,
 
   // solver timeline
-  output logic advance,
+  output logic advance,                     // the solver clock has an edge in this cycle
+  output logic advance_sram,                // copy of advance for the SRAM request registers
   output logic [4:0] frame_cycle,
   output lane_desc_t [LANES-1:0] lane_desc,
   output logic [1:0][31:0] lambda,
@@ -55,6 +57,8 @@ module tile_seq
   output logic [1:0] lambda_valid,
   input  logic [LANES-1:0] lam_request,
   input  logic [LANES-1:0] lam_parity,
+  input  logic [LANES-1:0] lam_request_next,
+  input  logic [LANES-1:0] lam_parity_next,
   input  logic [LANES-1:0] lane_wave_valid,
   input  logic [LANES-1:0] lane_wave_end,
   input  logic [LANES-1:0] lane_wave_parity,
@@ -100,13 +104,19 @@ module tile_seq
 
   logic running;
   logic stall;
-  logic lambda_wait;
   logic speed_active;
+  logic speed_next;
   logic written;
   logic [1:0] written_lane;
   iteration_t written_iteration;
 
-  // FRAME
+  // FRAME AND SOLVER ENABLE
+  // The enable is decided a cycle ahead from the frame position, the iterations and the lambda requests as they
+  // will stand after the edge, so that it leaves registers. A ghost or lambda that turns valid is seen a cycle late.
+  logic ghost_wait_next;
+  logic lambda_wait_next;
+  logic advance_next;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       frame_cycle <= '0;
@@ -115,7 +125,19 @@ module tile_seq
     end
   end
 
-  assign advance = ((running || speed_active) && !stall) || virus;
+  assign advance_next = ((running || speed_next) && !ghost_wait_next && !lambda_wait_next) || virus_next;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+      advance_sram <= 1'b0;
+      stall <= 1'b0;
+    end else begin
+      advance <= advance_next;
+      advance_sram <= advance_next;
+      stall <= ghost_wait_next || lambda_wait_next;
+    end
+  end
 
   // STAGE QUEUE
   logic [3:0][1:0] queue;
@@ -173,7 +195,7 @@ module tile_seq
 
   // ITERATIONS IN FLIGHT, BY LANE AND AGE
   iteration_t [LANES-1:0] lane_next;
-  iteration_t history [LANES][AGES];
+  iteration_t [LANES-1:0][AGES-1:0] history;
   slope_item_t [LANES-1:0] slope_item;
   logic [LANES-1:0] frame_start;
   logic pipeline_busy;
@@ -194,15 +216,10 @@ module tile_seq
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         slope_item[l] <= '0;
-        for (int a = 0; a < AGES; a++) begin
-          history[l][a] <= '0;
-        end
+        history[l] <= '0;
       end else if (frame_start[l]) begin
         slope_item[l] <= record_item[l];
-        history[l][0] <= lane_next[l];
-        for (int a = 1; a < AGES; a++) begin
-          history[l][a] <= history[l][a-1];
-        end
+        history[l] <= {history[l][AGES-2:0], lane_next[l]};
       end
     end
   end
@@ -235,16 +252,23 @@ module tile_seq
   assign running = sweep_active || queue_count != '0 || pipeline_busy || drain != '0;
   assign status_busy = running || speed_active;
 
-  // SRAM SLOTS OF THIS CYCLE
+  // SRAM SLOTS OF THE NEXT CYCLE
+  // Slots are decoded a cycle ahead and registered. A lane whose frame starts at this edge is seen with its
+  // iterations one age older.
+  logic [4:0] frame_next;
   logic [2:0][1:0] slot_master;
   logic [2:0][1:0] slot_lane;
   logic [2:0] slot_write;
   logic [2:0][1:0] slot_side;
   logic [2:0][2:0] slot_age;
   logic [2:0] slot_last;
+  iteration_t [LANES-1:0][AGES:0] extended;   // the next iteration, then the history
+  slope_item_t [LANES-1:0] slope_item_next;
+
+  assign frame_next = frame_cycle + 5'(advance);
 
   tile_seq_slots u_slots (
-    .cycle(frame_cycle),
+    .cycle(frame_next),
     .master(slot_master),
     .lane(slot_lane),
     .write(slot_write),
@@ -252,6 +276,33 @@ module tile_seq
     .age(slot_age),
     .last(slot_last)
   );
+
+  for (genvar l = 0; l < LANES; l++) begin : g_next
+    assign extended[l] = {history[l], lane_next[l]};
+    assign slope_item_next[l] = frame_start[l] ? record_item[l] : slope_item[l];
+  end
+
+  function automatic iteration_t iteration_at(input iteration_t [LANES-1:0][AGES:0] list,
+                                              input logic [LANES-1:0] shift, input logic [1:0] lane,
+                                              input logic [2:0] age);
+    iteration_at = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int a = 0; a <= AGES; a++) begin
+        if (lane == 2'(l) && {1'b0, age} + 4'(!shift[l]) == 4'(a)) begin
+          iteration_at = list[l][a];
+        end
+      end
+    end
+  endfunction
+
+  function automatic slope_item_t item_at(input slope_item_t [LANES-1:0] list, input logic [1:0] lane);
+    item_at = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane == 2'(l)) begin
+        item_at = list[l];
+      end
+    end
+  endfunction
 
   // what the return path does with the row read in a slot
   typedef struct packed {
@@ -265,12 +316,25 @@ module tile_seq
     logic [LANES-1:0] capture;
   } return_t;
 
+  // what a slot asks of the SRAM
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic [7:0] row;
+    logic lane_write;                       // a lane's row write that is not suppressed
+    logic checked;                          // a written row, checked for errors
+    logic [1:0] master;
+    logic [1:0] lane;
+  } slot_t;
+
+  slot_t [2:0] slot_next;
+  slot_t [2:0] slot;
+  return_t [2:0] return_next;
   return_t [2:0] slot_return;
-  logic [2:0] ghost_wait;
-  logic [2:0] write_now;
-  logic [2:0] row_written;
-  iteration_t [2:0] slot_iteration;
-  logic [2:0][LANES-1:0] slot_lane_mask;
+  logic [2:0] ghost_missing;
+  iteration_t written_next;
+  iteration_t slot_iteration;
+  logic slot_cons_stage;
   logic speed_read;
   logic [7:0] speed_row;
 
@@ -283,23 +347,21 @@ module tile_seq
     logic [1:0] kind;
     logic [LANES-1:0] lane_mask;
 
-    assign it = history[slot_lane[m] % LANES][slot_age[m]];
-    assign work = slope_item[slot_lane[m] % LANES];
-    assign slot_iteration[m] = it;
+    assign it = iteration_at(extended, frame_start, slot_lane[m], slot_age[m]);
+    assign work = item_at(slope_item_next, slot_lane[m]);
 
     always_comb begin
       lane_mask = '0;
-      lane_mask[slot_lane[m] % LANES] = 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        lane_mask[l] = slot_lane[m] == 2'(l);
+      end
     end
-
-    assign slot_lane_mask[m] = slot_master[m] == 2'd1 ? lane_mask : '0;
 
     always_comb begin
       side = '0;
       wanted = 1'b0;
       version = 1'b0;
-      slot_return[m] = '0;
-      request_wdata[m] = '0;
+      return_next[m] = '0;
       if (slot_master[m] == 2'd1) begin
         version = it.lane.stage;
         if (slot_write[m]) begin
@@ -312,12 +374,11 @@ module tile_seq
             default: side.row = it.own;
           endcase
           wanted = it.lane.kind != KIND_IDLE && (slot_side[m] != 2'd2 || it.lane.kind == KIND_CELL);
-          slot_return[m].capture = wanted ? lane_mask : '0;
+          return_next[m].capture = wanted ? lane_mask : '0;
           if (m == MEM_SLOPE && slot_side[m] == 2'd0) begin
-            slot_return[m].area = it.area;
+            return_next[m].area = it.area;
           end
         end
-        request_wdata[m] = m == MEM_PRIM ? lane_prim_wdata[slot_lane[m] % LANES] : lane_cons_wdata[slot_lane[m] % LANES];
       end else if (slot_master[m] == 2'd2) begin
         version = work.stage;
         wanted = work.valid;
@@ -326,48 +387,85 @@ module tile_seq
           2'd2: side = work.above;
           default: side = work.centre;
         endcase
-        request_wdata[m] = slope_wdata;
       end
 
       // ghost sides: a wall reads its end cell, host and partner ghosts come from the store
       kind = cfg_end_kind[2*side.ghost_end +: 2];
-      request_valid[m] = wanted;
-      request_write[m] = slot_write[m];
-      request_row[m] = side.row;
-      ghost_wait[m] = 1'b0;
-      write_now[m] = wanted && slot_write[m] && slot_master[m] == 2'd1;
-      row_written[m] = wanted && slot_write[m] && !speed_active;
+      slot_next[m].valid = wanted;
+      slot_next[m].write = slot_write[m];
+      slot_next[m].row = side.row;
+      slot_next[m].lane_write = wanted && slot_write[m] && slot_master[m] == 2'd1;
+      slot_next[m].checked = wanted && slot_write[m];
+      slot_next[m].master = slot_master[m];
+      slot_next[m].lane = slot_lane[m];
+      ghost_missing[m] = 1'b0;
       if (side.ghost && !slot_write[m] && wanted) begin
         if (m == MEM_PRIM && kind == 2'd1) begin
-          slot_return[m].negate_u = 1'b1;
+          return_next[m].negate_u = 1'b1;
         end else if (m == MEM_PRIM) begin
-          request_valid[m] = 1'b0;
-          slot_return[m].ghost = 1'b1;
-          slot_return[m].ghost_end = side.ghost_end;
-          slot_return[m].version = version;
-          slot_return[m].release_ghost = slot_master[m] == 2'd1 && slot_last[m];
-          ghost_wait[m] = !ghost_valid[side.ghost_end][version];
+          slot_next[m].valid = 1'b0;
+          return_next[m].ghost = 1'b1;
+          return_next[m].ghost_end = side.ghost_end;
+          return_next[m].version = version;
+          return_next[m].release_ghost = slot_master[m] == 2'd1 && slot_last[m];
+          ghost_missing[m] = !ghost_valid[side.ghost_end][version];
         end else begin
           // a ghost has zero slope; its face area comes from the configuration
-          request_valid[m] = 1'b0;
-          slot_return[m].zero = 1'b1;
-          if (slot_return[m].area == 2'd0) begin
-            slot_return[m].area = 2'd3;
+          slot_next[m].valid = 1'b0;
+          return_next[m].zero = 1'b1;
+          if (return_next[m].area == 2'd0) begin
+            return_next[m].area = 2'd3;
           end
         end
-      end
-
-      // the speed pass owns the primitive memory while it runs
-      if (m == MEM_PRIM && speed_active) begin
-        request_valid[m] = speed_read;
-        request_write[m] = 1'b0;
-        request_row[m] = speed_row;
-        slot_return[m] = '0;
       end
     end
   end
 
-  assign stall = |ghost_wait || lambda_wait;
+  assign written_next = g_slot[MEM_PRIM].it;
+  assign ghost_wait_next = |ghost_missing;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+      slot_return <= '0;
+    end else begin
+      slot <= slot_next;
+      slot_return <= return_next;
+    end
+    slot_iteration <= written_next;
+    slot_cons_stage <= g_slot[MEM_CONS].it.lane.stage;
+  end
+
+  // REQUESTS OF THIS CYCLE: the speed pass owns the primitive memory while it runs
+  logic [2:0] write_now;
+  logic [2:0] row_written;
+
+  for (genvar m = 0; m < 3; m++) begin : g_request
+    always_comb begin
+      request_valid[m] = slot[m].valid;
+      request_write[m] = slot[m].write;
+      request_row[m] = slot[m].row;
+      if (m == MEM_PRIM && speed_active) begin
+        request_valid[m] = speed_read;
+        request_write[m] = 1'b0;
+        request_row[m] = speed_row;
+      end
+      // lanes write the primitive and conservative rows, the slope unit the slope rows
+      request_wdata[m] = '0;
+      if (m == MEM_SLOPE) begin
+        request_wdata[m] = slope_wdata;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          if (slot[m].lane == 2'(l)) begin
+            request_wdata[m] = m == MEM_PRIM ? lane_prim_wdata[l] : lane_cons_wdata[l];
+          end
+        end
+      end
+    end
+
+    assign write_now[m] = slot[m].lane_write;
+    assign row_written[m] = slot[m].checked && !speed_active;
+  end
 
   // RETURN PATH, TWO SOLVER CYCLES AFTER THE SLOT
   return_t [2:0] return_first;
@@ -388,24 +486,29 @@ module tile_seq
 
     assign back = return_second[m];
 
+    // ghosts replace primitive rows, and a ghost's slope row is zero with its face area
     always_comb begin
       return_row[m] = sram_rdata[m];
-      if (back.ghost) begin
-        return_row[m] = {32'h0, ghost_p[back.ghost_end][back.version], ghost_u[back.ghost_end][back.version],
-                         ghost_rho[back.ghost_end][back.version]};
+      if (m == MEM_PRIM) begin
+        if (back.ghost) begin
+          return_row[m] = {32'h0, ghost_p[back.ghost_end][back.version], ghost_u[back.ghost_end][back.version],
+                           ghost_rho[back.ghost_end][back.version]};
+        end
+        if (back.negate_u) begin
+          return_row[m][63] = !sram_rdata[m][63];
+        end
       end
-      if (back.zero) begin
-        return_row[m][95:0] = '0;
+      if (m == MEM_SLOPE) begin
+        if (back.zero) begin
+          return_row[m][95:0] = '0;
+        end
+        case (back.area)
+          2'd1: return_row[m][127:96] = cfg_area_a;
+          2'd2: return_row[m][127:96] = cfg_area_b;
+          2'd3: return_row[m][127:96] = '0;
+          default: ;
+        endcase
       end
-      if (back.negate_u) begin
-        return_row[m][63] = !sram_rdata[m][63];
-      end
-      case (back.area)
-        2'd1: return_row[m][127:96] = cfg_area_a;
-        2'd2: return_row[m][127:96] = cfg_area_b;
-        2'd3: return_row[m][127:96] = '0;
-        default: ;
-      endcase
     end
   end
 
@@ -424,11 +527,12 @@ module tile_seq
   end
 
   // ROW WRITES: ERRORS, END CELLS AND THE END OF A STAGE
-  logic [2:0] checked;
+  logic [2:0] checked;                      // slope and conservative rows; the primitive row is written
   logic [2:0][95:0] checked_data;
-  logic [127:0] written_data;
   logic [8:0] written_cells;
   logic [8:0] written_split;
+  logic [3:0][8:0] end_row;
+  logic [3:0] end_used;
   logic [3:0] end_pending;
   logic [3:0][95:0] end_words;
   logic [3:0] end_version_stage;
@@ -436,6 +540,9 @@ module tile_seq
   logic [1:0] done_count;
   logic sticky_error;
   logic dt_error;
+  logic speed_done;
+  logic speed_return;
+  logic [7:0] speed_return_row;
 
   function automatic logic above_zero(input logic [31:0] x);
     above_zero = !x[31] && x[30:23] != 8'h00 && x[30:23] != 8'hff;
@@ -448,19 +555,27 @@ module tile_seq
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       written <= 1'b0;
+      checked <= '0;
     end else begin
       written <= write_now[MEM_PRIM] && advance;
+      for (int m = 1; m < 3; m++) begin
+        checked[m] <= row_written[m] && advance;
+      end
     end
-    written_iteration <= slot_iteration[MEM_PRIM];
-    written_lane <= slot_lane[MEM_PRIM];
-    written_data <= request_wdata[MEM_PRIM];
+    written_iteration <= slot_iteration;
+    written_lane <= slot[MEM_PRIM].lane;
     for (int m = 0; m < 3; m++) begin
-      checked[m] <= row_written[m] && advance && rst_n;
       checked_data[m] <= request_wdata[m][95:0];
     end
     written_cells <= cfg_cells;
     written_split <= cfg_split;
   end
+
+  assign end_row[0] = 9'd0;
+  assign end_row[1] = written_split - 9'd1;
+  assign end_row[2] = written_split;
+  assign end_row[3] = written_cells - 9'd1;
+  assign end_used = {1'b1, written_split != written_cells, written_split != written_cells, 1'b1};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -471,12 +586,12 @@ module tile_seq
       if (speed_start && !status_busy) begin
         sticky_error <= 1'b0;
       end
-      if (written && (!above_zero(written_data[31:0]) || !above_zero(written_data[95:64]))) begin
+      if (written && (!above_zero(checked_data[MEM_PRIM][31:0]) || !above_zero(checked_data[MEM_PRIM][95:64]))) begin
         sticky_error <= 1'b1;
       end
       for (int m = 0; m < 3; m++) begin
-        if (checked[m] && (!finite(checked_data[m][31:0]) || !finite(checked_data[m][63:32]) ||
-                           !finite(checked_data[m][95:64]))) begin
+        if ((m == 0 ? written : checked[m]) &&
+            (!finite(checked_data[m][31:0]) || !finite(checked_data[m][63:32]) || !finite(checked_data[m][95:64]))) begin
           sticky_error <= 1'b1;
         end
       end
@@ -485,13 +600,9 @@ module tile_seq
       end
       if (written) begin
         for (int e = 0; e < 4; e++) begin
-          automatic logic [8:0] end_row;
-          automatic logic used;
-          end_row = e == 0 ? 9'd0 : e == 1 ? written_split - 9'd1 : e == 2 ? written_split : written_cells - 9'd1;
-          used = e == 0 || e == 3 || written_split != written_cells;
-          if (used && {1'b0, written_iteration.own} == end_row) begin
+          if (end_used[e] && {1'b0, written_iteration.own} == end_row[e]) begin
             end_pending[e] <= 1'b1;
-            end_words[e] <= written_data[95:0];
+            end_words[e] <= checked_data[MEM_PRIM];
             end_version_stage[e] <= written_iteration.lane.stage;
             end_version_parity[e] <= written_iteration.lane.parity;
           end
@@ -499,6 +610,21 @@ module tile_seq
         if (written_iteration.lane.last) begin
           done_count <= done_count == 2'(LANES - 1) ? 2'd0 : done_count + 2'd1;
         end
+      end
+
+      // The speed pass reads every end row as loaded. Its words go out when the pass ends, tagged as
+      // stage 2 of parity 1, because they are the ghosts of step 0's first stage.
+      if (speed_return) begin
+        for (int e = 0; e < 4; e++) begin
+          if ({1'b0, speed_return_row} == end_row[e]) begin
+            end_words[e] <= return_row[MEM_PRIM][95:0];
+            end_version_stage[e] <= 1'b1;
+            end_version_parity[e] <= 1'b1;
+          end
+        end
+      end
+      if (speed_done) begin
+        end_pending <= end_used;
       end
       if (end_valid) begin
         end_pending[end_index] <= 1'b0;
@@ -530,7 +656,6 @@ module tile_seq
   logic stage_end;
   logic stage_end_stage;
   logic stage_end_parity;
-  logic speed_done;
 
   assign stage_end = written && written_iteration.lane.last && done_count == 2'(LANES - 1);
   assign stage_end_stage = written_iteration.lane.stage;
@@ -593,11 +718,11 @@ module tile_seq
     end
   end
 
-  // DT GATE
+  // DT GATE, FOR THE NEXT CYCLE
   always_comb begin
-    lambda_wait = 1'b0;
+    lambda_wait_next = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      lambda_wait |= lam_request[l] && !lambda_valid[lam_parity[l]];
+      lambda_wait_next |= lam_request_next[l] && !lambda_valid[lam_parity_next[l]];
     end
   end
 
@@ -630,6 +755,7 @@ module tile_seq
     .start(speed_start && !running),
     .cells(cfg_cells),
     .active(speed_active),
+    .active_next(speed_next),
     .read_valid(speed_read),
     .read_row(speed_row),
     .read_data(return_row[MEM_PRIM]),
@@ -649,6 +775,22 @@ module tile_seq
   );
 
   assign aux = speed_add;
+
+  // rows of the speed pass's reads as they return
+  logic [1:0] speed_read_q;
+  logic [1:0][7:0] speed_row_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      speed_read_q <= '0;
+    end else begin
+      speed_read_q <= {speed_read_q[0], speed_active && speed_read};
+    end
+    speed_row_q <= {speed_row_q[0], speed_row};
+  end
+
+  assign speed_return = speed_read_q[1];
+  assign speed_return_row = speed_row_q[1];
 
   // TILE ISSUES TO THE SHARED UNIT: the speed pass first, then lambda
   assign lambda_issue = dt_pending && !speed_issue;
@@ -716,11 +858,26 @@ module tile_seq
   end
 
   // ASSERTIONS
+  logic lambda_blocked;
+  logic cons_stage_seen;
+
+  always_comb begin
+    lambda_blocked = 1'b0;
+    cons_stage_seen = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      lambda_blocked |= lam_request[l] && !lambda_valid[lam_parity[l]];
+      if (slot[MEM_CONS].lane == 2'(l)) begin
+        cons_stage_seen = lane_cons_stage[l];
+      end
+    end
+  end
+
   a_lambda_gate: assert property (@(posedge core_clk) disable iff (!rst_n)
-    (advance && !virus) |-> !lambda_wait);
+    (advance && !virus) |-> !lambda_blocked);
+  a_ghost_gate: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (advance && slot_return[MEM_PRIM].ghost) |-> ghost_valid[slot_return[MEM_PRIM].ghost_end][slot_return[MEM_PRIM].version]);
   a_cons_stage: assert property (@(posedge core_clk) disable iff (!rst_n)
-    (write_now[MEM_CONS] && advance) |->
-      ((slot_lane_mask[MEM_CONS] & lane_cons_stage) != '0) == slot_iteration[MEM_CONS].lane.stage);
+    (write_now[MEM_CONS] && advance) |-> cons_stage_seen == slot_cons_stage);
   a_one_master: assert property (@(posedge core_clk) disable iff (!rst_n)
     !(speed_active && running));
 

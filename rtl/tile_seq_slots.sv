@@ -27,6 +27,14 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
+      5'd1: begin
+        master[0] = 2'd1;
+        lane[0] = 2'd0;
+        write[0] = 1'b1;
+        side[0] = 2'd2;
+        age[0] = 3'd7;
+        last[0] = 1'b0;
+      end
       5'd2: begin
         master[0] = 2'd1;
         lane[0] = 2'd0;
@@ -35,7 +43,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd4: begin
+      5'd5: begin
         master[0] = 2'd1;
         lane[0] = 2'd0;
         write[0] = 1'b0;
@@ -43,7 +51,7 @@ module tile_seq_slots (
         age[0] = 3'd1;
         last[0] = 1'b1;
       end
-      5'd6: begin
+      5'd8: begin
         master[0] = 2'd2;
         lane[0] = 2'd0;
         write[0] = 1'b0;
@@ -51,7 +59,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd7: begin
+      5'd9: begin
         master[0] = 2'd2;
         lane[0] = 2'd0;
         write[0] = 1'b0;
@@ -59,7 +67,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd8: begin
+      5'd10: begin
         master[0] = 2'd2;
         lane[0] = 2'd0;
         write[0] = 1'b0;
@@ -67,7 +75,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd12: begin
+      5'd13: begin
         master[0] = 2'd1;
         lane[0] = 2'd1;
         write[0] = 1'b0;
@@ -75,7 +83,7 @@ module tile_seq_slots (
         age[0] = 3'd6;
         last[0] = 1'b1;
       end
-      5'd13: begin
+      5'd14: begin
         master[0] = 2'd1;
         lane[0] = 2'd0;
         write[0] = 1'b0;
@@ -83,7 +91,7 @@ module tile_seq_slots (
         age[0] = 3'd4;
         last[0] = 1'b0;
       end
-      5'd14: begin
+      5'd15: begin
         master[0] = 2'd1;
         lane[0] = 2'd1;
         write[0] = 1'b0;
@@ -91,20 +99,20 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b1;
       end
-      5'd15: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd1;
-        write[0] = 1'b1;
-        side[0] = 2'd2;
-        age[0] = 3'd6;
-        last[0] = 1'b0;
-      end
       5'd16: begin
         master[0] = 2'd1;
         lane[0] = 2'd1;
         write[0] = 1'b0;
         side[0] = 2'd0;
         age[0] = 3'd0;
+        last[0] = 1'b0;
+      end
+      5'd17: begin
+        master[0] = 2'd1;
+        lane[0] = 2'd1;
+        write[0] = 1'b1;
+        side[0] = 2'd2;
+        age[0] = 3'd7;
         last[0] = 1'b0;
       end
       5'd18: begin
@@ -115,7 +123,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd20: begin
+      5'd21: begin
         master[0] = 2'd1;
         lane[0] = 2'd1;
         write[0] = 1'b0;
@@ -123,7 +131,7 @@ module tile_seq_slots (
         age[0] = 3'd1;
         last[0] = 1'b1;
       end
-      5'd22: begin
+      5'd24: begin
         master[0] = 2'd2;
         lane[0] = 2'd1;
         write[0] = 1'b0;
@@ -131,7 +139,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd23: begin
+      5'd25: begin
         master[0] = 2'd2;
         lane[0] = 2'd1;
         write[0] = 1'b0;
@@ -139,7 +147,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd24: begin
+      5'd26: begin
         master[0] = 2'd2;
         lane[0] = 2'd1;
         write[0] = 1'b0;
@@ -147,7 +155,7 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd28: begin
+      5'd29: begin
         master[0] = 2'd1;
         lane[0] = 2'd0;
         write[0] = 1'b0;
@@ -155,7 +163,7 @@ module tile_seq_slots (
         age[0] = 3'd6;
         last[0] = 1'b1;
       end
-      5'd29: begin
+      5'd30: begin
         master[0] = 2'd1;
         lane[0] = 2'd1;
         write[0] = 1'b0;
@@ -163,21 +171,13 @@ module tile_seq_slots (
         age[0] = 3'd4;
         last[0] = 1'b0;
       end
-      5'd30: begin
+      5'd31: begin
         master[0] = 2'd1;
         lane[0] = 2'd0;
         write[0] = 1'b0;
         side[0] = 2'd0;
         age[0] = 3'd0;
         last[0] = 1'b1;
-      end
-      5'd31: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd0;
-        write[0] = 1'b1;
-        side[0] = 2'd2;
-        age[0] = 3'd6;
-        last[0] = 1'b0;
       end
       default: ;
     endcase
@@ -208,7 +208,7 @@ module tile_seq_slots (
         age[1] = 3'd0;
         last[1] = 1'b0;
       end
-      5'd4: begin
+      5'd5: begin
         master[1] = 2'd1;
         lane[1] = 2'd0;
         write[1] = 1'b0;
@@ -216,7 +216,7 @@ module tile_seq_slots (
         age[1] = 3'd1;
         last[1] = 1'b1;
       end
-      5'd7: begin
+      5'd10: begin
         master[1] = 2'd2;
         lane[1] = 2'd1;
         write[1] = 1'b1;
@@ -224,7 +224,7 @@ module tile_seq_slots (
         age[1] = 3'd0;
         last[1] = 1'b0;
       end
-      5'd9: begin
+      5'd11: begin
         master[1] = 2'd1;
         lane[1] = 2'd1;
         write[1] = 1'b0;
@@ -232,7 +232,7 @@ module tile_seq_slots (
         age[1] = 3'd2;
         last[1] = 1'b0;
       end
-      5'd10: begin
+      5'd12: begin
         master[1] = 2'd2;
         lane[1] = 2'd0;
         write[1] = 1'b0;
@@ -245,16 +245,16 @@ module tile_seq_slots (
         lane[1] = 2'd1;
         write[1] = 1'b0;
         side[1] = 2'd0;
-        age[1] = 3'd0;
-        last[1] = 1'b0;
+        age[1] = 3'd3;
+        last[1] = 1'b1;
       end
       5'd15: begin
         master[1] = 2'd1;
         lane[1] = 2'd1;
         write[1] = 1'b0;
         side[1] = 2'd0;
-        age[1] = 3'd3;
-        last[1] = 1'b1;
+        age[1] = 3'd0;
+        last[1] = 1'b0;
       end
       5'd16: begin
         master[1] = 2'd1;
@@ -272,7 +272,7 @@ module tile_seq_slots (
         age[1] = 3'd0;
         last[1] = 1'b0;
       end
-      5'd20: begin
+      5'd21: begin
         master[1] = 2'd1;
         lane[1] = 2'd1;
         write[1] = 1'b0;
@@ -280,7 +280,7 @@ module tile_seq_slots (
         age[1] = 3'd1;
         last[1] = 1'b1;
       end
-      5'd23: begin
+      5'd26: begin
         master[1] = 2'd2;
         lane[1] = 2'd0;
         write[1] = 1'b1;
@@ -288,7 +288,7 @@ module tile_seq_slots (
         age[1] = 3'd0;
         last[1] = 1'b0;
       end
-      5'd25: begin
+      5'd27: begin
         master[1] = 2'd1;
         lane[1] = 2'd0;
         write[1] = 1'b0;
@@ -296,7 +296,7 @@ module tile_seq_slots (
         age[1] = 3'd2;
         last[1] = 1'b0;
       end
-      5'd26: begin
+      5'd28: begin
         master[1] = 2'd2;
         lane[1] = 2'd1;
         write[1] = 1'b0;
@@ -309,16 +309,16 @@ module tile_seq_slots (
         lane[1] = 2'd0;
         write[1] = 1'b0;
         side[1] = 2'd0;
-        age[1] = 3'd0;
-        last[1] = 1'b0;
+        age[1] = 3'd3;
+        last[1] = 1'b1;
       end
       5'd31: begin
         master[1] = 2'd1;
         lane[1] = 2'd0;
         write[1] = 1'b0;
         side[1] = 2'd0;
-        age[1] = 3'd3;
-        last[1] = 1'b1;
+        age[1] = 3'd0;
+        last[1] = 1'b0;
       end
       default: ;
     endcase
@@ -333,31 +333,39 @@ module tile_seq_slots (
     age[2] = 3'd0;
     last[2] = 1'b0;
     case (cycle)
-      5'd8: begin
+      5'd0: begin
+        master[2] = 2'd1;
+        lane[2] = 2'd1;
+        write[2] = 1'b1;
+        side[2] = 2'd2;
+        age[2] = 3'd5;
+        last[2] = 1'b0;
+      end
+      5'd5: begin
+        master[2] = 2'd1;
+        lane[2] = 2'd1;
+        write[2] = 1'b0;
+        side[2] = 2'd2;
+        age[2] = 3'd4;
+        last[2] = 1'b0;
+      end
+      5'd9: begin
         master[2] = 2'd1;
         lane[2] = 2'd0;
         write[2] = 1'b0;
         side[2] = 2'd2;
         age[2] = 3'd6;
         last[2] = 1'b1;
-      end
-      5'd11: begin
-        master[2] = 2'd1;
-        lane[2] = 2'd0;
-        write[2] = 1'b0;
-        side[2] = 2'd2;
-        age[2] = 3'd5;
-        last[2] = 1'b0;
       end
       5'd13: begin
         master[2] = 2'd1;
         lane[2] = 2'd0;
         write[2] = 1'b0;
         side[2] = 2'd2;
-        age[2] = 3'd4;
+        age[2] = 3'd5;
         last[2] = 1'b0;
       end
-      5'd14: begin
+      5'd16: begin
         master[2] = 2'd1;
         lane[2] = 2'd0;
         write[2] = 1'b1;
@@ -365,7 +373,15 @@ module tile_seq_slots (
         age[2] = 3'd5;
         last[2] = 1'b0;
       end
-      5'd24: begin
+      5'd21: begin
+        master[2] = 2'd1;
+        lane[2] = 2'd0;
+        write[2] = 1'b0;
+        side[2] = 2'd2;
+        age[2] = 3'd4;
+        last[2] = 1'b0;
+      end
+      5'd25: begin
         master[2] = 2'd1;
         lane[2] = 2'd1;
         write[2] = 1'b0;
@@ -373,26 +389,10 @@ module tile_seq_slots (
         age[2] = 3'd6;
         last[2] = 1'b1;
       end
-      5'd27: begin
-        master[2] = 2'd1;
-        lane[2] = 2'd1;
-        write[2] = 1'b0;
-        side[2] = 2'd2;
-        age[2] = 3'd5;
-        last[2] = 1'b0;
-      end
       5'd29: begin
         master[2] = 2'd1;
         lane[2] = 2'd1;
         write[2] = 1'b0;
-        side[2] = 2'd2;
-        age[2] = 3'd4;
-        last[2] = 1'b0;
-      end
-      5'd30: begin
-        master[2] = 2'd1;
-        lane[2] = 2'd1;
-        write[2] = 1'b1;
         side[2] = 2'd2;
         age[2] = 3'd5;
         last[2] = 1'b0;

@@ -7,6 +7,7 @@ module tile_seq_speed
   input  logic start,
   input  logic [8:0] cells,
   output logic active,
+  output logic active_next,                 // active in the next cycle
 
   // primitive rows
   output logic read_valid,
@@ -33,7 +34,8 @@ module tile_seq_speed
 );
 
   // Row j is read at tick 2j for p / rho and again, for u, three cycles before its
-  // square root returns at 2j + 2 LAT_SHARED + 4; the sum leaves the adder three cycles later.
+  // square root returns at 2j + 2 LAT_SHARED + 4; the sum leaves the adder four cycles later,
+  // since the adder takes its operands from a register.
   localparam int REREAD = 2 * LAT_SHARED + 1;
   localparam int TAIL = 2 * LAT_SHARED + 12;
 
@@ -45,9 +47,10 @@ module tile_seq_speed
   logic [1:0] first_return;
   logic [1:0] second_return;
   logic [31:0] speed_u;
-  logic [2:0] sum_pending;
+  logic [3:0] sum_pending;
 
   assign last_tick = {cells, 1'b0} + 10'(TAIL);
+  assign active_next = active ? tick != last_tick : start;
   assign second_index = tick - 10'(REREAD);
   assign first_read = active && !tick[0] && tick[9:1] < cells;
   assign second_read = active && tick[0] && tick >= 10'(REREAD) && second_index[9:1] < cells;
@@ -66,7 +69,7 @@ module tile_seq_speed
       done <= 1'b0;
       first_return <= {first_return[0], first_read};
       second_return <= {second_return[0], second_read};
-      sum_pending <= {sum_pending[1:0], root_valid && active};
+      sum_pending <= {sum_pending[2:0], root_valid && active};
       if (start && !active) begin
         active <= 1'b1;
         tick <= '0;
@@ -102,7 +105,7 @@ module tile_seq_speed
       speed <= '0;
     end else if (start && !active) begin
       speed <= '0;
-    end else if (sum_pending[2] && add_result[30:0] > speed[30:0]) begin
+    end else if (sum_pending[3] && add_result[30:0] > speed[30:0]) begin
       speed <= {1'b0, add_result[30:0]};
     end
   end

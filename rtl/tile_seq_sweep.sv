@@ -33,6 +33,9 @@ module tile_seq_sweep
   logic parity;
   logic [8:0] stage_cells;
   logic [8:0] stage_split;
+  logic [8:0] stage_last;                   // the last cell, and the ones before each split, kept from the start
+  logic [8:0] stage_half_last;
+  logic [8:0] stage_before_split;
   phase_t [LANES-1:0] phase;
   logic [LANES-1:0][8:0] cursor;
   logic [LANES-1:0] split_done;
@@ -61,10 +64,10 @@ module tile_seq_sweep
     end
   endfunction
 
-  function automatic side_t right_of(input logic [8:0] x, input logic [8:0] count, input logic [8:0] splitting);
-    if (x == count - 9'd1) begin
+  function automatic side_t right_of(input logic [8:0] x, input logic [8:0] last, input logic [8:0] before_split);
+    if (x == last) begin
       right_of = ghost_side(2'd3, x);
-    end else if (x == splitting - 9'd1) begin
+    end else if (x == before_split) begin
       right_of = ghost_side(2'd1, x);
     end else begin
       right_of = row_side(x + 9'd1);
@@ -92,17 +95,17 @@ module tile_seq_sweep
 
   if (LANES == 1) begin : g_one
     assign low[0] = '0;
-    assign high[0] = stage_cells - 9'd1;
+    assign high[0] = stage_last;
   end else if (LANES == 2) begin : g_two
     assign low[0] = '0;
-    assign high[0] = half_cells - 9'd1;
+    assign high[0] = stage_half_last;
     assign low[1] = half_cells;
-    assign high[1] = stage_cells - 9'd1;
+    assign high[1] = stage_last;
   end else begin : g_three
     assign low[0] = '0;
     assign high[0] = third - 9'd1;
     assign low[1] = {third[7:0], 1'b0};
-    assign high[1] = stage_cells - 9'd1;
+    assign high[1] = stage_last;
     assign low[2] = third;
     assign high[2] = {third[7:0], 1'b0} - 9'd1;
   end
@@ -141,13 +144,13 @@ module tile_seq_sweep
           next_record[l].area = area_of(next_record[l].left);
           next_item[l].centre = row_side(low[l]);
           next_item[l].below = left_of(low[l], stage_split);
-          next_item[l].above = right_of(low[l], stage_cells, stage_split);
+          next_item[l].above = right_of(low[l], stage_last, stage_before_split);
         end else begin
           next_record[l].left = row_side(high[l]);
-          next_record[l].right = right_of(high[l], stage_cells, stage_split);
+          next_record[l].right = right_of(high[l], stage_last, stage_before_split);
           next_item[l].centre = row_side(high[l]);
           next_item[l].below = left_of(high[l], stage_split);
-          next_item[l].above = right_of(high[l], stage_cells, stage_split);
+          next_item[l].above = right_of(high[l], stage_last, stage_before_split);
         end
       end else if (phase[l] == PHASE_RUN) begin
         if (!down && x == stage_split && x != low[l] && !split_done[l]) begin
@@ -159,8 +162,8 @@ module tile_seq_sweep
           next_item[l].valid = 1'b1;
           next_item[l].centre = row_side(x);
           next_item[l].below = ghost_side(2'd2, x);
-          next_item[l].above = right_of(x, stage_cells, stage_split);
-        end else if (down && x == stage_split - 9'd1 && x != high[l] && !split_done[l]) begin
+          next_item[l].above = right_of(x, stage_last, stage_before_split);
+        end else if (down && x == stage_before_split && x != high[l] && !split_done[l]) begin
           wants_split[l] = 1'b1;
           next_record[l].lane.kind = KIND_FACE;
           next_record[l].left = row_side(x);
@@ -170,7 +173,7 @@ module tile_seq_sweep
           next_item[l].below = left_of(x, stage_split);
           next_item[l].above = ghost_side(2'd1, x);
         end else if (!down) begin
-          near = right_of(x, stage_cells, stage_split);
+          near = right_of(x, stage_last, stage_before_split);
           next_record[l].lane.kind = KIND_CELL;
           next_record[l].lane.last = x == high[l];
           next_record[l].left = row_side(x);
@@ -180,7 +183,7 @@ module tile_seq_sweep
           next_item[l].valid = !near.ghost;
           next_item[l].centre = near;
           next_item[l].below = row_side(x);
-          next_item[l].above = right_of(x + 9'd1, stage_cells, stage_split);
+          next_item[l].above = right_of(x + 9'd1, stage_last, stage_before_split);
         end else begin
           near = left_of(x, stage_split);
           next_record[l].lane.kind = KIND_CELL;
@@ -334,6 +337,9 @@ module tile_seq_sweep
         parity <= start_parity;
         stage_cells <= cells;
         stage_split <= split;
+        stage_last <= cells - 9'd1;
+        stage_half_last <= {1'b0, cells[8:1]} - 9'd1;
+        stage_before_split <= split - 9'd1;
         for (int l = 0; l < LANES; l++) begin
           phase[l] <= PHASE_FIRST;
         end

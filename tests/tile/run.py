@@ -11,6 +11,7 @@ import fp32  # noqa: E402
 import kernel  # noqa: E402
 
 BUILD = ROOT / "build" / "core" / "tests"
+SOURCES = ROOT / "rtl"
 THREADS = 4
 SIGN = 0x80000000
 
@@ -138,7 +139,7 @@ def run(binary, arguments, log):
 def lane_tests(results):
     tests = ROOT / "tests" / "tile"
     for index, direction in ((0, "up"), (1, "down")):
-        files = [ROOT / "rtl" / f for f in RTL] + [tests / "icg_cell.sv", tests / "tb_lane.sv"]
+        files = [SOURCES / f for f in RTL] + [tests / "icg_cell.sv", tests / "tb_lane.sv"]
         binary = verilate("lane%d" % index, "tb_lane", files, ["-GINDEX=%d" % index])
         for stall in (0, 20):
             name = "lane %s stall %d%%" % (direction, stall)
@@ -163,8 +164,9 @@ def minmod(left, right):
 
 
 class TileModel:
-    def __init__(self, cells, split, kinds, gamma, dx, area_a, area_b, prim, slope, cons):
+    def __init__(self, cells, split, kinds, gamma, dx, area_a, area_b, prim, slope, cons, partners=None):
         self.cells, self.split, self.kinds = cells, split, kinds
+        self.partners = partners or {}
         self.gamma, self.dx, self.area_a, self.area_b = gamma, dx, area_a, area_b
         self.gm1 = fp32.sum(gamma, fp32.ONE ^ SIGN)
         self.igm1 = fp32.div(fp32.ONE, self.gm1)
@@ -197,6 +199,11 @@ class TileModel:
             if self.kinds[end] == 1:
                 g = list(state[self.end_cell(end)])
                 g[1] ^= SIGN
+                ghosts[end] = g
+            elif self.kinds[end] == 2:
+                source, negate = self.partners[end]
+                g = list(state[self.end_cell(source)])
+                g[1] ^= SIGN if negate else 0
                 ghosts[end] = g
             else:
                 ghosts[end] = list(host_ghosts[end])
@@ -299,7 +306,7 @@ def runner_states(rng, count, shock):
     return states
 
 
-def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False):
+def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False, partners=None):
     import fvs_model
     rng = random.Random(seed)
     gamma = word(1.4)
@@ -316,8 +323,11 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
     area_a = fp32.sum(cons[0][3], cons[0][3])
     area_a = fp32.sum(fp32.mul(cons[0][3], word(2.0)), slope[0][3] ^ SIGN)
     area_b = fp32.sum(fp32.mul(cons[split][3], word(2.0)), slope[split][3] ^ SIGN) if split != cells else 0
-    model = TileModel(cells, split, kinds, gamma, dx, area_a, area_b, prim, slope, cons)
+    model = TileModel(cells, split, kinds, gamma, dx, area_a, area_b, prim, slope, cons, partners)
     lines = []
+    for end, (source, negate) in sorted((partners or {}).items()):
+        lines.append("partner %d %d %d" % (end, source, int(negate)))
+    lines.append("stages %d" % (2 * steps))
     if bist:
         lines.append("reg 9 00000100")
         lines.append("bist 0 0")
@@ -344,7 +354,7 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
             for end in range(4):
                 ghost = [word(rng.uniform(0.9, 1.1)), word(rng.uniform(-30, 30)), word(rng.uniform(0.95e5, 1.05e5))]
                 hosts[version][end] = ghost
-                if kinds[end] != 1 and (end in (0, 3) or split != cells):
+                if kinds[end] == 0 and (end in (0, 3) or split != cells):
                     text = "ghost %d %d %08x %08x %08x" % (end, version, *ghost)
                     (later if late_ghost and version == 1 else lines).append(text)
         if not late_dt:
@@ -372,9 +382,9 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
     path.write_text("\n".join(lines) + "\n")
 
 
-def tile_tests(results):
+def tile_tests(results, only=None):
     tests = ROOT / "tests" / "tile"
-    files = [ROOT / "rtl" / f for f in TILE_RTL] + [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv",
+    files = [SOURCES / f for f in TILE_RTL] + [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv",
                                                    tests / "tb_tile.sv"]
     binary = verilate("tile", "tb_tile", files)
     cases = [
@@ -388,8 +398,14 @@ def tile_tests(results):
         ("tile 24 cells, stage-2 ghosts late, ghost stall", 24, 12, (0, 0, 0, 0), 2, {"late_ghost": 1500}),
         ("tile 256 cells, two runners of 128", 256, 128, (0, 1, 1, 0), 1, {}),
         ("tile 24 cells, March test and virus between runs", 24, 12, (0, 1, 1, 0), 1, {"bist": True}),
+        ("tile 32 cells, partner ends looped back across both runners", 32, 16, (2, 2, 2, 2), 2,
+         {"partners": {0: (3, False), 3: (0, False), 1: (2, False), 2: (1, False)}}),
+        ("tile 40 cells, one runner, partner end with negated velocity", 40, 40, (2, 0, 0, 0), 2,
+         {"partners": {0: (3, True)}}),
     ]
     for index, (name, cells, split, kinds, steps, options) in enumerate(cases):
+        if only and only not in name:
+            continue
         if binary is None:
             results.append((name, False, "build failed"))
             continue
@@ -411,11 +427,11 @@ def lane_count_tests(results):
         if done.returncode != 0:
             results.append((name, False, done.stdout.strip().splitlines()[-1:]))
             continue
-        package = (ROOT / "rtl" / "fvs_pkg.sv").read_text()
+        package = (SOURCES / "fvs_pkg.sv").read_text()
         package = package.replace("parameter int LANES = 2;", "parameter int LANES = %d;" % lanes)
         (folder / "fvs_pkg.sv").write_text(package)
         generated = ("fvs_pkg.sv", "lane_rom_pkg.sv", "lane_rom.sv", "tile_seq_slots.sv")
-        files = [folder / f if f in generated else ROOT / "rtl" / f for f in TILE_RTL]
+        files = [folder / f if f in generated else SOURCES / f for f in TILE_RTL]
         files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
         binary = verilate("tile_lanes%d" % lanes, "tb_tile", files)
         if binary is None:
@@ -430,13 +446,20 @@ def lane_count_tests(results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", help="run the tests whose name holds this text")
+    parser.add_argument("--build", type=pathlib.Path, help="folder of the builds and logs")
+    parser.add_argument("--rtl", type=pathlib.Path, help="folder of the RTL under test, for a check of the tests")
     args = parser.parse_args()
+    global BUILD, SOURCES
+    if args.build:
+        BUILD = args.build.resolve()
+    if args.rtl:
+        SOURCES = args.rtl.resolve()
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
-    if not args.only or "lane" in args.only:
+    if not args.only or args.only.startswith("lane"):
         lane_tests(results)
-    if not args.only or "tile" in args.only:
-        tile_tests(results)
+    if not args.only or args.only.startswith("tile"):
+        tile_tests(results, args.only)
     if not args.only or "LANES" in args.only:
         lane_count_tests(results)
     if args.only:

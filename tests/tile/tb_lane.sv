@@ -248,6 +248,8 @@ module tb_lane;
     .wave_value(wave_value),
     .lam_request(lam_request),
     .lam_parity(lam_parity),
+    .lam_request_next(),
+    .lam_parity_next(),
     .cons_stage(cons_stage)
   );
 

@@ -81,19 +81,93 @@ module tb_tile;
     end
   end
 
+  // SPINE BUS WRITES: commands and the partner loopback share one driver
+  logic [79:0] bus_queue [$];
+  logic bus_driving = 1'b0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      bus_in_valid = 1'b0;
+      bus_driving = 1'b0;
+      if (bus_queue.size() != 0) begin
+        {bus_in_addr, bus_in_data} = bus_queue.pop_front();
+        bus_in_valid = 1'b1;
+        bus_driving = 1'b1;
+      end
+    end
+  end
+
+  task automatic bus_write(input logic [15:0] address, input logic [63:0] data);
+    bus_queue.push_back({address, data});
+    while (bus_queue.size() != 0 || bus_driving) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // PARTNER LOOPBACK
+  // The bench plays the top for partner ends: an end-cell word of stage k becomes the ghost of stage k + 1 at
+  // every end whose partner it is, written once the tile has finished stage k - 1, the last reader of that version.
+  int partner_source [4] = '{-1, -1, -1, -1};
+  logic partner_negate [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int run_stages = 0;
+  logic [31:0] source_rho [4];
+  logic [31:0] source_u [4];
+  logic [31:0] source_p [4];
+  typedef struct {
+    int target;
+    int end_index;
+    logic [31:0] rho;
+    logic [31:0] u;
+    logic [31:0] p;
+  } ghost_t;
+  ghost_t ghost_queue [$];
+  int loopback_words = 0;
+
+  always @(posedge clk) begin
+    if (bus_out_valid && bus_out_tag[4:3] == 2'd1) begin
+      automatic int source = int'(bus_out_tag[2:1]);
+      if (!bus_out_tag[0]) begin
+        source_rho[source] = bus_out_data[31:0];
+        source_u[source] = bus_out_data[63:32];
+      end else begin
+        automatic int low = done_count - 3;
+        automatic int tag = int'(bus_out_data[33:32]);
+        automatic int stage_index = low + ((tag - low) % 4 + 4) % 4;
+        source_p[source] = bus_out_data[31:0];
+        for (int e = 0; e < 4; e++) begin
+          if (partner_source[e] == source && stage_index + 1 < run_stages) begin
+            automatic ghost_t ghost;
+            ghost.target = stage_index + 1;
+            ghost.end_index = e;
+            ghost.rho = source_rho[source];
+            ghost.u = {source_u[source][31] ^ partner_negate[e], source_u[source][30:0]};
+            ghost.p = source_p[source];
+            ghost_queue.push_back(ghost);
+          end
+        end
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (ghost_queue.size() != 0 && done_count >= ghost_queue[0].target) begin
+        automatic ghost_t ghost = ghost_queue.pop_front();
+        automatic logic version = 1'(ghost.target % 2);
+        bus_queue.push_back({2'd3, 8'd0, 2'(ghost.end_index), version, 1'b0, 2'd0, 32'd0, ghost.rho});
+        bus_queue.push_back({2'd3, 8'd0, 2'(ghost.end_index), version, 1'b0, 2'd1, 32'd0, ghost.u});
+        bus_queue.push_back({2'd3, 8'd0, 2'(ghost.end_index), version, 1'b0, 2'd2, 32'd0, ghost.p});
+        loopback_words += 3;
+      end
+    end
+  end
+
   // COMMANDS
   int errors = 0;
   int virus_cycles = 0;
   logic toggle_last = 1'b0;
-
-  task automatic bus_write(input logic [15:0] address, input logic [63:0] data);
-    @(negedge clk);
-    bus_in_valid = 1'b1;
-    bus_in_addr = address;
-    bus_in_data = data;
-    @(negedge clk);
-    bus_in_valid = 1'b0;
-  endtask
 
   task automatic pulse_go(input logic stage, input logic parity);
     @(negedge clk);
@@ -232,14 +306,21 @@ module tb_tile;
           errors++;
         end
         @(posedge clk);
+      end else if (command == "partner") begin
+        code = $fscanf(file, "%d %d %d", row, memory, count);
+        partner_source[row] = memory;
+        partner_negate[row] = 1'(count);
+      end else if (command == "stages") begin
+        code = $fscanf(file, "%d", count);
+        run_stages = count;
       end else if (command == "idle") begin
         code = $fscanf(file, "%d", count);
         repeat (count) @(posedge clk);
       end
     end
     $fclose(file);
-    $display("tile: %0d errors, %0d mismatching rows, %0d end words, %0d cycles, %0d virus cycles", errors, mismatches,
-             end_words, cycle, virus_cycles);
+    $display("tile: %0d errors, %0d mismatching rows, %0d end words, %0d ghost words looped back, %0d cycles, %0d virus cycles",
+             errors, mismatches, end_words, loopback_words, cycle, virus_cycles);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
