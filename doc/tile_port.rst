@@ -143,3 +143,5 @@ Each block has a unit testbench, and the runner builds them in Verilator and can
      - boundary registers, every register, row writes and reads, held requests, ghost store and release, queue full and order, slot timing, rejected requests with and without their assertions
    * - BIST
      - exact March sequence, pass, stuck bits in each memory, virus pattern and length, with the SRAMs direct and behind a register
+
+The end-cell queue depth is the parameter ``QUEUE_DEPTH`` (8 by default). The tile sets it to 2, because the sequencer already holds one word set for each end.
