@@ -3,13 +3,18 @@ LAYOUT ?= laypnr
 
 TOP_DIR ?= build/fvs_top
 TOP_NETLIST := $(TOP_DIR)/synth/fvs_top.v
-TOP_CPUS ?= 8-11
+TOP_CPUS ?= 8-13
 TILE_DIR ?= build/fvs_tile
 
 # TILE VIEWS
-# The tile's abstract and slow-corner timing view, as its flow writes them.
-TILE_LEF ?= $(TILE_DIR)/views/fvs_tile.lef
-TILE_LIB ?= $(TILE_DIR)/views/fvs_tile_slow.lib
+# The tile's abstract and timing views, as its flow writes them. The top's
+# rules name them by their full path, which no rule of the tile's flow
+# matches, so that a top target never starts the tile's chain again.
+TILE_LEF ?= $(abspath $(TILE_DIR)/views/fvs_tile.lef)
+TILE_LIB ?= $(abspath $(TILE_DIR)/views/fvs_tile_slow.lib)
+TILE_FAST_LIB ?= $(abspath $(TILE_DIR)/views/fvs_tile_fast.lib)
+TILE_TYPICAL_LIB ?= $(abspath $(TILE_DIR)/views/fvs_tile_typical.lib)
+TILE_GDS ?= $(abspath $(TILE_DIR)/final.gds)
 
 # SOURCES
 # The design's file list when it exists, else every RTL file with the
@@ -22,15 +27,20 @@ endif
 
 TOP_SDC := constraints/fvs_top_func.sdc constraints/fvs_top_shift.sdc constraints/fvs_top_common.sdc
 TOP_LAYOUT_COMMON := flow/common/libraries.tcl flow/common/dont_use.tcl flow/common/rc.tcl \
-  flow/top/load.tcl flow/top/settings.tcl flow/top/layers.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_LIB)
+  flow/top/load.tcl flow/top/settings.tcl flow/top/layers.tcl flow/top/reports.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_LIB)
+TOP_CORNER_VIEWS := $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB)
 
 pinned := taskset -c $(TOP_CPUS)
 
-.PHONY: synth-top place-top route-top check-top-floorplan check-top-sdc top-power-sources clean-top
+.PHONY: synth-top place-top cts-top route-top gds-top pictures-top check-top-floorplan \
+  check-top-routed check-top-sdc top-power-sources clean-top
 
 synth-top: $(TOP_NETLIST)
 place-top: $(TOP_DIR)/3_place.def
-route-top: $(TOP_DIR)/5_1_grt.def
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/final.def
+gds-top: $(TOP_DIR)/final.gds
+pictures-top: runs/fvs_top_placed.png runs/fvs_top_routed.png
 top-power-sources: $(TOP_DIR)/power_sources.toml
 
 # SYNTHESIS
@@ -42,7 +52,7 @@ $(TOP_NETLIST): tools/top_synth.tcl $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) flow/commo
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF.
-top_stage = mkdir -p $(TOP_DIR)/logs && TOP_DIR=$(TOP_DIR) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+top_stage = mkdir -p $(TOP_DIR)/logs && TOP_DIR=$(TOP_DIR) TILE_LEF=$(TILE_LEF) TILE_VIEWS=$(dir $(TILE_LIB)) \
   $(pinned) $(LAYOUT) -exit $< > $(TOP_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
 
 $(TOP_DIR)/2_1_floorplan.odb: flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_LAYOUT_COMMON)
@@ -57,19 +67,61 @@ $(TOP_DIR)/2_3_pdn.odb: flow/top/pdn.tcl $(TOP_DIR)/2_2_pins.odb $(TOP_LAYOUT_CO
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: flow/top/place.tcl $(TOP_DIR)/2_3_pdn.odb $(TOP_LAYOUT_COMMON)
 	$(call top_stage,3_place)
-	grep '^place:' $(TOP_DIR)/logs/3_place.log
+	grep -E '^place:' $(TOP_DIR)/logs/3_place.log
 
-$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.def &: flow/top/route.tcl $(TOP_DIR)/3_place.odb $(TOP_LAYOUT_COMMON)
-	$(call top_stage,5_1_grt)
-	grep -E '^grt:|GRT-9010|GRT-9011' $(TOP_DIR)/logs/5_1_grt.log
+$(TOP_DIR)/4_cts.odb: flow/top/cts.tcl $(TOP_DIR)/3_place.odb $(TOP_LAYOUT_COMMON) $(TOP_CORNER_VIEWS)
+	$(call top_stage,4_cts)
+	grep -E '^4_cts(_tree)?: ' $(TOP_DIR)/logs/4_cts.log
+
+# Global routing, repair on its routes and detailed routing. The script stops
+# before detailed routing while the global route overflows or misses timing.
+$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb &: flow/top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_LAYOUT_COMMON) \
+    $(TOP_CORNER_VIEWS)
+	$(call top_stage,5_route)
+	grep -E '^5_(1_grt|2_route)(_first)?: |GRT-9010|GRT-9011|RCX-0911' $(TOP_DIR)/logs/5_route.log
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def &: flow/top/final.tcl $(TOP_DIR)/5_2_route.odb $(TOP_LAYOUT_COMMON) \
+    $(TOP_CORNER_VIEWS)
+	$(call top_stage,6_final)
+	grep -E '^6_final: |^drc:' $(TOP_DIR)/logs/6_final.log
 
 $(TOP_DIR)/power_sources.toml: flow/top/power_sources.tcl $(TOP_DIR)/2_3_pdn.odb $(TOP_LAYOUT_COMMON)
 	$(call top_stage,power_sources)
 	grep '^power sources:' $(TOP_DIR)/logs/power_sources.log
 
+# GDS
+# KLayout streams the final DEF and merges the cells' GDS and the tile's, each
+# tile as an instance of the tile's own cell. The SRAM inside the tile has no
+# GDS and stays an empty cell.
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_LEF) --reference-dir $(abspath $(TOP_DIR))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TILE_GDS)
+	GDS_ALLOW_EMPTY=fakeram_256x128 $(KLAYOUT) -zz -rd design_name=fvs_top -rd in_def=$< \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# PICTURES
+top_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) TILE_LEF=$(TILE_LEF) \
+  $(pinned) $(OPENROAD) -no_init -threads 6 -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+runs/fvs_top_placed.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
+	$(call top_picture,$<,$@)
+
+runs/fvs_top_routed.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	$(call top_picture,$<,$@)
+
 # CHECKS
-check-top-floorplan: $(TOP_DIR)/5_1_grt.def
-	python3 scripts/check_top_floorplan.py $< --tile-lef $(TILE_LEF) --guide $(TOP_DIR)/5_1_grt.guide
+check-top-floorplan: $(TOP_DIR)/3_place.def
+	python3 scripts/check_top_floorplan.py $< --tile-lef $(TILE_LEF)
+
+check-top-routed: $(TOP_DIR)/final.def
+	python3 scripts/check_top_floorplan.py $< --tile-lef $(TILE_LEF) --guide $(TOP_DIR)/route.guide
 
 check-top-sdc: flow/top/check_sdc.tcl $(TOP_NETLIST) $(TOP_LAYOUT_COMMON)
 	for mode in func shift; do \

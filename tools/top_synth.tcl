@@ -2,7 +2,7 @@ lassign $argv out_dir tile_lib
 set sources [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set_thread_count 4
+set_thread_count 6
 
 # LIBRARIES
 # Standard cells at the slow corner, RVT first since the first file sets the
@@ -38,6 +38,10 @@ set_design_rules -same_polarity -keep_macros
 read_sdc -read_dir /opt/signoff constraints/fvs_top_func.sdc
 
 # SYNTHESIS
+# The estimate of the layout gets the SDC's late derate and the buffer trees
+# that layout builds for registers of wide fan-out. Without them synthesis
+# tuned the paths to an estimate about 90 ps kinder than its own timing.
+set_layout_estimate -figures {derate 0.05 pin_trees 8}
 synthesize -effort high
 
 report_results > $out_dir/results.rpt
