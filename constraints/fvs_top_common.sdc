@@ -59,17 +59,28 @@ set_output_delay {*}$link_outside -max $test_budget [get_ports {scan_out[5]}]
 set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[5]}]
 
 # Resets
-set_input_delay {*}$core_outside -max $reset_budget [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$link_outside -max $reset_budget [get_ports link_rst_n]
-set_input_delay {*}$link_outside -min 0 [get_ports link_rst_n]
+# Their bound below ignores clock latency, so their delays count from each
+# clock's source. From the tree's mean arrival they would start the bound
+# with the tree's whole latency.
+set_input_delay -clock core_clk -max $reset_budget [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock link_clk -max $reset_budget [get_ports link_rst_n]
+set_input_delay -clock link_clk -min 0 [get_ports link_rst_n]
 
 # ASYNCHRONOUS INPUTS AND CROSSINGS
 # Both resets are asserted without regard to either clock and enter two-flop
 # synchronizers in both domains, so only the wire to the first stage is bounded.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
+# The bound ends at clocked checks. The pins' paths into the test-mode bypass
+# muxes end there too, where test_mode holds the mux, and take no bound.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}] \
+  -to [get_clocks {core_clk link_clk}]
 # A reset edge has no hold relation to the synchronizer clocks.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
+# Each station's test-mode bypass joins core_rst_n to the reset pins of its two
+# tiles. Synthesis can build that mux with a term that keeps an arc from the
+# pin while test_mode is 0, so these paths get their own, longer bound.
+set_max_delay $tile_reset_bound -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_pins {g_tile*.u_tile/core_rst_n}]
 
 # core_clk and link_clk are asynchronous. Gray pointers and the FIFO words they
 # guard cross within one core_clk period, so the synchronizers see settled data.

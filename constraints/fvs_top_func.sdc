@@ -7,6 +7,7 @@ set core_budget 420             ;# scheduler
 set test_budget 0               ;# scan ports idle in func: only their wires are timed
 set reset_budget 0
 set reset_bound 400
+set tile_reset_bound 952        ;# bypass closed in func: one period
 set crossing_bound 952
 
 source constraints/fvs_top_common.sdc

@@ -7,6 +7,7 @@ set core_budget 3000
 set test_budget 3000
 set reset_budget 3000
 set reset_bound 3400
+set tile_reset_bound 4000        ;# through the test-mode bypass: the budget and about 1 ns across the die
 set crossing_bound 10000
 
 source constraints/fvs_top_common.sdc

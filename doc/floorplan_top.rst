@@ -8,36 +8,36 @@ The top ``fvs_top`` places the six hardened tiles in two rows of three and its o
 
    * - Part
      - Planned tile
-     - Tile of its first placed run
+     - Routed tile (run T9)
    * - tile (abstract)
      - 172.8 x 86.4 um
-     - 220.86 x 110.43 um
+     - 225.72 x 112.86 um
    * - die
      - 589.680 x 190.890 um
-     - 733.968 x 238.950 um
+     - 736.128 x 243.810 um
    * - west column
      - 54.000 um, full height
-     - 43.200 um, full height
+     - 41.472 um, full height
    * - tile columns (x)
      - 58.320, 235.440, 412.560 um
-     - 47.520, 276.480, 505.440 um
+     - 45.792, 276.048, 506.304 um
    * - lower row, upper row (y)
      - 4.050 um (R0), 100.440 um (MX)
-     - 4.050 um (R0), 124.470 um (MX)
+     - 4.050 um (R0), 126.900 um (MX)
    * - spine (y)
      - 90.450 to 100.440 um
-     - 114.480 to 124.470 um
+     - 116.910 to 126.900 um
 
-Both columns are placements of the real top RTL against stand-in tile abstracts, one of the planned size and one with the outline, pins and supply straps of the tile's first placed run. The scripts derive every number from the tile's LEF and the synthesized netlist, so they follow the tile when its own abstract arrives.
+The first column is a placement against a stand-in abstract of the planned size. The second is the layout that is routed to GDS, on the tile's own abstract and timing views. The scripts derive every number from the tile's LEF and the synthesized netlist.
 
 Sizes
 -----
 
 We build the die from the south and from the west.
 
-- Height: an edge gap of 4.05 um, a tile, a spine of 37 rows (9.99 um), a tile and another edge gap. With the 86.4 um tile that gives 190.89 um, with the 110.43 um tile 238.95 um.
-- West column: the cells of the netlist that are not stations, at 66% utilization over the full die height. The first synthesis of the top gave 37,106 cells (16,428 registers) and 6,784 um² outside the stations, so the column is 6,784 / (0.66 x 190.89) = 53.9 um, rounded up to 54.0 um. That is wider than the 40 um we planned for about 30,000 cells, mainly because the register count is higher. Beside the taller tile the same cells need 43.2 um.
-- Width: the column, a gap of 4.32 um, three tiles with gaps of 4.32 um between them, and an east gap of at least 4.05 um. The die must also reach the bump column that lies within half a bump pitch of the tiles' east end (see the bump array below). Where it does not, the floorplan widens the gaps between tiles and the east gap together, in steps of 0.432 um, up to the channel limit. Beside the planned tile no widening is needed, since the tiles end at 585.36 um and the bump column at x = 575 um needs a die of 583 um. Beside the larger tile the gaps grow to 8.10 um between tiles and 7.67 um at the east edge, to reach the column at x = 725 um.
+- Height: an edge gap of 4.05 um, a tile, a spine of 37 rows (9.99 um), a tile and another edge gap. With the 86.4 um tile that gives 190.89 um, with the routed tile 243.81 um. The rows stop one row (0.27 um) inside the south and north edges, so that the rails of the outer rows lie wholly on the die.
+- West column: the cells of the netlist that are not stations, at 66% utilization over the full die height. The first synthesis of the top gave 37,106 cells (16,428 registers) and 6,784 um² outside the stations, so the column is 6,784 / (0.66 x 190.89) = 53.9 um, rounded up to 54.0 um. That is wider than the 40 um we planned for about 30,000 cells, mainly because the register count is higher. The netlist of run T9 (35,873 cells, 16,822 registers) has 6,645 um² outside the stations, which needs 6,645 / (0.66 x 243.81) = 41.3 um beside the routed tile, rounded up to 41.472 um.
+- Width: the column, a gap of 4.32 um, three tiles with gaps of 4.32 um between them, and an east gap of at least 4.05 um. The die must also reach the bump column that lies within half a bump pitch of the tiles' east end (see the bump array below). Where it does not, the floorplan widens the gaps between tiles and the east gap together, in steps of 0.432 um, up to the channel limit. Beside the planned tile no widening is needed, since the tiles end at 585.36 um and the bump column at x = 575 um needs a die of 583 um. Beside the routed tile none is needed either: the tiles end at 732.02 um and the die at 736.13 um, past the 733 um that the column at x = 725 um needs.
 
 Horizontal positions are multiples of 0.432 um, a common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um), so that the tiles' M5 pins fall on the top's tracks. Vertical positions are whole rows (0.27 um). The manufacturing grid is 0.001 um.
 
@@ -51,15 +51,15 @@ The specification limits every channel to 10 um.
 
    * - Channel
      - Planned tile (um)
-     - Larger tile (um)
+     - Routed tile (um)
      - Carries
    * - spine
      - 9.99
      - 9.99
-     - shared bus, stations, step and dt wires, wave-speed wires, clock trunk, M8 pair
+     - shared bus, stations, run signals, wave speeds, clock, M8 pair
    * - between tiles in a row
      - 4.32
-     - 8.10
+     - 4.536
      - mesh only
    * - west column to the first tile column
      - 4.32
@@ -71,7 +71,7 @@ The specification limits every channel to 10 um.
      - mesh only
    * - east edge
      - 4.32
-     - 7.67
+     - 4.104
      - mesh only
 
 Rows exist only in the west column and in the spine. The rows beside the tiles are cut back to the column, so the narrow channels hold no cells and need no taps, and one row of the spine next to each tile row is kept free as a halo. ``scripts/check_top_floorplan.py`` measures every channel from the placed DEF (the west column's edge is where the rows beside the tiles end), checks the orientations, the column alignment, the pins and the layers, and prints ``N passed, N failed``.
@@ -87,10 +87,12 @@ The placer sees a fence for the west column and one for each station while it sp
 
 The fences are lifted because the placer and the repair steps take a fence as closed to every other cell. Kept, they left no room in the spine for the buffers of long nets (the record of that run is in the runs table).
 
+Timing is repaired already at placement. The spine's long nets need repeaters chosen by their slack, and the electrical repair alone strings weak slew buffers along them, about 100 ps each.
+
 Pins
 ----
 
-All ports are on the west edge, on M4 and M6, in bands that follow the interfaces and are set from the spine:
+All ports are on the west edge, on M4, in bands that follow the interfaces and are set from the spine:
 
 .. list-table::
    :header-rows: 1
@@ -111,18 +113,30 @@ All ports are on the west edge, on M4 and M6, in bands that follow the interface
 Clock
 -----
 
-``core_clk`` enters at the mouth of the spine. The tree is a later step, and the plan for it is this:
+``core_clk`` enters at the mouth of the spine, and one tree serves the tiles and the top's registers. The tree builder reads the tiles' insertion delay from their timing views (``max_clock_tree_path``, 265 to 313 ps at the slow corner) and clocks the tiles' pins that much ahead of the column and the stations, so that the tiles' registers and the top's see about the same edge. ``link_clk`` has only registers in the west column, and its tree stays there.
 
-- a trunk of buffers along the spine on M6 and M7, one every 60 to 80 um, with a tap at the centre of each tile column;
-- from each tap a short stub north and south to the clock pins of both tiles of the column, which sit at the same x because the upper row is mirrored about x only;
-- a branch back into the west column from the mouth, and the stations fed from their column's tap.
+.. list-table::
+   :header-rows: 1
 
-A station exchanges data only with its own tiles and its neighbour stations, so for the shared bus the skew that matters is local to a tap. The step and dt broadcast and the wave speeds run straight between the west column and the tiles, and see the trunk's whole skew. The trunk will be built by hand and the leaves by ``clock_tree_synthesis -clk_nets`` on the tap nets.
+   * - Clock, corner
+     - Tiles' pins (ps)
+     - Top's registers (ps)
+   * - ``core_clk``, slow
+     - 381 to 397
+     - 639 to 687
+   * - ``core_clk``, fast
+     - 226 to 241
+     - 388 to 416
+   * - ``link_clk``, slow
+     - 
+     - 193 to 208
+
+These are the routed, extracted figures of run T9. The tree reaches the top's registers through a branch point in the spine at x = 304 um, and that wire, which does not speed up at the fast corner as the buffers do, makes the lead of the tiles' pins there (147 to 190 ps) longer than the tiles' own insertion (129 to 173 ps). The tiles' outputs then reach the stations' registers close to their clock edge, and hold repair adds buffers on those paths. A trunk built by hand, as first planned (buffers along the spine, a tap at each tile column and the registers' tree with ``clock_tree_synthesis -clk_nets``), was tried once and gave a far worse registers' tree, so the single tree stands.
 
 Bump array
 ----------
 
-The bumps sit on a 50 um grid whose first site is at (25, 25) um from the die's lower-left corner. VDD is on sites whose index sum is even and VSS on the others, so each net forms a checkerboard. A site is used where its 16 um pad lies wholly on the die. Beside the planned tile that gives 12 columns (x = 25 to 575 um) and 4 rows (y = 25 to 175 um), 24 bumps of each net, and beside the larger tile 15 columns and 5 rows, 75 bumps.
+The bumps sit on a 50 um grid whose first site is at (25, 25) um from the die's lower-left corner. VDD is on sites whose index sum is even and VSS on the others, so each net forms a checkerboard. A site is used where its 16 um pad lies wholly on the die. Beside the planned tile that gives 12 columns (x = 25 to 575 um) and 4 rows (y = 25 to 175 um), 24 bumps of each net, and beside the routed tile 15 columns and 5 rows, 75 bumps with 190 VDD and 185 VSS feed points.
 
 Each bump is modelled as the points of its net's M9 strap under its pad, every 4 um along the strap. ``flow/top/power_sources.tcl`` reads the built grid and writes them as ``power.sources`` for the sign-off configuration (``build/fvs_top/power_sources.toml``, five points a bump). It stops with an error if a pad covers no strap of its net.
 
@@ -168,7 +182,8 @@ Notes on the grid:
 - M8 lands on the tiles' M7 supply straps at every crossing through a macro grid that only connects M7 to M8. Nothing else of the top's grid enters a tile. M5 to M7 are held out of the tiles and of the narrow channels by blockages that stand only while the grid is built.
 - The grid is left untrimmed, so every M9 strap runs the full die height and reaches the pads of the outer bump rows. The few shapes that end past the die are cut back to it.
 - Via arrays use cut pitches of 0.078 um (M6 to M7, M7 to M8) and 0.114 um (M8 to M9), because pdngen's default arrays break the deck's cut spacing there.
-- M8 and M9 carry power only. Signals and clocks route on M2 to M7.
+- M8 and M9 carry power only. Signals and clocks route on M2 to M7, and reach M1 only inside the cells' pins.
+- Pins stay off M6, whose straps in the column run out to the west edge.
 
 IR drop
 -------
@@ -181,7 +196,7 @@ The specification gives the top 1.6% of the supply at the virus power. We estima
    * - Mesh
      - Planned tile: VDD, VSS at 1 W/mm²
      - 1.6% holds up to
-     - Larger tile: VDD, VSS at 1 W/mm²
+     - Tile of 220.86 x 110.43 um: VDD, VSS at 1 W/mm²
      - 1.6% holds up to
    * - 1.6 um straps, 25 um a net (built)
      - 3.05%, 2.42%
@@ -206,6 +221,7 @@ The virus power of the tile is not known yet. If the die draws more than those l
 Open points
 -----------
 
-- The spine is over-full on the first real netlist. About 460 nets cross it beside the first tile column, 360 beyond it and 270 to 300 beyond the second. Global routing ends with an overflow of 15,700 tracks (planned tile) and 18,100 tracks (larger tile), nearly all of it horizontal in the spine, and about 160% of capacity at the mouth. The spine's horizontal tracks come to about 400 after the router's margin. The six 33-bit wave-speed buses to ``cfl_reduce`` are the largest group after the shared bus. Merging them in the stations (the largest of the two tiles and of the station to the east) would cut 198 wires to 33.
-- Two one-cycle paths run from the west column to the far end of the spine: the core reset to the station registers, and ``dt`` to the tiles' ``step_dt``. Each missed by about 141 ps in one placement and met in a rerun on newer RTL, so they sit at the edge. A register stage in each station, as the tiles' reset registers have, would take them off it.
-- The tile's abstract, timing views and virus power are still to come.
+- The spine no longer overflows. With the wave speeds merged in the stations, global routing leaves about 200 gcell edges over the router's margin, all at the spine's mouth and beside station 1, and none over the real tracks (the first round overflowed by 13,000 to 18,000 tracks).
+- The clock tree's latency (about 700 ps at the slow corner) and its lead at the fast corner cost about 5,000 hold buffers, 2,144 of them in the stations. A tree that reaches the column with less wire would need fewer.
+- The top's own flops are not yet scan flops, and chains 4 and 5 are not stitched.
+- The virus power of the tile is still to come, and with it the ``ir`` check on the routed top.

@@ -228,3 +228,72 @@ Runs of the top, newest last. T1 to T4 place a stand-in top (31,500 cells, the r
      -
      - 21 passed, 4 failed
      - ``top_checks.rst``
+
+From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um²) left out. Pictures of T9c: ``fvs_top_placed.png`` and ``fvs_top_routed.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Area (um²)
+     - Record
+   * - T8a
+     - placement, synthesis without the layout figures
+     - -444.7
+     - -8,847
+     - +5.3
+     - not run
+     - not run
+     - 7,462
+     - ``top_real_tile.rst``
+   * - T8b
+     - placement, with the layout figures
+     - -103.7
+     - -523
+     - +5.2
+     - not run
+     - not run
+     - 7,480
+     - ``top_real_tile.rst``
+   * - T8c
+     - global route, reset bounds fixed, repair at placement
+     - +45.1
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 7,485
+     - ``top_real_tile.rst``
+   * - T9a
+     - detailed route, pins on M4 and M6; extraction stopped at its shorts
+     - +6.1 (global route)
+     - 0
+     - +13.8
+     - 0
+     - 72
+     - 8,917
+     - ``top_real_tile.rst``
+   * - T9b
+     - detailed route, pins on M4, rows inside the die's edges
+     - -55.5
+     - -538
+     - +3.4
+     - 0
+     - 0
+     - 8,627
+     - ``top_real_tile.rst``
+   * - T9c
+     - GDS, with repair on extracted routes
+     - +5.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,627
+     - ``top_real_tile.rst``

@@ -63,3 +63,12 @@ reason = "hold handshake of the FIFO sides, one register into a two-stage synchr
 scheme = "qualified"
 from = ["u_host_rx.u_fifo.g_entry*.word*", "u_host_tx.u_fifo.g_entry*.word*"]
 reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+# PORTS: scan ports are inserted in layout and not timed in func
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -63,7 +63,10 @@ while 1 {
 
 set die_width [format %.3f $die_width]
 set die_height [format %.3f $die_height]
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $site
+# The rows stop one row short of the south and north edges, so that the rails
+# of the outer rows lie wholly on the die.
+set core_top [format %.3f [expr {$die_height - $row_height}]]
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $row_height $die_width $core_top" -site $site
 source $platform/openRoad/make_tracks.tcl
 
 # TILES

@@ -2,21 +2,34 @@ source flow/common/libraries.tcl
 source flow/common/dont_use.tcl
 
 # TILE VIEWS
+# Each corner gets the tile's own view of that corner, written in a session of
+# its own, so that hold across the tile's edge is timed with the fast view.
 read_lef $::env(TILE_LEF)
-read_liberty $::env(TILE_LIB)
+foreach corner $timing_corners {
+  set tile_view $::env(TILE_VIEWS)/fvs_tile_$corner.lib
+  if {[llength $timing_corners] > 1} {
+    read_liberty -corner $corner $tile_view
+  } else {
+    read_liberty $tile_view
+  }
+}
 
 set top_dir $::env(TOP_DIR)
 set top_sdc constraints/fvs_top_func.sdc
 file mkdir $top_dir/reports
 
-set_thread_count 4
+set_thread_count 6
 
 # Opens the database of the stage before, with layers, wires and constraints.
+# Stages behind the clock tree set ::clock_tree_built first, so that the port
+# budgets count from the tree's mean arrival.
 proc open_stage {name} {
-  global top_dir top_sdc platform
+  global top_dir top_sdc
   read_db $top_dir/$name.odb
-  source flow/top/layers.tcl
-  source flow/common/rc.tcl
+  uplevel #0 {
+    source flow/top/layers.tcl
+    source flow/common/rc.tcl
+  }
   read_sdc $top_sdc
 }
 

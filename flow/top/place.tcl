@@ -1,5 +1,6 @@
 source flow/top/load.tcl
 source flow/top/settings.tcl
+source flow/top/reports.tcl
 open_stage 2_3_pdn
 
 # PORT BUFFERS
@@ -29,6 +30,10 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
   repair_tie_fanout -separation $tie_separation $tie
 }
 
+# The spine's long nets get their repeaters here, from timing. repair_design
+# alone strings weak slew buffers along them, about 100 ps each.
+repair_timing -setup -setup_margin $place_setup_margin
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
@@ -36,14 +41,8 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-set report $top_dir/reports/place.rpt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
-report_checks -path_delay min -group_path_count 3 >> $report
-report_design_area >> $report
+report_stage 3_place
 puts "place: [format %.1f [sta::worst_slack -max]] ps worst setup slack"
 
+global_connect
 save_stage 3_place

@@ -15,7 +15,7 @@ set row_min_width 14.0          ;# shorter row pieces get no tap
 set tile_halo 0.27              ;# rows kept off the tiles: one row on the spine side
 
 # PINS, north to south along the west edge
-set pin_layers {M4 M6}
+set pin_layers {M4}            ;# the column's M6 straps reach the west edge
 set pins_host_in {host_in_valid host_in_ready host_in_data* host_in_last}
 set pins_scan {scan_en test_mode scan_in* scan_out*}
 set pins_clock {link_clk link_rst_n core_clk core_rst_n}
@@ -38,3 +38,26 @@ set m7_offset 2.7
 # PLACEMENT
 set place_density 0.70
 set tie_separation 1.0
+set place_setup_margin 10       ;# ps, for the wires still to come
+
+# CLOCK TREE
+# Slew at the slow corner, as in the tile.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 75
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# REPAIR
+set cts_setup_margin 10         ;# for the wires still to come
+set hold_margin 8
+set grt_setup_margin 5
+
+# ROUTING
+set route_gate_setup -48        ;# ps of setup slack at global route, at least: 5% of the period
+set route_gate_hold -5
+set route_seed 1
+
+# FILL
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# every Vt, for its implant
