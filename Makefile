@@ -30,6 +30,17 @@ check-tile-scan: $(TILE_DIR)/final.def $(TILE_DIR)/scan_chains.txt
 clean:
 	rm -rf $(TILE_DIR)
 
+# OTHER LANE COUNTS
+# Short tile simulations at LANES = 1 and LANES = 3, outside the sign-off
+# bench: each generates its schedule, builds the tile and runs one step.
+.PHONY: check-lanes1 check-lanes3
+
+check-lanes1:
+	python3 tests/tile/run.py --lanes 1 --build build/lanes
+
+check-lanes3:
+	python3 tests/tile/run.py --lanes 3 --build build/lanes
+
 # PROJECT CHECKS
 .PHONY: check
 

@@ -415,10 +415,10 @@ def tile_tests(results, only=None):
         results.append((name, ok, text.strip().splitlines()[-14:] if not ok else ""))
 
 
-def lane_count_tests(results):
+def lane_count_tests(results, counts=(1, 3)):
     """Other lane counts: generate their schedule, build the tile and run one short case."""
     tests = ROOT / "tests" / "tile"
-    for lanes in (1, 3):
+    for lanes in counts:
         name = "tile at LANES = %d, 32 cells, one step" % lanes
         folder = BUILD / ("lanes%d" % lanes)
         folder.mkdir(parents=True, exist_ok=True)
@@ -447,6 +447,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", help="run the tests whose name holds this text")
     parser.add_argument("--build", type=pathlib.Path, help="folder of the builds and logs")
+    parser.add_argument("--lanes", type=int, action="append",
+                        help="run only the short case at this lane count (repeatable)")
+    parser.add_argument("--no-lane-counts", action="store_true",
+                        help="leave out the short cases at other lane counts")
     parser.add_argument("--rtl", type=pathlib.Path, help="folder of the RTL under test, for a check of the tests")
     args = parser.parse_args()
     global BUILD, SOURCES
@@ -456,11 +460,15 @@ def main():
         SOURCES = args.rtl.resolve()
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
+    if args.lanes:
+        lane_count_tests(results, tuple(args.lanes))
+        args.no_lane_counts = True
+        args.only = args.only or "LANES"
     if not args.only or args.only.startswith("lane"):
         lane_tests(results)
     if not args.only or args.only.startswith("tile"):
         tile_tests(results, args.only)
-    if not args.only or "LANES" in args.only:
+    if (not args.only or "LANES" in args.only) and not args.no_lane_counts:
         lane_count_tests(results)
     if args.only:
         results = [r for r in results if args.only in r[0]]
