@@ -43,8 +43,22 @@ gds-top: $(TOP_DIR)/final.gds
 pictures-top: runs/fvs_top_placed.png runs/fvs_top_routed.png
 top-power-sources: $(TOP_DIR)/power_sources.toml
 
+# CONTENT STAMPS
+# As for the tile: each stage depends on a stamp of its scripts and inputs.
+$(eval $(call content_rule,top_synth,tools/top_synth.tcl $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) flow/common/dont_use.tcl))
+$(eval $(call content_rule,top_floorplan,flow/top/floorplan.tcl flow/top/scan.tcl flow/tile/scan.tcl $(TOP_LAYOUT_COMMON)))
+$(eval $(call content_rule,top_pins,flow/top/pins.tcl $(TOP_LAYOUT_COMMON)))
+$(eval $(call content_rule,top_pdn,flow/top/pdn.tcl $(TOP_LAYOUT_COMMON)))
+$(eval $(call content_rule,top_place,flow/top/place.tcl flow/top/scan.tcl flow/tile/scan.tcl $(TOP_LAYOUT_COMMON)))
+$(eval $(call content_rule,top_cts,flow/top/cts.tcl $(TOP_LAYOUT_COMMON) $(TOP_CORNER_VIEWS)))
+$(eval $(call content_rule,top_route,flow/top/route.tcl $(TOP_LAYOUT_COMMON) $(TOP_CORNER_VIEWS)))
+$(eval $(call content_rule,top_final,flow/top/final.tcl $(TOP_LAYOUT_COMMON) $(TOP_CORNER_VIEWS)))
+$(eval $(call content_rule,top_power_sources,flow/top/power_sources.tcl $(TOP_LAYOUT_COMMON)))
+$(eval $(call content_rule,top_picture,flow/top/picture.tcl $(TILE_LEF)))
+$(eval $(call content_rule,top_gds,$(TILE_GDS)))
+
 # SYNTHESIS
-$(TOP_NETLIST): tools/top_synth.tcl $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) flow/common/dont_use.tcl
+$(TOP_NETLIST): $(call content,top_synth)
 	mkdir -p $(@D)
 	$(pinned) $(SYNTHESIS) tools/top_synth.tcl $(@D) $(TILE_LIB) $(TOP_RTL) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
@@ -53,40 +67,38 @@ $(TOP_NETLIST): tools/top_synth.tcl $(TOP_RTL) $(TOP_SDC) $(TILE_LIB) flow/commo
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF.
 top_stage = mkdir -p $(TOP_DIR)/logs && TOP_DIR=$(TOP_DIR) TILE_LEF=$(TILE_LEF) TILE_VIEWS=$(dir $(TILE_LIB)) \
-  $(pinned) $(LAYOUT) -exit $< > $(TOP_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
+  $(pinned) $(LAYOUT) -exit $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
 
-$(TOP_DIR)/2_1_floorplan.odb: flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_LAYOUT_COMMON)
-	$(call top_stage,2_1_floorplan)
+$(TOP_DIR)/2_1_floorplan.odb: $(call content,top_floorplan) $(TOP_NETLIST)
+	$(call top_stage,2_1_floorplan,flow/top/floorplan.tcl)
 	cat $(TOP_DIR)/reports/floorplan.rpt
 
-$(TOP_DIR)/2_2_pins.odb: flow/top/pins.tcl $(TOP_DIR)/2_1_floorplan.odb $(TOP_LAYOUT_COMMON)
-	$(call top_stage,2_2_pins)
+$(TOP_DIR)/2_2_pins.odb: $(call content,top_pins) $(TOP_DIR)/2_1_floorplan.odb
+	$(call top_stage,2_2_pins,flow/top/pins.tcl)
 
-$(TOP_DIR)/2_3_pdn.odb: flow/top/pdn.tcl $(TOP_DIR)/2_2_pins.odb $(TOP_LAYOUT_COMMON)
-	$(call top_stage,2_3_pdn)
+$(TOP_DIR)/2_3_pdn.odb: $(call content,top_pdn) $(TOP_DIR)/2_2_pins.odb
+	$(call top_stage,2_3_pdn,flow/top/pdn.tcl)
 
-$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: flow/top/place.tcl $(TOP_DIR)/2_3_pdn.odb $(TOP_LAYOUT_COMMON)
-	$(call top_stage,3_place)
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/scan_chains.txt &: $(call content,top_place) $(TOP_DIR)/2_3_pdn.odb
+	$(call top_stage,3_place,flow/top/place.tcl)
 	grep -E '^place:' $(TOP_DIR)/logs/3_place.log
 
-$(TOP_DIR)/4_cts.odb: flow/top/cts.tcl $(TOP_DIR)/3_place.odb $(TOP_LAYOUT_COMMON) $(TOP_CORNER_VIEWS)
-	$(call top_stage,4_cts)
+$(TOP_DIR)/4_cts.odb: $(call content,top_cts) $(TOP_DIR)/3_place.odb
+	$(call top_stage,4_cts,flow/top/cts.tcl)
 	grep -E '^4_cts(_tree)?: ' $(TOP_DIR)/logs/4_cts.log
 
 # Global routing, repair on its routes and detailed routing. The script stops
 # before detailed routing while the global route overflows or misses timing.
-$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb &: flow/top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_LAYOUT_COMMON) \
-    $(TOP_CORNER_VIEWS)
-	$(call top_stage,5_route)
+$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb &: $(call content,top_route) $(TOP_DIR)/4_cts.odb
+	$(call top_stage,5_route,flow/top/route.tcl)
 	grep -E '^5_(1_grt|2_route)(_first)?: |GRT-9010|GRT-9011|RCX-0911' $(TOP_DIR)/logs/5_route.log
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def &: flow/top/final.tcl $(TOP_DIR)/5_2_route.odb $(TOP_LAYOUT_COMMON) \
-    $(TOP_CORNER_VIEWS)
-	$(call top_stage,6_final)
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def &: $(call content,top_final) $(TOP_DIR)/5_2_route.odb
+	$(call top_stage,6_final,flow/top/final.tcl)
 	grep -E '^6_final: |^drc:' $(TOP_DIR)/logs/6_final.log
 
-$(TOP_DIR)/power_sources.toml: flow/top/power_sources.tcl $(TOP_DIR)/2_3_pdn.odb $(TOP_LAYOUT_COMMON)
-	$(call top_stage,power_sources)
+$(TOP_DIR)/power_sources.toml: $(call content,top_power_sources) $(TOP_DIR)/2_3_pdn.odb
+	$(call top_stage,power_sources,flow/top/power_sources.tcl)
 	grep '^power sources:' $(TOP_DIR)/logs/power_sources.log
 
 # GDS
@@ -99,7 +111,7 @@ $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_LEF)
 	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_LEF) --reference-dir $(abspath $(TOP_DIR))
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TILE_GDS)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(call content,top_gds)
 	GDS_ALLOW_EMPTY=fakeram_256x128 $(KLAYOUT) -zz -rd design_name=fvs_top -rd in_def=$< \
 	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
@@ -110,10 +122,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TILE_GDS)
 top_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) TILE_LEF=$(TILE_LEF) \
   $(pinned) $(OPENROAD) -no_init -threads 6 -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
-runs/fvs_top_placed.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
+runs/fvs_top_placed.png: $(TOP_DIR)/3_place.def $(call content,top_picture)
 	$(call top_picture,$<,$@)
 
-runs/fvs_top_routed.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+runs/fvs_top_routed.png: $(TOP_DIR)/final.def $(call content,top_picture)
 	$(call top_picture,$<,$@)
 
 # CHECKS
@@ -125,7 +137,7 @@ check-top-routed: $(TOP_DIR)/final.def
 
 check-top-sdc: flow/top/check_sdc.tcl $(TOP_NETLIST) $(TOP_LAYOUT_COMMON)
 	for mode in func shift; do \
-	  export TOP_MODE=$$mode; $(call top_stage,check_sdc_$$mode); \
+	  export TOP_MODE=$$mode; $(call top_stage,check_sdc_$$mode,flow/top/check_sdc.tcl); \
 	  grep -E '^sdc ' $(TOP_DIR)/logs/check_sdc_$$mode.log; \
 	done
 

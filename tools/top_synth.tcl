@@ -41,7 +41,11 @@ read_sdc -read_dir /opt/signoff constraints/fvs_top_func.sdc
 # The estimate of the layout gets the SDC's late derate and the buffer trees
 # that layout builds for registers of wide fan-out. Without them synthesis
 # tuned the paths to an estimate about 90 ps kinder than its own timing.
-set_layout_estimate -figures {derate 0.05 pin_trees 8}
+# One tree clocks registers up to 700 um apart, and the routed top showed
+# 84 ps between neighbouring spine stations against the wave-speed merge, so
+# paths between registers are also charged half of the estimated tree (about
+# 80 ps) as skew.
+set_layout_estimate -figures {derate 0.05 pin_trees 8 skew 0.5}
 synthesize -effort high
 
 report_results > $out_dir/results.rpt
