@@ -12,7 +12,7 @@ cts-tile: $(TILE_DIR)/4_cts.odb
 
 route-tile: $(TILE_DIR)/final.def
 
-views-tile: $(TILE_VIEWS)
+views-tile: $(TILE_VIEWS) $(TILE_DIR)/views/fakeram_256x128_power.lib
 
 gds-tile: $(TILE_DIR)/final.gds
 
@@ -29,6 +29,23 @@ check-tile-scan: $(TILE_DIR)/final.def $(TILE_DIR)/scan_chains.txt
 
 clean:
 	rm -rf $(TILE_DIR)
+
+# SRAM POWER VIEW
+# A run-time copy of the SRAM's Liberty without internal power, for the
+# sign-off's power and IR analysis, which adds 3.5 mW a macro instead.
+$(TILE_DIR)/views/fakeram_256x128_power.lib: scripts/sram_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+	python3 $^ $@
+
+# SIGN-OFF
+# Each level in one whole run, the tile first, since the top reads its views
+# and its run's power.
+.PHONY: signoff-tile signoff-top
+
+signoff-tile: route-tile views-tile gds-tile
+	signoff run signoff/fvs_tile.toml -j 8
+
+signoff-top: route-top gds-top top-power-sources
+	signoff run signoff/fvs_top.toml -j 8
 
 # OTHER LANE COUNTS
 # Short tile simulations at LANES = 1 and LANES = 3, outside the sign-off

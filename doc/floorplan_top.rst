@@ -8,25 +8,25 @@ The top ``fvs_top`` places the six hardened tiles in two rows of three and its o
 
    * - Part
      - Planned tile
-     - Routed tile (run T9)
+     - Routed tile (run T10)
    * - tile (abstract)
      - 172.8 x 86.4 um
-     - 225.72 x 112.86 um
+     - 217.62 x 108.81 um
    * - die
      - 589.680 x 190.890 um
-     - 736.128 x 243.810 um
+     - 721.008 x 235.710 um
    * - west column
      - 54.000 um, full height
-     - 41.472 um, full height
+     - 50.544 um, full height
    * - tile columns (x)
      - 58.320, 235.440, 412.560 um
-     - 45.792, 276.048, 506.304 um
+     - 54.864, 276.912, 498.960 um
    * - lower row, upper row (y)
      - 4.050 um (R0), 100.440 um (MX)
-     - 4.050 um (R0), 126.900 um (MX)
+     - 4.050 um (R0), 122.850 um (MX)
    * - spine (y)
      - 90.450 to 100.440 um
-     - 116.910 to 126.900 um
+     - 112.860 to 122.850 um
 
 The first column is a placement against a stand-in abstract of the planned size. The second is the layout that is routed to GDS, on the tile's own abstract and timing views. The scripts derive every number from the tile's LEF and the synthesized netlist.
 
@@ -35,9 +35,9 @@ Sizes
 
 We build the die from the south and from the west.
 
-- Height: an edge gap of 4.05 um, a tile, a spine of 37 rows (9.99 um), a tile and another edge gap. With the 86.4 um tile that gives 190.89 um, with the routed tile 243.81 um. The rows stop one row (0.27 um) inside the south and north edges, so that the rails of the outer rows lie wholly on the die.
-- West column: the cells of the netlist that are not stations, at 66% utilization over the full die height. The first synthesis of the top gave 37,106 cells (16,428 registers) and 6,784 um² outside the stations, so the column is 6,784 / (0.66 x 190.89) = 53.9 um, rounded up to 54.0 um. That is wider than the 40 um we planned for about 30,000 cells, mainly because the register count is higher. The netlist of run T9 (35,873 cells, 16,822 registers) has 6,645 um² outside the stations, which needs 6,645 / (0.66 x 243.81) = 41.3 um beside the routed tile, rounded up to 41.472 um.
-- Width: the column, a gap of 4.32 um, three tiles with gaps of 4.32 um between them, and an east gap of at least 4.05 um. The die must also reach the bump column that lies within half a bump pitch of the tiles' east end (see the bump array below). Where it does not, the floorplan widens the gaps between tiles and the east gap together, in steps of 0.432 um, up to the channel limit. Beside the planned tile no widening is needed, since the tiles end at 585.36 um and the bump column at x = 575 um needs a die of 583 um. Beside the routed tile none is needed either: the tiles end at 732.02 um and the die at 736.13 um, past the 733 um that the column at x = 725 um needs.
+- Height: an edge gap of 4.05 um, a tile, a spine of 37 rows (9.99 um), a tile and another edge gap. With the 86.4 um tile that gives 190.89 um, with the routed tile 235.71 um. The rows stop one row (0.27 um) inside the south and north edges, so that the rails of the outer rows lie wholly on the die.
+- West column: the cells of the netlist that are not stations, at 66% utilization over the full die height. The first synthesis of the top gave 37,106 cells (16,428 registers) and 6,784 um² outside the stations, so the column is 6,784 / (0.66 x 190.89) = 53.9 um, rounded up to 54.0 um. That is wider than the 40 um we planned for about 30,000 cells, mainly because the register count is higher. The netlist of run T10 (36,436 cells, 16,822 registers, every flop counted at the size of its scan twin) has 7,843 um² outside the stations, which needs 7,843 / (0.66 x 235.71) = 50.4 um beside the routed tile, rounded up to 50.544 um.
+- Width: the column, a gap of 4.32 um, three tiles with gaps of 4.32 um between them, and an east gap of at least 4.05 um. The bump array is centred on the die (see below), and the die widens, by the gaps between tiles and the east gap together in steps of 0.432 um, until the array gains a column, so that its outer columns lie near the die's edges. Where that would take a gap past the channel limit, the die keeps its least width and the array's margins grow to at most 33 um. Beside the routed tile the least width is 717.12 um, with 14 columns and margins of 30.6 um. One step of 0.108 um more per gap gives 721.008 um, 15 columns and margins of 10.5 um, with gaps of 4.428 um.
 
 Horizontal positions are multiples of 0.432 um, a common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um), so that the tiles' M5 pins fall on the top's tracks. Vertical positions are whole rows (0.27 um). The manufacturing grid is 0.001 um.
 
@@ -59,7 +59,7 @@ The specification limits every channel to 10 um.
      - shared bus, stations, run signals, wave speeds, clock, M8 pair
    * - between tiles in a row
      - 4.32
-     - 4.536
+     - 4.428
      - mesh only
    * - west column to the first tile column
      - 4.32
@@ -71,7 +71,7 @@ The specification limits every channel to 10 um.
      - mesh only
    * - east edge
      - 4.32
-     - 4.104
+     - 4.428
      - mesh only
 
 Rows exist only in the west column and in the spine. The rows beside the tiles are cut back to the column, so the narrow channels hold no cells and need no taps, and one row of the spine next to each tile row is kept free as a halo. ``scripts/check_top_floorplan.py`` measures every channel from the placed DEF (the west column's edge is where the rows beside the tiles end), checks the orientations, the column alignment, the pins and the layers, and prints ``N passed, N failed``.
@@ -88,6 +88,11 @@ The placer sees a fence for the west column and one for each station while it sp
 The fences are lifted because the placer and the repair steps take a fence as closed to every other cell. Kept, they left no room in the spine for the buffers of long nets (the record of that run is in the runs table).
 
 Timing is repaired already at placement. The spine's long nets need repeaters chosen by their slack, and the electrical repair alone strings weak slew buffers along them, about 100 ps each.
+
+Scan chains
+-----------
+
+The top's flops are swapped for their scan twins right after the netlist is read, so the column is sized with them. After a first global placement they are stitched by location into one chain a clock domain, so that no chain mixes clocks: ``scan_in[4]`` to ``scan_out[4]`` through the 14,441 flops on ``core_clk``, and ``scan_in[5]`` to ``scan_out[5]`` through the 2,381 on ``link_clk`` (run T10), every register of the top. Each chain snakes over the die in bands of 2.16 um, and none ends on a synchronizer's first stage. ``build/fvs_top/scan_chains.txt`` lists every chain in order. The tiles' four chains run through the six tiles in turn on ``scan_in[3:0]``.
 
 Pins
 ----
@@ -113,7 +118,7 @@ All ports are on the west edge, on M4, in bands that follow the interfaces and a
 Clock
 -----
 
-``core_clk`` enters at the mouth of the spine, and one tree serves the tiles and the top's registers. The tree builder reads the tiles' insertion delay from their timing views (``max_clock_tree_path``, 265 to 313 ps at the slow corner) and clocks the tiles' pins that much ahead of the column and the stations, so that the tiles' registers and the top's see about the same edge. ``link_clk`` has only registers in the west column, and its tree stays there.
+``core_clk`` enters at the mouth of the spine, and one tree serves the tiles and the top's registers. The tree builder reads the tiles' insertion delay from their timing views (``max_clock_tree_path``, 266 to 301 ps at the slow corner) and clocks the tiles' pins that much ahead of the column and the stations, so that the tiles' registers and the top's see about the same edge. ``link_clk`` has only registers in the west column, and its tree stays there.
 
 .. list-table::
    :header-rows: 1
@@ -122,21 +127,21 @@ Clock
      - Tiles' pins (ps)
      - Top's registers (ps)
    * - ``core_clk``, slow
-     - 381 to 397
-     - 639 to 687
+     - 295 to 304
+     - 516 to 669
    * - ``core_clk``, fast
-     - 226 to 241
-     - 388 to 416
+     - 182 to 194
+     - 390 to 410 (latest)
    * - ``link_clk``, slow
      - 
-     - 193 to 208
+     - 186 to 243
 
-These are the routed, extracted figures of run T9. The tree reaches the top's registers through a branch point in the spine at x = 304 um, and that wire, which does not speed up at the fast corner as the buffers do, makes the lead of the tiles' pins there (147 to 190 ps) longer than the tiles' own insertion (129 to 173 ps). The tiles' outputs then reach the stations' registers close to their clock edge, and hold repair adds buffers on those paths. A trunk built by hand, as first planned (buffers along the spine, a tap at each tile column and the registers' tree with ``clock_tree_synthesis -clk_nets``), was tried once and gave a far worse registers' tree, so the single tree stands.
+These are the routed, extracted figures of run T10 (run T9 on the earlier, larger tile gave 381 to 397 ps at the tiles' pins and 639 to 687 ps at the registers). The tree reaches the top's registers through a branch point in the spine at x = 304 um, and that wire, which does not speed up at the fast corner as the buffers do, makes the lead of the tiles' pins there (147 to 190 ps) longer than the tiles' own insertion (129 to 173 ps). The tiles' outputs then reach the stations' registers close to their clock edge, and hold repair adds buffers on those paths. A trunk built by hand, as first planned (buffers along the spine, a tap at each tile column and the registers' tree with ``clock_tree_synthesis -clk_nets``), was tried once and gave a far worse registers' tree, so the single tree stands.
 
 Bump array
 ----------
 
-The bumps sit on a 50 um grid whose first site is at (25, 25) um from the die's lower-left corner. VDD is on sites whose index sum is even and VSS on the others, so each net forms a checkerboard. A site is used where its 16 um pad lies wholly on the die. Beside the planned tile that gives 12 columns (x = 25 to 575 um) and 4 rows (y = 25 to 175 um), 24 bumps of each net, and beside the routed tile 15 columns and 5 rows, 75 bumps with 190 VDD and 185 VSS feed points.
+The bumps sit on a 50 um grid that is centred on the die: along each edge the array has as many sites as whole 16 um pads fit, and its first site lies half the remaining length from the die's corner. VDD is on sites whose index sum is even and VSS on the others, so each net forms a checkerboard. Beside the planned tile that gives 12 columns and 4 rows, 24 bumps of each net. Beside the routed tile of run T10 it gives 15 columns and 5 rows from (10.504, 17.855) um, 75 bumps with 190 VDD and 185 VSS feed points. The M8 and M9 straps follow the array: each net's strap lies 6.25 um from a site of its bumps, so that every pad covers one strap of its own net.
 
 Each bump is modelled as the points of its net's M9 strap under its pad, every 4 um along the strap. ``flow/top/power_sources.tcl`` reads the built grid and writes them as ``power.sources`` for the sign-off configuration (``build/fvs_top/power_sources.toml``, five points a bump). It stops with an error if a pad covers no strap of its net.
 
@@ -169,15 +174,15 @@ Power grid
    * - M8
      - 1.6
      - 25 a net, the nets 12.5 apart
-     - whole die, VDD at y = 18.75 + 25k
+     - whole die, VDD 6.25 um below each row of bump sites, every 25 um
    * - M9
      - 1.6
      - 25 a net, the nets 12.5 apart
-     - whole die, VDD at x = 18.75 + 25k
+     - whole die, VDD 6.25 um west of each column of bump sites, every 25 um
 
 Notes on the grid:
 
-- The offset of 18.75 um puts one M9 strap of each net under every 16 um pad, 6.25 um from its centre, since the straps alternate 12.5 um apart and the pad is wider than that.
+- The offset of 6.25 um from the bump sites puts one M9 strap of each net under every 16 um pad, since the straps alternate 12.5 um apart and the pad is wider than that. With the routed tile the VDD straps lie at x = 4.254 + 25k and y = 11.605 + 25k um.
 - Where the mesh puts only one net's strap over the spine, the other net gets one 5 um from it, kept inside the spine, so the spine has its own M8 pair. In the planned floorplan that is VDD at y = 93.75 um from the mesh and VSS at 98.75 um.
 - M8 lands on the tiles' M7 supply straps at every crossing through a macro grid that only connects M7 to M8. Nothing else of the top's grid enters a tile. M5 to M7 are held out of the tiles and of the narrow channels by blockages that stand only while the grid is built.
 - The grid is left untrimmed, so every M9 strap runs the full die height and reaches the pads of the outer bump rows. The few shapes that end past the die are cut back to it.
@@ -223,5 +228,4 @@ Open points
 
 - The spine no longer overflows. With the wave speeds merged in the stations, global routing leaves about 200 gcell edges over the router's margin, all at the spine's mouth and beside station 1, and none over the real tracks (the first round overflowed by 13,000 to 18,000 tracks).
 - The clock tree's latency (about 700 ps at the slow corner) and its lead at the fast corner cost about 5,000 hold buffers, 2,144 of them in the stations. A tree that reaches the column with less wire would need fewer.
-- The top's own flops are not yet scan flops, and chains 4 and 5 are not stitched.
 - The virus power of the tile is still to come, and with it the ``ir`` check on the routed top.

@@ -102,7 +102,7 @@ Slack is the worst setup slack after detailed placement at the slow corner, with
      - 11 passed, 0 failed
      - ``tile_routed.rst``
 
-From R4 on the tile goes on to a routed database. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R4: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
+From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um). Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R5: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +125,15 @@ From R4 on the tile goes on to a routed database. Setup and hold are the worst a
      - 10.7 %
      - 11 and 9 passed, 0 failed
      - ``tile_routed.rst``
+   * - R5
+     - 71,324
+     - 69.2 %
+     - +19.6 / +7.5
+     - 0
+     - 0
+     - 5.3 %
+     - 11 and 9 passed, 0 failed
+     - ``final_rtl.rst``
 
 Early sign-off runs (lock, sdc, constrained, exceptions and taps, in both modes) on a throwaway configuration with the port limits of ``doc/constraints.rst``:
 
@@ -229,7 +238,7 @@ Runs of the top, newest last. T1 to T4 place a stand-in top (31,500 cells, the r
      - 21 passed, 4 failed
      - ``top_checks.rst``
 
-From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um²) left out. Pictures of T9c: ``fvs_top_placed.png`` and ``fvs_top_routed.png``.
+From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² from T10) left out. Pictures of T10b: ``fvs_top_placed.png`` and ``fvs_top_routed.png``.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +306,21 @@ From T8 on the tiles are the tile's own abstract and timing views (the routed ru
      - 0
      - 8,627
      - ``top_real_tile.rst``
+   * - T10a
+     - clock tree, tile R5, scan chains, bump array centred
+     - -74.2
+     - -935
+     - +4.6
+     - not run
+     - not run
+     - 9,706
+     - ``final_rtl.rst``
+   * - T10b
+     - GDS, synthesis charged for spine skew
+     - +48.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 10,699
+     - ``final_rtl.rst``

@@ -17,6 +17,11 @@ sdc = ["constraints/fvs_tile_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+lib = { typical = "build/fvs_tile/views/fakeram_256x128_power.lib" }
+
+# POWER: each SRAM at the specification's estimate, in place of its Liberty's internal power
+[power]
+macro_mw.fakeram_256x128 = 3.5
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,9 +1,11 @@
 source flow/top/load.tcl
 source flow/top/settings.tcl
+source flow/top/scan.tcl
 
 # NETLIST
 read_verilog $top_dir/synth/fvs_top.v
 link_design fvs_top
+swap_scan_flops
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,30 +39,43 @@ set die_height [snap_up [expr {$upper_y + $tile_height + $edge_gap}] $row_height
 # The west column runs the full die height.
 set column_width [snap_up [expr {$column_area / ($column_utilization * $die_height)}] $x_grid]
 
-# The die reaches the bump column that lies within half a bump pitch of the
-# tiles' east end, so that the east tiles are fed like the others. Width
-# that this adds goes into the gaps between tiles and to the east edge.
-set gap $tile_gap
-set east_gap $edge_gap
-while 1 {
-  set column_x {}
+# The bump array is centred on the die. The die widens, by the gaps between
+# tiles and the east gap together, until the array gains a column, so that
+# its outer columns lie close to the die's edges; where that would take a gap
+# past the channel limit, the die keeps its least width.
+proc column_positions {gap} {
+  global column_width column_gap x_grid tile_width
+  set positions {}
   set x [snap_up [expr {$column_width + $column_gap}] $x_grid]
   foreach column {0 1 2} {
-    lappend column_x $x
+    lappend positions $x
     set x [snap_up [expr {$x + $tile_width + $gap}] $x_grid]
   }
-  set tiles_east [expr {[lindex $column_x 2] + $tile_width}]
-  set die_width [snap_up [expr {$tiles_east + $east_gap}] $x_grid]
-  set last_site [expr {ceil(($tiles_east - $bump_pitch / 2 - $bump_first) / $bump_pitch)}]
-  set bumps_east [expr {$bump_first + $last_site * $bump_pitch + $bump_pad / 2}]
-  if {$die_width >= $bumps_east} break
+  return $positions
+}
+
+set gap $tile_gap
+set east_gap $edge_gap
+set column_x [column_positions $gap]
+set least_width [snap_up [expr {[lindex $column_x 2] + $tile_width + $east_gap}] $x_grid]
+set wider_width [expr {[bump_sites $least_width] * $bump_pitch + $bump_pad}]
+set die_width $least_width
+while {$die_width < $wider_width} {
   set gap [expr {$gap + $x_grid}]
   set east_gap [expr {$east_gap + $x_grid}]
   if {$gap > $channel_limit || $east_gap > $channel_limit} {
-    error "the bump column at x [expr {$bumps_east - $bump_pad / 2}] needs gaps over $channel_limit um"
+    set gap $tile_gap
+    set east_gap $edge_gap
+    set column_x [column_positions $gap]
+    set die_width $least_width
+    puts "floorplan: a further bump column would need gaps over $channel_limit um"
+    break
   }
+  set column_x [column_positions $gap]
+  set die_width [snap_up [expr {[lindex $column_x 2] + $tile_width + $east_gap}] $x_grid]
 }
 
+set tiles_east [expr {[lindex $column_x 2] + $tile_width}]
 set die_width [format %.3f $die_width]
 set die_height [format %.3f $die_height]
 # The rows stop one row short of the south and north edges, so that the rails
@@ -138,6 +153,8 @@ puts $report [format "tile columns    %s um" [join [lmap x $column_x {format %.3
 puts $report [format "gaps            %.3f um between tiles, %.3f um to the east edge" \
   [expr {[lindex $column_x 1] - [lindex $column_x 0] - $tile_width}] [expr {$die_width - $tiles_east}]]
 puts $report [format "die             %10.3f x %s um" $die_width $die_height]
+puts $report [format "bumps           %d x %d sites, first at (%.3f, %.3f) um" [bump_sites $die_width] \
+  [bump_sites $die_height] [bump_first $die_width] [bump_first $die_height]]
 close $report
 puts [format "floorplan: die %s x %s um, column %.3f um at %.1f %%, spine %.3f um" \
   $die_width $die_height $column_width $column_utilization_pct $spine_width]

@@ -28,18 +28,22 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7
 
 # MESH
 # VDD and VSS alternate 12.5 um apart on M8 and M9, so that each bump pad of
-# 16 um covers one M9 strap of its own net.
+# 16 um covers one M9 strap of its own net. The straps follow the bump array,
+# which is centred on the die.
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set vdd_offset(M9) [expr {fmod([bump_first $die_width] + $mesh_bump_offset + $mesh_pitch, $mesh_pitch)}]
+set vdd_offset(M8) [expr {fmod([bump_first $die_height] + $mesh_bump_offset + $mesh_pitch, $mesh_pitch)}]
 foreach layer {M8 M9} {
   add_pdn_stripe -grid top -layer $layer -width $mesh_width -pitch $mesh_pitch \
-    -offset $mesh_vdd_offset -spacing $mesh_spacing -starts_with POWER
+    -offset $vdd_offset($layer) -spacing $mesh_spacing -starts_with POWER
 }
 
 # M8 PAIR OVER THE SPINE
 # The spine's cells are fed from M8 right above them. Where the mesh puts only
 # one net over the spine, the other gets a strap of its own there.
 set over_spine {}
-foreach net {VDD VSS} first [list $mesh_vdd_offset [expr {$mesh_vdd_offset + $mesh_pitch / 2}]] {
+foreach net {VDD VSS} first [list $vdd_offset(M8) [expr {$vdd_offset(M8) + $mesh_pitch / 2}]] {
   for {set y $first} {$y < $die_height} {set y [expr {$y + $mesh_pitch}]} {
     if {$y - $mesh_width / 2 >= $spine_bottom && $y + $mesh_width / 2 <= $spine_top} {
       dict set over_spine $net $y

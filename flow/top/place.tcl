@@ -1,7 +1,15 @@
 source flow/top/load.tcl
 source flow/top/settings.tcl
 source flow/top/reports.tcl
+source flow/top/scan.tcl
 open_stage 2_3_pdn
+
+# SCAN CHAINS
+# A first placement without timing gives the flops the places that the chains
+# follow. The placement below starts again with the chains' nets.
+fence_cells $station_pattern
+global_placement -density $place_density
+stitch_top_chains $scan_chains $scan_band $top_dir/scan_chains.txt
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs

@@ -22,15 +22,17 @@ foreach net {VDD VSS} {
 
 # FEED POINTS
 # A bump is the set of points on its net's M9 straps that lie under its pad,
-# every few microns along the strap. Sites whose pad leaves the die are unused.
+# every few microns along the strap.
 set half [expr {$bump_pad / 2}]
 set points(VDD) {}
 set points(VSS) {}
 set bumps 0
-for {set i 0} {$bump_first + $i * $bump_pitch + $half <= $die_width} {incr i} {
-  for {set j 0} {$bump_first + $j * $bump_pitch + $half <= $die_height} {incr j} {
-    set x [expr {$bump_first + $i * $bump_pitch}]
-    set y [expr {$bump_first + $j * $bump_pitch}]
+set first_x [bump_first $die_width]
+set first_y [bump_first $die_height]
+for {set i 0} {$i < [bump_sites $die_width]} {incr i} {
+  for {set j 0} {$j < [bump_sites $die_height]} {incr j} {
+    set x [expr {$first_x + $i * $bump_pitch}]
+    set y [expr {$first_y + $j * $bump_pitch}]
     set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
     set found 0
     foreach strap $straps($net) {

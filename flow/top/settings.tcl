@@ -24,18 +24,31 @@ set pins_host_out {host_out_valid host_out_ready host_out_data* host_out_last}
 
 # POWER GRID
 set bump_pitch 50.0
-set bump_first 25.0             ;# first site from the die's lower-left corner
 set bump_pad 16.0
 set bump_feed_step 4.0          ;# feed points along an M9 strap inside a pad
+
+# Sites of whole pads that fit along a die edge, and the first site, which
+# centres the array on that edge.
+proc bump_sites {length} {
+  global bump_pitch bump_pad
+  return [expr {int(floor(($length - $bump_pad) / $bump_pitch + 1e-9)) + 1}]
+}
+
+proc bump_first {length} {
+  global bump_pitch
+  return [expr {($length - ([bump_sites $length] - 1) * $bump_pitch) / 2}]
+}
 set mesh_pitch 25.0             ;# each net's M8 and M9 straps; the nets alternate
 set mesh_width 1.6
-set mesh_vdd_offset 18.75       ;# VDD straps at 18.75 + 25k, VSS 12.5 um later
+set mesh_bump_offset -6.25      ;# VDD straps 6.25 um before a bump site, VSS 6.25 um after
 set spine_pair_step 5.0         ;# M8 pair over the spine when the mesh leaves one net out
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 2.7
 
 # PLACEMENT
+set scan_chains {4 core_clk 5 link_clk}
+set scan_band 2.16              ;# height of one pass of a chain's serpentine
 set place_density 0.70
 set tie_separation 1.0
 set place_setup_margin 10       ;# ps, for the wires still to come
