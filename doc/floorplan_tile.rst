@@ -6,7 +6,7 @@ The tile ``fvs_tile`` is a 2:1 block with its three ``fakeram_256x128`` SRAMs st
 Outline
 -------
 
-The core is sized for the scan netlist. Synthesis gives plain flops, and layout swaps each one for its scan twin right after the floorplan, so the floorplan counts every flop at its twin's size. An SDFH is 0.073 um² larger than its DFFHQN, which for the 14,048 flops of the present RTL is 1,024 um², or 9.7% of the cells.
+The core is sized for the scan netlist. Synthesis gives plain flops, and layout swaps each one for its scan twin right after the floorplan, so the floorplan counts every flop at its twin's size. An SDFH is 0.073 um² larger than its DFFHQN, which for the 13,523 flops of the RTL of run R5 is 987 um², or 9.4% of the cells.
 
 We size the core for 66% utilization of cells and SRAMs together, keep the die at 2:1, and keep a margin m of 2.16 um between core and die on every side (whole rows and whole M4 tracks, see ``runs/floorplan_margin.rst``). For a core of height h and width w, the die is h + 2m tall and 2(h + 2m) wide, so w = 2h + 2m and the area A needs
 
@@ -20,21 +20,21 @@ The height is then rounded up to whole rows of 0.27 um.
    * - Quantity
      - Value
    * - cells at scan size
-     - 11,616.7 um²
+     - 10,473.5 um²
    * - SRAMs
      - 4,213.4 um²
    * - core area at 66%
-     - 23,985 um²
+     - 22,253 um²
    * - core height, solved and rounded
-     - 108.43 um, 108.54 um (402 rows)
+     - 104.41 um, 104.49 um (387 rows)
    * - core width
-     - 221.40 um
+     - 213.30 um
    * - die
-     - 225.72 x 112.86 um
+     - 217.62 x 108.81 um
    * - utilization at the floorplan, placed, routed
-     - 65.9%, 67.9%, 69.6%
+     - 65.9%, 67.5%, 69.2%
 
-The core is 24.3 um taller than the SRAMs (84.00 um), so the rows above them run across the full width. The clock tree, the hold buffers and timing repair add the four points between the floorplan and the routed tile.
+The figures are those of run R5, the RTL that is routed to GDS. The core is 20.5 um taller than the SRAMs (84.00 um), so the rows above them run across the full width. The clock tree, the hold buffers and timing repair add the three points between the floorplan and the routed tile.
 
 SRAMs and pins
 --------------
@@ -64,7 +64,7 @@ The chain order is written to ``build/fvs_tile/scan_chains.txt``, one flop a lin
 Clock plan
 ----------
 
-``core_clk`` enters at the middle of the north edge and drives 14,048 flops and the 68 clock gates of the RTL, three of which clock the SRAMs. The tree is built after placement from LVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` root), because the edge rate is the binding limit.
+``core_clk`` enters at the middle of the north edge and drives 13,523 flops and the 68 clock gates of the RTL (run R5), three of which clock the SRAMs. The tree is built after placement from LVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``, with a ``BUFx16f`` root), because the edge rate is the binding limit.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ Clock plan
 
 Each SRAM is clocked through its own clock gate from ``rtl/sram_256x128.sv``. The placer leaves that gate near its enable logic, so the flow moves it next to the SRAM's clock pin and sizes it up before the tree is built. The SRAMs stay on the clock while the tree is built: the builder then treats each gate as a branch of the register tree and balances the SRAM with the registers. Taking the SRAM pins off the clock during the build left the gates as plain sinks, and the SRAMs were clocked 100 ps after the registers, which took twice the hold buffers (``runs/tile_routed.rst``).
 
-The routed tree has these figures, from the final extraction:
+The routed tree of run R5 has these figures, from the final extraction:
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +99,13 @@ The routed tree has these figures, from the final extraction:
      - Register latency (ps)
      - Slowest clock edge at a register (ps)
    * - slow
-     - 234 to 311
-     - 61.7
+     - 226 to 303
+     - 59.2
    * - typical
-     - 170 to 223
-     - 42.9
+     - 163 to 219
+     - 41.6
    * - fast
-     - 132 to 177
+     - 128 to 174
      -
 
 The latencies include the 5% early and late derates, which account for about 27 ps of the spread at the slow corner.

@@ -122,3 +122,29 @@ Each reset pin is synchronized in its own domain and used synchronously, and eac
      - 20 core_clk cycles and 10 link_clk cycles
 
 The lengths cover the two-stage synchronizers in both domains and the FIFO pointer handshake (15.8 ns at the nominal periods), the reset pipeline to the tiles (at most 6 core_clk cycles) and the clock gates, which pass edges while the reset is asserted. The top's design notes derive them (section Minimum lengths).
+
+Power virus and memory test
+---------------------------
+
+The BIST command starts the same test in all six tiles at once, and each tile answers with its pass flags in one BIST result packet.
+
+- March C- (immediate 0) runs up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0) on each of the three memories with all-zero and all-one words, one access a cycle, and compares every read in full. A memory with a mismatch gets its fail flag. The memories hold zeros afterwards.
+- The power virus (immediate 1) runs for ``VIRUS_CYCLES`` cycles. In every cycle each lane issues a multiply-add and an add on two alternating normal operands, the slope unit's adder and the shared unit issue too, and every memory is accessed, writes and reads alternating on words of alternating 0x55 and 0xaa bytes. The memories' contents are unknown afterwards. The specification requires the virus to draw at least 1.2 times the standard-cell power of the sustained workload.
+
+The tile notes give the exact sequences (sections Power virus and BIST of the tile core notes, and BIST of the tile port notes).
+
+Floorplan and clocks
+--------------------
+
+The tile is a 2:1 block sized for 66% utilization of its cells, counted at the size of their scan twins, and its three SRAMs. Its signal pins are on the north edge and its supply pins are M7 straps. It routes on M2 to M6. The synthesized RTL (63,746 cells with 10,473.5 um² of cells at scan size and 4,213.4 um² of SRAMs) needs a core of 22,253 um², which at 2:1 with a 2.16 um margin gives 213.30 x 104.49 um and a die of 217.62 x 108.81 um. The SRAMs stand upright on the south edge, two at the west end and one at the east end.
+
+The top places the six tiles in two rows of three with the upper row mirrored, so that the tiles' pin edges face a spine of 9.99 um between the rows, and its own logic in a column of 50.54 um on the west edge, sized at 66% for the top's cells. Channels are at most 10 um, and the die is 721.008 x 235.710 um. All top-level pins are on the west edge. The top routes on M2 to M7 and keeps M8 and M9 for its supply mesh.
+
+``core_clk`` (952 ps) enters each tile at the middle of its pin edge, and one tree at the top serves both the tiles' pins and the top's registers, with the tiles' pins clocked ahead by their own insertion delay. ``link_clk`` (2 ns) clocks only the host side of the west column. Scan shift runs both clocks at 100 MHz.
+
+The floorplan notes of the tile and of the top derive every number here from the netlists and give the clock tree's figures.
+
+Power
+-----
+
+VDD and VSS bumps sit in a checkerboard at 50 um pitch over the whole die. The top's mesh on M8 and M9 (1.6 um straps, 25 um a net) follows the bump array and lands on the tiles' M7 supply straps. The specification allows a static drop of 3% of the supply on each rail at 1.25 times the virus power. We give the tile 1.0% and the top 2.0% of that, which at the virus power itself is 0.8% for the tile and 1.6% for the top. Each SRAM counts at the specification's estimate of 3.5 mW, in place of the internal power of its Liberty view.

@@ -1,4 +1,5 @@
-include = "signoff/fvs_top.limits.toml"
+# The bumps as feed points, written by the top's flow from its power grid
+include = ["signoff/fvs_top.limits.toml", "build/fvs_top/power_sources.toml"]
 design = "designs/fvs_top.json"
 
 [files]
