@@ -24,6 +24,7 @@
     "rtl/mbist.sv",
     "rtl/fvs_tile.sv",
     "rtl/sync_bit.sv",
+    "rtl/test_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/async_fifo.sv",
     "rtl/host_rx.sv",

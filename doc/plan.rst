@@ -129,7 +129,7 @@ Power virus and memory test
 The BIST command starts the same test in all six tiles at once, and each tile answers with its pass flags in one BIST result packet.
 
 - March C- (immediate 0) runs up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0) on each of the three memories with all-zero and all-one words, one access a cycle, and compares every read in full. A memory with a mismatch gets its fail flag. The memories hold zeros afterwards.
-- The power virus (immediate 1) runs for ``VIRUS_CYCLES`` cycles. In every cycle each lane issues a multiply-add and an add on two alternating normal operands, the slope unit's adder and the shared unit issue too, and every memory is accessed, writes and reads alternating on words of alternating 0x55 and 0xaa bytes. The memories' contents are unknown afterwards. The specification requires the virus to draw at least 1.2 times the standard-cell power of the sustained workload.
+- The power virus (immediate 1) runs for ``VIRUS_CYCLES`` cycles. In every cycle each lane issues a multiply-add and an add on two alternating normal operands and writes both results into its register file, whose seven read ports and two write addresses move on by one entry every cycle, the slope unit's adder and the shared unit issue too, and every memory is accessed, writes and reads alternating on words of alternating 0x55 and 0xaa bytes. The memories' contents are unknown afterwards. The specification requires the virus to draw at least 1.2 times the standard-cell power of the sustained workload.
 
 The tile notes give the exact sequences (sections Power virus and BIST of the tile core notes, and BIST of the tile port notes).
 

@@ -76,10 +76,12 @@ module host_tx #(
     end
   end
 
+  // last is qualified by the FIFO's valid, so that it is known from reset on even while the
+  // entries behind it have never been written. The data may stay unknown until valid.
   always_ff @(posedge link_clk) begin
     if (load) begin
       host_out_data <= close_pending ? 128'd0 : read_data;
-      host_out_last <= close_pending | read_last;
+      host_out_last <= close_pending | (read_valid & read_last);
     end
   end
 

@@ -94,6 +94,23 @@ module lane
     logic [1:0] flag_dest;
   } address_t;
 
+  // VIRUS PATTERN
+  // The virus moves the register file's read and write addresses on by one
+  // entry every cycle, so that every port reads and both units' results are
+  // written at a new entry each cycle.
+  logic toggle;
+  logic [4:0] virus_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      toggle <= 1'b0;
+      virus_frame <= 5'd0;
+    end else begin
+      toggle <= virus ? !toggle : 1'b0;
+      virus_frame <= virus ? virus_frame + 5'd1 : 5'd0;
+    end
+  end
+
   rom_word_t rom_word;
   rom_word_t select_word;
   address_t fetch_address;
@@ -117,7 +134,7 @@ module lane
     fetch_address.dest <= {rom_word.shared_dest, rom_word.add_dest, rom_word.fma_dest};
     fetch_address.add_flag <= rom_word.add_flag;
     fetch_address.flag_dest <= rom_word.flag_dest;
-    fetch_frame <= frame_count;
+    fetch_frame <= virus ? virus_frame : frame_count;
   end
 
   // ROTATE REGISTER ADDRESSES
@@ -291,16 +308,6 @@ module lane
     end
   end
 
-  // VIRUS PATTERN
-  logic toggle;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      toggle <= 1'b0;
-    end else begin
-      toggle <= virus ? !toggle : 1'b0;
-    end
-  end
 
   // OPERAND REGISTERS
   // Operands are selected a cycle before the units take them. Only a result that appears in the units' own
@@ -415,7 +422,7 @@ module lane
   assign shared_y = shared_b;
 
   // REGISTER FILE WRITES
-  assign file_write = {issue.shared_write, issue.add_write, issue.fma_write};
+  assign file_write = {issue.shared_write && !virus, issue.add_write || virus, issue.fma_write || virus};
   assign file_write_address = {issue.shared_dest, issue.add_dest, issue.fma_dest};
   assign file_write_data = {shared_head, add_result, fma_result};
 

@@ -19,6 +19,11 @@ module reset_sync #(
     .data_out(rst_sync_n)
   );
 
-  assign rst_n = test_mode ? rst_pin_n : rst_sync_n;
+  test_mux u_bypass (
+    .test_mode (test_mode),
+    .pin       (rst_pin_n),
+    .functional(rst_sync_n),
+    .selected  (rst_n)
+  );
 
 endmodule

@@ -90,7 +90,12 @@ module spine_station #(
     assign tile_reset_q = delay_q[TILE_DELAY-1];
   end
 
-  assign tile_reset_n = test_mode ? rst_pin_n : tile_reset_q;
+  test_mux u_bypass (
+    .test_mode (test_mode),
+    .pin       (rst_pin_n),
+    .functional(tile_reset_q),
+    .selected  (tile_reset_n)
+  );
 
   // INBOUND BUS
   always_ff @(posedge clk) begin

@@ -99,8 +99,14 @@ module fakeram_256x128 (
     end
   end
 
+  // Scan shift drives the macro's pins from chains that are still filling, so
+  // a shift harness turns this check off with +sram_shift.
+  bit shift_harness;
+
+  initial shift_harness = $test$plusargs("sram_shift");
+
   always @(posedge clk) begin
-    if (ce_in === 1'b1) begin
+    if (ce_in === 1'b1 && !shift_harness) begin
       assert (!$isunknown({we_in, addr_in}))
       else $error("%m: access with an unknown address or write enable");
     end

@@ -17,7 +17,7 @@ PLUSARGS = [
     "+test=workload",
     "+test=virus",
     "+test=mbist",
-    "+test=mbist_fault +sram_fault=4:2:201:77",
+    "+test=mbist_fault +sram_fault=2:1:37:5",
     "+test=core_reset",
     "+test=link_reset",
     "+test=both_resets",
@@ -30,12 +30,13 @@ PERIOD_NS = 0.952
 
 
 def kit_cells():
-    """Models of the kit cells that the RTL instantiates (the clock gate), which the sign-off brings itself."""
+    """Models of the kit cells that the RTL instantiates (the clock gate and the test-mode selects), which the sign-off brings itself."""
     cells = sorted(os.path.relpath(path, ROOT) for path in glob.glob(os.path.join(ROOT, "tb", "cells", "*.sv")))
     if cells:
         return cells
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    return [os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell", "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
+    return [os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell", name)
+            for name in ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v")]
 
 
 def design_files():
@@ -60,7 +61,7 @@ def run_name(plusargs):
 
 
 def build(files, top, out_dir):
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", top, "-Mdir", os.path.join(out_dir, "obj"), "-o", top] + files
     started = time.time()

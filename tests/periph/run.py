@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "periph"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELLS = FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+AO_CELLS = FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 THREADS = 2
 
 BENCHES = {
@@ -23,7 +24,7 @@ BENCHES = {
     },
     "sync": {
         "top": "sync_tb",
-        "files": ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "tests/periph/sync_tb.sv"],
+        "files": ["rtl/sync_bit.sv", "rtl/test_mux.sv", "rtl/reset_sync.sv", AO_CELLS, "tests/periph/sync_tb.sv"],
         "runs": [""],
     },
     "sram": {
@@ -70,7 +71,7 @@ ASSERTION_RUN = {
 PLANTED = [
     ("clock_gate", "rtl/clock_gate.sv", "assign open = enable | reset_active;", "assign open = enable;", ""),
     ("clock_gate", "rtl/clock_gate.sv", ".SE  (test_enable),", ".SE  (1'b0),", ""),
-    ("sync", "rtl/reset_sync.sv", "assign rst_n = test_mode ? rst_pin_n : rst_sync_n;", "assign rst_n = rst_sync_n;", ""),
+    ("sync", "rtl/reset_sync.sv", ".test_mode (test_mode),", ".test_mode (1'b0),", ""),
     ("sync", "rtl/sync_bit.sv", "assign data_out = sync_q[STAGES-1];", "assign data_out = sync_q[0];", ""),
     ("sram", "rtl/sram_256x128.sv", "assign access = enable & ~reset_active;", "assign access = enable;", ""),
     ("sram", "tb/fakeram_256x128.sv", "memory[addr_in] <= wd_in;", "memory[addr_in] <= wd_in | memory[addr_in];", ""),

@@ -12,9 +12,10 @@ ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "top"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELLS = FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+AO_CELLS = FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 THREADS = 3
 
-WRAPPERS = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", CELLS]
+WRAPPERS = ["rtl/sync_bit.sv", "rtl/test_mux.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", CELLS, AO_CELLS]
 
 BENCHES = {
     "link": {
