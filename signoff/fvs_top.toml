@@ -39,12 +39,6 @@ modes = ["func"]
 reason = "reset pins into two-stage reset synchronizers in both clock domains"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "link_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the pins drive the resets directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_host_rx.u_fifo.write_gray", "u_host_tx.u_fifo.read_gray"]
 reason = "Gray pointers from link_clk into two-stage synchronizers on core_clk"

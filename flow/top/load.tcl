@@ -15,7 +15,7 @@ foreach corner $timing_corners {
 }
 
 set top_dir $::env(TOP_DIR)
-set top_sdc constraints/fvs_top_func.sdc
+set top_sdc constraints/fvs_top_flow.sdc
 file mkdir $top_dir/reports
 
 set_thread_count 6

@@ -27,9 +27,9 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7
   -spacing [expr {$m7_pitch / 2 - $m7_width}]
 
 # MESH
-# VDD and VSS alternate 12.5 um apart on M8 and M9, so that each bump pad of
-# 16 um covers one M9 strap of its own net. The straps follow the bump array,
-# which is centred on the die.
+# VDD and VSS straps of the layers' widest 2 um alternate every 3.125 um on M8
+# and M9, so that every bump pad of 16 um covers two M9 straps of its own net.
+# The straps follow the bump array, which is centred on the die.
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set vdd_offset(M9) [expr {fmod([bump_first $die_width] + $mesh_bump_offset + $mesh_pitch, $mesh_pitch)}]

@@ -36,8 +36,8 @@ save_stage 5_1_grt
 
 # GATE
 # Detailed routing starts only once timing on the global routes is nearly met.
-set setup_slack [sta::time_sta_ui [sta::worst_slack -max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack -min]]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
 if {$setup_slack < $route_gate_setup || $hold_slack < $route_gate_hold} {
   error [format "global route: setup %.1f ps, hold %.1f ps, beyond the gate of %.0f and %.0f ps" \
     $setup_slack $hold_slack $route_gate_setup $route_gate_hold]

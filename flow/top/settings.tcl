@@ -38,9 +38,9 @@ proc bump_first {length} {
   global bump_pitch
   return [expr {($length - ([bump_sites $length] - 1) * $bump_pitch) / 2}]
 }
-set mesh_pitch 25.0             ;# each net's M8 and M9 straps; the nets alternate
-set mesh_width 1.6
-set mesh_bump_offset -6.25      ;# VDD straps 6.25 um before a bump site, VSS 6.25 um after
+set mesh_pitch 6.25             ;# each net's M8 and M9 straps; the nets alternate
+set mesh_width 2.0              ;# the layers' widest
+set mesh_bump_offset -1.5625    ;# VDD straps 1.5625 um before a bump site, VSS 1.5625 um after
 set spine_pair_step 5.0         ;# M8 pair over the spine when the mesh leaves one net out
 set m7_width 0.544
 set m7_pitch 10.8
