@@ -38,7 +38,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff constraints/fvs_tile_func.sdc
 
 # SYNTHESIS
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt

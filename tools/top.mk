@@ -27,7 +27,8 @@ endif
 
 TOP_SDC := constraints/fvs_top_func.sdc constraints/fvs_top_shift.sdc constraints/fvs_top_common.sdc
 TOP_LAYOUT_COMMON := flow/common/libraries.tcl flow/common/dont_use.tcl flow/common/rc.tcl \
-  flow/top/load.tcl flow/top/settings.tcl flow/top/layers.tcl flow/top/reports.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_LIB)
+  flow/top/load.tcl flow/top/settings.tcl flow/top/layers.tcl flow/top/reports.tcl $(TOP_SDC) constraints/fvs_top_flow.sdc \
+  $(TILE_LEF) $(TILE_LIB)
 TOP_CORNER_VIEWS := $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB)
 
 pinned := taskset -c $(TOP_CPUS)

@@ -46,7 +46,7 @@ read_sdc -read_dir /opt/signoff constraints/fvs_top_func.sdc
 # paths between registers are also charged half of the estimated tree (about
 # 80 ps) as skew.
 set_layout_estimate -figures {derate 0.05 pin_trees 8 skew 0.5}
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
