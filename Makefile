@@ -1,5 +1,9 @@
 include tools/flow.mk
 include tools/top.mk
+include tools/gatesim.mk
+include tools/power.mk
+include tools/flat.mk
+include tools/eq.mk
 
 .PHONY: synth-tile place-tile cts-tile route-tile views-tile gds-tile pictures-tile \
   check-tile-floorplan check-tile-routed check-tile-scan clean

@@ -31,6 +31,23 @@ CHECKS = [
     ("place_top", "make place-top", True),
     ("floorplan_top", "make check-top-floorplan", False),
     ("early_top", "signoff run signoff/fvs_top.toml --early build/fvs_top/3_place.def", False),
+    ("route_top", "make route-top gds-top top-power-sources", True),
+    ("routed_top", "make check-top-routed", False),
+    ("scan_shift", "make check-scan-shift", False),
+    ("scan_shift_self_test", "make check-scan-shift-self-test", False),
+    ("reset_x", "make check-reset-x", False),
+    ("reset_x_self_test", "make check-reset-x-self-test", False),
+    ("mbist_netlist", "make check-mbist-netlist", False),
+    ("mbist_netlist_self_test", "make check-mbist-netlist-self-test", False),
+    ("slvt", "make check-slvt", False),
+    ("virus_ratio", "make check-virus-ratio", False),
+    ("ir_placements", "make check-ir-placements", False),
+    ("power_self_test", "make check-power-selftest", False),
+    ("flat_timing", "make check-flat-timing", False),
+    ("flat_timing_self_test", "make check-flat-timing-selftest", False),
+    ("eq_tile", "make check-eq-tile", False),
+    ("eq_top", "make check-eq-top", False),
+    ("eq_self_test", "make check-eq-selftest", False),
 ]
 
 
