@@ -19,6 +19,8 @@ module fvs_tb;
   localparam int START_SETTLE = 64;         // core cycles from the last accepted beat to sched_start
   localparam int IDLE_LIMIT = 50000;        // core cycles without progress before the watchdog fires
   localparam int MAX_BEATS = 16384;
+  localparam int BIST_HOLD_CYCLES = 3200;   // a quarter longer than the March test
+  localparam int EARLY_ROWS = 8;            // rows read back while a run is active
 
   // PORTS
   logic         core_clk;
@@ -201,7 +203,9 @@ module fvs_tb;
   // EXPECTED OUTPUT
   // Each expected packet is compared beat for beat. Packets are matched per type, in order within a
   // type: an end-states packet and the answer to a request issued near a step's end may leave the
-  // chip in either order, and only the order within a type is fixed by the interface.
+  // chip in either order, and only the order within a type is fixed by the interface. A packet
+  // expected first answers a request made while the case's own requests of its type still wait
+  // in the queue behind later waits.
   logic [128:0] expect_beat [$];
   int           packet_first [$];
   int           packet_beats [$];
@@ -213,7 +217,8 @@ module fvs_tb;
   int           pending [16][$];
   bit           skip_allowed [16];
 
-  function automatic int expect_packet(logic [128:0] beats [$], bit optional, logic [127:0] mask);
+  function automatic int expect_packet(logic [128:0] beats [$], bit optional, logic [127:0] mask,
+                                       bit first = 1'b0);
     int id;
     id = packet_first.size();
     packet_first.push_back(expect_beat.size());
@@ -226,11 +231,16 @@ module fvs_tb;
     foreach (beats[i]) begin
       expect_beat.push_back(beats[i]);
     end
-    pending[beats[0][127:124]].push_back(id);
+    if (first) begin
+      pending[beats[0][127:124]].push_front(id);
+    end
+    else begin
+      pending[beats[0][127:124]].push_back(id);
+    end
     return id;
   endfunction
 
-  function automatic int expect_capture(logic [3:0] kind, int beats);
+  function automatic int expect_capture(logic [3:0] kind, int beats, bit first = 1'b0);
     int id;
     id = packet_first.size();
     packet_first.push_back(expect_beat.size());
@@ -240,7 +250,12 @@ module fvs_tb;
     packet_mask.push_back('0);
     packet_received.push_back(1'b0);
     packet_header.push_back('0);
-    pending[kind].push_back(id);
+    if (first) begin
+      pending[kind].push_front(id);
+    end
+    else begin
+      pending[kind].push_back(id);
+    end
     return id;
   endfunction
 
@@ -273,6 +288,7 @@ module fvs_tb;
 
   // OUTPUT MONITOR
   bit     hold_output = 1'b0;
+  bit     rows_after_run = 1'b0;          // row data must not leave while a run is active
   bit     assembling = 1'b0;
   bit     cut_open = 1'b0;
   int     current_packet = -1;
@@ -348,6 +364,10 @@ module fvs_tb;
       end
       if (beat[127:124] == PKT_ERROR) begin
         errors_received++;
+      end
+      if (beat[127:124] == PKT_ROW_DATA && rows_after_run) begin
+        assert (runs_done == runs_started)
+        else fail("row read answered while the run was active");
       end
     end
     id = current_packet;
@@ -603,13 +623,15 @@ module fvs_tb;
       end
     join_none
     reset_both(scale);
+    $asserton;
   endtask
 
   // REGISTER ACCESS
-  task automatic read_register(logic [3:0] target, logic [7:0] address, output logic [31:0] value);
+  task automatic read_register(logic [3:0] target, logic [7:0] address, output logic [31:0] value,
+                               input bit first = 1'b0);
     int id;
     logic [127:0] none [$];
-    id = expect_capture(PKT_REG_DATA, 1);
+    id = expect_capture(PKT_REG_DATA, 1, first);
     send_packet(header(PKT_REG_READ, target, address, 8'd0, 16'd0, 32'd0), none);
     while (!packet_received[id]) begin
       @(posedge link_clk);
@@ -841,11 +863,96 @@ module fvs_tb;
     return 2 * cells + 200 + step_estimate() / 2;
   endfunction
 
+  // Line of the first wait after the start, where the host's reads of the final state begin.
+  function automatic int find_wait_line(int start_line);
+    for (int i = start_line + 1; i < case_in_count; i++) begin
+      if (case_in[i][128 + FLAG_WAIT]) begin
+        return i;
+      end
+    end
+    return case_in_count;
+  endfunction
+
+  // Expected answer to the first rows of a row read that the case itself makes, taken from the
+  // case's output.
+  function automatic bit expect_case_rows(logic [127:0] request, int rows);
+    logic [127:0] answer;
+    logic [128:0] beats [$];
+    bit found;
+    answer = request;
+    answer[127:124] = PKT_ROW_DATA;
+    found = 1'b0;
+    for (int i = 0; i < case_out_count && !found; i++) begin
+      if (case_out[i][127:0] == answer && i + rows < case_out_count) begin
+        found = 1'b1;
+        answer[95:80] = 16'(rows);
+        beats.push_back({1'b0, answer});
+        for (int k = 1; k <= rows; k++) begin
+          beats.push_back({k == rows, case_out[i + k][127:0]});
+        end
+      end
+    end
+    if (found) begin
+      void'(expect_packet(beats, 1'b0, '1, 1'b1));
+    end
+    return found;
+  endfunction
+
+  // Requests while a run is active. Top and tile registers are answered at once, and a tile
+  // register read waits for the spine behind the ghost traffic. A read of the first rows of the
+  // case's final row read must be held until the run has ended, and then gives the final rows.
+  task automatic requests_during_run(int start_line);
+    logic [127:0] request;
+    logic [127:0] none [$];
+    logic [31:0]  value;
+    int answers;
+    request = '0;
+    for (int i = start_line; i < case_in_count; i++) begin
+      if (case_in[i][127:124] == PKT_ROW_READ && case_in[i - 1][128 + FLAG_LAST]) begin
+        request = case_in[i][127:0];
+        break;
+      end
+    end
+    assert (request != '0 && request[95:80] >= 16'(EARLY_ROWS) && expect_case_rows(request, EARLY_ROWS))
+    else fail("the case reads no rows back");
+    request[95:80] = 16'(EARLY_ROWS);
+
+    wait_sent();
+    wait_core(mid_step_cycles());
+    read_register(TARGET_TOP, TOP_STATUS, value, 1'b1);
+    assert (value[9] || runs_done == runs_started)
+    else fail($sformatf("STATUS %h during the run", value));
+    for (int tile = 0; tile < 6; tile++) begin
+      read_register(tile[3:0], TILE_STATUS, value, 1'b1);
+      assert (value[0] == 1'b0)
+      else fail($sformatf("tile %0d STATUS %h during the run", tile, value));
+    end
+    assert (runs_done < runs_started)
+    else fail("the run ended before the requests");
+    rows_after_run = 1'b1;
+    answers = pending[PKT_ROW_DATA].size();
+    send_packet(request, none);
+    while (pending[PKT_ROW_DATA].size() >= answers) begin
+      @(posedge link_clk);
+    end
+    rows_after_run = 1'b0;
+  endtask
+
   // TESTS
   task automatic test_workload();
     int steps;
+    int start_line;
+    int wait_line;
     longint span;
-    run_case("workload");
+    load_case("workload");
+    start_line = find_start_line();
+    wait_line = find_wait_line(start_line);
+    drive_case(0, wait_line);
+    requests_during_run(start_line);
+    drive_case(wait_line, case_in_count);
+    settle();
+    assert (outstanding() == 0)
+    else fail("expected output missing");
     steps = end_state_cycles.size();
     assert (steps >= 3)
     else fail($sformatf("workload gave %0d end-states packets, want at least 3", steps));
@@ -856,6 +963,23 @@ module fvs_tb;
     end
     check_id();
     $display("FIGURE lanes %0d", lanes);
+    check_stall_counts((span + (steps - 1) / 2) / (steps - 1));
+  endtask
+
+  // The enable holds a tile's lanes and slope unit together, so a step lasts its frames plus its
+  // stall cycles, and no tile's step outlasts the spacing of the end-states packets. A tile's stall
+  // count of the last step can therefore exceed that spacing less the case's frame cycles only by
+  // the output's timing jitter, which one frame covers.
+  task automatic check_stall_counts(longint step_cycles);
+    logic [31:0] status;
+    longint limit;
+    limit = step_cycles - meta_step_cycles + 32;
+    for (int tile = 0; tile < 6; tile++) begin
+      read_register(tile[3:0], TILE_STATUS, status);
+      $display("tile %0d stalled %0d cycles in the last step", tile, status[31:8]);
+      assert (status[31:8] <= limit && status[1:0] == 2'b00)
+      else fail($sformatf("tile %0d STATUS %h, stall limit %0d", tile, status, limit));
+    end
   endtask
 
   task automatic send_bist(logic [31:0] mode, output int id);
@@ -911,13 +1035,33 @@ module fvs_tb;
     else fail("virus lasted far longer than 20,000 cycles");
   endtask
 
+  // With a fault, the host holds the output over the whole March test, and register reads sent
+  // behind the BIST packet fill the output path, so the result waits in the top until the host
+  // lets it go.
   task automatic test_mbist(int fault_tile);
     logic [31:0] result;
     logic [31:0] status;
     logic [5:0]  flags;
+    logic [127:0] none [$];
     int id;
+    bit hold;
     flags = (fault_tile >= 0) ? 6'(1 << fault_tile) : 6'd0;
+    hold = fault_tile >= 0;
+    hold_output = hold;
+    watchdog_hold = 1'b1;
     send_bist(32'd0, id);
+    fork
+      for (int i = 0; i < 32 && hold; i++) begin
+        void'(expect_register(id_value, 1'b0));
+        send_packet(header(PKT_REG_READ, TARGET_TOP, TOP_ID, 8'd0, 16'd0, 32'd0), none);
+      end
+      begin
+        if (hold) begin
+          wait_core(BIST_HOLD_CYCLES);
+        end
+        hold_output = 1'b0;
+      end
+    join
     wait_bist(id, result);
     assert (result[31] && result[5:0] == flags)
     else fail($sformatf("BIST result %h, want fail flags %b", result, flags));
@@ -941,26 +1085,33 @@ module fvs_tb;
     end
   endtask
 
-  // A row write cut by a reset some link cycles after its second beat. After a core reset alone
-  // the host goes on with the packet, whose payload beats look like register reads of GHOST_SRC
-  // that would be answered, naming the beat, if the link side took one for a header. After a link
-  // reset the host gives the packet up. Either way the ID read that follows waits at the port and
-  // moves in the first cycle the design allows.
-  task automatic cut_input(bit core, bit link, int delay);
+  // A row write, or a boundary packet, cut by a reset some link cycles after its second beat.
+  // After a core reset alone the host goes on with the packet, whose payload beats look like
+  // register reads of GHOST_SRC that would be answered, naming the beat, if the link side took one
+  // for a header. After a link reset the host gives the packet up. Either way the ID read that
+  // follows waits at the port and moves in the first cycle the design allows.
+  task automatic cut_input(bit core, bit link, int delay, bit boundary = 1'b0);
     logic [127:0] none [$];
     logic [127:0] id_read;
     logic [31:0]  status;
     bit payload_done;
+    int beats;
     id_read = header(PKT_REG_READ, TARGET_TOP, TOP_ID, 8'd0, 16'd0, 32'd0);
     payload_done = 1'b0;
-    send_beat(header(PKT_ROW_WRITE, 4'd0, 8'd0, 8'd0, 16'd16, 32'd0), 1'b0);
+    beats = boundary ? 24 : 16;
+    if (boundary) begin
+      send_beat(header(PKT_BOUNDARY, TARGET_TOP, 8'd0, 8'd0, 16'd24, 32'd0), 1'b0);
+    end
+    else begin
+      send_beat(header(PKT_ROW_WRITE, 4'd0, 8'd0, 8'd0, 16'd16, 32'd0), 1'b0);
+    end
     send_beat(pattern_row(0, 0, 0, 1), 1'b0);
     wait_sent();
     abort_on_link_reset = link;
     fork
       begin
-        for (int i = 1; i < 16 && !send_aborted; i++) begin
-          send_beat(header(PKT_REG_READ, TARGET_TOP, 8'h10 + 8'(i), 8'd0, 16'd0, 32'd0), i == 15);
+        for (int i = 1; i < beats && !send_aborted; i++) begin
+          send_beat(header(PKT_REG_READ, TARGET_TOP, 8'h10 + 8'(i), 8'd0, 16'd0, 32'd0), i == beats - 1);
         end
         payload_done = 1'b1;
       end
@@ -983,6 +1134,35 @@ module fvs_tb;
       assert (status[23:16] == 8'd0)
       else fail($sformatf("cut input counted as a dropped packet: STATUS %h", status));
     end
+  endtask
+
+  // Two boundary packets fill both banks while no run takes them, and a third waits for a bank
+  // when a link reset cuts it. The host gives the third up. The loaded banks would feed the next
+  // run, so a core reset follows, which must clear them.
+  task automatic cut_waiting_boundary();
+    logic [127:0] head;
+    head = header(PKT_BOUNDARY, TARGET_TOP, 8'd0, 8'd0, 16'd24, 32'd0);
+    for (int packet = 0; packet < 3; packet++) begin
+      if (packet == 2) begin
+        wait_sent();
+        abort_on_link_reset = 1'b1;
+      end
+      send_beat(head, 1'b0);
+      for (int i = 0; i < 24 && !send_aborted; i++) begin
+        if (packet == 2 && i == 4) begin
+          fork
+            reset_link();
+          join_none
+        end
+        send_beat(pattern_row(5, 3, i, packet), i == 23);
+      end
+    end
+    wait_reset_settled();
+    wait (link_rst_n);
+    abort_on_link_reset = 1'b0;
+    send_aborted = 1'b0;
+    wait_sent();
+    reset_core();
   endtask
 
   // A 64-row read answer cut by a reset some link cycles after its header, or while the host
@@ -1065,24 +1245,31 @@ module fvs_tb;
   endtask
 
   // Packets of unknown type, or whose count disagrees with last, are dropped, counted and never
-  // answered. A core reset then clears the count.
+  // answered. The payload is cut short or runs on at each beat of a row write, and runs on past
+  // the 24th beat of a boundary packet. A row write of no rows is a valid packet that does
+  // nothing. A core reset then clears the count.
   task automatic check_dropped_packets();
     logic [127:0] none [$];
     logic [127:0] payload [$];
     logic [31:0]  count_before;
     logic [31:0]  count_after;
     read_register(TARGET_TOP, TOP_STATUS, count_before);
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 25; i++) begin
       payload.push_back(pattern_row(0, 0, i, 6));
     end
     send_packet(header(4'd7, TARGET_TOP, 8'd0, 8'd0, 16'd2, 32'd0), payload[0:1]);
     send_packet(header(PKT_REG_DATA, TARGET_TOP, TOP_ID, 8'd0, 16'd0, 32'd0), none);
     send_packet(header(PKT_REG_READ, TARGET_TOP, TOP_ID, 8'd0, 16'd0, 32'd0), payload[0:0]);
     send_packet(header(PKT_ROW_WRITE, 4'd0, 8'd0, 8'd0, 16'd3, 32'd0), payload[0:1]);
+    send_packet(header(PKT_BOUNDARY, TARGET_TOP, 8'd0, 8'd0, 16'd24, 32'd0), payload[0:9]);
+    send_packet(header(PKT_ROW_WRITE, 4'd0, 8'd0, 8'd0, 16'd0, 32'd0), none);
+    send_packet(header(PKT_ROW_WRITE, 4'd0, 8'd0, 8'd0, 16'd2, 32'd0), payload[0:0]);
+    send_packet(header(PKT_ROW_WRITE, 4'd0, 8'd0, 8'd0, 16'd1, 32'd0), payload[0:2]);
+    send_packet(header(PKT_ROW_WRITE, 4'd0, 8'd0, 8'd0, 16'd2, 32'd0), payload[0:2]);
     send_packet(header(PKT_BOUNDARY, TARGET_TOP, 8'd0, 8'd0, 16'd24, 32'd0), payload);
     read_register(TARGET_TOP, TOP_STATUS, count_after);
-    assert (count_after[23:16] == count_before[23:16] + 8'd5)
-    else fail($sformatf("STATUS %h after five bad packets, %h before", count_after, count_before));
+    assert (count_after[23:16] == count_before[23:16] + 8'd9)
+    else fail($sformatf("STATUS %h after nine bad packets, %h before", count_after, count_before));
     reset_core();
     read_register(TARGET_TOP, TOP_STATUS, count_after);
     assert (count_after[23:16] == 8'd0)
@@ -1160,11 +1347,15 @@ module fvs_tb;
     for (int delay = 0; delay < 8; delay++) begin
       cut_input(1'b0, 1'b1, delay);
       cut_output(1'b0, 1'b1, delay);
+      if (delay < 4) begin
+        cut_input(1'b0, 1'b1, delay, 1'b1);
+      end
     end
     request = header(PKT_ROW_READ, 4'd2, 8'd2, 8'd0, 16'd16, 32'd0);
     void'(expect_rows(request, rows));
     send_packet(request, none);
     settle();
+    cut_waiting_boundary();
 
     // Mid-packet in the case's geometry load: a row write cut and sent again, while every earlier
     // register and row write has to survive for the run to match.
@@ -1253,11 +1444,97 @@ module fvs_tb;
     else fail("expected output missing");
   endtask
 
+  function automatic int expect_error(logic [8:0] flags);
+    logic [128:0] beats [$];
+    beats.push_back({1'b1, header(PKT_ERROR, TARGET_TOP, 8'd0, 8'd0, 16'd0, {23'd0, flags})});
+    return expect_packet(beats, 1'b0, '1);
+  endfunction
+
+  function automatic int find_boundary_line();
+    for (int i = 1; i < case_in_count; i++) begin
+      if (case_in[i][127:124] == PKT_BOUNDARY && case_in[i - 1][128 + FLAG_LAST]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // First boundary packet of the loaded case, sent again without its start.
+  task automatic send_case_boundary();
+    int first;
+    first = find_boundary_line();
+    assert (first > 0)
+    else fail("the case sends no boundary packet");
+    for (int i = first; i <= first + 24; i++) begin
+      send_beat(case_in[i][127:0], case_in[i][128 + FLAG_LAST]);
+    end
+  endtask
+
+  // Packets of the case ahead of its first boundary packet: the top's registers, and the rows of
+  // the tiles whose flags are set.
+  task automatic resend_configuration(logic [5:0] tiles);
+    int first;
+    bit wanted;
+    first = 0;
+    for (int i = 0; i < find_boundary_line(); i++) begin
+      if (i == first) begin
+        wanted = (case_in[i][127:124] == PKT_REG_WRITE && case_in[i][123:120] == TARGET_TOP)
+                 || (case_in[i][127:124] == PKT_ROW_WRITE && case_in[i][123:120] < 4'd6
+                     && tiles[case_in[i][122:120]]);
+      end
+      if (wanted) begin
+        send_beat(case_in[i][127:0], case_in[i][128 + FLAG_LAST]);
+      end
+      if (case_in[i][128 + FLAG_LAST]) begin
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // After an error stop a boundary packet is read and thrown away, uncounted, and a start ends at
+  // once with the same report. A core reset clears the flags and the top registers. The top's
+  // registers come back with CFL_DX = 0, and the rows of the tiles that failed as loaded. The
+  // speed pass then gives a finite wave speed and a zero dt, so the run stops before step 0 with
+  // the CFL error, and every tile flags the dt it received.
+  task automatic after_error_stop();
+    logic [31:0] status;
+    logic [31:0] value;
+    read_register(TARGET_TOP, TOP_STATUS, status);
+    assert (status[5:0] != 6'd0 && status[9] == 1'b0)
+    else fail($sformatf("STATUS %h after the error stop", status));
+
+    send_case_boundary();
+    wait_sent();
+    wait_quiet();
+    read_register(TARGET_TOP, TOP_STATUS, value);
+    assert (value == status)
+    else fail($sformatf("STATUS %h after a boundary packet, %h before", value, status));
+
+    void'(expect_error(status[8:0]));
+    pulse_start();
+    settle();
+
+    reset_core();
+    check_status_idle("after the core reset");
+    resend_configuration(status[5:0]);
+    write_register(TARGET_TOP, TOP_CFL_DX, 32'd0);
+    send_case_boundary();
+    void'(expect_error(9'h13f));
+    pulse_start();
+    settle();
+    read_register(TARGET_TOP, TOP_STATUS, status);
+    assert (status[8] && status[5:0] == 6'h3f)
+    else fail($sformatf("STATUS %h after the CFL error", status));
+  endtask
+
   task automatic test_case(string name);
     run_case(name);
-    if (name == "nonphysical") begin
+    if (name == "nonphysical" || name == "uneven") begin
       assert (errors_received > 0)
       else fail("no error packet");
+    end
+    if (name == "nonphysical") begin
+      after_error_stop();
     end
   endtask
 
@@ -1269,6 +1546,9 @@ module fvs_tb;
     int fault_row;
     int fault_bit;
 
+    // The design's assertions judge its state only once the first reset has acted: before
+    // that, a random start can break them while the resets are still in the synchronizers.
+    $assertoff;
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1315,7 +1595,7 @@ module fvs_tb;
       "link_reset":    test_link_reset();
       "both_resets":   test_both_resets();
       "backpressure":  test_backpressure();
-      "boundary_jump", "nonphysical", "partner", "small": test_case(test_name);
+      "boundary_jump", "nonphysical", "partner", "small", "uneven": test_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
