@@ -42,3 +42,9 @@ input_ns = [0.04, 0.57]
 output_ns = [0.0, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The top's test-mode selects instantiate this kit cell in the RTL. Sign-off
+# brings no model of it where the tile is simulated inside the top's RTL, so
+# the bench gets a functional one.
+[sim]
+models = ["tb/cells/AO22x1_ASAP7_75t_R.v"]
