@@ -41,6 +41,7 @@
     "top": "fvs_tb",
     "files": [
       "rtl/sync_bit.sv",
+      "rtl/test_mux.sv",
       "rtl/reset_sync.sv",
       "rtl/async_fifo.sv",
       "rtl/host_rx.sv",
@@ -80,7 +81,8 @@
       "+test=backpressure",
       "+test=boundary_jump",
       "+test=nonphysical",
-      "+test=partner"
+      "+test=partner",
+      "+test=uneven"
     ]
   },
   "spec": "doc/plan.rst",

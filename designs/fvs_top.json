@@ -92,7 +92,8 @@
       "+test=backpressure",
       "+test=boundary_jump",
       "+test=nonphysical",
-      "+test=partner"
+      "+test=partner",
+      "+test=uneven"
     ]
   },
   "spec": "doc/plan.rst",

@@ -303,12 +303,88 @@ def partner(lanes):
     return case, {"nominal_step_cycles": nominal_step_cycles(256, 128, lanes)}
 
 
+# Non-finite, zero and tiny words written before the second run of the uneven case:
+# tile, memory, row, word, value
+DAMAGE = [
+    (0, SLOPE, 5, 3, 0x7f800000),
+    (0, CONS, 3, 3, 0x00400000),
+    (0, SLOPE, 40, 3, 0x7f800000),
+    (0, PRIM, 45, 3, 0xff800000),
+    (1, SLOPE, 9, 3, 0x7f800001),
+    (1, SLOPE, 7, 3, 0xff000000),
+    (2, SLOPE, 5, 3, 0xff800000),
+    (2, PRIM, 7, 3, 0x80000000),
+    (3, PRIM, 5, 0, 0x02000000),
+    (3, PRIM, 5, 2, 0x00000000),
+    (3, CONS, 3, 3, 0x00000000),
+    (4, PRIM, 10, 3, 0xffc00001),
+    (5, SLOPE, 2, 3, 0x7f000000),
+    (5, SLOPE, 4, 3, 0xff800000),
+    (5, CONS, 4, 3, 0x00000000),
+]
+
+
+def run_reads(case):
+    """Wave speeds, step count and status after a run; only the first read waits for its end."""
+    case.send(register_read(0, WAVE), wait=True)
+    for tile in range(1, TILES):
+        case.send(register_read(tile, WAVE))
+    case.send(register_read(TARGET_TOP, TOP_STEP_COUNT))
+    case.send(register_read(TARGET_TOP, TOP_STATUS))
+
+
+def uneven(lanes):
+    case = Case("uneven", lanes)
+    # One runner, SPLIT in either lane's half, a first runner of one cell, SPLIT = CELLS ^ 16
+    layouts = [(64, 20, [intake(0), exhaust(0)]),
+               (16, 16, [intake(1)]),
+               (48, 40, [intake(2), exhaust(2)]),
+               (8, 1, [intake(3), exhaust(3)]),
+               (16, 8, [intake(4), exhaust(4)]),
+               (48, 32, [intake(5), exhaust(5)])]
+    hosts = [4 * tile for tile in range(TILES)] + [10, 21]
+    sources = {end: (HOST, 0, False) for end in hosts}
+    sources[3] = (PARTNER, 7, False)
+    sources[7] = (PARTNER, 3, False)
+    sources[11] = (PARTNER, 15, True)
+    sources[15] = (PARTNER, 11, True)
+    steps = 3
+    configure(case, layouts, sources, steps)
+
+    def values(step):
+        table = {4 * tile: plenum(step) for tile in range(TILES)}
+        table[10] = cylinder(step)
+        table[21] = collector(step)
+        return table
+
+    for step in range(steps):
+        case.send(boundary(values(step)), start=step == 0)
+    run_reads(case)
+
+    # A second run on damaged words stops with errors, and a third start stops at once.
+    for index, (tile, memory, row, position, value) in enumerate(DAMAGE):
+        words = list(case.chip.tiles[tile].memory[memory][row])
+        words[position] = value
+        case.send(row_write(tile, memory, row, [words]), wait=index == 0)
+    for step in range(2):
+        case.send(boundary(values(step)), start=step == 0)
+    run_reads(case)
+    for tile in range(TILES):
+        case.send(row_read(tile, PRIM, 0, layouts[tile][0]))
+    case.send(row_read(2, SLOPE, 0, layouts[2][0]))
+    case.send(register_write(TARGET_TOP, TOP_STEPS, 1))
+    case.send(boundary({}), start=True)
+    run_reads(case)
+    return case, {"nominal_step_cycles": nominal_step_cycles(64, 20, lanes)}
+
+
 CASES = {
     "small": small,
     "workload": workload,
     "boundary_jump": boundary_jump,
     "nonphysical": nonphysical,
     "partner": partner,
+    "uneven": uneven,
 }
 
 
