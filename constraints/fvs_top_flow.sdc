@@ -5,6 +5,12 @@ source constraints/fvs_top_func.sdc
 # paths into the SI pins get hold repair. Sign-off holds it in each mode.
 unset_case_analysis [get_ports scan_en]
 
+# test_mode is left free too. In shift the reset pins reach the tiles' reset
+# registers through the stations' bypass selects, and with test_mode held at
+# 0 layout would never see those paths. Free, they are held to the
+# functional bound into the tiles' reset pins, which is the tighter one.
+unset_case_analysis [get_ports test_mode]
+
 # scan_en switches only in shift, whose clocks are far slower than the
 # functional ones, so its paths get ten cycles for setup. Hold stays at the
 # same edge.

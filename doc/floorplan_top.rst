@@ -8,25 +8,25 @@ The top ``fvs_top`` places the six hardened tiles in two rows of three and its o
 
    * - Part
      - Planned tile
-     - Routed tile (run T10)
+     - Routed tile (run T11)
    * - tile (abstract)
      - 172.8 x 86.4 um
-     - 217.62 x 108.81 um
+     - 218.16 x 109.08 um
    * - die
      - 589.680 x 190.890 um
-     - 721.008 x 235.710 um
+     - 722.304 x 236.250 um
    * - west column
      - 54.000 um, full height
      - 50.544 um, full height
    * - tile columns (x)
      - 58.320, 235.440, 412.560 um
-     - 54.864, 276.912, 498.960 um
+     - 54.864, 277.344, 499.824 um
    * - lower row, upper row (y)
      - 4.050 um (R0), 100.440 um (MX)
-     - 4.050 um (R0), 122.850 um (MX)
+     - 4.050 um (R0), 123.120 um (MX)
    * - spine (y)
      - 90.450 to 100.440 um
-     - 112.860 to 122.850 um
+     - 113.130 to 123.120 um
 
 The first column is a placement against a stand-in abstract of the planned size. The second is the layout that is routed to GDS, on the tile's own abstract and timing views. The scripts derive every number from the tile's LEF and the synthesized netlist.
 
@@ -35,9 +35,9 @@ Sizes
 
 We build the die from the south and from the west.
 
-- Height: an edge gap of 4.05 um, a tile, a spine of 37 rows (9.99 um), a tile and another edge gap. With the 86.4 um tile that gives 190.89 um, with the routed tile 235.71 um. The rows stop one row (0.27 um) inside the south and north edges, so that the rails of the outer rows lie wholly on the die.
-- West column: the cells of the netlist that are not stations, at 66% utilization over the full die height. The first synthesis of the top gave 37,106 cells (16,428 registers) and 6,784 um² outside the stations, so the column is 6,784 / (0.66 x 190.89) = 53.9 um, rounded up to 54.0 um. That is wider than the 40 um we planned for about 30,000 cells, mainly because the register count is higher. The netlist of run T10 (36,436 cells, 16,822 registers, every flop counted at the size of its scan twin) has 7,843 um² outside the stations, which needs 7,843 / (0.66 x 235.71) = 50.4 um beside the routed tile, rounded up to 50.544 um.
-- Width: the column, a gap of 4.32 um, three tiles with gaps of 4.32 um between them, and an east gap of at least 4.05 um. The bump array is centred on the die (see below), and the die widens, by the gaps between tiles and the east gap together in steps of 0.432 um, until the array gains a column, so that its outer columns lie near the die's edges. Where that would take a gap past the channel limit, the die keeps its least width and the array's margins grow to at most 33 um. Beside the routed tile the least width is 717.12 um, with 14 columns and margins of 30.6 um. One step of 0.108 um more per gap gives 721.008 um, 15 columns and margins of 10.5 um, with gaps of 4.428 um.
+- Height: an edge gap of 4.05 um, a tile, a spine of 37 rows (9.99 um), a tile and another edge gap. With the 86.4 um tile that gives 190.89 um, with the routed tile 236.25 um. The rows stop one row (0.27 um) inside the south and north edges, so that the rails of the outer rows lie wholly on the die.
+- West column: the cells of the netlist that are not stations, at 66% utilization over the full die height. The first synthesis of the top gave 37,106 cells (16,428 registers) and 6,784 um² outside the stations, so the column is 6,784 / (0.66 x 190.89) = 53.9 um, rounded up to 54.0 um. That is wider than the 40 um we planned for about 30,000 cells, mainly because the register count is higher. The netlist of run T11 (36,258 cells, 16,822 registers, every flop counted at the size of its scan twin) has 7,856 um² outside the stations, which needs 7,856 / (0.66 x 236.25) = 50.4 um beside the routed tile, rounded up to 50.544 um.
+- Width: the column, a gap of 4.32 um, three tiles with gaps of 4.32 um between them, and an east gap of at least 4.05 um. The bump array is centred on the die (see below), and the die widens, by the gaps between tiles and the east gap together in steps of 0.432 um, until the array gains a column, so that its outer columns lie near the die's edges. Where that would take a gap past the channel limit, the die keeps its least width and the array's margins grow to at most 33 um. Beside the tile of run R5 the least width was 717.12 um, with 14 columns and margins of 30.6 um, and the gaps grew to 4.428 um for a die of 721.008 um with 15 columns (run T10). Beside the slightly wider tile of R6 the least width, 722.304 um, already holds 15 columns with margins of 11.2 um, and the gaps stay at 4.32 um (run T11).
 
 Horizontal positions are multiples of 0.432 um, a common multiple of the site width (0.054 um) and the M5 track pitch (0.048 um), so that the tiles' M5 pins fall on the top's tracks. Vertical positions are whole rows (0.27 um). The manufacturing grid is 0.001 um.
 
@@ -59,7 +59,7 @@ The specification limits every channel to 10 um.
      - shared bus, stations, run signals, wave speeds, clock, M8 pair
    * - between tiles in a row
      - 4.32
-     - 4.428
+     - 4.32
      - mesh only
    * - west column to the first tile column
      - 4.32
@@ -71,7 +71,7 @@ The specification limits every channel to 10 um.
      - mesh only
    * - east edge
      - 4.32
-     - 4.428
+     - 4.32
      - mesh only
 
 Rows exist only in the west column and in the spine. The rows beside the tiles are cut back to the column, so the narrow channels hold no cells and need no taps, and one row of the spine next to each tile row is kept free as a halo. ``scripts/check_top_floorplan.py`` measures every channel from the placed DEF (the west column's edge is where the rows beside the tiles end), checks the orientations, the column alignment, the pins and the layers, and prints ``N passed, N failed``.
@@ -92,7 +92,7 @@ Timing is repaired already at placement. The spine's long nets need repeaters ch
 Scan chains
 -----------
 
-The top's flops are swapped for their scan twins right after the netlist is read, so the column is sized with them. After a first global placement they are stitched by location into one chain a clock domain, so that no chain mixes clocks: ``scan_in[4]`` to ``scan_out[4]`` through the 14,441 flops on ``core_clk``, and ``scan_in[5]`` to ``scan_out[5]`` through the 2,381 on ``link_clk`` (run T10), every register of the top. Each chain snakes over the die in bands of 2.16 um, and none ends on a synchronizer's first stage. ``build/fvs_top/scan_chains.txt`` lists every chain in order. The tiles' four chains run through the six tiles in turn on ``scan_in[3:0]``.
+The top's flops are swapped for their scan twins right after the netlist is read, so the column is sized with them. After a first global placement they are stitched by location into one chain a clock domain, so that no chain mixes clocks: ``scan_in[4]`` to ``scan_out[4]`` through the 14,441 flops on ``core_clk``, and ``scan_in[5]`` to ``scan_out[5]`` through the 2,381 on ``link_clk`` (runs T10 and T11), every register of the top. Each chain snakes over the die in bands of 2.16 um, and none ends on a synchronizer's first stage. ``build/fvs_top/scan_chains.txt`` lists every chain in order. The tiles' four chains run through the six tiles in turn on ``scan_in[3:0]``.
 
 Pins
 ----
@@ -127,21 +127,21 @@ Clock
      - Tiles' pins (ps)
      - Top's registers (ps)
    * - ``core_clk``, slow
-     - 295 to 304
-     - 516 to 669
+     - 312 to 321
+     - 526 to 673
    * - ``core_clk``, fast
-     - 182 to 194
-     - 390 to 410 (latest)
+     - 191 to 201
+     - 399 to 423 (latest)
    * - ``link_clk``, slow
      - 
-     - 186 to 243
+     - 221 to 283
 
-These are the routed, extracted figures of run T10 (run T9 on the earlier, larger tile gave 381 to 397 ps at the tiles' pins and 639 to 687 ps at the registers). The tree reaches the top's registers through a branch point in the spine at x = 304 um, and that wire, which does not speed up at the fast corner as the buffers do, makes the lead of the tiles' pins there (147 to 190 ps) longer than the tiles' own insertion (129 to 173 ps). The tiles' outputs then reach the stations' registers close to their clock edge, and hold repair adds buffers on those paths. A trunk built by hand, as first planned (buffers along the spine, a tap at each tile column and the registers' tree with ``clock_tree_synthesis -clk_nets``), was tried once and gave a far worse registers' tree, so the single tree stands.
+These are the routed, extracted figures of run T11 (run T9 on the earlier, larger tile gave 381 to 397 ps at the tiles' pins and 639 to 687 ps at the registers). The tree reaches the top's registers through a branch point in the spine at x = 304 um, and that wire, which does not speed up at the fast corner as the buffers do, makes the lead of the tiles' pins there (147 to 190 ps) longer than the tiles' own insertion (129 to 173 ps). The tiles' outputs then reach the stations' registers close to their clock edge, and hold repair adds buffers on those paths. A trunk built by hand, as first planned (buffers along the spine, a tap at each tile column and the registers' tree with ``clock_tree_synthesis -clk_nets``), was tried once and gave a far worse registers' tree, so the single tree stands.
 
 Bump array
 ----------
 
-The bumps sit on a 50 um grid that is centred on the die: along each edge the array has as many sites as whole 16 um pads fit, and its first site lies half the remaining length from the die's corner. VDD is on sites whose index sum is even and VSS on the others, so each net forms a checkerboard. Beside the planned tile that gives 12 columns and 4 rows, 24 bumps of each net. Beside the routed tile of run T10 it gives 15 columns and 5 rows from (10.504, 17.855) um, 75 bumps with 190 VDD and 185 VSS feed points. The M8 and M9 straps follow the array: each net's strap lies 6.25 um from a site of its bumps, so that every pad covers one strap of its own net.
+The bumps sit on a 50 um grid that is centred on the die: along each edge the array has as many sites as whole 16 um pads fit, and its first site lies half the remaining length from the die's corner. VDD is on sites whose index sum is even and VSS on the others, so each net forms a checkerboard. Beside the planned tile that gives 12 columns and 4 rows, 24 bumps of each net. Beside the routed tile of run T11 it gives 15 columns and 5 rows from (11.152, 18.125) um, 75 bumps with 380 VDD and 370 VSS feed points. The M8 and M9 straps follow the array: each net's strap lies 6.25 um from a site of its bumps, so that every pad covers one strap of its own net.
 
 Each bump is modelled as the points of its net's M9 strap under its pad, every 4 um along the strap. ``flow/top/power_sources.tcl`` reads the built grid and writes them as ``power.sources`` for the sign-off configuration (``build/fvs_top/power_sources.toml``, five points a bump). It stops with an error if a pad covers no strap of its net.
 
@@ -172,18 +172,18 @@ Power grid
      - 10.8 (a VDD and a VSS strap)
      - west column and spine
    * - M8
-     - 1.6
-     - 25 a net, the nets 12.5 apart
-     - whole die, VDD 6.25 um below each row of bump sites, every 25 um
+     - 2.0
+     - 6.25 a net, the nets 3.125 apart
+     - whole die, VDD 1.5625 um below each row of bump sites
    * - M9
-     - 1.6
-     - 25 a net, the nets 12.5 apart
-     - whole die, VDD 6.25 um west of each column of bump sites, every 25 um
+     - 2.0
+     - 6.25 a net, the nets 3.125 apart
+     - whole die, VDD 1.5625 um west of each column of bump sites
 
 Notes on the grid:
 
-- The offset of 6.25 um from the bump sites puts one M9 strap of each net under every 16 um pad, since the straps alternate 12.5 um apart and the pad is wider than that. With the routed tile the VDD straps lie at x = 4.254 + 25k and y = 11.605 + 25k um.
-- Where the mesh puts only one net's strap over the spine, the other net gets one 5 um from it, kept inside the spine, so the spine has its own M8 pair. In the planned floorplan that is VDD at y = 93.75 um from the mesh and VSS at 98.75 um.
+- 2.0 um is the widest strap that M8 and M9 allow, and 1.125 um of space meets the rule for wide wires. The offset of 1.5625 um from the bump sites puts two M9 straps of each net under every 16 um pad, so each bump has ten feed points. With the tile of run T11 the VDD straps lie at x = 11.152 - 1.5625 + 6.25k and y = 18.125 - 1.5625 + 6.25k um.
+- Where the mesh puts only one net's strap over the spine, the other net gets one 5 um from it, kept inside the spine, so the spine has its own M8 pair. The dense mesh always puts both nets over the 9.99 um spine, so this rule adds nothing now.
 - M8 lands on the tiles' M7 supply straps at every crossing through a macro grid that only connects M7 to M8. Nothing else of the top's grid enters a tile. M5 to M7 are held out of the tiles and of the narrow channels by blockages that stand only while the grid is built.
 - The grid is left untrimmed, so every M9 strap runs the full die height and reaches the pads of the outer bump rows. The few shapes that end past the die are cut back to it.
 - Via arrays use cut pitches of 0.078 um (M6 to M7, M7 to M8) and 0.114 um (M8 to M9), because pdngen's default arrays break the deck's cut spacing there.
@@ -193,39 +193,12 @@ Notes on the grid:
 IR drop
 -------
 
-The specification gives the top 1.6% of the supply at the virus power. We estimated the drop of the mesh alone with a resistive model of one net: M8 and M9 at 0.4 ohm a square (0.25 ohm/um for a 1.6 um strap), current drawn where M8 lands on the tiles' M7 straps every 10 um and on the top's M7 straps in the column and spine, and the feed points under the pads held at the supply. The load was spread evenly over the tiles and the top's rows.
+The specification gives the top 1.6% of the supply at the virus power and the tile 0.8%, 2% and 1% at 1.25 times that power. We first sized the mesh with a resistive model of one net (M8 and M9 at 0.4 ohm a square, the load spread evenly), which showed about 2% at 1 W/mm² with 1.6 um straps at 25 um a net. The first routed top (run T10) put that mesh to the test under the measured virus power of about 56 mW a tile and 340 mW in all (2 W/mm²), and sign-off read 3.53% on VDD and 3.63% on VSS. The straps are now the widest allowed at a quarter of the pitch, which divides the mesh's sheet resistance by five.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Mesh
-     - Planned tile: VDD, VSS at 1 W/mm²
-     - 1.6% holds up to
-     - Tile of 220.86 x 110.43 um: VDD, VSS at 1 W/mm²
-     - 1.6% holds up to
-   * - 1.6 um straps, 25 um a net (built)
-     - 3.05%, 2.42%
-     - 0.53 W/mm² (55 mW)
-     - 2.00%, 2.58%
-     - 0.62 W/mm² (101 mW)
-   * - 2.0 um straps, 25 um a net
-     - 2.44%, 1.94%
-     - 0.66 W/mm² (69 mW)
-     - 1.60%, 2.07%
-     - 0.77 W/mm² (127 mW)
-   * - 1.6 um straps, 12.5 um a net
-     - 1.65%, 1.31%
-     - 0.97 W/mm² (102 mW)
-     - 1.46%, 1.32%
-     - 1.10 W/mm² (179 mW)
-
-Away from the die's corners and edges the drop is about 2% at 1 W/mm² in both floorplans. The worst points are corners whose nearest bump belongs to the other net: for VDD the south-east corner of the planned floorplan, whose nearest bump (575, 25) is VSS, and for VSS the west edge of the column. The die's width matters too. On a stand-in layout with a die of 573 um, whose last bump column was at x = 525 um, the east tiles saw 4.5% at 1 W/mm², which is why the die reaches the next bump column.
-
-The virus power of the tile is not known yet. If the die draws more than those limits under the virus (about 0.55 W/mm² over the tiles and rows), the first step is the strap width (2.0 um is M8's largest), then a pitch of 12.5 um a net. The tile's own drop (its 0.8% share) comes on top of these figures, and sign-off's ``ir`` check on the routed top, with the bump points as sources, replaces this estimate.
+The project's own check (``make check-ir-placements``) adds, for each of the six tiles, the top's drop where its M8 meets the tile's M7 pins and the tile's own drop fed only at those points, at 1.25 times the virus power. On the dense mesh (run T11 and tile run R6) the worst sum is 1.71% of the supply, on VSS at tile 2, against the specification's 3%. The tile rows differ a little because the mirrored upper row meets the M8 straps at other offsets. Sign-off's ``ir`` check on the routed top, with the bump points as sources, gives the top's own figure.
 
 Open points
 -----------
 
 - The spine no longer overflows. With the wave speeds merged in the stations, global routing leaves about 200 gcell edges over the router's margin, all at the spine's mouth and beside station 1, and none over the real tracks (the first round overflowed by 13,000 to 18,000 tracks).
 - The clock tree's latency (about 700 ps at the slow corner) and its lead at the fast corner cost about 5,000 hold buffers, 2,144 of them in the stations. A tree that reaches the column with less wire would need fewer.
-- The virus power of the tile is still to come, and with it the ``ir`` check on the routed top.

@@ -102,7 +102,7 @@ Slack is the worst setup slack after detailed placement at the slow corner, with
      - 11 passed, 0 failed
      - ``tile_routed.rst``
 
-From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um). Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R5: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
+From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um). Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R6: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +134,15 @@ From R4 on the tile goes on to a routed database. R5 is the RTL of the registere
      - 5.3 %
      - 11 and 9 passed, 0 failed
      - ``final_rtl.rst``
+   * - R6
+     - 71,310
+     - 68.9 %
+     - +37.2 / +8.4
+     - 0
+     - 0
+     - 4.8 %
+     - 11 and 9 passed, 0 failed
+     - ``signoff_first.rst``
 
 Early sign-off runs (lock, sdc, constrained, exceptions and taps, in both modes) on a throwaway configuration with the port limits of ``doc/constraints.rst``:
 
