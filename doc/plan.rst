@@ -148,3 +148,8 @@ Power
 -----
 
 VDD and VSS bumps sit in a checkerboard at 50 um pitch over the whole die. The top's mesh on M8 and M9 (1.6 um straps, 25 um a net) follows the bump array and lands on the tiles' M7 supply straps. The specification allows a static drop of 3% of the supply on each rail at 1.25 times the virus power. We give the tile 1.0% and the top 2.0% of that, which at the virus power itself is 0.8% for the tile and 1.6% for the top. Each SRAM counts at the specification's estimate of 3.5 mW, in place of the internal power of its Liberty view.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 11cf979. A later change needs a reason from a report, a review finding or a failing test, named in its commit message. The frozen tile outline is 218.16 x 109.08 um and the top's 722.304 x 236.250 um.
