@@ -1,0 +1,41 @@
+Second whole sign-off runs (S-tile-2, S-top-2)
+==============================================
+
+Both levels were signed off again on tile run R6 and top run T11, with the fixes of the first runs (``signoff_first.rst``) in: the bench's assertions wait for the first reset, a model of the AO22 kit cell for benches that run the top's RTL around the tile, the twelfth bench run ``+test=uneven``, the dense top mesh, ``scan_en`` and ``test_mode`` free in layout, and the RTL of commit 11cf979.
+
+Tile (S-tile-2)
+---------------
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1421 s
+   PASS  mutants      2 of 2 items passed, 1572 s
+   PASS  power        3 of 3 items passed, 1793 s
+   PASS  ir           2 of 2 items passed, 1884 s
+   SIGNOFF PASS fvs_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The tile is signed off. Its figures are in ``runs/signoff.csv`` (recorded) and the whole report in ``runs/signoff/fvs_tile.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S-tile-1 (R5)
+     - S-tile-2 (R6)
+   * - setup, hold (ps)
+     - +30.4, +7.2
+     - +43.7, +8.4
+   * - power under the virus (mW)
+     - 55.7
+     - 56.9
+   * - IR drop, fed at every M7 pin (limit 0.8 %)
+     - 0.76 %
+     - 0.78 %
+   * - gatesim
+     - 0 of 22
+     - 24 of 24
+   * - mutants, all modules (bar 26 of 30)
+     - 23 of 30
+     - passed
+
+Sign-off feeds the tile over every one of its M7 pin shapes. At the top the tile is fed only where M8 crosses them, and there the project's check reads 6.43 mV (0.92 %) at the worst placement, above the tile's 0.8 % share, though tile and top together stay at 1.71 % of the 3 % at 1.25 times the virus power. That share is listed in ``signoff/pending``.
