@@ -39,3 +39,5 @@ The tile is signed off. Its figures are in ``runs/signoff.csv`` (recorded) and t
      - passed
 
 Sign-off feeds the tile over every one of its M7 pin shapes. At the top the tile is fed only where M8 crosses them, and there the project's check reads 6.43 mV (0.92 %) at the worst placement, above the tile's 0.8 % share, though tile and top together stay at 1.71 % of the 3 % at 1.25 times the virus power. That share is listed in ``signoff/pending``.
+
+A trial of a denser tile grid, kept out of the signed-off layouts: M7 straps of 1.6 um every 5.4 um in place of 0.544 um every 10 um (M7 carries no tile signals). With the top rebuilt on it, the check read 5.62 mV (0.80 %) for the tile at the worst placement and 1.44 % for tile and top together at 1.25 times the virus power. The tile routed with setup +22.3 ps and the top with +6.1 ps at the slow corner. Adopting it means a new whole sign-off at both levels.
