@@ -23,7 +23,7 @@ CHECKS = [
     ("lanes3", "make check-lanes3", False),
     ("top_units", "python3 tests/top/run.py", False),
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function", False),
-    ("route_tile", "make route-tile views-tile", True),
+    ("route_tile", "make route-tile views-tile gds-tile", True),
     ("floorplan_tile", "make check-tile-floorplan check-tile-routed", False),
     ("scan_tile", "make check-tile-scan", False),
     ("early_tile", "signoff run signoff/fvs_tile.toml --early build/fvs_tile/3_place.def", False),
