@@ -20,21 +20,21 @@ The height is then rounded up to whole rows of 0.27 um.
    * - Quantity
      - Value
    * - cells at scan size
-     - 10,473.5 um²
+     - 10,508.2 um²
    * - SRAMs
      - 4,213.4 um²
    * - core area at 66%
-     - 22,253 um²
+     - 22,305 um²
    * - core height, solved and rounded
-     - 104.41 um, 104.49 um (387 rows)
+     - 104.53 um, 104.76 um (388 rows)
    * - core width
-     - 213.30 um
+     - 213.84 um
    * - die
-     - 217.62 x 108.81 um
+     - 218.16 x 109.08 um
    * - utilization at the floorplan, placed, routed
-     - 65.9%, 67.5%, 69.2%
+     - 65.7%, 67.6%, 68.9%
 
-The figures are those of run R5, the RTL that is routed to GDS. The core is 20.5 um taller than the SRAMs (84.00 um), so the rows above them run across the full width. The clock tree, the hold buffers and timing repair add the three points between the floorplan and the routed tile.
+The figures are those of runs R6 and R7, of the frozen RTL (R7 has the second power grid and the same outline). The core is 20.8 um taller than the SRAMs (84.00 um), so the rows above them run across the full width. The clock tree, the hold buffers and timing repair add the three points between the floorplan and the routed tile.
 
 SRAMs and pins
 --------------
@@ -46,7 +46,7 @@ The signal pins are M5 stubs on the north edge, placed on free tracks between th
 Power grid
 ----------
 
-The grid is derived in ``runs/power_grid.rst``. M1 and M2 rails run on every row, VDD and VSS straps alternate on M5 and M6 every 2.7 um and on M7 every 5 um, and M5 straps every 1.08 um over each SRAM pick up its M4 supply bars. The M7 straps run over the whole die height and are the tile's supply pins.
+The grid is derived in ``runs/power_grid.rst``. M1 and M2 rails run on every row, VDD and VSS straps alternate on M5 every 1.35 um, on M6 every 2.7 um and on M7 every 2.7 um, and M5 straps every 1.08 um over each SRAM pick up its M4 supply bars. The M7 straps are 1.6 um wide, run over the whole die height and are the tile's supply pins. The tile's own drop at its worst placement in the top is 2.41 mV, 0.34% of the supply at the virus power (run R7).
 
 Scan
 ----

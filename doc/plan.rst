@@ -136,9 +136,9 @@ The tile notes give the exact sequences (sections Power virus and BIST of the ti
 Floorplan and clocks
 --------------------
 
-The tile is a 2:1 block sized for 66% utilization of its cells, counted at the size of their scan twins, and its three SRAMs. Its signal pins are on the north edge and its supply pins are M7 straps. It routes on M2 to M6. The synthesized RTL (63,746 cells with 10,473.5 um² of cells at scan size and 4,213.4 um² of SRAMs) needs a core of 22,253 um², which at 2:1 with a 2.16 um margin gives 213.30 x 104.49 um and a die of 217.62 x 108.81 um. The SRAMs stand upright on the south edge, two at the west end and one at the east end.
+The tile is a 2:1 block sized for 66% utilization of its cells, counted at the size of their scan twins, and its three SRAMs. Its signal pins are on the north edge and its supply pins are M7 straps. It routes on M2 to M6. The frozen RTL (64,382 synthesized cells with 10,508.2 um² of cells at scan size and 4,213.4 um² of SRAMs) needs a core of 22,305 um², which at 2:1 with a 2.16 um margin gives 213.84 x 104.76 um and a die of 218.16 x 109.08 um. The SRAMs stand upright on the south edge, two at the west end and one at the east end.
 
-The top places the six tiles in two rows of three with the upper row mirrored, so that the tiles' pin edges face a spine of 9.99 um between the rows, and its own logic in a column of 50.54 um on the west edge, sized at 66% for the top's cells. Channels are at most 10 um, and the die is 721.008 x 235.710 um. All top-level pins are on the west edge. The top routes on M2 to M7 and keeps M8 and M9 for its supply mesh.
+The top places the six tiles in two rows of three with the upper row mirrored, so that the tiles' pin edges face a spine of 9.99 um between the rows, and its own logic in a column of 50.544 um on the west edge, sized at 66% for the top's cells. Channels are at most 10 um, and the die is 722.304 x 236.250 um. All top-level pins are on the west edge. The top routes on M2 to M7 and keeps M8 and M9 for its supply mesh.
 
 ``core_clk`` (952 ps) enters each tile at the middle of its pin edge, and one tree at the top serves both the tiles' pins and the top's registers, with the tiles' pins clocked ahead by their own insertion delay. ``link_clk`` (2 ns) clocks only the host side of the west column. Scan shift runs both clocks at 100 MHz.
 
@@ -147,7 +147,7 @@ The floorplan notes of the tile and of the top derive every number here from the
 Power
 -----
 
-VDD and VSS bumps sit in a checkerboard at 50 um pitch over the whole die. The top's mesh on M8 and M9 (1.6 um straps, 25 um a net) follows the bump array and lands on the tiles' M7 supply straps. The specification allows a static drop of 3% of the supply on each rail at 1.25 times the virus power. We give the tile 1.0% and the top 2.0% of that, which at the virus power itself is 0.8% for the tile and 1.6% for the top. Each SRAM counts at the specification's estimate of 3.5 mW, in place of the internal power of its Liberty view.
+VDD and VSS bumps sit in a checkerboard at 50 um pitch, in an array centred on the die. The top's mesh on M8 and M9 (2.0 um straps, 6.25 um a net) follows the bump array and lands on the tiles' M7 supply straps at every crossing. The tile's grid rises from M1 and M2 rails through M5 and M6 straps to its M7 straps, which are its supply pins. The specification allows a static drop of 3% of the supply on each rail at 1.25 times the virus power. We give the tile 1.0% and the top 2.0% of that, which at the virus power itself is 0.8% for the tile and 1.6% for the top. Each SRAM counts at the specification's estimate of 3.5 mW, in place of the internal power of its Liberty view.
 
 RTL freeze
 ----------

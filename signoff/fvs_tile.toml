@@ -1,4 +1,5 @@
-include = "signoff/fvs_tile.limits.toml"
+# The rails are fed where the top lands on them at the tile's worst placement
+include = ["signoff/fvs_tile.limits.toml", "signoff/fvs_tile_feeds.toml"]
 design = "designs/fvs_tile.json"
 
 [files]
