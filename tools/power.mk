@@ -26,7 +26,7 @@ POWER_VOLTS := 0.7
 POWER_TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fvs_tile.json"))["files"]))')
 POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: check-virus-ratio check-ir-placements check-slvt check-power-selftest
+.PHONY: check-virus-ratio check-ir-placements check-slvt check-power-selftest tile-feeds
 
 # CELL MODELS
 # The platform has models of the RVT cells only. LVT and SLVT cells behave
@@ -143,6 +143,17 @@ check-ir-placements: $(POWER_IR_DIR)/tile/power.rpt $(POWER_IR_DIR)/top/top_VDD.
 	ls -l --time-style=+%F\ %T $(POWER_TILE_LAYOUT) $(POWER_TOP_DEF) $(POWER_TOP_LAYOUT) $(POWER_SOURCES)
 	python3 scripts/ir_placements.py check --feeds $(POWER_IR_DIR)/feeds --tile $(POWER_IR_DIR)/tile \
 	  --top $(POWER_IR_DIR)/top --maps $(POWER_IR_DIR)/maps
+	python3 scripts/ir_placements.py sources --feeds $(POWER_IR_DIR)/feeds --tile $(POWER_IR_DIR)/tile \
+	  --out $(POWER_IR_DIR)/fvs_tile_feeds.toml --compare $(POWER_TILE_FEEDS)
+
+# The tile's sign-off feeds its rails where the top does at the worst
+# placement. The file is committed, since the tile is signed off first, and
+# the check above fails when it no longer matches the layouts.
+POWER_TILE_FEEDS := signoff/fvs_tile_feeds.toml
+
+tile-feeds: $(POWER_IR_DIR)/tile/power.rpt $(POWER_IR_DIR)/feeds/placements.txt
+	python3 scripts/ir_placements.py sources --feeds $(POWER_IR_DIR)/feeds --tile $(POWER_IR_DIR)/tile \
+	  --out $(POWER_TILE_FEEDS)
 
 # SLVT SHARE
 check-slvt: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST)
@@ -153,8 +164,8 @@ check-slvt: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST)
 # Each check on a bad input, which it must fail: a made-up netlist with its
 # SLVT cells doubled past the limit (the same netlist at the limit passes),
 # the two power reports swapped, the top's DEF with no vias from M8 onto the
-# tiles' M7 pins, and the same DEF with every tile moved 2.5 um east, so that
-# the vias miss the tiles' pins.
+# tiles' M7 pins, the same DEF with every tile moved 2.5 um east, so that
+# the vias miss the tiles' pins, and the tile's sign-off feeds with one moved.
 POWER_SELFTEST := $(POWER_DIR)/selftest
 
 power_expect = if $(2) > $(POWER_SELFTEST)/$(1).log 2>&1; then result=0; else result=1; fi; \
@@ -162,7 +173,8 @@ power_expect = if $(2) > $(POWER_SELFTEST)/$(1).log 2>&1; then result=0; else re
   if [ $$result = $(3) ]; then echo "selftest $(1): as expected"; passed=$$((passed + 1)); \
   else echo "selftest $(1): NOT as expected"; failed=$$((failed + 1)); fi
 
-check-power-selftest: $(POWER_RATIO_DIR)/workload/power.rpt $(POWER_RATIO_DIR)/virus/power.rpt
+check-power-selftest: $(POWER_RATIO_DIR)/workload/power.rpt $(POWER_RATIO_DIR)/virus/power.rpt \
+    $(POWER_IR_DIR)/tile/power.rpt
 	mkdir -p $(POWER_SELFTEST)
 	printf ' INVx1_ASAP7_75t_R u%d (.A(a), .Y(b));\n' 1 2 3 4 5 6 7 8 > $(POWER_SELFTEST)/at_limit.v
 	printf ' INVx1_ASAP7_75t_L u%d (.A(a), .Y(b));\n' 9 >> $(POWER_SELFTEST)/at_limit.v
@@ -171,6 +183,7 @@ check-power-selftest: $(POWER_RATIO_DIR)/workload/power.rpt $(POWER_RATIO_DIR)/v
 	printf ' NAND2xp5_ASAP7_75t_SL s%d (.A(a), .B(a), .Y(b));\n' 4 5 6 >> $(POWER_SELFTEST)/slvt_doubled.v
 	sed '/SHAPE STRIPE ( -\?[0-9]* -\?[0-9]* ) via7_8_/d' $(POWER_TOP_DEF) > $(POWER_SELFTEST)/no_feeds.def
 	awk '/ fvs_tile \+ (FIXED|PLACED) / {$$7 += 2500} {print}' $(POWER_TOP_DEF) > $(POWER_SELFTEST)/moved_tiles.def
+	sed '0,/\["M7", /s/\["M7", \([0-9.]*\), /["M7", 1\1, /' $(POWER_TILE_FEEDS) > $(POWER_SELFTEST)/moved_feed.toml
 	@passed=0; failed=0; \
 	$(call power_expect,slvt_at_limit,python3 scripts/check_slvt.py made_up=$(POWER_SELFTEST)/at_limit.v,0); \
 	$(call power_expect,slvt_doubled,python3 scripts/check_slvt.py made_up=$(POWER_SELFTEST)/slvt_doubled.v,1); \
@@ -178,6 +191,8 @@ check-power-selftest: $(POWER_RATIO_DIR)/workload/power.rpt $(POWER_RATIO_DIR)/v
 	  --workload $(POWER_RATIO_DIR)/virus/power.rpt --virus $(POWER_RATIO_DIR)/workload/power.rpt,1); \
 	$(call power_expect,ir_no_feeds,python3 scripts/ir_placements.py feeds --top-def $(POWER_SELFTEST)/no_feeds.def \
 	  --tile-lef $(POWER_TILE_LEF) --sources $(POWER_SOURCES) --out $(POWER_SELFTEST)/no_feeds,1); \
+	$(call power_expect,feeds_stale,python3 scripts/ir_placements.py sources --feeds $(POWER_IR_DIR)/feeds \
+	  --tile $(POWER_IR_DIR)/tile --out $(POWER_SELFTEST)/fvs_tile_feeds.toml --compare $(POWER_SELFTEST)/moved_feed.toml,1); \
 	$(call power_expect,ir_moved_tiles,python3 scripts/ir_placements.py feeds --top-def $(POWER_SELFTEST)/moved_tiles.def \
 	  --tile-lef $(POWER_TILE_LEF) --sources $(POWER_SOURCES) --out $(POWER_SELFTEST)/moved_tiles,1); \
 	echo "$$passed passed, $$failed failed"; \
