@@ -43,7 +43,14 @@ $(TILE_DIR)/views/fakeram_256x128_power.lib: scripts/sram_power_view.py $(PLATFO
 # SIGN-OFF
 # Each level in one whole run, the tile first, since the top reads its views
 # and its run's power.
-.PHONY: signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top
+
+# Every level to GDS, its sign-off, and then the project's own checks.
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) check-scan-shift check-reset-x check-mbist-netlist check-virus-ratio check-ir-placements \
+	  check-slvt check-flat-timing check-eq-tile check-eq-top
 
 signoff-tile: route-tile views-tile gds-tile
 	signoff run signoff/fvs_tile.toml -j 8

@@ -46,7 +46,7 @@ The signal pins are M5 stubs on the north edge, placed on free tracks between th
 Power grid
 ----------
 
-The grid is derived in ``runs/power_grid.rst``. M1 and M2 rails run on every row, VDD and VSS straps alternate on M5 every 1.35 um, on M6 every 2.7 um and on M7 every 2.7 um, and M5 straps every 1.08 um over each SRAM pick up its M4 supply bars. The M7 straps are 1.6 um wide, run over the whole die height and are the tile's supply pins. The tile's own drop at its worst placement in the top is 2.41 mV, 0.34% of the supply at the virus power (run R7).
+The grid is derived in ``runs/power_grid.rst``. M1 and M2 rails run on every row, VDD and VSS straps alternate on M5 every 1.35 um, on M6 every 2.7 um and on M7 every 2.7 um, and M5 straps every 1.08 um over each SRAM pick up its M4 supply bars. The M7 straps are 0.544 um wide, run over the whole die height and are the tile's supply pins. The tile's own drop at its worst placement in the top is 2.81 mV, 0.40% of the supply at the virus power (run R7).
 
 Scan
 ----

@@ -27,7 +27,7 @@ The grid was sized by hand before any drop analysis, which comes with the routed
      - 5.4
      - M7
    * - M7, the tile's pins
-     - 0.544, from R7 on 1.6
+     - 0.544
      - 10.0, from R7 on 5.4
      - the top's M8
 
@@ -68,7 +68,7 @@ Drop analysis and the second grid (R7)
 
 The first analysis, on run R6, fed the tile only where the top's M8 lands on its M7 pins (``make check-ir-placements``). The tile's own drop at the worst placement was 6.43 mV on VSS, 0.92% of the supply at the virus power, above the tile's 0.8%. Sign-off, which then fed every M7 pin shape, read 0.78%. The worst cells were hold buffers at the row ends beside the west SRAMs' pins (x = 41.7 um), where the rails ran 5 um from the row end to the first VSS strap on M5. Elsewhere the worst drop was about 4.1 mV.
 
-We halved the M5 pitch, so that no row end is more than 2.7 um of rail from a strap of either net, and widened the M7 straps to 1.6 um at 5.4 um a net, which M7 allows since no tile signal uses it. A trial of the M7 change alone gave 5.62 mV. With both, the tile's own drop is 2.41 mV at its worst placement:
+We halved the M5 pitch, so that no row end is more than 2.7 um of rail from a strap of either net, and put the M7 straps of each net every 5.4 um in place of 10 um:
 
 .. list-table::
    :header-rows: 1
@@ -91,12 +91,19 @@ We halved the M5 pitch, so that no row end is more than 2.7 um of rail from a st
      - 5.62 mV (0.80%)
      - 1.44%
      - +22.3
-   * - R7
+   * - R7a
      - 2.7
      - 1.6 / 5.4
      - 2.41 mV (0.34%)
      - 0.88%
      - +18.9
+   * - R7
+     - 2.7
+     - 0.544 / 5.4
+     - 2.81 mV (0.40%)
+     - 1.04%
+     - +21.3
 
-The M5 straps cost some M5 tracks, and global routing's overflow before repair rose from 119 to 157 gcell tracks, with none left after it. The top's M8 now crosses 40 straps of each net on every tile, and from R7 on the tile's sign-off feeds its rails at the points where the top lands on them at the worst placement (tile 3, turned FS), which ``make tile-feeds`` writes to the sign-off configuration.
+R7a failed the sign-off's DRC on rule M7.W.2, which limits an M7 wire to 0.64 um across. The technology LEF has no such limit, so the router and the grid generator accepted the 1.6 um straps. R7 keeps the 0.544 um straps of R6 at the denser pitch. The M5 straps cost some M5 tracks, and global routing's overflow before repair rose from 119 to 157 gcell tracks, with none left after it.
 
+From R7 on the tile's sign-off feeds its rails at the points where the top lands on them at the placement with the worst drop of the tile's own grid, which ``make tile-feeds`` writes to the sign-off configuration.

@@ -21,12 +21,12 @@ set pins_east {step_* cfl_* scan_* test_mode}
 set rail_width 0.018
 # M5 at 2.7 um a net, so that no row end beside an SRAM is more than 2.7 um of
 # M1 rail from its supply. At 5.4 um the SRAMs' hold buffers there drew the
-# tile's worst drop. The wide M7 straps take the top's M8 at every crossing.
+# tile's worst drop. M7 straps may be at most 0.64 um wide (M7.W.2).
 set m5_width 0.12
 set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 5.4
-set m7_width 1.6
+set m7_width 0.544
 set m7_pitch 5.4                ;# a VDD and a VSS strap in each pitch
 set sram_m5_pitch 2.16
 
