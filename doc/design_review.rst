@@ -159,8 +159,8 @@ Findings during design
    * - D2
      - With three lanes no modulo schedule was found within 32 FMA, 32 adder and 10 shared slots and 32 register entries: one shared-slot conflict remains on the contact speed with the register file full.
      - serious
-     - None yet. LANES = 3 does not build; 1 and 2 do.
-     - ``model/schedule.py --check --lanes 3`` (fails, listed)
+     - None yet. The slope unit's adder takes operands at nine of ten consecutive steps, so every two lanes must sit 10 to 22 cycles apart, and that leaves two sets of distances between lanes: 10, 11, 21 and 22 cycles (offsets 0, 11 and 21), or 10, 12, 20 and 22 (offsets 0, 12 and 22). The contact speed's division issues at least 42 cycles after each sound speed, and 42 is forbidden in both sets, so a three-lane schedule needs that chain one or two cycles longer than the two-lane table has it. The best table found, at offsets 0, 12 and 22 with the contact speed one cycle later, meets every budget and slot and passes every proof but the ROM run: the u word of the primitive row is taken at an FMA operand 32 cycles before the row is written, so the next iteration's take replaces it first. The three-lane sweep order and the held boundary row are specified (plan, Sweep, stages and steps) but not in the RTL. LANES = 3 does not build; 1 and 2 do.
+     - ``model/schedule.py --check --lanes 3`` and ``make check-lanes3`` (both fail, listed)
    * - D3
      - The top's spine overflows in global routing by 13,000 to 18,000 tracks, mostly from six 33-bit wave-speed buses running to the west column.
      - serious

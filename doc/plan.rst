@@ -76,6 +76,19 @@ With two lanes, lane 0 sweeps up from cell 0 and lane 1 down from cell CELLS - 1
 
 The iteration sequence of a stage, for lane 0, is a face-only iteration at the left end of cell 0, then cells 0 to the end of its segment, with another face-only iteration at the left end of cell SPLIT when SPLIT lies inside the segment. Lane 1 mirrors it. A stage of 256 cells in two runners of 128 has 129 iterations a lane, so a step has 258 frames, or 8,256 cycles.
 
+With three lanes the cells are cut at A = (171 CELLS) >> 9, about a third, and at B = 2A. Lane 0 sweeps up from cell 0 to A - 1, lane 1 down from cell CELLS - 1 to B, and lane 2 up from A to B - 1. Lanes 2 and 1 meet at the face between B - 1 and B as the two lanes meet in the middle. Lane 2 has A + 2 iterations and lane 1 has CELLS - 2A + 1, which differ by at most one, so each reads the rows beside that face long before the other writes them.
+
+At the face between A - 1 and A the order is reversed: lane 2 starts there and lane 0 arrives there last. The following rules keep both lanes on the rows of the previous stage.
+
+- Lane 2 begins with an idle iteration whose slope item computes row A - 1, then a face-only iteration for the face between A - 1 and A, whose slope item computes row A. Both items read only rows that no lane has rewritten yet.
+- Lane 0 leaves out its slope items for rows A - 1 and A and reads the half-slopes that lane 2 wrote.
+- Lane 2 rewrites row A about seven frames into the stage, while lane 0 needs the old row for its last face. The sequencer keeps words 0 to 2 of row A as lane 2's face-only iteration read them and returns that copy to lane 0's reads of row A. Both lanes then compute the face from the same words, and the flux that leaves cell A - 1 is the one that enters cell A.
+- The copy is replaced by the next stage's face-only iteration of lane 2, which cannot issue before lane 0 has read it. Lane 2's first slope item reads rows A - 2 and A - 1, which lane 0 writes last, and the readiness rule holds it until they are written. An assertion must check that no copy is replaced before it is read.
+
+That readiness wait is the stall that three lanes cost. Every stage waits for the previous stage's last primitive writes, one iteration latency (about eight frames) after its last iteration. A stage of 256 cells in one runner has 87 iterations in lanes 1 and 2 and 86 in lane 0, plus the wait.
+
+LANES = 3 has no schedule yet (design review, D2), so these rules are not in the RTL.
+
 A new stage begins issuing in the frame after the last iteration of the previous stage. Each iteration carries its stage and the parity of its step through the pipeline. The tile holds two lambda registers, selected by parity. An incoming dt loads the register of the next parity, as lambda = div(dt, dx), and lambda/2 = half(lambda, -0). The first use of lambda by a step waits, with every lane and the slope unit held by one enable, until the register of its parity is valid. Every iteration produces its wave-speed results before any iteration issued one frame later first reads lambda, so a tile held at the dt gate has already sent the wave speed that the next dt needs.
 
 Ghosts

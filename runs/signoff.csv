@@ -3,18 +3,18 @@ fvs_tile,bench_lanes,2
 fvs_tile,bench_step_cycles,8257
 fvs_tile,bench_virus_end_ns,18257.4
 fvs_tile,bench_virus_start_ns,1121.38
-fvs_tile,cell_area_um2,11156.3
+fvs_tile,cell_area_um2,11187.2
 fvs_tile,core_area_um2,22401.9
 fvs_tile,die_area_um2,23796.9
 fvs_tile,excepted_endpoints,0
 fvs_tile,exceptions,1
-fvs_tile,hold_slack_ns,0.00836
+fvs_tile,hold_slack_ns,0.007925
 fvs_tile,period_ns,0.952
-fvs_tile,power_mw,56.9286
-fvs_tile,setup_slack_ns,0.043703
+fvs_tile,power_mw,57.0677
+fvs_tile,setup_slack_ns,0.03339
 fvs_tile,synth_cells,64379
 fvs_tile,timed_endpoints,55184
-fvs_tile,wire_length_um,539014
+fvs_tile,wire_length_um,541388
 fvs_top,bench_lanes,2
 fvs_top,bench_step_cycles,8257
 fvs_top,bench_virus_end_ns,18257.4
