@@ -19,17 +19,17 @@ fvs_top,bench_lanes,2
 fvs_top,bench_step_cycles,8257
 fvs_top,bench_virus_end_ns,18257.4
 fvs_top,bench_virus_start_ns,1121.38
-fvs_top,cell_area_um2,10774.7
+fvs_top,cell_area_um2,10723.9
 fvs_top,core_area_um2,170254
 fvs_top,die_area_um2,170644
 fvs_top,excepted_endpoints,1498
 fvs_top,exceptions,8
-fvs_top,hold_slack_ns,0.008408
+fvs_top,hold_slack_ns,0.008316
 fvs_top,max_delays_ns,18.752
 fvs_top,period_ns,0.952
-fvs_top,power_mw,348.462
-fvs_top,setup_slack_ns,0.020795
+fvs_top,power_mw,349.054
+fvs_top,setup_slack_ns,0.039647
 fvs_top,step_lane_cycles,16514
-fvs_top,synth_cells,36252
+fvs_top,synth_cells,36733
 fvs_top,timed_endpoints,69246
-fvs_top,wire_length_um,517260
+fvs_top,wire_length_um,498862

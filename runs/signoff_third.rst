@@ -52,4 +52,44 @@ The tile is signed off on R7, with its rails fed at the worst placement's landin
      - 49 of 242
      - 49 of 242
 
-The deck runs on a sample of windows, and both passing runs drew the same 49. The M7.W.2 markers of R7a lay on every strap, so any sample found them, but a fault confined to a few windows could still hide in the others.
+The deck runs on a fifth of the die's 10 um windows, drawn with the default seed, in each run. The M7.W.2 markers of R7a lay on every strap, so any sample found them, but a fault confined to a few windows could still hide in the others.
+
+Tile DRC at other draws
+-----------------------
+
+The deck was run again on R7 alone (``signoff run signoff/fvs_tile.toml --only drc --seed N``) with seeds 2, 3 and 4, each on another 49 of the 242 windows. All three passed.
+
+Top on T12 (S-top-3)
+--------------------
+
+The top was rebuilt on R7's abstract and views (run T12) and signed off after the tile, whose run gives the tiles' power.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 744 s
+   PASS  ir           2 of 2 items passed, 1455 s
+           note: static, with ideal supplies: VDD at the 380 points of power.sources; VSS at the 370 points of power.sources
+   PASS  mutants      2 of 2 items passed, 3227 s
+   PASS  drc          3 of 3 items passed, 4137 s
+           note: the deck ran on 351 of the die's 1752 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS fvs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S-top-2 (T11)
+     - S-top-3 (T12)
+   * - setup, hold (ps)
+     - +20.8, +8.4
+     - +39.6, +8.3
+   * - power under the virus (mW)
+     - 348.5
+     - 349.1
+   * - IR drop at the bumps (limit 1.6 %)
+     - 0.60 %
+     - 0.54 % (3.77 mV)
+
+The project's own checks all passed on R7 and T12: ``make check-ir-placements`` (tile and top together at most 1.04 % at 1.25 times the virus power, VDD at tiles 3 to 5), ``make check-virus-ratio`` (1.213), ``make check-slvt`` (tile 4.2 %, top 4.0 %), ``make check-flat-timing`` (func slow setup +21.3 ps, fast hold +7.9 ps; shift slow setup +123.8 ps), scan shift, reset, MBIST and both equivalence checks. On R7a's top the flat shift setup had been +4.0 ps, on the path from ``core_rst_n`` through a station's test-mode select into tile 2's reset register, against the 4,000 ps bound of that path. That path depends on where repair buffers the 700 um wire, and it is timed only in shift.
+
