@@ -136,8 +136,8 @@ Second round
    * - S4
      - With three lanes, the middle lane overwrites the row at its segment start before the lane below reads it for their shared face; with two lanes the same happens when one lane falls behind.
      - serious
-     - With two lanes the lockstep sweep computes the two cells beside the meeting face in the same frame. The fix for three lanes (holding the boundary rows) is not built.
-     - ``+test=workload`` for two lanes; open for three lanes (listed)
+     - With two lanes the lockstep sweep computes the two cells beside the meeting face in the same frame. For three lanes the held boundary row is specified (plan, Sweep, stages and steps) but not built, since LANES = 3 has no schedule (D2).
+     - ``+test=workload`` for two lanes; ``make check-lanes3`` for three lanes (fails, listed)
 
 Findings during design
 ----------------------
