@@ -57,7 +57,7 @@ The deck runs on a fifth of the die's 10 um windows, drawn with the default seed
 Tile DRC at other draws
 -----------------------
 
-The deck was run again on R7 alone (``signoff run signoff/fvs_tile.toml --only drc --seed N``) with seeds 2, 3 and 4, each on another 49 of the 242 windows. All three passed.
+The deck was run again on R7 alone (``signoff run signoff/fvs_tile.toml --only drc --seed N``) with seeds 2, 3, 4 and 5, each on another draw of 49 of the 242 windows. All four passed.
 
 Top on T12 (S-top-3)
 --------------------
