@@ -160,7 +160,7 @@ The floorplan notes of the tile and of the top derive every number here from the
 Power
 -----
 
-VDD and VSS bumps sit in a checkerboard at 50 um pitch, in an array centred on the die. The top's mesh on M8 and M9 (2.0 um straps, 6.25 um a net) follows the bump array and lands on the tiles' M7 supply straps at every crossing. The tile's grid rises from M1 and M2 rails through M5 and M6 straps to its M7 straps, which are its supply pins. The specification allows a static drop of 3% of the supply on each rail at 1.25 times the virus power. We give the tile 1.0% and the top 2.0% of that, which at the virus power itself is 0.8% for the tile and 1.6% for the top. Each SRAM counts at the specification's estimate of 3.5 mW, in place of the internal power of its Liberty view.
+VDD and VSS bumps sit in a checkerboard at 50 um pitch, in an array centred on the die. The top's mesh on M8 and M9 (2.0 um straps, 6.25 um a net) follows the bump array and lands on the tiles' M7 supply straps at every crossing. The tile's grid rises from M1 and M2 rails through M5 and M6 straps to its M7 straps, which are its supply pins. The specification allows a static drop of 3% of the supply on each rail at 1.25 times the virus power. We give the tile 1.0% and the top 2.0% of that, which at the virus power itself is 0.8% for the tile and 1.6% for the top. The tile's share is judged with its grid fed only where the top lands on it, at the placement where the tile's own drop is largest. Each SRAM counts at the specification's estimate of 3.5 mW, in place of the internal power of its Liberty view.
 
 RTL freeze
 ----------
