@@ -91,5 +91,7 @@ The top was rebuilt on R7's abstract and views (run T12) and signed off after th
      - 0.60 %
      - 0.54 % (3.77 mV)
 
+The deck passed again on T12 at a second draw (``--only drc --seed 2``, another 351 of the 1,752 windows).
+
 The project's own checks all passed on R7 and T12: ``make check-ir-placements`` (tile and top together at most 1.04 % at 1.25 times the virus power, VDD at tiles 3 to 5), ``make check-virus-ratio`` (1.213), ``make check-slvt`` (tile 4.2 %, top 4.0 %), ``make check-flat-timing`` (func slow setup +21.3 ps, fast hold +7.9 ps; shift slow setup +123.8 ps), scan shift, reset, MBIST and both equivalence checks. On R7a's top the flat shift setup had been +4.0 ps, on the path from ``core_rst_n`` through a station's test-mode select into tile 2's reset register, against the 4,000 ps bound of that path. That path depends on where repair buffers the 700 um wire, and it is timed only in shift.
 
