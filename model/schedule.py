@@ -22,7 +22,13 @@ SHARED_LIMIT = 10
 SHARED_EXTRA = 1          # issue register at the tile; the return buffer passes an arriving result through
 SLOPE_ADDS = (5, 6, 7, 8, 9, 10, 12, 13, 14)   # slope unit steps at which its adder takes operands
 SLOPE_DONE = 18           # first step at which the slope unit's row is complete
+# The slope unit keeps one set of registers for all lanes. Each is written at the end of one template step and read
+# until a later one (the area word and the half-slopes at the row write); another lane, whose steps lag by its offset
+# distance, must not write it in between. Names and steps as in the slope unit's RTL: (written, last read).
+SLOPE_REGISTERS = {"below": (2, 6), "centre": (3, 9), "above": (4, 9), "difference": (8, 13),
+                   "half_slope": (15, None), "area": (None, None)}
 SOFT_TILE = False         # searching: a shared-unit slot conflict costs instead of failing
+SOFT_SLOPE = False        # searching for another lane count: missing slope-unit and lambda slots cost too
 
 # SRAM-resident inputs: name -> (memory, side, word)
 SRAM_INPUTS = {
@@ -57,10 +63,18 @@ class ScheduleError(Exception):
     pass
 
 
-def set_lanes(lanes):
+def default_offsets(lanes):
+    """Lane offsets spread evenly over the frame."""
+    return tuple((FRAME * lane + lanes // 2) // lanes for lane in range(lanes))
+
+
+def set_lanes(lanes, offsets=None):
     global MAX_LANES, LANE_OFFSET
     MAX_LANES = lanes
-    LANE_OFFSET = tuple((FRAME * lane + lanes // 2) // lanes for lane in range(lanes))
+    LANE_OFFSET = tuple(offsets) if offsets else default_offsets(lanes)
+    if len(LANE_OFFSET) != lanes or LANE_OFFSET[0] != 0 or sorted(set(LANE_OFFSET)) != list(LANE_OFFSET) \
+            or LANE_OFFSET[-1] >= FRAME:
+        raise ScheduleError("lane offsets %s: %d rising offsets from 0 within the frame" % (LANE_OFFSET, lanes))
 
 
 def package_constants(path):
@@ -620,7 +634,7 @@ def place_writes(result):
         first = min(min(f.values()) for f in fills)
         last = max(max(f.values()) for f in fills)
         lo = last + 1
-        hi = min(min(f.values()) for f in fills) + FRAME
+        hi = min(min(f.values()) for f in fills) + FRAME - 1
         if hi < lo:
             result.span += lo - hi
             hi = lo + FRAME
@@ -647,31 +661,63 @@ def place_writes(result):
     result.cons_write = place("cons", [cons_fill_1, cons_fill_2])
 
 
+def lane_gap():
+    """Smallest distance in cycles from one lane's template step to the next lane's, around the frame."""
+    offsets = sorted(LANE_OFFSET[:MAX_LANES])
+    return min((offsets[(k + 1) % len(offsets)] - offsets[k]) % FRAME or FRAME for k in range(len(offsets)))
+
+
+def slope_lifetimes(read, write):
+    """Slope-unit registers as (written, last read) in template steps, for a row read and write step."""
+    lifetimes = dict(SLOPE_REGISTERS)
+    lifetimes["half_slope"] = (SLOPE_REGISTERS["half_slope"][0], write)
+    lifetimes["area"] = (read + READ_TO_USE - 1, write)
+    return lifetimes
+
+
 def place_slope_unit(result):
-    """Slope-row read-modify-write of the slope unit, after the lanes took their slots."""
+    """Slope-row read-modify-write of the slope unit, after the lanes took their slots: the first read step and then
+    the first write step that leave every slope-unit register alone until its lane has read it."""
     sched = result.sched
     base = sched.slope_base
-    read = None
-    for offset in range(3, 14):
-        if sched.tables.tile_free("slope", base + offset):
-            read = base + offset
-            break
-    if read is None:
+    read = write = None
+    reads = [offset for offset in range(3, 14) if sched.tables.tile_free("slope", base + offset)]
+    if not reads and SOFT_SLOPE:
+        result.span += 8
+        result.slope_read, result.slope_write = base + 3, base + SLOPE_DONE
+        result.lambda_slot = 0
+        return
+    if not reads:
         raise ScheduleError("no slope-row read slot for the slope unit")
-    sched.tables.take_tile("slope", read, ("slope", "read"))
-    write = None
-    for offset in range(SLOPE_DONE, 30):
-        time = base + offset
-        if time >= read + READ_TO_USE and sched.tables.tile_free("slope", time):
-            write = time
+    for read_step in reads:
+        saved = list(sched.tables.tile["slope"])
+        sched.tables.take_tile("slope", base + read_step, ("slope", "read"))
+        for offset in range(SLOPE_DONE, 30):
+            if offset >= read_step + READ_TO_USE and sched.tables.tile_free("slope", base + offset):
+                if max(last - first for first, last in slope_lifetimes(read_step, offset).values()) <= lane_gap():
+                    read, write = base + read_step, base + offset
+                break
+        if read is not None:
             break
-    if write is None:
-        raise ScheduleError("no slope-row write slot for the slope unit")
+        sched.tables.tile["slope"] = saved
+    if read is None and SOFT_SLOPE:
+        # searching: a row read and write without slots, at a cost
+        result.span += 8
+        result.slope_read, result.slope_write = base + 3, base + SLOPE_DONE
+        result.lambda_slot = 0
+        return
+    if read is None:
+        raise ScheduleError("no slope-row read and write slots for the slope unit within the lane distance %d"
+                            % lane_gap())
     sched.tables.take_tile("slope", write, ("slope", "write"))
     result.slope_read = read
     result.slope_write = write
     # lambda and speed-pass issue slot of the shared unit
     free = [t for t in range(FRAME) if sched.tables.tile[("shared")][t] is None]
+    if not free and SOFT_SLOPE:
+        result.span += 8
+        result.lambda_slot = 0
+        return
     if not free:
         raise ScheduleError("no free shared-unit slot for lambda")
     result.lambda_slot = free[0]
@@ -745,6 +791,15 @@ def prove(result, frame=FRAME):
         if table in MEMORIES or table == "shared":
             facts.append("%s slots used at %d lanes: %d/%d" % (table, lanes_max, len(owners), frame))
 
+    # slope-unit registers: no lane writes one between another lane's write and last read
+    gap = lane_gap()
+    lifetimes = slope_lifetimes(result.slope_read - sched.slope_base, result.slope_write - sched.slope_base)
+    for name, (first, last) in lifetimes.items():
+        check(last - first <= gap, "slope-unit register %s written at step %d and read until %d, a lane %d cycles "
+              "later writes it at %d" % (name, first, last, gap, first + gap))
+    facts.append("slope-unit registers held at most %d steps, lanes %d cycles apart at least"
+                 % (max(last - first for first, last in lifetimes.values()), gap))
+
     check(getattr(result, "uncovered", 0) == 0, "%d SRAM operands outside every window" % getattr(result, "uncovered", 0))
 
     # operand availability, including the SRAM windows
@@ -799,7 +854,7 @@ def prove(result, frame=FRAME):
                          (result.cons_fill[1], "stage-2 row")):
         write = result.prim_write if label == "primitive" else result.cons_write
         for name, time in fills.items():
-            check(time + 1 <= write <= time + frame, "%s word %s filled at %d, written at %d" % (label, name, time, write))
+            check(time + 1 <= write <= time + frame - 1, "%s word %s filled at %d, written at %d" % (label, name, time, write))
     for op in ops:
         for arg, _ in op.args:
             if arg in CARRIES:
@@ -1481,6 +1536,82 @@ def search_from(lat, base, assign):
     raise ScheduleError("annealing the committed table found no schedule that meets every proof")
 
 
+def search_lanes(lat, base, assign, seed, steps=3000000, temperature=5.0):
+    """Anneal a table (another lane count's, or a near one) into one for the current lane count and offsets. Moves: an operation by up
+    to 8 cycles or onto its other unit, an operation with everything after it, or two operations of one unit that
+    swap their slots. The cost is that of improve(); the temperature falls to 0.5 over two thirds of the steps. The
+    first table that meets every proof is kept."""
+    import math
+    import random
+    global SOFT_TILE, SOFT_SLOPE
+    rng = random.Random(seed)
+    SOFT_TILE = SOFT_SLOPE = True
+
+    def evaluate(trial):
+        try:
+            candidate = replay(lat, base, trial)
+        except (ScheduleError, AssertionError):
+            return None, None
+        return candidate, cost(candidate)
+
+    current, current_cost = evaluate(assign)
+    if current is None:
+        SOFT_TILE = SOFT_SLOPE = False
+        raise ScheduleError("the starting table does not replay at %d lanes" % MAX_LANES)
+    names = [op.name for op in current.ops]
+    units = {op.name: op.units() for op in current.ops}
+    successors = {name: set() for name in names}
+    for op in reversed(current.ops):
+        for other in current.ops:
+            if any(a == op.name for a, _ in other.args):
+                successors[op.name] |= {other.name} | successors[other.name]
+    best_cost = current_cost
+    cooling = (0.5 / temperature) ** (1.5 / steps)
+    for _ in range(steps):
+        trial = dict(assign)
+        name = rng.choice(names)
+        unit, time = trial[name]
+        move = rng.random()
+        if move < 0.5:
+            delta = rng.choice([d for d in range(-8, 9) if d])
+            trial[name] = (rng.choice(units[name]) if rng.random() < 0.15 else unit, time + delta)
+        elif move < 0.65:
+            delta = rng.choice([d for d in range(-6, 9) if d])
+            for other in {name} | successors[name]:
+                other_unit, other_time = trial[other]
+                trial[other] = (other_unit, other_time + delta)
+        else:
+            other = rng.choice([n for n in names if n != name and trial[n][0] == unit])
+            other_unit, other_time = trial[other]
+            shift_a = (other_time - time) % FRAME
+            shift_b = (time - other_time) % FRAME
+            if rng.random() < 0.5:
+                shift_a -= FRAME
+            if rng.random() < 0.5:
+                shift_b -= FRAME
+            trial[name] = (unit, time + shift_a)
+            trial[other] = (other_unit, other_time + shift_b)
+        candidate, candidate_cost = evaluate(trial)
+        if candidate is None:
+            continue
+        if candidate_cost <= current_cost or rng.random() < math.exp((current_cost - candidate_cost) / temperature):
+            assign, current, current_cost = trial, candidate, candidate_cost
+            if current_cost < best_cost:
+                best_cost = current_cost
+                if current.late == 0 and current.span == 0 and current.uncovered == 0:
+                    SOFT_TILE = SOFT_SLOPE = False
+                    try:
+                        result = build_fixed(lat, base, assign)
+                        prove(result)
+                        return result
+                    except ScheduleError:
+                        pass
+                    SOFT_TILE = SOFT_SLOPE = True
+        temperature = max(0.5, temperature * cooling)
+    SOFT_TILE = SOFT_SLOPE = False
+    raise ScheduleError("annealing found no table that meets every proof in %d steps (seed %d)" % (steps, seed))
+
+
 def build_fixed(lat, base, assign):
     result = replay(lat, base, assign)
     result.assign = assign
@@ -1499,15 +1630,22 @@ def save_table(result, lanes, note=""):
         "generated": "by model/schedule.py --search%s; the operation cycles of one lane iteration" % note,
         "lanes": lanes,
         "slope_base": result.sched.slope_base,
-        "operations": {name: [unit, time] for name, (unit, time) in sorted(result.assign.items())},
     }
+    if LANE_OFFSET != default_offsets(lanes):
+        data["offsets"] = list(LANE_OFFSET)
+    data.update({
+        "operations": {name: [unit, time] for name, (unit, time) in sorted(result.assign.items())},
+    })
     table_path(lanes).write_text(json.dumps(data, indent=1) + "\n")
 
 
 def load_table(lanes):
+    """Lane offsets that the stored table names (or None), its slope-unit base and its operation cycles. The table
+    of a lane count, or a table file."""
     import json
-    data = json.loads(table_path(lanes).read_text())
-    return data["slope_base"], {name: (unit, time) for name, (unit, time) in data["operations"].items()}
+    path = table_path(lanes) if isinstance(lanes, int) else lanes
+    data = json.loads(path.read_text())
+    return data.get("offsets"), data["slope_base"], {name: (unit, time) for name, (unit, time) in data["operations"].items()}
 
 
 def main():
@@ -1519,23 +1657,36 @@ def main():
     parser.add_argument("--frame", type=int, default=FRAME, help="frame length to prove against")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--lanes", type=int, help="lane count, default the package's")
+    parser.add_argument("--offsets", help="with --search: lane offsets in the frame, as 0,12,22 (default even)")
+    parser.add_argument("--from", dest="start_table", type=pathlib.Path,
+                        help="with --search: anneal this table (another lane count's or a near one) until it proves")
+    parser.add_argument("--seed", type=int, default=1, help="with --from: seed of the annealing")
+    parser.add_argument("--temperature", type=float, default=5.0, help="with --from: starting temperature")
+    parser.add_argument("--steps", type=int, default=3000000, help="with --from: annealing steps at most")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "rtl", help="folder of the generated files")
     args = parser.parse_args()
     lat = package_constants(ROOT / "rtl" / "fvs_pkg.sv")
     lanes = args.lanes or lat["LANES"]
-    set_lanes(lanes)
     try:
-        if args.search and args.start:
-            base, assign = load_table(lanes)
+        offsets = [int(o) for o in args.offsets.split(",")] if args.offsets else None
+        set_lanes(lanes, offsets)
+        if args.search and args.start_table:
+            _, base, assign = load_table(args.start_table)
+            result = search_lanes(lat, base, assign, args.seed, args.steps, args.temperature)
+            save_table(result, lanes, " --lanes %d --offsets %s --from %s --seed %d --temperature %g --steps %d"
+                       % (lanes, args.offsets, args.start_table.as_posix(), args.seed, args.temperature, args.steps))
+        elif args.search and args.start:
+            offsets, base, assign = load_table(lanes)
+            set_lanes(lanes, offsets)
             result = search_from(lat, base, assign)
             save_table(result, lanes, " --start, annealed from the table before")
         elif args.search:
             result = search(lat)
-            save_table(result, lanes)
+            save_table(result, lanes, " --offsets %s" % args.offsets if args.offsets else "")
         else:
-            base, assign = load_table(lanes)
+            offsets, base, assign = load_table(lanes)
             FRAME = args.frame
-            set_lanes(lanes)
+            set_lanes(lanes, offsets)
             result = build_fixed(lat, base, assign)
         if args.verbose:
             print("\n".join(summary(result)))
