@@ -136,8 +136,8 @@ Second round
    * - S4
      - With three lanes, the middle lane overwrites the row at its segment start before the lane below reads it for their shared face; with two lanes the same happens when one lane falls behind.
      - serious
-     - With two lanes the lockstep sweep computes the two cells beside the meeting face in the same frame. For three lanes the held boundary row is specified (plan, Sweep, stages and steps) but not built, since LANES = 3 has no schedule (D2).
-     - ``+test=workload`` for two lanes; ``make check-lanes3`` for three lanes (fails, listed)
+     - With two lanes the lockstep sweep computes the two cells beside the meeting face in the same frame. With three lanes lane 2 begins with the slope items of rows A - 1 and A, lane 0 leaves them out, and the sequencer keeps row A's words 0 to 2 as lane 2's face-only iteration read them and returns that copy to lane 0's read for its last face (plan, Sweep, stages and steps). This code is built only at LANES = 3.
+     - ``+test=workload`` for two lanes; ``make check-lanes3`` for three lanes, whose second case puts both segment faces inside one runner over two steps. Its first two cases fail bit-exactness against the model with the copy's use tied off, and with the two-lane sweep; the third, with the runner split at the first cut, shares no row between lanes and passes either way
 
 Findings during design
 ----------------------
@@ -157,10 +157,10 @@ Findings during design
      - None yet. The zero-slope ghost is the plan's rule. Mirroring the end cell's half-slopes into a wall ghost would close the wall to rounding.
      - ``model/check_mass.py`` balances each runner's mass against its wall-face flux and holds the rest to rounding
    * - D2
-     - With three lanes no modulo schedule was found within 32 FMA, 32 adder and 10 shared slots and 32 register entries: one shared-slot conflict remains on the contact speed with the register file full.
+     - With three lanes no modulo schedule was found within 32 FMA, 32 adder and 10 shared slots and 32 register entries.
      - serious
-     - None yet. The slope unit's adder takes operands at nine of ten consecutive steps, so every two lanes must sit 10 to 22 cycles apart, and that leaves two sets of distances between lanes: 10, 11, 21 and 22 cycles (offsets 0, 11 and 21), or 10, 12, 20 and 22 (offsets 0, 12 and 22). The contact speed's division issues at least 42 cycles after each sound speed, and 42 is forbidden in both sets, so a three-lane schedule needs that chain one or two cycles longer than the two-lane table has it. The best table found, at offsets 0, 12 and 22 with the contact speed one cycle later, meets every budget and slot and passes every proof but the ROM run: the u word of the primitive row is taken at an FMA operand 32 cycles before the row is written, so the next iteration's take replaces it first. The three-lane sweep order and the held boundary row are specified (plan, Sweep, stages and steps) but not in the RTL. LANES = 3 does not build; 1 and 2 do.
-     - ``model/schedule.py --check --lanes 3`` and ``make check-lanes3`` (both fail, listed)
+     - Fixed. The slope unit's adder takes operands at nine of ten consecutive steps, which leaves lane offsets 0, 11 and 21 or 0, 12 and 22. The best table found earlier, at 0, 12 and 22, failed only the ROM run, because the primitive row's u word was written 32 cycles after it was filled, in the cycle in which the next iteration fills it again; the generator's proof had allowed that. A table annealed from it under the corrected bound then failed the short simulation at three lanes, and at two lanes 10 cycles apart: the slope unit keeps one set of registers for all lanes, and the next lane overwrote the slope row's word 3 before the row was written. The generator now proves both rules (a write buffer word is written at most 31 cycles after it is filled; no slope-unit register is held longer than the smallest distance between lanes) and places the slope row's read and write within the second; the LANES = 1 and 2 tables and the generated files in the RTL are unchanged by it. Annealing that table under both rules (``model/schedule.py --search --lanes 3 --from``, the command is in the table) gave a three-lane table at offsets 0, 12 and 22 with FMA 32, adder 30 and shared 9 operations a lane, at most 31 of 32 register entries and an iteration of 233 cycles. Annealing the two-lane table itself found none in 4 million steps at eight seeds.
+     - ``model/schedule.py --check --lanes 3`` and ``tests/model/test_schedule.py`` (both rules fail on tables broken on purpose); ``make check-lanes3``
    * - D3
      - The top's spine overflows in global routing by 13,000 to 18,000 tracks, mostly from six 33-bit wave-speed buses running to the west column.
      - serious

@@ -87,7 +87,7 @@ At the face between A - 1 and A the order is reversed: lane 2 starts there and l
 
 That readiness wait is the stall that three lanes cost. Every stage waits for the previous stage's last primitive writes, one iteration latency (about eight frames) after its last iteration. A stage of 256 cells in one runner has 87 iterations in lanes 1 and 2 and 86 in lane 0, plus the wait.
 
-LANES = 3 has no schedule yet (design review, D2), so these rules are not in the RTL.
+At LANES = 3 the lanes run 0, 12 and 22 cycles into the frame. The sequencer builds the sweep order and the held row above only at that count, and ``make check-lanes3`` runs them against the reference model (design review, D2 and S4).
 
 A new stage begins issuing in the frame after the last iteration of the previous stage. Each iteration carries its stage and the parity of its step through the pipeline. The tile holds two lambda registers, selected by parity. An incoming dt loads the register of the next parity, as lambda = div(dt, dx), and lambda/2 = half(lambda, -0). The first use of lambda by a step waits, with every lane and the slope unit held by one enable, until the register of its parity is valid. Every iteration produces its wave-speed results before any iteration issued one frame later first reads lambda, so a tile held at the dt gate has already sent the wave speed that the next dt needs.
 
@@ -100,6 +100,8 @@ Slope unit
 ----------
 
 The slope unit forms the half-slopes of rho, u and p of a cell from the rows of the cell and its two neighbours (a ghost at a runner end): dl = W_i - W_i-1 and dr = W_i+1 - W_i by sum, then h = half(m, -0), where m is the one of dl and dr with the smaller magnitude when both are positive or both negative, and +0 otherwise (NaN if either is NaN). It writes words 0 to 2 of the slope row and keeps word 3. It runs far enough ahead of the lanes that a cell's half-slopes of the current stage are written before any lane reads them, and that it has read a row before the lane that updates it writes it.
+
+The slope unit serves every lane with one set of registers: the three rows, the differences, the half-slopes and the kept word 3. Each is written at a fixed step of a lane's item and read until a later one, the half-slopes and word 3 until the row is written. A lane that follows another by d cycles writes each register d steps later, so no register may be held longer than the smallest distance between two lanes: 16 cycles at two lanes, 10 at three. The schedule generator places the slope row's read and write within that limit and proves it.
 
 Speed pass
 ----------

@@ -470,6 +470,8 @@ module tile_seq
   // RETURN PATH, TWO SOLVER CYCLES AFTER THE SLOT
   return_t [2:0] return_first;
   return_t [2:0] return_second;
+  logic hold_use;
+  logic [95:0] hold_row;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -497,6 +499,9 @@ module tile_seq
         if (back.negate_u) begin
           return_row[m][63] = !sram_rdata[m][63];
         end
+        if (hold_use) begin
+          return_row[m][95:0] = hold_row;
+        end
       end
       if (m == MEM_SLOPE) begin
         if (back.zero) begin
@@ -510,6 +515,85 @@ module tile_seq
         endcase
       end
     end
+  end
+
+  // BOUNDARY ROW OF THE MIDDLE LANE
+  // With three lanes the middle lane overwrites the first row of its segment early in the stage, and lane 0
+  // reads that row again for its last face. The row is kept as the middle lane's first face read it, and lane 0's
+  // last face is served from the copy. The readiness rule keeps the next stage's copy from replacing an unread
+  // one, because the middle lane's first slope item waits for lane 0's last rows.
+  if (LANES == 3) begin : g_hold
+    iteration_t it;
+    logic take_next;
+    logic use_next;
+    logic take_slot;
+    logic use_slot;
+    logic last_slot;
+    logic take_first;
+    logic use_first;
+    logic last_first;
+    logic take_second;
+    logic use_second;
+    logic last_second;
+    logic full;
+
+    assign it = g_slot[MEM_PRIM].it;
+    assign take_next = slot_master[MEM_PRIM] == 2'd1 && slot_lane[MEM_PRIM] == 2'd2 && !slot_write[MEM_PRIM] &&
+                       slot_side[MEM_PRIM] == 2'd1 && it.lane.kind == KIND_FACE && !it.left.ghost;
+    assign use_next = slot_master[MEM_PRIM] == 2'd1 && slot_lane[MEM_PRIM] == 2'd0 && !slot_write[MEM_PRIM] &&
+                      slot_side[MEM_PRIM] == 2'd1 && it.lane.kind == KIND_CELL && it.lane.last && !it.right.ghost;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        take_slot <= 1'b0;
+        use_slot <= 1'b0;
+      end else begin
+        take_slot <= take_next;
+        use_slot <= use_next;
+      end
+      last_slot <= slot_last[MEM_PRIM];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        take_first <= 1'b0;
+        use_first <= 1'b0;
+        take_second <= 1'b0;
+        use_second <= 1'b0;
+      end else if (advance) begin
+        take_first <= take_slot;
+        use_first <= use_slot;
+        take_second <= take_first;
+        use_second <= use_first;
+      end
+      if (advance) begin
+        last_first <= last_slot;
+        last_second <= last_first;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n || (speed_start && !status_busy)) begin
+        full <= 1'b0;
+      end else if (advance && take_second) begin
+        full <= last_second;
+      end else if (advance && use_second && last_second) begin
+        full <= 1'b0;
+      end
+      if (advance && take_second) begin
+        hold_row <= sram_rdata[MEM_PRIM][95:0];
+      end
+    end
+
+    assign hold_use = use_second;
+
+    a_hold_taken: assert property (@(posedge core_clk) disable iff (!rst_n)
+      (advance && use_second) |-> full);
+    a_hold_read: assert property (@(posedge core_clk) disable iff (!rst_n)
+      (advance && take_second) |-> !full);
+  end else begin : g_no_hold
+    assign hold_use = 1'b0;
+    assign hold_row = '0;
   end
 
   // A version is released when its last read returns, so the store holds it until then.

@@ -26,7 +26,8 @@ module tile_seq_sweep
   typedef enum logic [1:0] {
     PHASE_DONE = 2'd0,
     PHASE_FIRST = 2'd1,
-    PHASE_RUN = 2'd2
+    PHASE_RUN = 2'd2,
+    PHASE_LEAD = 2'd3                       // three lanes: the middle lane's slope of the row below its segment
   } phase_t;
 
   logic stage;
@@ -135,7 +136,12 @@ module tile_seq_sweep
       next_record[l].lane.stage = stage;
       next_record[l].lane.parity = parity;
       next_item[l].stage = stage;
-      if (phase[l] == PHASE_FIRST) begin
+      if (LANES == 3 && phase[l] == PHASE_LEAD) begin
+        next_item[l].valid = low[l] != '0;
+        next_item[l].centre = row_side(low[l] - 9'd1);
+        next_item[l].below = left_of(low[l] - 9'd1, stage_split);
+        next_item[l].above = right_of(low[l] - 9'd1, stage_last, stage_before_split);
+      end else if (phase[l] == PHASE_FIRST) begin
         next_record[l].lane.kind = KIND_FACE;
         next_item[l].valid = 1'b1;
         if (!down) begin
@@ -198,6 +204,13 @@ module tile_seq_sweep
           next_item[l].above = row_side(x);
           next_item[l].below = left_of(x - 9'd1, stage_split);
         end
+      end
+
+      // Three lanes: the middle lane forms the half-slopes of the two rows at its lower boundary at the start of the
+      // stage. Lane 0 leaves them out, since it would read a row that the middle lane has overwritten by then.
+      if (LANES == 3 && l == 0 && !next_item[l].centre.ghost &&
+          {1'b0, next_item[l].centre.row} >= low[LANES-1] - 9'd1) begin
+        next_item[l].valid = 1'b0;
       end
     end
   end
@@ -315,7 +328,9 @@ module tile_seq_sweep
         end else begin
           record[l] <= planned_record[l];
           item[l] <= planned_item[l];
-          if (phase[l] == PHASE_FIRST) begin
+          if (LANES == 3 && phase[l] == PHASE_LEAD) begin
+            phase[l] <= PHASE_FIRST;
+          end else if (phase[l] == PHASE_FIRST) begin
             phase[l] <= PHASE_RUN;
             cursor[l] <= l % 2 == 1 ? high[l] : low[l];
             split_done[l] <= 1'b0;
@@ -341,7 +356,7 @@ module tile_seq_sweep
         stage_half_last <= {1'b0, cells[8:1]} - 9'd1;
         stage_before_split <= split - 9'd1;
         for (int l = 0; l < LANES; l++) begin
-          phase[l] <= PHASE_FIRST;
+          phase[l] <= LANES == 3 && l == 2 ? PHASE_LEAD : PHASE_FIRST;
         end
       end
     end

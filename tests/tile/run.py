@@ -415,17 +415,30 @@ def tile_tests(results, only=None):
         results.append((name, ok, text.strip().splitlines()[-14:] if not ok else ""))
 
 
+# At three lanes the segments are cut at CELLS * 171 // 512 and twice that (10 and 20 of 32 cells, 13 and 26
+# of 40). The first case has the runner split inside the middle segment; the second has no split, so both faces
+# between segments lie inside one runner, and it runs two steps; in the third the split is the first cut.
+LANE_COUNT_CASES = {
+    1: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1)],
+    3: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1),
+        ("40 cells, one runner, two steps", 40, 40, (1, 0, 0, 1), 2),
+        ("32 cells, split at the first cut, two steps", 32, 10, (1, 0, 0, 1), 2)],
+}
+
+
 def lane_count_tests(results, counts=(1, 3)):
-    """Other lane counts: generate their schedule, build the tile and run one short case."""
+    """Other lane counts: generate their schedule, build the tile and run short cases."""
     tests = ROOT / "tests" / "tile"
     for lanes in counts:
-        name = "tile at LANES = %d, 32 cells, one step" % lanes
+        cases = LANE_COUNT_CASES.get(lanes, LANE_COUNT_CASES[1])
+        names = ["tile at LANES = %d, %s" % (lanes, case[0]) for case in cases]
         folder = BUILD / ("lanes%d" % lanes)
         folder.mkdir(parents=True, exist_ok=True)
         done = subprocess.run([sys.executable, str(ROOT / "model" / "schedule.py"), "--lanes", str(lanes),
                                "--out", str(folder)], capture_output=True, text=True)
         if done.returncode != 0:
-            results.append((name, False, done.stdout.strip().splitlines()[-1:]))
+            for name in names:
+                results.append((name, False, done.stdout.strip().splitlines()[-1:]))
             continue
         package = (SOURCES / "fvs_pkg.sv").read_text()
         package = package.replace("parameter int LANES = 2;", "parameter int LANES = %d;" % lanes)
@@ -434,13 +447,15 @@ def lane_count_tests(results, counts=(1, 3)):
         files = [folder / f if f in generated else SOURCES / f for f in TILE_RTL]
         files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
         binary = verilate("tile_lanes%d" % lanes, "tb_tile", files)
-        if binary is None:
-            results.append((name, False, "build failed"))
-            continue
-        commands = folder / "tile.cmd"
-        tile_commands(commands, 32, 12, (0, 1, 1, 0), 1, seed=lanes)
-        ok, text = run(binary, ["+commands=%s" % commands], folder / "tile.log")
-        results.append((name, ok, text.strip().splitlines()[-6:] if not ok else ""))
+        for index, (name, (_, cells, split, kinds, steps)) in enumerate(zip(names, cases)):
+            if binary is None:
+                results.append((name, False, "build failed"))
+                continue
+            suffix = "" if index == 0 else str(index)
+            commands = folder / ("tile%s.cmd" % suffix)
+            tile_commands(commands, cells, split, kinds, steps, seed=lanes + index)
+            ok, text = run(binary, ["+commands=%s" % commands], folder / ("tile%s.log" % suffix))
+            results.append((name, ok, text.strip().splitlines()[-6:] if not ok else ""))
 
 
 def main():
