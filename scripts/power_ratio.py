@@ -9,6 +9,11 @@ RATIO_LIMIT = 1.2
 VIRUS_CYCLES = 20000
 WINDOW_CYCLE = 4000             # set-up of either run ends before this cycle
 PERIOD_PS = 952                 # core_clk, as the bench runs it
+# The workload's activity is counted once the solver pipeline is full: an
+# iteration takes eight frames (225 cycles at two lanes) from its first read
+# to its row write, so from the eighth frame after the first go on, every lane
+# has eight iterations in flight, as between the steps of a sustained run.
+WORKLOAD_FILL_CYCLES = 8 * 32
 
 # Sustained workload: one step of a tile of 256 cells in two runners of 128,
 # host ends outside and wall ends at the split, as in the tile tests.
@@ -128,9 +133,11 @@ def main():
         args.out.mkdir(parents=True, exist_ok=True)
         workload_commands(args.out / "workload.cmd")
         virus_commands(args.out / "virus.cmd", args.out / "workload.cmd", args.virus_cycles)
-        (args.out / "window_ps").write_text("%d\n" % (WINDOW_CYCLE * PERIOD_PS))
-        print("commands: %s, %s, window from cycle %d (%d ps)"
-              % (args.out / "workload.cmd", args.out / "virus.cmd", WINDOW_CYCLE, WINDOW_CYCLE * PERIOD_PS))
+        workload_from = WINDOW_CYCLE + WORKLOAD_FILL_CYCLES
+        (args.out / "workload.window_ps").write_text("%d\n" % (workload_from * PERIOD_PS))
+        (args.out / "virus.window_ps").write_text("%d\n" % (WINDOW_CYCLE * PERIOD_PS))
+        print("commands: %s, %s; activity from cycle %d (workload, %d cycles after its first go) and %d (virus)"
+              % (args.out / "workload.cmd", args.out / "virus.cmd", workload_from, WORKLOAD_FILL_CYCLES, WINDOW_CYCLE))
         return 0
     return ratio(args)
 
