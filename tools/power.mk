@@ -52,19 +52,22 @@ POWER_SIM_FLAGS := -nospecify -initreg random:1 --x-initial 0 --threads $(POWER_
 # VIRUS OVER SUSTAINED POWER
 # The tile alone runs one step of 256 cells (the sustained workload) and the
 # virus of 20,000 cycles after the same set-up. Activity is counted from the
-# window's first cycle to the end of the run, which the bench ends there.
+# window's first cycle to the end of the run, which the bench ends there; the
+# workload's from the eighth frame after its first go, once the pipeline is
+# full (scripts/power_ratio.py).
 POWER_RATIO_DIR := $(POWER_DIR)/ratio
 
-$(POWER_RATIO_DIR)/workload.cmd $(POWER_RATIO_DIR)/virus.cmd $(POWER_RATIO_DIR)/window_ps &: \
+$(POWER_RATIO_DIR)/workload.cmd $(POWER_RATIO_DIR)/virus.cmd $(POWER_RATIO_DIR)/workload.window_ps \
+    $(POWER_RATIO_DIR)/virus.window_ps &: \
     scripts/power_ratio.py tests/tile/run.py
 	python3 scripts/power_ratio.py commands --out $(POWER_RATIO_DIR)
 
-$(POWER_RATIO_DIR)/%/activity.saif: $(POWER_RATIO_DIR)/%.cmd $(POWER_RATIO_DIR)/window_ps $(POWER_CELLS) \
+$(POWER_RATIO_DIR)/%/activity.saif: $(POWER_RATIO_DIR)/%.cmd $(POWER_RATIO_DIR)/%.window_ps $(POWER_CELLS) \
     $(POWER_TILE_NETLIST) tools/power/tile_power_tb.sv tb/fakeram_256x128.sv
 	mkdir -p $(@D)
 	cd $(@D) && $(POWER_SIM) sim -f $(abspath $(POWER_CELLS)) $(abspath tb/fakeram_256x128.sv) \
 	  $(abspath $(POWER_TILE_NETLIST)) $(abspath tools/power/tile_power_tb.sv) --top tile_power_tb $(POWER_SIM_FLAGS) \
-	  --activity activity.saif --activity-scope tile_power_tb.dut --activity-from $$(cat $(abspath $(POWER_RATIO_DIR))/window_ps) \
+	  --activity activity.saif --activity-scope tile_power_tb.dut --activity-from $$(cat $(abspath $(POWER_RATIO_DIR))/$*.window_ps) \
 	  +commands=$(abspath $<) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
 	grep -h '^WINDOW\|^tile power bench\|^fault\|^TEST' $(@D)/sim.log
 
