@@ -417,12 +417,14 @@ def tile_tests(results, only=None):
 
 # At three lanes the segments are cut at CELLS * 171 // 512 and twice that (10 and 20 of 32 cells, 13 and 26
 # of 40). The first case has the runner split inside the middle segment; the second has no split, so both faces
-# between segments lie inside one runner, and it runs two steps; in the third the split is the first cut.
+# between segments lie inside one runner, and it runs two steps; in the third the split is the first cut. The
+# fourth is a full tile.
 LANE_COUNT_CASES = {
     1: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1)],
     3: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1),
         ("40 cells, one runner, two steps", 40, 40, (1, 0, 0, 1), 2),
-        ("32 cells, split at the first cut, two steps", 32, 10, (1, 0, 0, 1), 2)],
+        ("32 cells, split at the first cut, two steps", 32, 10, (1, 0, 0, 1), 2),
+        ("256 cells, two runners, two steps", 256, 128, (0, 1, 1, 0), 2)],
 }
 
 
