@@ -21,6 +21,8 @@ module fvs_tb;
   localparam int MAX_BEATS = 16384;
   localparam int BIST_HOLD_CYCLES = 3200;   // a quarter longer than the March test
   localparam int EARLY_ROWS = 8;            // rows read back while a run is active
+  localparam int LATE_BANK_CYCLES = 3000;   // hold on the last boundary packet of a run
+  localparam int LATE_BANK_STALL = 256;     // stall cycles allowed in the step of a held packet
 
   // PORTS
   logic         core_clk;
@@ -1527,8 +1529,49 @@ module fvs_tb;
     else fail($sformatf("STATUS %h after the CFL error", status));
   endtask
 
+  // The last boundary packet held back until the step before it has sent its end states. A step's
+  // first stage is issued only once its bank is loaded, so the tiles wait idle, not at their gates,
+  // and the step stalls only while its host ghosts (three spine transfers an end) and dt arrive.
+  task automatic run_late_bank(string name);
+    int start_line;
+    int held_line;
+    logic [31:0] status;
+    load_case(name);
+    start_line = find_start_line();
+    held_line = -1;
+    for (int i = start_line + 1; i < case_in_count; i++) begin
+      if (case_in[i][127:124] == PKT_BOUNDARY && case_in[i - 1][128 + FLAG_LAST]) begin
+        held_line = i;
+      end
+    end
+    assert (held_line > 0 && meta_steps >= 2)
+    else fail("the case sends no boundary packet after its start");
+
+    drive_case(0, held_line);
+    while (end_state_cycles.size() < meta_steps - 1) begin
+      @(posedge link_clk);
+    end
+    wait_core(LATE_BANK_CYCLES);
+    drive_case(held_line, case_in_count);
+    settle();
+    assert (outstanding() == 0)
+    else fail("expected output missing");
+
+    for (int tile = 0; tile < 6; tile++) begin
+      read_register(tile[3:0], TILE_STATUS, status);
+      $display("tile %0d stalled %0d cycles in the step of the held packet", tile, status[31:8]);
+      assert (status[31:8] <= LATE_BANK_STALL)
+      else fail($sformatf("tile %0d STATUS %h after a held boundary packet", tile, status));
+    end
+  endtask
+
   task automatic test_case(string name);
-    run_case(name);
+    if (name == "boundary_jump") begin
+      run_late_bank(name);
+    end
+    else begin
+      run_case(name);
+    end
     if (name == "nonphysical" || name == "uneven") begin
       assert (errors_received > 0)
       else fail("no error packet");
