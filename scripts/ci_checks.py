@@ -23,6 +23,8 @@ CHECKS = [
     ("lanes3", "make check-lanes3", False),
     ("top_units", "python3 tests/top/run.py", False),
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function", False),
+    # Mutants once the bench passes: the tile's draw here, the top's after its flow.
+    ("mutants_tile", "signoff run signoff/fvs_tile.toml --only bench,mutants -j 8 --out build/ci/tile_mutants", False),
     ("route_tile", "make route-tile views-tile gds-tile", True),
     ("floorplan_tile", "make check-tile-floorplan check-tile-routed", False),
     ("scan_tile", "make check-tile-scan", False),
@@ -33,6 +35,7 @@ CHECKS = [
     # The top's configuration includes the bump feed points that its flow writes.
     ("early_top", "signoff run signoff/fvs_top.toml --early build/fvs_top/3_place.def", False),
     ("signoff_top_function", "signoff run signoff/fvs_top.toml --only lock,design,bench,coverage --out build/ci/top_function", False),
+    ("mutants_top", "signoff run signoff/fvs_top.toml --only bench,mutants -j 8 --out build/ci/top_mutants", False),
     ("routed_top", "make check-top-routed", False),
     ("scan_shift", "make check-scan-shift", False),
     ("scan_shift_self_test", "make check-scan-shift-self-test", False),
