@@ -151,7 +151,7 @@ From R4 on the tile goes on to a routed database. R5 is the RTL of the registere
      - 0
      - 4.2 %
      - 11 and 9 passed, 0 failed
-     - ``power_grid.rst``, ``signoff_third.rst``
+     - ``power_grid.rst``, ``signoff_third.rst``, ``signoff_release.rst``
 
 Early sign-off runs (lock, sdc, constrained, exceptions and taps, in both modes) on a throwaway configuration with the port limits of ``doc/constraints.rst``:
 
@@ -359,7 +359,7 @@ From T8 on the tiles are the tile's own abstract and timing views (the routed ru
      - 0
      - 0
      - 10,815
-     - ``signoff_third.rst``
+     - ``signoff_third.rst``, ``signoff_release.rst``
 
 IR maps
 -------
