@@ -137,7 +137,7 @@ Second round
      - With three lanes, the middle lane overwrites the row at its segment start before the lane below reads it for their shared face; with two lanes the same happens when one lane falls behind.
      - serious
      - With two lanes the lockstep sweep computes the two cells beside the meeting face in the same frame. With three lanes lane 2 begins with the slope items of rows A - 1 and A, lane 0 leaves them out, and the sequencer keeps row A's words 0 to 2 as lane 2's face-only iteration read them and returns that copy to lane 0's read for its last face (plan, Sweep, stages and steps). This code is built only at LANES = 3.
-     - ``+test=workload`` for two lanes; ``make check-lanes3`` for three lanes, whose second case puts both segment faces inside one runner over two steps. Its first two cases fail bit-exactness against the model with the copy's use tied off, and with the two-lane sweep; the third, with the runner split at the first cut, shares no row between lanes and passes either way. The fourth, a full tile, was not run against those changes
+     - ``+test=workload`` for two lanes; ``make check-lanes3`` for three lanes, whose second case puts both segment faces inside one runner over two steps. Its first two cases and the full tile fail bit-exactness against the model with the copy's use tied off, and with the two-lane sweep; the third, with the runner split at the first cut, shares no row between lanes and passes either way
 
 Findings during design
 ----------------------
