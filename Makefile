@@ -59,15 +59,25 @@ signoff-top: route-top gds-top top-power-sources
 	signoff run signoff/fvs_top.toml -j 8
 
 # OTHER LANE COUNTS
-# Short tile simulations at LANES = 1 and LANES = 3, outside the sign-off
-# bench: each generates its schedule, builds the tile and runs one step.
-.PHONY: check-lanes1 check-lanes3
+# Short tile simulations at LANES = 2 and LANES = 3, outside the sign-off
+# bench: each generates its schedule, builds the tile with LANES overridden
+# and runs its cases against the model.
+.PHONY: check-lanes2 check-lanes3 check-schedule-files
 
-check-lanes1:
-	python3 tests/tile/run.py --lanes 1 --build build/lanes
+check-lanes2:
+	python3 tests/tile/run.py --lanes 2 --build build/lanes
 
 check-lanes3:
 	python3 tests/tile/run.py --lanes 3 --build build/lanes
+
+# The committed lane ROM and slot tables against their generator at the
+# package's lane count.
+check-schedule-files:
+	rm -rf build/schedule_files
+	python3 model/schedule.py --out build/schedule_files
+	for file in lane_rom_pkg.sv lane_rom.sv tile_seq_slots.sv; do \
+	  cmp build/schedule_files/$$file rtl/$$file || exit 1; \
+	done
 
 # PROJECT CHECKS
 .PHONY: check

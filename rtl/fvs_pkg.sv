@@ -2,7 +2,11 @@
 package fvs_pkg;
 
   // SIZING
-  parameter int LANES = 2;                  // solver lanes a tile, legal 1 to 3
+`ifdef FVS_LANES
+  parameter int LANES = `FVS_LANES;         // another lane count, set at the build
+`else
+  parameter int LANES = 1;                  // solver lanes a tile, legal 1 to 3
+`endif
   parameter int TILES = 6;
   parameter int CELLS = 256;                // grid cells a tile
   parameter int ENDS = 4;                   // runner ends a tile: two runners

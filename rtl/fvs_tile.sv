@@ -356,6 +356,11 @@ module fvs_tile
   );
 
   // LANES
+  // The lane ROM and slot tables are generated for one lane count, so a package set to another stops the build.
+  if (lane_rom_pkg::SCHEDULE_LANES != LANES) begin : g_schedule_mismatch
+    $fatal(1, "lane schedule generated for %0d lanes, package has LANES = %0d", lane_rom_pkg::SCHEDULE_LANES, LANES);
+  end
+
   logic [LANES-1:0] lane_issue;
   logic [LANES-1:0] lane_issue_op;
   logic [LANES-1:0][31:0] lane_issue_x;

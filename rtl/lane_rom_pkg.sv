@@ -70,11 +70,11 @@ package lane_rom_pkg;
   parameter int AGES = 8;
   parameter int FETCH_AHEAD = 3;
   parameter int RETURN_DEPTH = 6;
-  parameter int SCHEDULE_LANES = 2;
-  parameter int LANE_OFFSET [3] = '{0, 16, 0};
-  parameter int LAMBDA_SLOT = 1;
+  parameter int SCHEDULE_LANES = 1;
+  parameter int LANE_OFFSET [3] = '{0, 0, 0};
+  parameter int LAMBDA_SLOT = 0;
   parameter int SLOPE_BASE = 8;
-  parameter int SLOPE_READ = 4;
+  parameter int SLOPE_READ = 3;
   parameter int SLOPE_WRITE = 18;
 
   // OPERAND SOURCES

@@ -75,101 +75,21 @@ module tile_seq_slots (
         age[0] = 3'd0;
         last[0] = 1'b0;
       end
-      5'd13: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd2;
-        age[0] = 3'd6;
-        last[0] = 1'b1;
-      end
-      5'd14: begin
+      5'd16: begin
         master[0] = 2'd1;
         lane[0] = 2'd0;
         write[0] = 1'b0;
         side[0] = 2'd2;
         age[0] = 3'd4;
         last[0] = 1'b0;
-      end
-      5'd15: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd0;
-        age[0] = 3'd0;
-        last[0] = 1'b1;
-      end
-      5'd16: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd0;
-        age[0] = 3'd0;
-        last[0] = 1'b0;
-      end
-      5'd17: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd1;
-        write[0] = 1'b1;
-        side[0] = 2'd2;
-        age[0] = 3'd7;
-        last[0] = 1'b0;
-      end
-      5'd18: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd1;
-        age[0] = 3'd0;
-        last[0] = 1'b0;
-      end
-      5'd21: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd1;
-        age[0] = 3'd1;
-        last[0] = 1'b1;
-      end
-      5'd24: begin
-        master[0] = 2'd2;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd0;
-        age[0] = 3'd0;
-        last[0] = 1'b0;
-      end
-      5'd25: begin
-        master[0] = 2'd2;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd1;
-        age[0] = 3'd0;
-        last[0] = 1'b0;
-      end
-      5'd26: begin
-        master[0] = 2'd2;
-        lane[0] = 2'd1;
-        write[0] = 1'b0;
-        side[0] = 2'd2;
-        age[0] = 3'd0;
-        last[0] = 1'b0;
-      end
-      5'd29: begin
-        master[0] = 2'd1;
-        lane[0] = 2'd0;
-        write[0] = 1'b0;
-        side[0] = 2'd2;
-        age[0] = 3'd6;
-        last[0] = 1'b1;
       end
       5'd30: begin
         master[0] = 2'd1;
-        lane[0] = 2'd1;
+        lane[0] = 2'd0;
         write[0] = 1'b0;
         side[0] = 2'd2;
-        age[0] = 3'd4;
-        last[0] = 1'b0;
+        age[0] = 3'd6;
+        last[0] = 1'b1;
       end
       5'd31: begin
         master[0] = 2'd1;
@@ -216,69 +136,13 @@ module tile_seq_slots (
         age[1] = 3'd1;
         last[1] = 1'b1;
       end
-      5'd10: begin
-        master[1] = 2'd2;
-        lane[1] = 2'd1;
-        write[1] = 1'b1;
-        side[1] = 2'd3;
-        age[1] = 3'd0;
-        last[1] = 1'b0;
-      end
       5'd11: begin
-        master[1] = 2'd1;
-        lane[1] = 2'd1;
-        write[1] = 1'b0;
-        side[1] = 2'd0;
-        age[1] = 3'd2;
-        last[1] = 1'b0;
-      end
-      5'd12: begin
         master[1] = 2'd2;
         lane[1] = 2'd0;
         write[1] = 1'b0;
         side[1] = 2'd3;
         age[1] = 3'd0;
         last[1] = 1'b0;
-      end
-      5'd14: begin
-        master[1] = 2'd1;
-        lane[1] = 2'd1;
-        write[1] = 1'b0;
-        side[1] = 2'd0;
-        age[1] = 3'd3;
-        last[1] = 1'b1;
-      end
-      5'd15: begin
-        master[1] = 2'd1;
-        lane[1] = 2'd1;
-        write[1] = 1'b0;
-        side[1] = 2'd0;
-        age[1] = 3'd0;
-        last[1] = 1'b0;
-      end
-      5'd16: begin
-        master[1] = 2'd1;
-        lane[1] = 2'd1;
-        write[1] = 1'b0;
-        side[1] = 2'd0;
-        age[1] = 3'd0;
-        last[1] = 1'b0;
-      end
-      5'd18: begin
-        master[1] = 2'd1;
-        lane[1] = 2'd1;
-        write[1] = 1'b0;
-        side[1] = 2'd1;
-        age[1] = 3'd0;
-        last[1] = 1'b0;
-      end
-      5'd21: begin
-        master[1] = 2'd1;
-        lane[1] = 2'd1;
-        write[1] = 1'b0;
-        side[1] = 2'd1;
-        age[1] = 3'd1;
-        last[1] = 1'b1;
       end
       5'd26: begin
         master[1] = 2'd2;
@@ -294,14 +158,6 @@ module tile_seq_slots (
         write[1] = 1'b0;
         side[1] = 2'd0;
         age[1] = 3'd2;
-        last[1] = 1'b0;
-      end
-      5'd28: begin
-        master[1] = 2'd2;
-        lane[1] = 2'd1;
-        write[1] = 1'b0;
-        side[1] = 2'd3;
-        age[1] = 3'd0;
         last[1] = 1'b0;
       end
       5'd30: begin
@@ -333,22 +189,6 @@ module tile_seq_slots (
     age[2] = 3'd0;
     last[2] = 1'b0;
     case (cycle)
-      5'd0: begin
-        master[2] = 2'd1;
-        lane[2] = 2'd1;
-        write[2] = 1'b1;
-        side[2] = 2'd2;
-        age[2] = 3'd5;
-        last[2] = 1'b0;
-      end
-      5'd5: begin
-        master[2] = 2'd1;
-        lane[2] = 2'd1;
-        write[2] = 1'b0;
-        side[2] = 2'd2;
-        age[2] = 3'd4;
-        last[2] = 1'b0;
-      end
       5'd9: begin
         master[2] = 2'd1;
         lane[2] = 2'd0;
@@ -379,22 +219,6 @@ module tile_seq_slots (
         write[2] = 1'b0;
         side[2] = 2'd2;
         age[2] = 3'd4;
-        last[2] = 1'b0;
-      end
-      5'd25: begin
-        master[2] = 2'd1;
-        lane[2] = 2'd1;
-        write[2] = 1'b0;
-        side[2] = 2'd2;
-        age[2] = 3'd6;
-        last[2] = 1'b1;
-      end
-      5'd29: begin
-        master[2] = 2'd1;
-        lane[2] = 2'd1;
-        write[2] = 1'b0;
-        side[2] = 2'd2;
-        age[2] = 3'd5;
         last[2] = 1'b0;
       end
       default: ;

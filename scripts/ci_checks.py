@@ -13,13 +13,14 @@ ROOT = Path(__file__).resolve().parent.parent
 # name, command, and whether a failure stops the later checks
 CHECKS = [
     ("schedule", "python3 model/schedule.py --check", False),
+    ("schedule_files", "make check-schedule-files", False),
     ("model_units", "python3 -m unittest discover -s tests/model -q", False),
     ("sod", "python3 model/check_sod.py", False),
     ("mass", "python3 model/check_mass.py", False),
     ("fp_units", "python3 tests/fp/run.py", False),
     ("periph_units", "python3 tests/periph/run.py", False),
     ("tile_units", "python3 tests/tile/run.py --no-lane-counts", False),
-    ("lanes1", "make check-lanes1", False),
+    ("lanes2", "make check-lanes2", False),
     ("lanes3", "make check-lanes3", False),
     ("top_units", "python3 tests/top/run.py", False),
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function", False),

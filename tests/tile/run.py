@@ -118,7 +118,7 @@ def verilate(name, top, files, defines=()):
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", top,
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert", "-O2",
+               "-Wno-fatal", "-Werror-USERFATAL", "-Wno-lint", "-Wno-style", "--assert", "-O2",
                "--Mdir", str(folder / "obj"), "-o", top] + list(defines) + [str(f) for f in files]
     log = folder / "build.log"
     with open(log, "w") as handle:
@@ -421,6 +421,8 @@ def tile_tests(results, only=None):
 # fourth is a full tile.
 LANE_COUNT_CASES = {
     1: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1)],
+    2: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1),
+        ("256 cells, two runners, two steps", 256, 128, (0, 1, 1, 0), 2)],
     3: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1),
         ("40 cells, one runner, two steps", 40, 40, (1, 0, 0, 1), 2),
         ("32 cells, split at the first cut, two steps", 32, 10, (1, 0, 0, 1), 2),
@@ -428,8 +430,24 @@ LANE_COUNT_CASES = {
 }
 
 
-def lane_count_tests(results, counts=(1, 3)):
-    """Other lane counts: generate their schedule, build the tile and run short cases."""
+def mismatch_test(results):
+    """The package's LANES overridden to 2 around the committed one-lane schedule must stop the build."""
+    tests = ROOT / "tests" / "tile"
+    name = "tile at LANES = 2 around the committed one-lane schedule: the build stops"
+    files = [SOURCES / f for f in TILE_RTL]
+    files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
+    folder = BUILD / "mismatch"
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--lint-only", "-Wno-fatal", "-Werror-USERFATAL", "-Wno-lint", "-Wno-style",
+               "--top-module", "tb_tile", "+define+FVS_LANES=2"] + [str(f) for f in files]
+    done = subprocess.run(command, capture_output=True, text=True, cwd=folder)
+    stopped = done.returncode != 0 and "lane schedule generated for" in done.stdout + done.stderr
+    results.append((name, stopped, "" if stopped else (done.stdout + done.stderr).strip().splitlines()[-4:]))
+
+
+def lane_count_tests(results, counts=(2, 3)):
+    """Other lane counts: generate their schedule, build the tile with the package's LANES overridden and run
+    short cases."""
     tests = ROOT / "tests" / "tile"
     for lanes in counts:
         cases = LANE_COUNT_CASES.get(lanes, LANE_COUNT_CASES[1])
@@ -442,13 +460,10 @@ def lane_count_tests(results, counts=(1, 3)):
             for name in names:
                 results.append((name, False, done.stdout.strip().splitlines()[-1:]))
             continue
-        package = (SOURCES / "fvs_pkg.sv").read_text()
-        package = package.replace("parameter int LANES = 2;", "parameter int LANES = %d;" % lanes)
-        (folder / "fvs_pkg.sv").write_text(package)
-        generated = ("fvs_pkg.sv", "lane_rom_pkg.sv", "lane_rom.sv", "tile_seq_slots.sv")
+        generated = ("lane_rom_pkg.sv", "lane_rom.sv", "tile_seq_slots.sv")
         files = [folder / f if f in generated else SOURCES / f for f in TILE_RTL]
         files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
-        binary = verilate("tile_lanes%d" % lanes, "tb_tile", files)
+        binary = verilate("tile_lanes%d" % lanes, "tb_tile", files, ["+define+FVS_LANES=%d" % lanes])
         for index, (name, (_, cells, split, kinds, steps)) in enumerate(zip(names, cases)):
             if binary is None:
                 results.append((name, False, "build failed"))
@@ -478,6 +493,7 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
     if args.lanes:
+        mismatch_test(results)
         lane_count_tests(results, tuple(args.lanes))
         args.no_lane_counts = True
         args.only = args.only or "LANES"
