@@ -17,7 +17,7 @@ module fvs_tb;
 
   localparam int QUIET_CYCLES = 200;        // link cycles without output that end a wait
   localparam int START_SETTLE = 64;         // core cycles from the last accepted beat to sched_start
-  localparam int IDLE_LIMIT = 50000;        // core cycles without progress before the watchdog fires
+  localparam int IDLE_STEPS = 6;            // full-tile steps without progress before the watchdog fires
   localparam int MAX_BEATS = 16384;
   localparam int BIST_HOLD_CYCLES = 3200;   // a quarter longer than the March test
   localparam int EARLY_ROWS = 8;            // rows read back while a run is active
@@ -178,8 +178,10 @@ module fvs_tb;
   end
 
   // PROGRESS WATCHDOG
+  // The limit starts at the one-lane length and is set from the ID register's lane count once it is read.
   longint last_progress = 0;
   bit     watchdog_hold = 1'b0;             // set while the bench waits on purpose
+  int     idle_limit = IDLE_STEPS * 64 * 258;
 
   function automatic void progress();
     last_progress = core_cycle;
@@ -189,8 +191,8 @@ module fvs_tb;
     if (watchdog_hold || sched_done) begin
       last_progress = core_cycle;
     end
-    else if (armed && core_cycle - last_progress > IDLE_LIMIT) begin
-      fail($sformatf("no progress for %0d core cycles", IDLE_LIMIT));
+    else if (armed && core_cycle - last_progress > idle_limit) begin
+      fail($sformatf("no progress for %0d core cycles", idle_limit));
     end
   end
 
@@ -669,6 +671,7 @@ module fvs_tb;
     assert (id_value[31:28] == 4'd6 && id_value[23:12] == 12'd256 && id_value[11:0] == 12'd1
             && lanes >= 1 && lanes <= 3)
     else fail($sformatf("ID register reads %h", id_value));
+    idle_limit = IDLE_STEPS * 64 * (256 / lanes + 2);
   endtask
 
   task automatic check_status_idle(string when);
@@ -744,6 +747,42 @@ module fvs_tb;
     end
   endfunction
 
+  // Cycles of a step without stalls at one or two lanes: two stages of 32-cycle frames, each stage as long as the
+  // lane with the most iterations. Other lane counts give 0.
+  function automatic int frame_cycles(int cells, int split, int lane_count);
+    int middle;
+    int first;
+    int second;
+    if (lane_count == 1) begin
+      return 64 * (1 + cells + ((split < cells) ? 1 : 0));
+    end
+    if (lane_count != 2) begin
+      return 0;
+    end
+    middle = cells / 2;
+    first = 1 + middle + ((split > 0 && split < middle) ? 1 : 0);
+    second = 1 + cells - middle + ((split > middle && split < cells) ? 1 : 0);
+    return 64 * ((first > second) ? first : second);
+  endfunction
+
+  function automatic int tile_frame_cycles(int tile);
+    if (!tile_written_valid[tile][TILE_CELLS] || !tile_written_valid[tile][TILE_SPLIT]) begin
+      return 0;
+    end
+    return frame_cycles(tile_written[tile][TILE_CELLS], tile_written[tile][TILE_SPLIT], lanes);
+  endfunction
+
+  function automatic int case_frame_cycles();
+    int longest;
+    longest = 0;
+    for (int tile = 0; tile < 6; tile++) begin
+      if (tile_frame_cycles(tile) > longest) begin
+        longest = tile_frame_cycles(tile);
+      end
+    end
+    return longest;
+  endfunction
+
   // Loads a case and queues its expected packets.
   task automatic load_case(string name);
     string path;
@@ -770,6 +809,8 @@ module fvs_tb;
     $fclose(file);
     $readmemh({path, "/out.hex"}, case_out);
     read_meta({path, "/meta.txt"});
+    assert (meta_lanes == lanes)
+    else fail($sformatf("case %s is written for %0d lanes, the ID register gives %0d", name, meta_lanes, lanes));
 
     case_in_count = -1;
     header_next = 1'b1;
@@ -810,6 +851,9 @@ module fvs_tb;
     if (beats.size() != 0) begin
       fail($sformatf("%s/out.hex ends inside a packet", path));
     end
+    assert (meta_step_cycles == case_frame_cycles())
+    else fail($sformatf("case %s gives %0d cycles a step, its geometry %0d at %0d lanes", name, meta_step_cycles,
+                        case_frame_cycles(), lanes));
     $display("case %s: %0d input beats, %0d output beats, %0d steps, %0d cells", name, case_in_count,
              case_out_count, meta_steps, meta_cells);
   endtask
@@ -848,12 +892,12 @@ module fvs_tb;
     else fail("expected output missing");
   endtask
 
-  // Step length from the case, else from the sweep: two stages of CELLS / LANES frames and a
+  // Step length from the case's geometry, else from the sweep: two stages of CELLS / LANES frames and a
   // face-only frame or two. The speed pass before step 0 takes about two shared-unit slots a cell.
   function automatic int step_estimate();
     int cells;
-    if (meta_step_cycles > 0) begin
-      return meta_step_cycles;
+    if (case_frame_cycles() > 0) begin
+      return case_frame_cycles();
     end
     cells = (meta_cells > 0) ? meta_cells : 256;
     return 64 * (cells / lanes + 2);
@@ -960,9 +1004,6 @@ module fvs_tb;
     else fail($sformatf("workload gave %0d end-states packets, want at least 3", steps));
     span = end_state_cycles[steps - 1] - end_state_cycles[0];
     $display("FIGURE step_cycles %0d", (span + (steps - 1) / 2) / (steps - 1));
-    if (meta_lanes != 0 && meta_lanes != lanes) begin
-      $display("note: the case assumes %0d lanes, the ID register gives %0d", meta_lanes, lanes);
-    end
     check_id();
     $display("FIGURE lanes %0d", lanes);
     check_stall_counts((span + (steps - 1) / 2) / (steps - 1));
@@ -970,13 +1011,15 @@ module fvs_tb;
 
   // The enable holds a tile's lanes and slope unit together, so a step lasts its frames plus its
   // stall cycles, and no tile's step outlasts the spacing of the end-states packets. A tile's stall
-  // count of the last step can therefore exceed that spacing less the case's frame cycles only by
-  // the output's timing jitter, which one frame covers.
+  // count of a step can therefore exceed that spacing less its own frame cycles at the ID's lane
+  // count only by the output's timing jitter, which one frame covers.
   task automatic check_stall_counts(longint step_cycles);
     logic [31:0] status;
     longint limit;
-    limit = step_cycles - meta_step_cycles + 32;
     for (int tile = 0; tile < 6; tile++) begin
+      assert (tile_frame_cycles(tile) > 0)
+      else fail($sformatf("no frame count for tile %0d at %0d lanes", tile, lanes));
+      limit = step_cycles - tile_frame_cycles(tile) + 32;
       read_register(tile[3:0], TILE_STATUS, status);
       $display("tile %0d stalled %0d cycles in the last step", tile, status[31:8]);
       assert (status[31:8] <= limit && status[1:0] == 2'b00)

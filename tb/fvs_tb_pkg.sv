@@ -25,6 +25,7 @@ package fvs_tb_pkg;
   localparam logic [7:0] TOP_STEP_COUNT = 8'h05;
 
   localparam logic [7:0] TILE_CELLS        = 8'h04;
+  localparam logic [7:0] TILE_SPLIT        = 8'h05;
   localparam logic [7:0] TILE_VIRUS_CYCLES = 8'h09;
   localparam logic [7:0] TILE_STATUS       = 8'h0a;
 
