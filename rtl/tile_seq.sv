@@ -111,9 +111,9 @@ module tile_seq
   iteration_t written_iteration;
 
   // FRAME AND SOLVER ENABLE
-  // The enable is decided a cycle ahead from the frame position, the iterations and the lambda requests as they
-  // will stand after the edge, so that it leaves registers. A ghost or lambda that turns valid is seen a cycle late.
-  logic ghost_wait_next;
+  // The enable is decided a cycle ahead from the lambda requests as they will stand after the edge, so that it
+  // leaves registers. A lambda that turns valid is seen a cycle late. Ghosts never lower it, since the sweep waits
+  // for them with idle frames.
   logic lambda_wait_next;
   logic advance_next;
 
@@ -125,7 +125,7 @@ module tile_seq
     end
   end
 
-  assign advance_next = ((running || speed_next) && !ghost_wait_next && !lambda_wait_next) || virus_next;
+  assign advance_next = ((running || speed_next) && !lambda_wait_next) || virus_next;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -135,7 +135,7 @@ module tile_seq
     end else begin
       advance <= advance_next;
       advance_sram <= advance_next;
-      stall <= ghost_wait_next || lambda_wait_next;
+      stall <= lambda_wait_next;
     end
   end
 
@@ -165,6 +165,7 @@ module tile_seq
   logic sweep_step;
   logic sweep_active;
   logic sweep_ending;
+  logic sweep_held;
   iteration_t [LANES-1:0] record;
   slope_item_t [LANES-1:0] record_item;
 
@@ -187,10 +188,12 @@ module tile_seq
     .written_lane(written_lane),
     .written_stage(written_iteration.lane.stage),
     .written_parity(written_iteration.lane.parity),
+    .ghost_valid(ghost_valid),
     .record(record),
     .item(record_item),
     .active(sweep_active),
-    .ending(sweep_ending)
+    .ending(sweep_ending),
+    .held(sweep_held)
   );
 
   // ITERATIONS IN FLIGHT, BY LANE AND AGE
@@ -331,7 +334,6 @@ module tile_seq
   slot_t [2:0] slot;
   return_t [2:0] return_next;
   return_t [2:0] slot_return;
-  logic [2:0] ghost_missing;
   iteration_t written_next;
   iteration_t slot_iteration;
   logic slot_cons_stage;
@@ -398,7 +400,6 @@ module tile_seq
       slot_next[m].checked = wanted && slot_write[m];
       slot_next[m].master = slot_master[m];
       slot_next[m].lane = slot_lane[m];
-      ghost_missing[m] = 1'b0;
       if (side.ghost && !slot_write[m] && wanted) begin
         if (m == MEM_PRIM && kind == 2'd1) begin
           return_next[m].negate_u = 1'b1;
@@ -408,7 +409,6 @@ module tile_seq
           return_next[m].ghost_end = side.ghost_end;
           return_next[m].version = version;
           return_next[m].release_ghost = slot_master[m] == 2'd1 && slot_last[m];
-          ghost_missing[m] = !ghost_valid[side.ghost_end][version];
         end else begin
           // a ghost has zero slope; its face area comes from the configuration
           slot_next[m].valid = 1'b0;
@@ -422,7 +422,6 @@ module tile_seq
   end
 
   assign written_next = g_slot[MEM_PRIM].it;
-  assign ghost_wait_next = |ghost_missing;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -811,6 +810,9 @@ module tile_seq
   end
 
   // STALL COUNT
+  // Cycles with the enable held, and a whole frame for every idle frame that the sweep issues to wait.
+  localparam logic [23:0] FRAME_CYCLES = 24'd32;
+
   logic [23:0] stall_count;
 
   always_ff @(posedge core_clk) begin
@@ -822,6 +824,8 @@ module tile_seq
       stall_count <= '0;
     end else if (running && stall && stall_count != '1) begin
       stall_count <= stall_count + 1'b1;
+    end else if (sweep_step && sweep_held) begin
+      stall_count <= stall_count > '1 - FRAME_CYCLES ? '1 : stall_count + FRAME_CYCLES;
     end
   end
 

@@ -17,10 +17,12 @@ module tile_seq_sweep
   input  logic [1:0] written_lane,
   input  logic written_stage,
   input  logic written_parity,
+  input  logic [3:0][1:0] ghost_valid,      // host and partner ghost versions in the store
   output iteration_t [LANES-1:0] record,
   output slope_item_t [LANES-1:0] item,
   output logic active,                      // a stage has iterations left
-  output logic ending                       // this step issues the last iterations of the stage
+  output logic ending,                      // this step issues the last iterations of the stage
+  output logic held                         // this step issues idle frames to wait for rows or ghosts
 );
 
   typedef enum logic [1:0] {
@@ -258,9 +260,12 @@ module tile_seq_sweep
     end
   endfunction
 
+  // Host and partner ghosts are waited for here with idle frames, not at their read, because a partner ghost can
+  // come from a row that an iteration in flight has yet to write. A version seen valid stays valid until this
+  // stage reads it, since the stage two back released it at least two frames earlier.
   function automatic logic side_ready(input side_t side, input logic [1:0] reader);
     if (side.ghost && end_kind[2*side.ghost_end +: 2] != 2'd1) begin
-      side_ready = 1'b1;
+      side_ready = ghost_valid[side.ghost_end][reader[1]];
     end else begin
       side_ready = row_ready({1'b0, side.row}, reader);
     end
@@ -312,6 +317,7 @@ module tile_seq_sweep
 
   assign active = phase != '0;
   assign ending = active && !hold && (&done_after);
+  assign held = active && hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -18,6 +18,7 @@ SIGN = 0x80000000
 RTL = ["fvs_pkg.sv", "lane_rom_pkg.sv", "tile_seq_pkg.sv", "lane_rom.sv", "lane.sv", "lane_regfile.sv",
        "lane_return.sv", "clock_gate.sv", "fp_fma.sv", "fp_add.sv", "fp_lzc.sv", "rcp_sqrt.sv",
        "rcp_sqrt_step.sv", "tile_seq_slots.sv"]
+GENERATED = ("lane_rom_pkg.sv", "lane_rom.sv", "tile_seq_slots.sv")
 TILE_RTL = RTL + ["tile_seq_sweep.sv", "tile_seq_speed.sv", "tile_seq.sv", "slope_unit.sv", "mbist.sv",
                   "tile_port.sv", "sram_256x128.sv", "fvs_tile.sv"]
 
@@ -114,8 +115,8 @@ def lane_vectors(path, direction, count, seed):
 
 # BUILD AND RUN
 
-def verilate(name, top, files, defines=()):
-    folder = BUILD / name
+def verilate(name, top, files, defines=(), base=None):
+    folder = (base or BUILD) / name
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", top,
                "-Wno-fatal", "-Werror-USERFATAL", "-Wno-lint", "-Wno-style", "--assert", "-O2",
@@ -129,6 +130,14 @@ def verilate(name, top, files, defines=()):
     return folder / "obj" / top
 
 
+def package_lanes():
+    for line in (SOURCES / "fvs_pkg.sv").read_text().splitlines():
+        words = line.split()
+        if words[:4] == ["parameter", "int", "LANES", "="] and words[4].rstrip(";").isdigit():
+            return int(words[4].rstrip(";"))
+    raise SystemExit("no LANES in the package")
+
+
 def run(binary, arguments, log):
     with open(log, "w") as handle:
         done = subprocess.run([str(binary)] + arguments, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
@@ -136,20 +145,30 @@ def run(binary, arguments, log):
     return done.returncode == 0 and "TEST PASS" in text and "Assertion failed" not in text, text
 
 
-def lane_tests(results):
+# Every lane that the lane count has, in its own sweep direction: lane 0 and lane 2 sweep up, lane 1 down. At the
+# package's count the lane sources are the committed ones; another count passes its generated schedule.
+def lane_tests(results, lanes=None, generated=None, folder=None):
     tests = ROOT / "tests" / "tile"
-    for index, direction in ((0, "up"), (1, "down")):
-        files = [SOURCES / f for f in RTL] + [tests / "icg_cell.sv", tests / "tb_lane.sv"]
-        binary = verilate("lane%d" % index, "tb_lane", files, ["-GINDEX=%d" % index])
+    lanes = lanes or package_lanes()
+    folder = folder or BUILD
+    files = [generated / f if generated and f in GENERATED else SOURCES / f for f in RTL]
+    files += [tests / "icg_cell.sv", tests / "tb_lane.sv"]
+    defines = ["+define+FVS_LANES=%d" % lanes] if generated else []
+    suffix = " at LANES = %d" % lanes if generated else ""
+    for index in range(lanes):
+        direction = "down" if index % 2 else "up"
+        binary = verilate("lane%d" % index, "tb_lane", files, defines + ["-GINDEX=%d" % index], folder)
         for stall in (0, 20):
-            name = "lane %s stall %d%%" % (direction, stall)
+            name = "lane %s stall %d%%%s" % (direction, stall, suffix)
+            if lanes > 2:
+                name = "lane %d %s stall %d%%%s" % (index, direction, stall, suffix)
             if binary is None:
                 results.append((name, False, "build failed"))
                 continue
-            vectors = BUILD / ("lane%d_%d.hex" % (index, stall))
+            vectors = folder / ("lane%d_%d.hex" % (index, stall))
             lane_vectors(vectors, direction, 24, seed=index * 100 + stall)
             ok, text = run(binary, ["+vectors=%s" % vectors, "+stall=%d" % stall, "+verilator+seed+%d" % (stall + 1)],
-                           BUILD / ("lane%d_%d.log" % (index, stall)))
+                           folder / ("lane%d_%d.log" % (index, stall)))
             results.append((name, ok, text.strip().splitlines()[-3:] if not ok else ""))
 
 
@@ -306,7 +325,8 @@ def runner_states(rng, count, shock):
     return states
 
 
-def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False, partners=None):
+def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False, partners=None,
+                  queued=False, step_cycles=0):
     import fvs_model
     rng = random.Random(seed)
     gamma = word(1.4)
@@ -342,7 +362,12 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
     lines.append("reg c 00000001")
     lines.append("wait_done 1")
     lines.append("wave %08x" % model.speed())
+    # Queued steps are issued together, so every stage follows the one before it without a gap. Their host ghosts
+    # could not all be held in the store at once, so such a case has none.
+    used = (0, 1, 2, 3) if split != cells else (0, 3)
+    assert not queued or (steps <= 2 and not late_dt and not late_ghost and all(kinds[e] for e in used))
     done = 1
+    waves = []
     for step in range(steps):
         parity = step & 1
         dt = word(rng.uniform(2e-6, 4e-6))
@@ -361,6 +386,8 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
             lines.append("dt %08x" % dt)
         lines.append("go 0 %d" % parity)
         lines.append("go 1 %d" % parity)
+        if queued:
+            lines.append("idle 40")
         if late_dt:
             lines.append("idle %d" % late_dt)
             lines.append("dt %08x" % dt)
@@ -372,8 +399,15 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
             w = model.stage(stage, parity, hosts[stage])
             wave = w if (w & 0x7FFFFFFF) > (wave & 0x7FFFFFFF) else wave
         done += 2
+        waves.append(wave)
+        if queued and step < steps - 1:
+            continue
         lines.append("wait_done %d" % done)
-        lines.append("wave %08x" % wave)
+        for wave in waves:
+            lines.append("wave %08x" % wave)
+        waves = []
+        if step_cycles:
+            lines.append("step_cycles %d" % step_cycles)
         lines.append("idle 300")
         for memory in range(3):
             for index in range(cells):
@@ -402,6 +436,11 @@ def tile_tests(results, only=None):
          {"partners": {0: (3, False), 3: (0, False), 1: (2, False), 2: (1, False)}}),
         ("tile 40 cells, one runner, partner end with negated velocity", 40, 40, (2, 0, 0, 0), 2,
          {"partners": {0: (3, True)}}),
+        # End 0 of a stage waits for end 3 of the stage before, the last row that a single lane writes. The row is
+        # written 284 cycles after the sweep issues its iteration, and its ghost returns through the port and the
+        # loopback within 34 cycles, so each stage of the second, queued step adds 9 idle frames to its 257.
+        ("tile 256 cells, one runner, end 0 from end 3, queued steps", 256, 256, (2, 0, 0, 1), 2,
+         {"partners": {0: (3, False)}, "queued": True, "step_cycles": 2 * (257 + 9) * 32}),
     ]
     for index, (name, cells, split, kinds, steps, options) in enumerate(cases):
         if only and only not in name:
@@ -418,15 +457,24 @@ def tile_tests(results, only=None):
 # At three lanes the segments are cut at CELLS * 171 // 512 and twice that (10 and 20 of 32 cells, 13 and 26
 # of 40). The first case has the runner split inside the middle segment; the second has no split, so both faces
 # between segments lie inside one runner, and it runs two steps; in the third the split is the first cut. The
-# fourth is a full tile.
+# fourth is a full tile. The partner cases follow, and at two lanes the periodic runners split in the middle read
+# ends 0 and 3 from ends 1 and 2, the rows that the stage before writes last.
+PERIODIC = {0: (1, False), 1: (0, False), 2: (3, False), 3: (2, False)}
+PARTNER_CASES = [
+    ("32 cells, partner ends looped back across both runners", 32, 16, (2, 2, 2, 2), 2,
+     {"partners": {0: (3, False), 3: (0, False), 1: (2, False), 2: (1, False)}}),
+    ("40 cells, one runner, partner end with negated velocity", 40, 40, (2, 0, 0, 0), 2,
+     {"partners": {0: (3, True)}}),
+]
 LANE_COUNT_CASES = {
-    1: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1)],
-    2: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1),
-        ("256 cells, two runners, two steps", 256, 128, (0, 1, 1, 0), 2)],
-    3: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1),
-        ("40 cells, one runner, two steps", 40, 40, (1, 0, 0, 1), 2),
-        ("32 cells, split at the first cut, two steps", 32, 10, (1, 0, 0, 1), 2),
-        ("256 cells, two runners, two steps", 256, 128, (0, 1, 1, 0), 2)],
+    1: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1, {})],
+    2: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1, {}),
+        ("256 cells, two runners, two steps", 256, 128, (0, 1, 1, 0), 2, {})] + PARTNER_CASES + [
+        ("32 cells, two periodic runners", 32, 16, (2, 2, 2, 2), 2, {"partners": PERIODIC})],
+    3: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1, {}),
+        ("40 cells, one runner, two steps", 40, 40, (1, 0, 0, 1), 2, {}),
+        ("32 cells, split at the first cut, two steps", 32, 10, (1, 0, 0, 1), 2, {}),
+        ("256 cells, two runners, two steps", 256, 128, (0, 1, 1, 0), 2, {})] + PARTNER_CASES,
 }
 
 
@@ -446,8 +494,8 @@ def mismatch_test(results):
 
 
 def lane_count_tests(results, counts=(2, 3)):
-    """Other lane counts: generate their schedule, build the tile with the package's LANES overridden and run
-    short cases."""
+    """Other lane counts: generate their schedule, build the lanes and the tile with the package's LANES
+    overridden and run short cases."""
     tests = ROOT / "tests" / "tile"
     for lanes in counts:
         cases = LANE_COUNT_CASES.get(lanes, LANE_COUNT_CASES[1])
@@ -460,17 +508,17 @@ def lane_count_tests(results, counts=(2, 3)):
             for name in names:
                 results.append((name, False, done.stdout.strip().splitlines()[-1:]))
             continue
-        generated = ("lane_rom_pkg.sv", "lane_rom.sv", "tile_seq_slots.sv")
-        files = [folder / f if f in generated else SOURCES / f for f in TILE_RTL]
+        lane_tests(results, lanes, folder, folder)
+        files = [folder / f if f in GENERATED else SOURCES / f for f in TILE_RTL]
         files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
         binary = verilate("tile_lanes%d" % lanes, "tb_tile", files, ["+define+FVS_LANES=%d" % lanes])
-        for index, (name, (_, cells, split, kinds, steps)) in enumerate(zip(names, cases)):
+        for index, (name, (_, cells, split, kinds, steps, options)) in enumerate(zip(names, cases)):
             if binary is None:
                 results.append((name, False, "build failed"))
                 continue
             suffix = "" if index == 0 else str(index)
             commands = folder / ("tile%s.cmd" % suffix)
-            tile_commands(commands, cells, split, kinds, steps, seed=lanes + index)
+            tile_commands(commands, cells, split, kinds, steps, seed=lanes + index, **options)
             ok, text = run(binary, ["+commands=%s" % commands], folder / ("tile%s.log" % suffix))
             results.append((name, ok, text.strip().splitlines()[-6:] if not ok else ""))
 

@@ -60,6 +60,7 @@ module tb_tile;
 
   // OUTPUT EVENTS
   int done_count = 0;
+  longint done_cycles [$];
   logic [31:0] waves [$];
   int end_words = 0;
   longint cycle = 0;
@@ -68,6 +69,7 @@ module tb_tile;
     cycle <= cycle + 1;
     if (step_done) begin
       done_count <= done_count + 1;
+      done_cycles.push_back(cycle);
       $display("step_done %0d at cycle %0d", done_count + 1, cycle);
     end
     if (step_go) begin
@@ -313,6 +315,20 @@ module tb_tile;
       end else if (command == "stages") begin
         code = $fscanf(file, "%d", count);
         run_stages = count;
+      end else if (command == "step_cycles") begin
+        // the last step of back-to-back stages, from the step_done of the step before, against a limit
+        code = $fscanf(file, "%d", count);
+        if (done_cycles.size() < 3) begin
+          $display("step cycles: only %0d step_done pulses", done_cycles.size());
+          errors++;
+        end else begin
+          limit = done_cycles[$] - done_cycles[$ - 2];
+          $display("step cycles %0d, stall count of the last step %0d, limit %0d", limit,
+                   dut.u_seq.stall_cycles, count);
+          if (limit > count) begin
+            errors++;
+          end
+        end
       end else if (command == "idle") begin
         code = $fscanf(file, "%d", count);
         repeat (count) @(posedge clk);
