@@ -166,3 +166,21 @@ Findings during design
      - serious
      - Wave speeds merged in the spine stations, one maximum and six valid bits a hop.
      - The top's global-route overflow (run after the fix)
+
+Review at one lane
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - At one lane with end 0 fed from end 3 of the same tile, stage j reads the ghost of end 0 about 32 cycles after it begins, while cell CELLS - 1, the last iteration of stage j - 1, writes its row about 225 cycles after it issues. The ghost wait lowered the single enable, which also held that write, so no version arrived and the tile hung with no ``step_done`` and no dt. A ring of two tiles hangs the same way, and at two lanes so does end 0 or end 3 fed from end 1 or end 2.
+     - serious
+     - The sweep waits for every host and partner ghost that an iteration and its slope item will read, and issues idle frames until the version is valid. A ghost no longer lowers the enable, and ``a_ghost_gate`` still checks every ghost read. Such a stage waits about nine frames, so a step of 256 cells in one runner at one lane takes 17,024 cycles against 16,448, above the goal of 16,800.
+     - ``tests/tile/run.py``: at one lane the partner ends looped back, end 0 from end 3 with negated velocity, and a full tile with end 0 from end 3 over two queued steps with a bound on their cycles; at two lanes two periodic runners split in the middle. All four hung before the fix. The partner cases also run at two and three lanes. Bench runs of one tile and of a two-tile ring (planned)

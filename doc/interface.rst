@@ -260,7 +260,7 @@ Tile registers (target 0 to 5, or 15 for all)
      - cycles of the power-virus pattern (integer)
    * - 0x0a
      - ``STATUS`` (read)
-     - [0] error, [1] busy, [2] BIST fail, [31:8] stall cycles of the last step
+     - [0] error, [1] busy, [2] BIST fail, [31:8] stall cycles of the last step, 32 for each idle frame of a row or ghost wait
    * - 0x0b
      - ``WAVE`` (read)
      - largest face wave speed of the last step
@@ -269,6 +269,8 @@ Tile registers (target 0 to 5, or 15 for all)
      - any write starts the speed pass
 
 Runner ends of a tile: end 0 is the left end of cell 0, end 1 the right end of cell SPLIT - 1, end 2 the left end of cell SPLIT and end 3 the right end of cell CELLS - 1. With SPLIT = CELLS the tile holds one runner and ends 1 and 2 are unused.
+
+The partner of a runner end may be any runner end, in the same tile or another. A tile waits for a ghost with idle frames and keeps its pipeline running meanwhile. A partner end that the tile writes last in a stage (end 3 at one lane, end 1 or 2 at two lanes with SPLIT = CELLS / 2) that feeds an end read first in the next stage (end 0, or end 3 at two lanes) makes every stage wait about nine frames.
 
 Memory rows
 -----------

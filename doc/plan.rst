@@ -94,7 +94,11 @@ A new stage begins issuing in the frame after the last iteration of the previous
 Ghosts
 ------
 
-Each runner end has one ghost cell with zero slope. The source of each end is the host's boundary value for the current step, a wall (rho, -u, p of the end cell itself), or the end cell of a partner runner end, with its velocity negated where the configuration asks for it. A ghost used in a stage is the partner's value at the start of that stage. The tile keeps two versions of every ghost, one for each stage, and reads the version of the iteration's stage. A version is free for new data once the last iteration of the stage that reads it has issued. A lane that would read a version not yet valid stalls.
+Each runner end has one ghost cell with zero slope. The source of each end is the host's boundary value for the current step, a wall (rho, -u, p of the end cell itself), or the end cell of any partner runner end, in the same tile or another, with its velocity negated where the configuration asks for it. A ghost used in a stage is the partner's value at the start of that stage. The tile keeps two versions of every ghost, one for each stage, and reads the version of the iteration's stage. A version is free for new data once the last iteration of the stage that reads it has issued.
+
+The sweep waits for a host or partner ghost before it issues the iteration or slope item that reads it, and issues idle frames in every lane until the version is valid. A ghost wait never holds the enable, because the row that a partner ghost comes from may still be in flight in the same tile, and its writer must go on. Rings of tiles therefore cannot deadlock on ghosts either.
+
+A partner end that the stage before writes last makes every stage wait. This is end 0 fed from end 3 at one lane, and end 0 or end 3 fed from end 1 or end 2 at two lanes with the split at the meeting face. The row is written 284 cycles after its iteration issues, so each stage waits about nine idle frames (288 cycles) for the ghost. A step of 256 cells in one runner at one lane then takes 17,024 cycles instead of 16,448, which is above the throughput goal of 16,800 lane-cycles. Such a configuration works but runs about 3.5% slower.
 
 Slope unit
 ----------
