@@ -27,6 +27,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# core_rst_n's budget also bounds the tile's arc from the pin to its reset
+# register in shift, where the top's test-mode bypass drives the pin straight
+# from the port.
 set spine_inputs [get_ports {
   core_rst_n bus_in_* step_go step_stage step_parity step_dt_valid step_dt[*]
   bist_start bist_mode[*] scan_en test_mode scan_in[*]

@@ -79,8 +79,13 @@ set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 # Each station's test-mode bypass joins core_rst_n to the reset pins of its two
 # tiles. Synthesis can build that mux with a term that keeps an arc from the
 # pin while test_mode is 0, so these paths get their own, longer bound.
-set_max_delay $tile_reset_bound -ignore_clock_latency -from [get_ports core_rst_n] \
-  -to [get_pins {g_tile*.u_tile/core_rst_n}]
+# The bound keeps the capture clock's latency. A tile's timing view folds its
+# own insertion delay into the pin's setup, which a bound that ignores latency
+# still credits at the top but not in flat timing, so the two judged the path
+# differently. With the latency in, they judge the same path. The tile's arc
+# from the pin to its reset register is held by the tile's input budget on
+# core_rst_n.
+set_max_delay $tile_reset_bound -from [get_ports core_rst_n] -to [get_pins {g_tile*.u_tile/core_rst_n}]
 
 # core_clk and link_clk are asynchronous. Gray pointers and the FIFO words they
 # guard cross within one core_clk period, so the synchronizers see settled data.
