@@ -73,7 +73,6 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=mbist",
       "+test=mbist_fault +sram_fault=2:1:37:5",
       "+test=core_reset",
       "+test=link_reset",
@@ -82,7 +81,8 @@
       "+test=boundary_jump",
       "+test=nonphysical",
       "+test=partner",
-      "+test=uneven"
+      "+test=uneven",
+      "+test=partner_loops"
     ]
   },
   "spec": "doc/plan.rst",

@@ -303,6 +303,44 @@ def partner(lanes):
     return case, {"nominal_step_cycles": nominal_step_cycles(256, 128, lanes)}
 
 
+def partner_loop(name, lanes, pairs, one_runner=()):
+    """Full tiles over two steps, with host ghosts at every end that no pair names."""
+    case = Case(name, lanes)
+    layouts = [(256, 256 if tile in one_runner else 128,
+                [intake(tile)] if tile in one_runner else [intake(tile), exhaust(tile)]) for tile in range(TILES)]
+    hosts = [4 * tile + end for tile in range(TILES) for end in (0, 3)]
+    sources = {end: (HOST, 0, False) for end in hosts}
+    for end, partner_end in pairs:
+        sources[end] = (PARTNER, partner_end, False)
+    steps = 2
+    configure(case, layouts, sources, steps)
+
+    def values(step):
+        table = {}
+        for end in hosts:
+            if end not in dict(pairs):
+                table[end] = plenum(step) if end % 4 == 0 else collector(step)
+        return table
+
+    for step in range(steps):
+        case.send(boundary(values(step)), start=step == 0)
+    final_reads(case, memory_tile=pairs[0][0] // 4, memory=PRIM)
+    cells = max(nominal_step_cycles(256, 256 if tile in one_runner else 128, lanes) for tile in range(TILES))
+    return case, {"nominal_step_cycles": cells}
+
+
+def partner_wrap(lanes):
+    # Tile 0 is one runner closed on itself, so end 0 reads the row that a stage writes last at one lane. Tile 3
+    # closes its second runner, so end 3 reads the row that lane 1 writes last at two lanes.
+    return partner_loop("partner_wrap", lanes, [(0, 3), (3, 0), (15, 14), (14, 15)], one_runner=(0,))
+
+
+def partner_ring(lanes):
+    # Tiles 1 and 2 feed each other's end 0 from end 3, the last row at one lane. Tiles 4 and 5 feed each other's
+    # end 0 from end 1, the last row of lane 0 at two lanes.
+    return partner_loop("partner_ring", lanes, [(4, 11), (8, 7), (16, 21), (20, 17)])
+
+
 # Non-finite, zero and tiny words written before the second run of the uneven case:
 # tile, memory, row, word, value
 DAMAGE = [
@@ -385,6 +423,8 @@ CASES = {
     "nonphysical": nonphysical,
     "partner": partner,
     "uneven": uneven,
+    "partner_wrap": partner_wrap,
+    "partner_ring": partner_ring,
 }
 
 

@@ -1012,19 +1012,72 @@ module fvs_tb;
   // The enable holds a tile's lanes and slope unit together, so a step lasts its frames plus its
   // stall cycles, and no tile's step outlasts the spacing of the end-states packets. A tile's stall
   // count of a step can therefore exceed that spacing less its own frame cycles at the ID's lane
-  // count only by the output's timing jitter, which one frame covers.
-  task automatic check_stall_counts(longint step_cycles);
+  // count only by the output's timing jitter, which one frame covers. A read while the run goes on
+  // leaves out the busy bit, which depends on when the next stage is issued.
+  int stall_counts [6];
+
+  task automatic check_stall_counts(longint step_cycles, bit running = 1'b0);
     logic [31:0] status;
     longint limit;
     for (int tile = 0; tile < 6; tile++) begin
       assert (tile_frame_cycles(tile) > 0)
       else fail($sformatf("no frame count for tile %0d at %0d lanes", tile, lanes));
       limit = step_cycles - tile_frame_cycles(tile) + 32;
-      read_register(tile[3:0], TILE_STATUS, status);
-      $display("tile %0d stalled %0d cycles in the last step", tile, status[31:8]);
-      assert (status[31:8] <= limit && status[1:0] == 2'b00)
+      read_register(tile[3:0], TILE_STATUS, status, running);
+      stall_counts[tile] = status[31:8];
+      if (!running) begin
+        $display("tile %0d stalled %0d cycles in the last step", tile, status[31:8]);
+      end
+      assert (status[31:8] <= limit && status[0] == 1'b0 && (running || status[1] == 1'b0))
       else fail($sformatf("tile %0d STATUS %h, stall limit %0d", tile, status, limit));
     end
+  endtask
+
+  // PARTNER LOOPS
+  // Ends that read, at the start of a stage, the row that the previous stage writes last. Each step's
+  // spacing and stall counts are read as its end-states packet arrives, long before the next step ends.
+  task automatic run_partner_loop(string name);
+    int start_line;
+    int wait_line;
+    int first_packet;
+    int most;
+    longint previous;
+    longint spacing;
+    longint span;
+    string counts;
+    load_case(name);
+    start_line = find_start_line();
+    wait_line = find_wait_line(start_line);
+    first_packet = end_state_cycles.size();
+    drive_case(0, wait_line);
+    wait_sent();
+    previous = start_cycle;
+    most = 0;
+    for (int step = 0; step < meta_steps; step++) begin
+      while (end_state_cycles.size() <= first_packet + step) begin
+        @(posedge link_clk);
+      end
+      spacing = end_state_cycles[first_packet + step] - previous;
+      previous = end_state_cycles[first_packet + step];
+      check_stall_counts(spacing, 1'b1);
+      counts = "";
+      foreach (stall_counts[tile]) begin
+        counts = {counts, $sformatf(" %0d", stall_counts[tile])};
+        if (step > 0 && stall_counts[tile] > most) begin
+          most = stall_counts[tile];
+        end
+      end
+      $display("%s step %0d: %0d cycles, stall cycles of tiles 0 to 5:%s", name, step, spacing, counts);
+    end
+    drive_case(wait_line, case_in_count);
+    settle();
+    assert (outstanding() == 0)
+    else fail("expected output missing");
+
+    span = end_state_cycles[first_packet + meta_steps - 1] - end_state_cycles[first_packet];
+    span = (span + (meta_steps - 1) / 2) / (meta_steps - 1);
+    $display("%s: step_cycles %0d, at most %0d stall cycles a step, step_lane_cycles %0d against 16800", name,
+             span, most, span * lanes);
   endtask
 
   task automatic send_bist(logic [31:0] mode, output int id);
@@ -1608,6 +1661,7 @@ module fvs_tb;
     end
   endtask
 
+  // The nonphysical case ends with every tile's error flag set, and a March test then has to pass.
   task automatic test_case(string name);
     if (name == "boundary_jump") begin
       run_late_bank(name);
@@ -1621,6 +1675,7 @@ module fvs_tb;
     end
     if (name == "nonphysical") begin
       after_error_stop();
+      test_mbist(-1);
     end
   endtask
 
@@ -1682,6 +1737,11 @@ module fvs_tb;
       "both_resets":   test_both_resets();
       "backpressure":  test_backpressure();
       "boundary_jump", "nonphysical", "partner", "small", "uneven": test_case(test_name);
+      "partner_wrap", "partner_ring": run_partner_loop(test_name);
+      "partner_loops": begin
+        run_partner_loop("partner_wrap");
+        run_partner_loop("partner_ring");
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
