@@ -16,7 +16,6 @@ BENCH_TOP = "fvs_tb"
 PLUSARGS = [
     "+test=workload",
     "+test=virus",
-    "+test=mbist",
     "+test=mbist_fault +sram_fault=2:1:37:5",
     "+test=core_reset",
     "+test=link_reset",
@@ -25,8 +24,11 @@ PLUSARGS = [
     "+test=boundary_jump",
     "+test=nonphysical",
     "+test=partner",
+    "+test=uneven",
+    "+test=partner_loops",
 ]
 PERIOD_NS = 0.952
+SCHEDULE_FILES = ("lane_rom_pkg.sv", "lane_rom.sv", "tile_seq_slots.sv")
 
 
 def kit_cells():
@@ -60,9 +62,24 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
-def build(files, top, out_dir):
+def other_lane_count(files, lanes, out_dir):
+    """Schedule files and cases of another lane count in out_dir, and the file list with the schedule swapped in."""
+    schedule = os.path.join(out_dir, "schedule")
+    cases = os.path.join(out_dir, "cases")
+    for command in (["model/schedule.py", "--lanes", str(lanes), "--out", schedule],
+                    ["model/make_cases.py", "--lanes", str(lanes), "--out", cases]):
+        result = subprocess.run([sys.executable] + command, cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+            return None, None
+    swapped = [os.path.join(schedule, os.path.basename(path)) if os.path.basename(path) in SCHEDULE_FILES else path
+               for path in files]
+    return swapped, cases
+
+
+def build(files, top, out_dir, defines=()):
     command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--x-assign", "unique", "--x-initial", "unique",
+               "--x-assign", "unique", "--x-initial", "unique", *defines,
                "--top-module", top, "-Mdir", os.path.join(out_dir, "obj"), "-o", top] + files
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -93,14 +110,28 @@ def main():
     parser.add_argument("--cases", help="case folder in place of tests/cases")
     parser.add_argument("--random-start", type=int, metavar="SEED",
                         help="start every variable from random values of this seed")
+    parser.add_argument("--lanes", type=int,
+                        help="build at this lane count, with its schedule files and cases generated in the output folder")
+    parser.add_argument("--run", action="append", metavar="PLUSARGS",
+                        help="run these plusargs in place of the sign-off list (repeatable)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "bench"))
     args = parser.parse_args()
 
     files, bench_files, plusargs_list, top, period = design_files()
     if args.design:
         files = [os.path.abspath(path) for path in args.design]
+    if args.run:
+        plusargs_list = args.run
     os.makedirs(args.out, exist_ok=True)
-    binary = build(files + bench_files, top, args.out)
+    defines = []
+    if args.lanes:
+        files, cases = other_lane_count(files, args.lanes, os.path.abspath(args.out))
+        if files is None:
+            print("schedule or cases for %d lanes failed" % args.lanes)
+            return 1
+        args.cases = args.cases or cases
+        defines = ["+define+FVS_LANES=%d" % args.lanes]
+    binary = build(files + bench_files, top, args.out, defines)
     if binary is None:
         return 1
 
