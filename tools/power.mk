@@ -26,7 +26,8 @@ POWER_VOLTS := 0.7
 POWER_TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fvs_tile.json"))["files"]))')
 POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: check-virus-ratio check-ir-placements check-slvt check-power-selftest tile-feeds
+.PHONY: check-virus-ratio report-power-units check-ir-placements check-slvt check-power-selftest \
+  check-power-units-selftest tile-feeds
 
 # CELL MODELS
 # The platform has models of the RVT cells only. LVT and SLVT cells behave
@@ -89,6 +90,29 @@ check-virus-ratio: $(POWER_RATIO_DIR)/workload/power.rpt $(POWER_RATIO_DIR)/viru
 	python3 scripts/power_ratio.py ratio --workload $(POWER_RATIO_DIR)/workload/power.rpt \
 	  --virus $(POWER_RATIO_DIR)/virus/power.rpt --workload-log $(POWER_RATIO_DIR)/workload/sim.log \
 	  --virus-log $(POWER_RATIO_DIR)/virus/sim.log
+
+# POWER BY UNIT
+# laypnr reports every instance of both ratio runs, and the script adds them
+# up by unit and fails unless each run's units come to its whole figure.
+POWER_UNITS_DIR := $(POWER_DIR)/units
+POWER_UNITS_DETAIL := --detail lanes --detail 'shared unit' --detail 'slope unit'
+
+$(POWER_UNITS_DIR)/%/instances.json $(POWER_UNITS_DIR)/%/masters.txt: $(POWER_RATIO_DIR)/%/pins.saif \
+    flow/power/units.tcl $(POWER_TILE_SPEF) constraints/fvs_tile_func.sdc
+	mkdir -p $(@D)
+	UNITS_NETLIST=$(POWER_TILE_NETLIST) UNITS_DESIGN=fvs_tile UNITS_SDC=constraints/fvs_tile_func.sdc \
+	  UNITS_SPEF=$(POWER_TILE_SPEF) UNITS_SAIF=$< UNITS_SCOPE=tile_power_tb/dut UNITS_OUT=$(@D) \
+	  $(POWER_LAYOUT) -threads $(POWER_THREADS) -exit flow/power/units.tcl > $(@D)/units.log 2>&1 \
+	  || { tail -20 $(@D)/units.log; exit 1; }
+
+POWER_UNITS_RUNS := $(foreach run,workload virus,$(POWER_UNITS_DIR)/$(run)/instances.json \
+  $(POWER_UNITS_DIR)/$(run)/masters.txt $(POWER_RATIO_DIR)/$(run)/power.rpt)
+
+report-power-units: $(POWER_UNITS_RUNS) scripts/power_units.py
+	ls -l --time-style=+%F\ %T $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF)
+	python3 scripts/power_units.py --workload $(POWER_UNITS_DIR)/workload --virus $(POWER_UNITS_DIR)/virus \
+	  --workload-report $(POWER_RATIO_DIR)/workload/power.rpt --virus-report $(POWER_RATIO_DIR)/virus/power.rpt \
+	  $(POWER_UNITS_DETAIL) --out $(POWER_UNITS_DIR)/units.txt
 
 # IR DROP AT EVERY TILE PLACEMENT
 # Feed points of each placement come from the top's DEF. The tile's drop at
@@ -169,6 +193,7 @@ check-slvt: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST)
 # the two power reports swapped, the top's DEF with no vias from M8 onto the
 # tiles' M7 pins, the same DEF with every tile moved 2.5 um east, so that
 # the vias miss the tiles' pins, and the tile's sign-off feeds with one moved.
+# The units' own cases run first (check-power-units-selftest).
 POWER_SELFTEST := $(POWER_DIR)/selftest
 
 power_expect = if $(2) > $(POWER_SELFTEST)/$(1).log 2>&1; then result=0; else result=1; fi; \
@@ -177,7 +202,7 @@ power_expect = if $(2) > $(POWER_SELFTEST)/$(1).log 2>&1; then result=0; else re
   else echo "selftest $(1): NOT as expected"; failed=$$((failed + 1)); fi
 
 check-power-selftest: $(POWER_RATIO_DIR)/workload/power.rpt $(POWER_RATIO_DIR)/virus/power.rpt \
-    $(POWER_IR_DIR)/tile/power.rpt
+    $(POWER_IR_DIR)/tile/power.rpt check-power-units-selftest
 	mkdir -p $(POWER_SELFTEST)
 	printf ' INVx1_ASAP7_75t_R u%d (.A(a), .Y(b));\n' 1 2 3 4 5 6 7 8 > $(POWER_SELFTEST)/at_limit.v
 	printf ' INVx1_ASAP7_75t_L u%d (.A(a), .Y(b));\n' 9 >> $(POWER_SELFTEST)/at_limit.v
@@ -198,5 +223,26 @@ check-power-selftest: $(POWER_RATIO_DIR)/workload/power.rpt $(POWER_RATIO_DIR)/v
 	  --tile $(POWER_IR_DIR)/tile --out $(POWER_SELFTEST)/fvs_tile_feeds.toml --compare $(POWER_SELFTEST)/moved_feed.toml,1); \
 	$(call power_expect,ir_moved_tiles,python3 scripts/ir_placements.py feeds --top-def $(POWER_SELFTEST)/moved_tiles.def \
 	  --tile-lef $(POWER_TILE_LEF) --sources $(POWER_SOURCES) --out $(POWER_SELFTEST)/moved_tiles,1); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+# The units as run must pass, and fail against the other run's whole figure
+# and with the lanes' instances taken out of the virus's reports.
+check-power-units-selftest: $(POWER_UNITS_RUNS) scripts/power_units.py
+	mkdir -p $(POWER_SELFTEST)/units_no_lanes
+	grep -v '^g_lane' $(POWER_UNITS_DIR)/virus/masters.txt > $(POWER_SELFTEST)/units_no_lanes/masters.txt
+	python3 -c 'import json, sys; json.dump([record for record in json.load(open(sys.argv[1])) \
+	  if not record["name"].startswith("g_lane")], open(sys.argv[2], "w"))' \
+	  $(POWER_UNITS_DIR)/virus/instances.json $(POWER_SELFTEST)/units_no_lanes/instances.json
+	@passed=0; failed=0; \
+	$(call power_expect,units_whole,python3 scripts/power_units.py --workload $(POWER_UNITS_DIR)/workload \
+	  --virus $(POWER_UNITS_DIR)/virus --workload-report $(POWER_RATIO_DIR)/workload/power.rpt \
+	  --virus-report $(POWER_RATIO_DIR)/virus/power.rpt,0); \
+	$(call power_expect,units_swapped_figure,python3 scripts/power_units.py --workload $(POWER_UNITS_DIR)/workload \
+	  --virus $(POWER_UNITS_DIR)/virus --workload-report $(POWER_RATIO_DIR)/virus/power.rpt \
+	  --virus-report $(POWER_RATIO_DIR)/virus/power.rpt,1); \
+	$(call power_expect,units_no_lanes,python3 scripts/power_units.py --workload $(POWER_UNITS_DIR)/workload \
+	  --virus $(POWER_SELFTEST)/units_no_lanes --workload-report $(POWER_RATIO_DIR)/workload/power.rpt \
+	  --virus-report $(POWER_RATIO_DIR)/virus/power.rpt,1); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed = 0
