@@ -4,6 +4,7 @@ include tools/gatesim.mk
 include tools/power.mk
 include tools/flat.mk
 include tools/eq.mk
+include tools/handoff.mk
 
 .PHONY: synth-tile place-tile cts-tile route-tile views-tile gds-tile pictures-tile \
   check-tile-floorplan check-tile-routed check-tile-scan clean
