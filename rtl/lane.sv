@@ -328,14 +328,15 @@ module lane
   logic unit_add_negate_a;
   logic unit_add_negate_b;
 
-  // Virus operands alternate between two normal values whose mantissas differ in every bit.
+  // Each virus operand alternates between a normal value and its complement, so that every operand bit toggles
+  // and the product, the aligned addend and the sum all change from one cycle to the next.
   always_ff @(posedge clk) begin
     if (virus) begin
-      held_fma_a <= toggle ? 32'h3fd5_5555 : 32'h402a_aaaa;
-      held_fma_b <= toggle ? 32'h402a_aaaa : 32'h3fd5_5555;
-      held_fma_c <= toggle ? 32'hbfd5_5555 : 32'h402a_aaaa;
-      held_add_a <= toggle ? 32'h3fd5_5555 : 32'h402a_aaaa;
-      held_add_b <= toggle ? 32'hbf2a_aaaa : 32'h3e55_5555;
+      held_fma_a <= toggle ? 32'hbf80_0000 : 32'h407f_ffff;
+      held_fma_b <= toggle ? 32'h3f80_0000 : 32'hc07f_ffff;
+      held_fma_c <= toggle ? 32'h3fc0_0000 : 32'hc03f_ffff;
+      held_add_a <= toggle ? 32'hbf80_0000 : 32'h407f_ffff;
+      held_add_b <= toggle ? 32'hbf00_0000 : 32'h40ff_ffff;
       late_fma <= '0;
       late_add <= '0;
     end else begin

@@ -125,8 +125,8 @@ module slope_unit
     abs_a <= 1'b0;
     add_op <= ADD_SUM;
     if (virus) begin
-      add_a <= toggle ? 32'h3fd5_5555 : 32'h402a_aaaa;
-      add_b <= toggle ? 32'hbf2a_aaaa : 32'h3e55_5555;
+      add_a <= toggle ? 32'hbf80_0000 : 32'h407f_ffff;
+      add_b <= toggle ? 32'hbf00_0000 : 32'h40ff_ffff;
     end else if (active[4] || active[5] || active[6]) begin
       for (int k = 0; k < 3; k++) begin
         if (active[4 + k]) begin
