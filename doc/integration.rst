@@ -8,7 +8,7 @@ The layout is being rebuilt at one lane a tile. Figures that depend on the layou
 Views
 -----
 
-``make handoff`` writes the views to ``build/handoff/`` from the databases that the flow leaves in ``build/fvs_tile`` and ``build/fvs_top``. The tile's abstract and timing views are the ones its flow writes and the top's sign-off reads. The top's abstract, bump list and timing models are written by the hand-off itself from the top's final DEF and SPEF. Nothing in the folder is committed.
+``make handoff`` writes the views to ``build/handoff/`` from the databases that the flow leaves in ``build/fvs_tile`` and ``build/fvs_top``. The tile's abstract and timing views are the ones its flow writes and the top's sign-off reads. The top's abstract, bump list and timing models are written by the hand-off itself from the top's final DEF and SPEF. Nothing in the folder is committed. The make variables ``HANDOFF_TILE_DIR``, ``HANDOFF_TOP_DIR`` and ``HANDOFF_DIR`` move the sources and the hand-off, and ``HANDOFF_SIGNOFF_DIR`` the sign-off runs that the manifest reads. On the two-lane databases ``make handoff`` took 26 s, ``make check-handoff`` 3 min 39 s and ``make check-handoff-self-test`` 2 min 10 s, on four threads.
 
 .. list-table::
    :header-rows: 1
