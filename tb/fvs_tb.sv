@@ -1034,8 +1034,35 @@ module fvs_tb;
   endtask
 
   // PARTNER LOOPS
-  // Ends that read, at the start of a stage, the row that the previous stage writes last. Each step's
-  // spacing and stall counts are read as its end-states packet arrives, long before the next step ends.
+  // Ends that read, at the start of a stage, the row that the previous stage writes last: end 0 fed from
+  // end 3 at one lane, end 0 or 3 fed from end 1 or 2 with the split in the middle at two lanes.
+  function automatic bit late_partner(int tile);
+    logic [31:0] source;
+    int partner;
+    int cells;
+    for (int end_index = 0; end_index < 4; end_index += 3) begin
+      source = top_written[TOP_GHOST_SRC + 8'(4 * tile + end_index)];
+      partner = source[12:8];
+      if (!top_written_valid[TOP_GHOST_SRC + 8'(4 * tile + end_index)] || source[1:0] != 2'd2 || partner >= 24) begin
+        continue;
+      end
+      cells = tile_written[partner / 4][TILE_CELLS];
+      if (lanes == 1 && end_index == 0 && partner % 4 == 3) begin
+        return 1'b1;
+      end
+      if (lanes == 2 && (partner % 4 == 1 || partner % 4 == 2)
+          && tile_written[partner / 4][TILE_SPLIT] == cells / 2) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Each step's spacing and stall counts are read as its end-states packet arrives, long before the next
+  // step ends. The late row is written 284 cycles after its iteration issues, so a tile that waits for it
+  // issues at least eight idle frames in each stage 2, and every step's count holds one stage 2 whole.
+  localparam int LATE_PARTNER_STALL = 8 * 32;
+
   task automatic run_partner_loop(string name);
     int start_line;
     int wait_line;
@@ -1068,6 +1095,11 @@ module fvs_tb;
         end
       end
       $display("%s step %0d: %0d cycles, stall cycles of tiles 0 to 5:%s", name, step, spacing, counts);
+      for (int tile = 0; tile < 6; tile++) begin
+        assert (!late_partner(tile) || stall_counts[tile] >= LATE_PARTNER_STALL)
+        else fail($sformatf("tile %0d waits for a late partner ghost but stalled %0d cycles in step %0d", tile,
+                            stall_counts[tile], step));
+      end
     end
     drive_case(wait_line, case_in_count);
     settle();
@@ -1076,8 +1108,8 @@ module fvs_tb;
 
     span = end_state_cycles[first_packet + meta_steps - 1] - end_state_cycles[first_packet];
     span = (span + (meta_steps - 1) / 2) / (meta_steps - 1);
-    $display("%s: step_cycles %0d, at most %0d stall cycles a step, step_lane_cycles %0d against 16800", name,
-             span, most, span * lanes);
+    $display("%s: step_cycles %0d, stall cycles after step 0 at most %0d, step_lane_cycles %0d against 16800",
+             name, span, most, span * lanes);
   endtask
 
   task automatic send_bist(logic [31:0] mode, output int id);

@@ -23,6 +23,7 @@ package fvs_tb_pkg;
   localparam logic [7:0] TOP_CFL_DX     = 8'h03;
   localparam logic [7:0] TOP_DT_MAX     = 8'h04;
   localparam logic [7:0] TOP_STEP_COUNT = 8'h05;
+  localparam logic [7:0] TOP_GHOST_SRC  = 8'h10;
 
   localparam logic [7:0] TILE_CELLS        = 8'h04;
   localparam logic [7:0] TILE_SPLIT        = 8'h05;
