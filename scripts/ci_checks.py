@@ -53,6 +53,8 @@ CHECKS = [
     ("eq_tile", "make check-eq-tile", False),
     ("eq_top", "make check-eq-top", False),
     ("eq_self_test", "make check-eq-selftest", False),
+    ("handoff", "make check-handoff", False),
+    ("handoff_self_test", "make check-handoff-self-test", False),
 ]
 
 

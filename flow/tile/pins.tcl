@@ -86,16 +86,23 @@ foreach name [ports_matching *] {
 }
 
 # PLACEMENT
-# The centre pins take the free tracks nearest the middle of the logic. The
-# west and east groups spread evenly over the free tracks on either side.
+# The centre pins take every second free track nearest the middle of the
+# logic. The clock's leaf net at the top carries a wider rule, and its via
+# beside a reset via one track away broke the cut spacing that the router
+# could not mend. The west and east groups spread evenly over the free
+# tracks on either side.
 set logic_middle [expr {($span_west + $span_east) / 2}]
 set middle_index 0
 foreach x $tracks {
   if {$x > $logic_middle} break
   incr middle_index
 }
-set centre_first [expr {$middle_index - [llength $centre] / 2}]
-set centre_last [expr {$centre_first + [llength $centre] - 1}]
+set centre_first [expr {$middle_index - [llength $centre] + 1}]
+set centre_last [expr {$centre_first + 2 * [llength $centre] - 2}]
+set centre_tracks {}
+for {set index $centre_first} {$index <= $centre_last} {incr index 2} {
+  lappend centre_tracks [lindex $tracks $index]
+}
 set west_tracks [lrange $tracks 0 [expr {$centre_first - 2}]]
 set east_tracks [lrange $tracks [expr {$centre_last + 2}] end]
 
@@ -115,7 +122,7 @@ proc spread {names tracks} {
 
 set positions [concat \
   [spread $west $west_tracks] \
-  [spread $centre [lrange $tracks $centre_first $centre_last]] \
+  [spread $centre $centre_tracks] \
   [spread $east $east_tracks]]
 set pin_y [expr {$die_top - $pin_depth / 2}]
 foreach {name x} $positions {

@@ -132,6 +132,16 @@ foreach column {0 1 2} {
 }
 set fenced [fence_cells $station_pattern]
 
+# SPINE MOUTH
+# Every spine net leaves the west column through the spine's west end, on the
+# horizontal layers only. Cells crowded there take the tracks and pin access
+# that those wires need, so the mouth keeps a low cell density. The rows in
+# the tiles' halo end there in fixed end caps, which stay outside.
+set halo [expr {round($tile_halo * $dbu)}]
+set mouth [odb::dbBlockage_create $block [expr {round($column_width * $dbu)}] [expr {$spine_low + $halo}] \
+  [expr {round(([lindex $column_x 0] + $spine_mouth_length) * $dbu)}] [expr {$spine_high - $halo}]]
+$mouth setMaxDensity $spine_mouth_density
+
 # TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $tile_halo -halo_width_y $tile_halo -row_min_width $row_min_width

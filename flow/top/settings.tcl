@@ -13,6 +13,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 14.0          ;# shorter row pieces get no tap
 set tile_halo 0.27              ;# rows kept off the tiles: one row on the spine side
+set spine_mouth_length 6.0      ;# spine kept sparse east of the first tile column's edge
+set spine_mouth_density 25      ;# percent of the mouth's sites that cells may take
 
 # PINS, north to south along the west edge
 set pin_layers {M4}            ;# the column's M6 straps reach the west edge
