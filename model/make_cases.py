@@ -153,14 +153,17 @@ def intake(tile):
     return area, state
 
 
-def exhaust(tile):
+def exhaust(tile, lead=False):
+    """A leading runner is hotter and faster, so its tile has the largest wave speed of the speed pass."""
+    speed, pressure = (1.2, 1.08) if lead else (1.0, 1.0)
+
     def area(x):
         return 9e-4 * (0.8 + 0.5 * x + 0.05 * math.cos(4 * math.pi * x + tile))
 
     def state(x):
         return (0.55 * (1 + 0.05 * math.cos(3 * math.pi * x + tile)),
-                40.0 * math.sin(math.pi * x + 0.3 * tile),
-                1.08e5 * (1 + 0.04 * math.sin(2 * math.pi * x - tile)))
+                speed * 40.0 * math.sin(math.pi * x + 0.3 * tile),
+                pressure * 1.08e5 * (1 + 0.04 * math.sin(2 * math.pi * x - tile)))
     return area, state
 
 
@@ -224,7 +227,11 @@ def workload(lanes):
 def small(lanes):
     case = Case("small", lanes)
     case.send(register_read(TARGET_TOP, TOP_ID))
+    # Tiles 1 and 4 are single runners of the smallest size, so each stage waits for rows that the stage before
+    # writes.
     layouts = [(16, 8, [intake(tile), exhaust(tile)]) for tile in range(TILES)]
+    layouts[1] = (8, 8, [intake(1)])
+    layouts[4] = (8, 8, [intake(4)])
     sources = {4 * tile: (HOST, 0, False) for tile in range(TILES)}
     sources[11] = (PARTNER, 12, False)
     sources[12] = (PARTNER, 11, False)
@@ -241,7 +248,7 @@ def small(lanes):
 
 def boundary_jump(lanes):
     case = Case("boundary_jump", lanes)
-    layouts = [(64, 32, [intake(tile), exhaust(tile)]) for tile in range(TILES)]
+    layouts = [(64, 32, [intake(tile), exhaust(tile, tile == 5)]) for tile in range(TILES)]
     sources = {4 * tile + end: (HOST, 0, False) for tile in range(TILES) for end in (0, 3)}
     steps = 3
     configure(case, layouts, sources, steps)
@@ -286,7 +293,7 @@ def nonphysical(lanes):
 
 def partner(lanes):
     case = Case("partner", lanes)
-    layouts = [(256, 128, [intake(tile), exhaust(tile)]) for tile in range(TILES)]
+    layouts = [(256, 128, [intake(tile), exhaust(tile, tile == 1)]) for tile in range(TILES)]
     sources = {4 * tile: (HOST, 0, False) for tile in range(TILES)}
     # Tile 0's intake runner continues into tile 1's exhaust runner.
     sources[1] = (PARTNER, 6, False)
@@ -303,11 +310,12 @@ def partner(lanes):
     return case, {"nominal_step_cycles": nominal_step_cycles(256, 128, lanes)}
 
 
-def partner_loop(name, lanes, pairs, one_runner=()):
+def partner_loop(name, lanes, pairs, one_runner=(), lead=None):
     """Full tiles over two steps, with host ghosts at every end that no pair names."""
     case = Case(name, lanes)
     layouts = [(256, 256 if tile in one_runner else 128,
-                [intake(tile)] if tile in one_runner else [intake(tile), exhaust(tile)]) for tile in range(TILES)]
+                [intake(tile)] if tile in one_runner else [intake(tile), exhaust(tile, tile == lead)])
+               for tile in range(TILES)]
     hosts = [4 * tile + end for tile in range(TILES) for end in (0, 3)]
     sources = {end: (HOST, 0, False) for end in hosts}
     for end, partner_end in pairs:
@@ -332,13 +340,13 @@ def partner_loop(name, lanes, pairs, one_runner=()):
 def partner_wrap(lanes):
     # Tile 0 is one runner closed on itself, so end 0 reads the row that a stage writes last at one lane. Tile 3
     # closes its second runner, so end 3 reads the row that lane 1 writes last at two lanes.
-    return partner_loop("partner_wrap", lanes, [(0, 3), (3, 0), (15, 14), (14, 15)], one_runner=(0,))
+    return partner_loop("partner_wrap", lanes, [(0, 3), (3, 0), (15, 14), (14, 15)], one_runner=(0,), lead=4)
 
 
 def partner_ring(lanes):
     # Tiles 1 and 2 feed each other's end 0 from end 3, the last row at one lane. Tiles 4 and 5 feed each other's
     # end 0 from end 1, the last row of lane 0 at two lanes.
-    return partner_loop("partner_ring", lanes, [(4, 11), (8, 7), (16, 21), (20, 17)])
+    return partner_loop("partner_ring", lanes, [(4, 11), (8, 7), (16, 21), (20, 17)], lead=3)
 
 
 # Non-finite, zero and tiny words written before the second run of the uneven case:
@@ -376,7 +384,7 @@ def uneven(lanes):
     # One runner, SPLIT in either lane's half, a first runner of one cell, SPLIT = CELLS ^ 16
     layouts = [(64, 20, [intake(0), exhaust(0)]),
                (16, 16, [intake(1)]),
-               (48, 40, [intake(2), exhaust(2)]),
+               (48, 40, [intake(2), exhaust(2, lead=True)]),
                (8, 1, [intake(3), exhaust(3)]),
                (16, 8, [intake(4), exhaust(4)]),
                (48, 32, [intake(5), exhaust(5)])]
