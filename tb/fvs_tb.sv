@@ -1693,8 +1693,27 @@ module fvs_tb;
     end
   endtask
 
-  // The nonphysical case ends with every tile's error flag set, and a March test then has to pass.
-  task automatic test_case(string name);
+  // A row read sent right behind a host write of SPEED reaches the tile while its speed pass runs, and is
+  // answered once the pass has ended. The rows are the ones that the case read last.
+  task automatic rows_behind_speed_pass();
+    logic [127:0] request;
+    logic [127:0] none [$];
+    for (int tile = 0; tile < 6; tile++) begin
+      request = header(PKT_ROW_READ, tile[3:0], 8'd0, 8'd0, 16'(tile_written[tile][TILE_CELLS]), 32'd0);
+      assert (expect_case_rows(request, EARLY_ROWS))
+      else fail($sformatf("the case reads no rows of tile %0d", tile));
+      request[95:80] = 16'(EARLY_ROWS);
+      write_register(tile[3:0], TILE_SPEED, 32'd0);
+      send_packet(request, none);
+      settle();
+      assert (outstanding() == 0)
+      else fail($sformatf("rows of tile %0d read behind a speed pass missing", tile));
+    end
+  endtask
+
+  // The nonphysical case ends with every tile's error flag set, and a March test then has to find the
+  // memory fault of the run, if any. The uneven case ends with reads behind the speed pass.
+  task automatic test_case(string name, int fault_tile = -1);
     if (name == "boundary_jump") begin
       run_late_bank(name);
     end
@@ -1707,7 +1726,10 @@ module fvs_tb;
     end
     if (name == "nonphysical") begin
       after_error_stop();
-      test_mbist(-1);
+      test_mbist(fault_tile);
+    end
+    if (name == "uneven") begin
+      rows_behind_speed_pass();
     end
   endtask
 
@@ -1718,6 +1740,7 @@ module fvs_tb;
     int fault_memory;
     int fault_row;
     int fault_bit;
+    bit fault_given;
 
     // The design's assertions judge its state only once the first reset has acted: before
     // that, a random start can break them while the resets are still in the synchronizers.
@@ -1745,6 +1768,11 @@ module fvs_tb;
       "partner":       begin gap_percent = 20; stall_percent = 20; end
       default: ;
     endcase
+    fault_tile = -1;
+    fault_given = $value$plusargs("sram_fault=%s", fault);
+    if (fault_given && $sscanf(fault, "%d:%d:%d:%d", fault_tile, fault_memory, fault_row, fault_bit) != 4) begin
+      fail("+sram_fault wants TILE:MEM:ROW:BIT");
+    end
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("stall=%d", stall_percent));
     $display("test %s, core_clk %0.3f ns, gaps %0d%%, stalls %0d%%", test_name, core_period_ns,
@@ -1758,8 +1786,7 @@ module fvs_tb;
       "virus":         test_virus();
       "mbist":         test_mbist(-1);
       "mbist_fault": begin
-        if (!$value$plusargs("sram_fault=%s", fault)
-            || $sscanf(fault, "%d:%d:%d:%d", fault_tile, fault_memory, fault_row, fault_bit) != 4) begin
+        if (!fault_given) begin
           fail("mbist_fault needs +sram_fault=TILE:MEM:ROW:BIT");
         end
         test_mbist(fault_tile);
@@ -1768,7 +1795,7 @@ module fvs_tb;
       "link_reset":    test_link_reset();
       "both_resets":   test_both_resets();
       "backpressure":  test_backpressure();
-      "boundary_jump", "nonphysical", "partner", "small", "uneven": test_case(test_name);
+      "boundary_jump", "nonphysical", "partner", "small", "uneven": test_case(test_name, fault_tile);
       "partner_wrap", "partner_ring": run_partner_loop(test_name);
       "partner_loops": begin
         run_partner_loop("partner_wrap");

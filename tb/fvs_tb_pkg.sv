@@ -29,6 +29,7 @@ package fvs_tb_pkg;
   localparam logic [7:0] TILE_SPLIT        = 8'h05;
   localparam logic [7:0] TILE_VIRUS_CYCLES = 8'h09;
   localparam logic [7:0] TILE_STATUS       = 8'h0a;
+  localparam logic [7:0] TILE_SPEED        = 8'h0c;
 
   // CASE FILE FLAGS
   localparam int FLAG_LAST  = 0;

@@ -22,7 +22,7 @@ PLUSARGS = [
     "+test=both_resets",
     "+test=backpressure",
     "+test=boundary_jump",
-    "+test=nonphysical",
+    "+test=nonphysical +sram_fault=3:0:200:77",
     "+test=partner",
     "+test=uneven",
     "+test=partner_loops",
