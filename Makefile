@@ -50,14 +50,17 @@ $(TILE_DIR)/views/fakeram_256x128_power.lib: scripts/sram_power_view.py $(PLATFO
 signoff:
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
-	$(MAKE) check-scan-shift check-reset-x check-mbist-netlist check-virus-ratio check-ir-placements \
+	$(MAKE) check-scan-shift check-reset-x check-mbist-netlist check-virus-ratio report-power-units check-ir-placements \
 	  check-slvt check-flat-timing check-eq-tile check-eq-top
 
+# SIGNOFF_ARGS adds options to both runs, such as --release or --record.
+SIGNOFF_ARGS ?=
+
 signoff-tile: route-tile views-tile gds-tile
-	signoff run signoff/fvs_tile.toml -j 8
+	signoff run signoff/fvs_tile.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-top: route-top gds-top top-power-sources
-	signoff run signoff/fvs_top.toml -j 8
+	signoff run signoff/fvs_top.toml -j 8 $(SIGNOFF_ARGS)
 
 # OTHER LANE COUNTS
 # Short tile simulations at LANES = 2 and LANES = 3, outside the sign-off

@@ -184,3 +184,18 @@ Review at one lane
      - serious
      - The sweep waits for every host and partner ghost that an iteration and its slope item will read, and issues idle frames until the version is valid. A ghost no longer lowers the enable, and ``a_ghost_gate`` still checks every ghost read. Such a stage waits about nine frames, so a step of 256 cells in one runner at one lane takes 17,024 cycles against 16,448, above the goal of 16,800.
      - ``tests/tile/run.py``: at one lane the partner ends looped back, end 0 from end 3 with negated velocity, and a full tile with end 0 from end 3 over two queued steps with a bound on their cycles; at two lanes two periodic runners split in the middle. All four hung before the fix. The partner cases also run at two and three lanes. Bench runs of one tile and of a two-tile ring (planned)
+   * - L2
+     - The lane-count tests built other counts by replacing the text ``parameter int LANES = 2;``, which matches nothing once the package says 1, so the three-lane test would have built a one-lane tile around the three-lane ROM. The generated package's ``SCHEDULE_LANES`` was never compared with ``LANES``, and no build compared the generated files with their generator.
+     - serious for verification
+     - The package takes another count from the define ``FVS_LANES``, the tile stops elaboration with ``$fatal`` when ``SCHEDULE_LANES`` differs from ``LANES``, and ``make check-schedule-files`` compares the committed ROM and slot tables with the generator's output at the package's count.
+     - ``make check-lanes2`` and ``make check-lanes3`` (parameter override, generated tables), with a case in which a two-lane build around the committed one-lane tables must stop; ``make check-schedule-files``. All three run in CI.
+   * - V1
+     - At one lane the virus ratio moves with the lanes' share, and with glitch power left out it could fall to about 1.15. The documents gave no split by unit.
+     - serious against the budget
+     - The per-unit table (``runs/virus_units.rst``) showed the FMA's registers quieter in the virus than in the workload (0.829 against 0.976 mW): the operands swapped two values, so the product never changed and several sign and exponent bits never toggled. Each virus operand now alternates with its bitwise complement.
+     - ``make report-power-units`` (its total checked against the whole figure, and seen to fail on a report with a unit removed) and ``make check-virus-ratio`` on the one-lane layout
+   * - V2
+     - Flat shift setup on ``core_rst_n`` through a station's test-mode select into a tile's reset register moved from +4.0 to +123.8 ps between layouts, because the top bounded the path to the tile's pin without clock latency while the tile's timing view folds the tile's insertion delay into the pin's setup.
+     - moderate
+     - The top's bound into the tiles' reset pins keeps the capture clock's latency, so the top, its flow and flat timing judge the same path. The tile's arc from the pin to its reset register is held by its input budget on ``core_rst_n`` (570 ps of the period).
+     - ``make check-flat-timing`` in shift on the one-lane layouts, and the top's flow, which repairs the path at the functional bound

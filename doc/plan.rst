@@ -72,6 +72,8 @@ The budget of an iteration is 13 adder-only operations (selects, min, max, and t
 Sweep, stages and steps
 -----------------------
 
+The tile is built with one lane (``LANES`` = 1, from the sizing under Floorplan and clocks). Lane 0 sweeps up from cell 0 to cell CELLS - 1, with a face-only iteration at the left end of cell 0 and another at the left end of cell SPLIT. A stage of 256 cells in two runners of 128 has 258 iterations, so a step has 516 frames, or 16,512 cycles, against the throughput goal of 16,800 lane-cycles. Two and three lanes stay buildable, as follows.
+
 With two lanes, lane 0 sweeps up from cell 0 and lane 1 down from cell CELLS - 1, and they meet in the middle. The lanes run in lockstep on one iteration counter, so a stall holds every lane and the slope unit together, and the two cells beside the meeting face are computed in the same frame. Where one lane needs a face-only iteration that the other does not, the other lane runs an idle iteration in that frame.
 
 The iteration sequence of a stage, for lane 0, is a face-only iteration at the left end of cell 0, then cells 0 to the end of its segment, with another face-only iteration at the left end of cell SPLIT when SPLIT lies inside the segment. Lane 1 mirrors it. A stage of 256 cells in two runners of 128 has 129 iterations a lane, so a step has 258 frames, or 8,256 cycles.
@@ -148,16 +150,18 @@ Power virus and memory test
 The BIST command starts the same test in all six tiles at once, and each tile answers with its pass flags in one BIST result packet.
 
 - March C- (immediate 0) runs up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0) on each of the three memories with all-zero and all-one words, one access a cycle, and compares every read in full. A memory with a mismatch gets its fail flag. The memories hold zeros afterwards.
-- The power virus (immediate 1) runs for ``VIRUS_CYCLES`` cycles. In every cycle each lane issues a multiply-add and an add on two alternating normal operands and writes both results into its register file, whose seven read ports and two write addresses move on by one entry every cycle, the slope unit's adder and the shared unit issue too, and every memory is accessed, writes and reads alternating on words of alternating 0x55 and 0xaa bytes. The memories' contents are unknown afterwards. The specification requires the virus to draw at least 1.2 times the standard-cell power of the sustained workload.
+- The power virus (immediate 1) runs for ``VIRUS_CYCLES`` cycles. In every cycle each lane issues a multiply-add and an add on operands that alternate between a normal value and its complement, so that every operand bit toggles, and writes both results into its register file, whose seven read ports and two write addresses move on by one entry every cycle, the slope unit's adder and the shared unit issue too, and every memory is accessed, writes and reads alternating on words of alternating 0x55 and 0xaa bytes. The memories' contents are unknown afterwards. The specification requires the virus to draw at least 1.2 times the standard-cell power of the sustained workload.
 
 The tile notes give the exact sequences (sections Power virus and BIST of the tile core notes, and BIST of the tile port notes).
 
 Floorplan and clocks
 --------------------
 
-The tile is a 2:1 block sized for 66% utilization of its cells, counted at the size of their scan twins, and its three SRAMs. Its signal pins are on the north edge and its supply pins are M7 straps. It routes on M2 to M6. The frozen RTL (64,382 synthesized cells with 10,508.2 um² of cells at scan size and 4,213.4 um² of SRAMs) needs a core of 22,305 um², which at 2:1 with a 2.16 um margin gives 213.84 x 104.76 um and a die of 218.16 x 109.08 um. The SRAMs stand upright on the south edge, two at the west end and one at the east end.
+The tile is a 2:1 block sized for 66% utilization of its cells, counted at the size of their scan twins, and its three SRAMs. Its signal pins are on the north edge and its supply pins are M7 straps. It routes on M2 to M6. At one lane the RTL synthesizes to 44,610 cells with 7,247.8 um² of cells at scan size and 4,213.4 um² of SRAMs. That needs a core of 17,366 um², which at 2:1 with a 2.16 um margin gives a core of 189.000 x 92.340 um (65.7% in whole rows) and a die of 193.320 x 96.660 um. The core is taller than the upright SRAM (84 um), so utilization and not the SRAM sets the outline. The SRAMs stand upright on the south edge, two at the west end and one at the east end.
 
-The top places the six tiles in two rows of three with the upper row mirrored, so that the tiles' pin edges face a spine of 9.99 um between the rows, and its own logic in a column of 50.544 um on the west edge, sized at 66% for the top's cells. Channels are at most 10 um, and the die is 722.304 x 236.250 um. All top-level pins are on the west edge. The top routes on M2 to M7 and keeps M8 and M9 for its supply mesh.
+The estimate of about 46,000 cells a tile holds at one lane (44,610, 3% under). At two lanes the tile synthesized to 64,382 cells, 40% over, because a lane with its FMA, adder, register file and ROM is about 17,600 cells and not the 9,000 or so that the estimate implied. The top's own logic synthesizes to 36,237 cells against its estimate of about 30,000 (21% over, from the stations and repeaters along the spine), and the block to 303,897 (six tiles and the top) against about 306,000.
+
+The top places the six tiles in two rows of three with the upper row mirrored, so that the tiles' pin edges face a spine of 9.99 um between the rows, and its own logic in a column of 56.592 um on the west edge, sized at 66% for the top's cells (65.7% after the fences). Channels are at most 10 um (8.856 um between tiles), and the die is 667.008 x 211.410 um. All top-level pins are on the west edge. The top routes on M2 to M7 and keeps M8 and M9 for its supply mesh.
 
 ``core_clk`` (952 ps) enters each tile at the middle of its pin edge, and one tree at the top serves both the tiles' pins and the top's registers, with the tiles' pins clocked ahead by their own insertion delay. ``link_clk`` (2 ns) clocks only the host side of the west column. Scan shift runs both clocks at 100 MHz.
 
@@ -171,4 +175,22 @@ VDD and VSS bumps sit in a checkerboard at 50 um pitch, in an array centred on t
 RTL freeze
 ----------
 
-The RTL is frozen at commit 11cf979. A later change needs a reason from a report, a review finding or a failing test, named in its commit message. The frozen tile outline is 218.16 x 109.08 um and the top's 722.304 x 236.250 um.
+The RTL was frozen at commit 11cf979 with two lanes. A later change needs a reason from a report, a review finding or a failing test, named in its commit message.
+
+The design is re-frozen at one lane, after the review of the sizing (design review, section Review at one lane). The outlines are those that 66% gives for the one-lane netlists, and no later change may grow them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um²)
+     - Core or column utilization
+   * - ``fvs_tile``
+     - 193.320 x 96.660
+     - 18,686.3
+     - 65.7% at the floorplan
+   * - ``fvs_top``
+     - 667.008 x 211.410
+     - 141,012.2
+     - west column 65.7% at the floorplan

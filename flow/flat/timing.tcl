@@ -131,10 +131,10 @@ foreach clock {core_clk link_clk} {
 }
 
 # The top's bound on the reset into the tiles ends at their core_rst_n pins,
-# which are hierarchical here and end no path. The same bound is carried
-# through them to the tiles' reset registers.
-set_max_delay $tile_reset_bound -ignore_clock_latency -from [get_ports core_rst_n] \
-  -through [get_pins {g_tile*.u_tile/core_rst_n}]
+# which are hierarchical here and end no path. The same bound, with the
+# capture clock's latency as the top keeps it, is carried through them to the
+# tiles' reset registers.
+set_max_delay $tile_reset_bound -from [get_ports core_rst_n] -through [get_pins {g_tile*.u_tile/core_rst_n}]
 
 # SLACK
 # Each endpoint counts once, with its worst slack over the path groups.
