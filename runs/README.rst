@@ -101,8 +101,17 @@ Slack is the worst setup slack after detailed placement at the slow corner, with
      - 9.7 %, 7.5 %
      - 11 passed, 0 failed
      - ``tile_routed.rst``
+   * - R8
+     - ``fvs_tile``, one lane (RTL 8d31c87)
+     - 44,610
+     - 189.00 x 92.34
+     - 67.2 % (legalizer)
+     - +6.4 / 0
+     - 4.6 %, 6.0 %
+     - not run
+     - ``one_lane.rst``
 
-From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R7: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
+From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. R8 is the tile at one lane, on the RTL of commit 8d31c87 and the flow of b5413fe (44,610 cells, core 189.00 x 92.34 um). Two earlier routes of the one-lane tile, at e0957b3 and c12b942, gave setup +19.0 and +22.9 ps at the slow corner and hold +7.3 and +7.8 ps at the fast corner, with no router violations, and are not tabled. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R7: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +161,15 @@ From R4 on the tile goes on to a routed database. R5 is the RTL of the registere
      - 4.2 %
      - 11 and 9 passed, 0 failed
      - ``power_grid.rst``, ``signoff_third.rst``, ``signoff_release.rst``
+   * - R8
+     - 49,402
+     - 69 %
+     - +28.7 / +6.4 (sign-off slack alone +35.4 / +6.3)
+     - 0
+     - 0
+     - 4.0 %
+     - not run
+     - ``one_lane.rst``
 
 Early sign-off runs (lock, sdc, constrained, exceptions and taps, in both modes) on a throwaway configuration with the port limits of ``doc/constraints.rst``:
 
@@ -256,7 +274,9 @@ Runs of the top, newest last. T1 to T4 place a stand-in top (31,500 cells, the r
      - 21 passed, 4 failed
      - ``top_checks.rst``
 
-From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² from T11) left out. Pictures of T12: ``fvs_top_placed.png`` and ``fvs_top_routed.png``.
+From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² in T11 and T12, 112,118 um² in T13c) left out. Pictures of T12: ``fvs_top_placed.png`` and ``fvs_top_routed.png``.
+
+T13a to T13c are at one lane. T13a and T13b ran on earlier routes of the one-lane tile, whose centre pins stood on neighbouring tracks, and T13c on R8. Where global routing left gcells over the router's margin, the overflow column gives their count and the worst excess. The builds of T13a and T13b were replaced by T13c's, so their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +380,148 @@ From T8 on the tiles are the tile's own abstract and timing views (the routed ru
      - 0
      - 10,815
      - ``signoff_third.rst``, ``signoff_release.rst``
+   * - T13a
+     - detailed route, one lane (flow c12b942, RTL 4a17ca2); stopped unconverged after 16 minutes
+     - not recorded
+     - not recorded
+     - not recorded
+     - 232 gcells over the margin at the spine's mouth, worst 9 tracks (capacity 24, usage 33)
+     - 1 to 10 a pass
+     - not recorded
+     - ``one_lane.rst``
+   * - T13b
+     - detailed route, spine-mouth blockage, RTL 8d31c87; one marker left
+     - +7.4
+     - 0
+     - +9.6
+     - 344 gcells over the margin, worst 5 tracks
+     - 1
+     - not recorded
+     - ``one_lane.rst``
+   * - T13c
+     - GDS, tile R8 with its centre pins a track apart
+     - +5.8 (sign-off slack alone +23.3)
+     - 0
+     - +8.6 (sign-off slack alone +7.4)
+     - 0 (268 gcells over the margin, worst 4 tracks)
+     - 0
+     - 11,638
+     - ``one_lane.rst``
+
+Sign-off runs
+-------------
+
+Whole runs of the sign-off on either level, newest last. Setup and hold are the worst over both modes and every corner. IR is the worst static drop at the virus power, against 0.8% for the tile and 1.6% for the top, and power is that under the virus, the top's with its six tiles. Where a record gives no commit for the run, the commit of its RTL is given. The records are First whole sign-off runs, Second whole sign-off runs, Third whole sign-off runs and Release sign-off runs, in this folder. Partial runs (``--only``) are left out, among them the DRC at other seeds and the slack of the one-lane layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Layout
+     - Verdict
+     - Setup / hold (ps)
+     - IR drop
+     - Power (mW)
+   * - S-tile-1
+     - tile
+     - not recorded
+     - R5
+     - FAIL: gatesim, mutants, record
+     - +30.4 / +7.2
+     - 0.76 %
+     - 55.7
+   * - S-top-1
+     - top
+     - not recorded
+     - T10b
+     - FAIL: electrical, crossings, sdc, ir, gatesim, mutants
+     - passed, figures not recorded
+     - 3.53 % VDD, 3.63 % VSS
+     - about 340
+   * - S-tile-2
+     - tile
+     - RTL 11cf979
+     - R6
+     - PASS
+     - +43.7 / +8.4
+     - 0.78 %, fed at every M7 pin
+     - 56.9
+   * - S-top-2
+     - top
+     - RTL 11cf979
+     - T11
+     - PASS
+     - +20.8 / +8.4
+     - 0.60 %
+     - 348.5
+   * - S-tile-3
+     - tile
+     - RTL 11cf979
+     - R7a
+     - FAIL: drc (M7.W.2)
+     - passed, figures not recorded
+     - passed, figure not recorded
+     - passed, figure not recorded
+   * - S-tile-4
+     - tile
+     - RTL 11cf979
+     - R7
+     - PASS
+     - +33.4 / +7.9
+     - 0.36 % (2.54 mV), fed at the worst placement
+     - 57.1
+   * - S-top-3
+     - top
+     - RTL 11cf979
+     - T12
+     - PASS
+     - +39.6 / +8.3
+     - 0.54 % (3.77 mV)
+     - 349.1
+   * - S-tile-5
+     - tile
+     - 8f08b93
+     - R7, rebuilt
+     - PASS under ``--release``
+     - +33.4 / +7.9
+     - passed
+     - 57.07
+   * - S-top-4
+     - top
+     - b20e542
+     - T12, rebuilt
+     - PASS under ``--release``
+     - +39.6 / +8.3
+     - passed
+     - 349.05
+   * - S-tile-6
+     - tile
+     - 2fc9bc9
+     - R7, rebuilt
+     - PASS under ``--release``
+     - +33.4 / +7.9
+     - passed
+     - 57.07
+   * - S-top-5
+     - top
+     - 037240f
+     - T12, rebuilt
+     - PASS under ``--release``
+     - +39.6 / +8.3
+     - passed
+     - 349.05
+   * - one-lane record and release runs: to be added
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+The reports of the last run of each level are ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, and the recorded figures are in ``signoff.csv``.
 
 IR maps
 -------
