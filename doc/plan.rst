@@ -159,7 +159,7 @@ Floorplan and clocks
 
 The tile is a 2:1 block sized for 66% utilization of its cells, counted at the size of their scan twins, and its three SRAMs. Its signal pins are on the north edge and its supply pins are M7 straps. It routes on M2 to M6. At one lane the RTL synthesizes to 44,610 cells with 7,247.8 um² of cells at scan size and 4,213.4 um² of SRAMs. That needs a core of 17,366 um², which at 2:1 with a 2.16 um margin gives a core of 189.000 x 92.340 um (65.7% in whole rows) and a die of 193.320 x 96.660 um. The core is taller than the upright SRAM (84 um), so utilization and not the SRAM sets the outline. The SRAMs stand upright on the south edge, two at the west end and one at the east end.
 
-The estimate of about 46,000 cells a tile holds at one lane (44,610, 3% under). At two lanes the tile synthesized to 64,382 cells, 40% over, because a lane with its FMA, adder, register file and ROM is about 17,600 cells and not the 9,000 or so that the estimate implied. The top's own logic synthesizes to 36,237 cells against its estimate of about 30,000 (21% over, from the stations and repeaters along the spine), and the block to 303,897 (six tiles and the top) against about 306,000.
+The estimate of about 46,000 cells a tile holds at one lane (44,610, 3% under). At two lanes the tile synthesized to 64,382 cells, 40% over, because a lane with its FMA, adder, register file and ROM is about 17,600 cells and not the 9,000 or so that the estimate implied. The top's own logic synthesizes to 36,360 cells against its estimate of about 30,000 (21% over, from the stations and repeaters along the spine), and the block to 304,020 (six tiles and the top) against about 306,000.
 
 The top places the six tiles in two rows of three with the upper row mirrored, so that the tiles' pin edges face a spine of 9.99 um between the rows, and its own logic in a column of 56.592 um on the west edge, sized at 66% for the top's cells (65.7% after the fences). Channels are at most 10 um (8.856 um between tiles), and the die is 667.008 x 211.410 um. All top-level pins are on the west edge. The top routes on M2 to M7 and keeps M8 and M9 for its supply mesh.
 
