@@ -29,7 +29,7 @@ The registers are those of the interface note (section Tile registers), with one
    * - 0x0a
      - ``STATUS``
      - read
-     - [0] error, [1] busy, [2] BIST fail, [31:8] stall cycles of the last step
+     - [0] error, [1] busy, [2] BIST fail, [31:8] stall cycles of the last step, 32 for each idle frame of a row or ghost wait
    * - 0x0b
      - ``WAVE``
      - read
