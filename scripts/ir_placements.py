@@ -371,8 +371,11 @@ def check(args):
         top_nodes[net] = nodes
 
     print()
-    print("%-18s %-3s %-4s %10s %10s %12s %8s" % ("placement", "", "rail", "tile (mV)", "top (mV)",
-                                                   "sum x%.2f" % args.scale, "of %.1f%%" % args.limit))
+    # The tile and top columns are the drops at the virus power itself; the grid
+    # is linear in its load currents, so the sum scales with the power.
+    print("%-18s %-3s %-4s %10s %10s %12s %8s %12s %8s" % ("placement", "", "rail", "tile (mV)", "top (mV)",
+                                                           "sum x1.00", "share", "sum x%.2f" % args.scale,
+                                                           "of %.1f%%" % args.limit))
     results = []
     for entry in layout["placements"]:
         key = tile_key(entry["instance"])
@@ -393,8 +396,9 @@ def check(args):
             total = args.scale * (tile_drop + top_drop)
             share = 100 * total / SUPPLY_VOLTS
             verdict = "PASS" if share <= args.limit else "FAIL"
-            print("%-18s %-3s %-4s %10.2f %10.2f %7.2f mV %7.2f%% %s"
-                  % (entry["instance"], entry["orient"], net, 1e3 * tile_drop, 1e3 * top_drop, 1e3 * total, share,
+            print("%-18s %-3s %-4s %10.2f %10.2f %7.2f mV %7.2f%% %7.2f mV %7.2f%% %s"
+                  % (entry["instance"], entry["orient"], net, 1e3 * tile_drop, 1e3 * top_drop,
+                     1e3 * (tile_drop + top_drop), 100 * (tile_drop + top_drop) / SUPPLY_VOLTS, 1e3 * total, share,
                      verdict))
             results.append((share, entry, net, tile_rows))
             if verdict == "FAIL":
