@@ -183,12 +183,22 @@ Review at one lane
      - At one lane with end 0 fed from end 3 of the same tile, stage j reads the ghost of end 0 about 32 cycles after it begins, while cell CELLS - 1, the last iteration of stage j - 1, writes its row about 225 cycles after it issues. The ghost wait lowered the single enable, which also held that write, so no version arrived and the tile hung with no ``step_done`` and no dt. A ring of two tiles hangs the same way, and at two lanes so does end 0 or end 3 fed from end 1 or end 2.
      - serious
      - The sweep waits for every host and partner ghost that an iteration and its slope item will read, and issues idle frames until the version is valid. A ghost no longer lowers the enable, and ``a_ghost_gate`` still checks every ghost read. Such a stage waits about nine frames, so a step of 256 cells in one runner at one lane takes 17,024 cycles against 16,448, above the goal of 16,800.
-     - ``tests/tile/run.py``: at one lane the partner ends looped back, end 0 from end 3 with negated velocity, and a full tile with end 0 from end 3 over two queued steps with a bound on their cycles; at two lanes two periodic runners split in the middle. All four hung before the fix. The partner cases also run at two and three lanes. Bench runs of one tile and of a two-tile ring (planned)
+     - ``tests/tile/run.py``: at one lane the partner ends looped back, end 0 from end 3 with negated velocity, and a full tile with end 0 from end 3 over two queued steps with a bound on their cycles; at two lanes two periodic runners split in the middle. All four hung before the fix. The partner cases also run at two and three lanes. The bench's ``+test=partner_loops`` (one tile with end 0 from end 3 and a two-tile ring at one lane, and the two-lane hazards in other tiles), bit-exact, with at least eight idle frames a step counted in ``STATUS``; at one lane 17,023 and 17,088 cycles a step (wrap, ring), at two lanes 8,832 and 8,863 (17,664 and 17,726 lane-cycles), all above the goal of 16,800, which the workload (no such ends) meets at 16,512
    * - L2
      - The lane-count tests built other counts by replacing the text ``parameter int LANES = 2;``, which matches nothing once the package says 1, so the three-lane test would have built a one-lane tile around the three-lane ROM. The generated package's ``SCHEDULE_LANES`` was never compared with ``LANES``, and no build compared the generated files with their generator.
      - serious for verification
      - The package takes another count from the define ``FVS_LANES``, the tile stops elaboration with ``$fatal`` when ``SCHEDULE_LANES`` differs from ``LANES``, and ``make check-schedule-files`` compares the committed ROM and slot tables with the generator's output at the package's count.
      - ``make check-lanes2`` and ``make check-lanes3`` (parameter override, generated tables), with a case in which a two-lane build around the committed one-lane tables must stop; ``make check-schedule-files``. All three run in CI.
+   * - L3
+     - Every stored case said lanes=2 and nominal_step_cycles=8256. At one lane the mismatch only printed a note, and the stall limit (about 8,288 cycles a step) could no longer fail. No one-lane run covered a second step.
+     - moderate
+     - The cases are generated for the package's lane count, a case whose lane count differs from the ID register's fails the bench, and the stall limit and the progress watchdog follow the ID's lane count.
+     - The bench at one lane: ``+test=workload`` runs three steps (parity switch, three values of dt) and prints ``FIGURE step_cycles 16512`` and ``FIGURE lanes 1``. The mismatch, step-length and stall checks were each seen to fail on a bad input (two-lane cases, a wrong ``nominal_step_cycles``, a stall counter that counts every cycle)
+   * - V3
+     - The runs table lacked the two-lane release runs, and a resize needs its own before-and-after record.
+     - minor
+     - The runs table carries every one-lane run and a table of every whole sign-off run, and the resize has its record.
+     - The runs notes, section Sign-off runs, and the record of the resize to one lane
    * - V1
      - At one lane the virus ratio moves with the lanes' share, and with glitch power left out it could fall to about 1.15. The documents gave no split by unit.
      - serious against the budget
