@@ -208,11 +208,39 @@ We applied the change to an export of fd6dd19 under our own build folder and rou
 
 The sustained workload's activity is the same in both columns, because only the virus operands changed. The small difference in its power comes from the placement.
 
+Change made and final layout
+----------------------------
+
+The change went in as commit 8d31c87, with the reason in its message. On the layouts of tile run R8 and top run T13c (commit 28e167e), ``make check-virus-ratio`` gives 1.442 (virus 35.174 mW, sustained workload 24.395 mW of standard cells a tile), and ``make report-power-units`` gives this split, whose units add up to the whole figure of each run:
+
+.. code-block:: text
+
+   ======================== ========= ====== ========= ====== ======= ========
+   unit                      workload  share     virus  share   ratio  surplus
+                                 (mW)             (mW)                    (mW)
+   ======================== ========= ====== ========= ====== ======= ========
+   lanes                        8.558  35.1%    11.893  33.8%    1.39    3.335
+   shared unit                  4.035  16.5%     6.753  19.2%    1.67    2.718
+   slope unit                   1.293   5.3%     2.625   7.5%    2.03    1.332
+   sequencer                    2.283   9.4%     2.716   7.7%    1.19    0.433
+   port                         2.396   9.8%     2.411   6.9%    1.01    0.015
+   SRAM requests                0.544   2.2%     0.997   2.8%    1.83    0.453
+   SRAM clock gates             0.004   0.0%     0.010   0.0%    2.53    0.006
+   MBIST                        0.079   0.3%     0.128   0.4%    1.62    0.049
+   clock tree                   4.281  17.5%     4.355  12.4%    1.02    0.074
+   hold buffers                 0.051   0.2%     0.623   1.8%   12.12    0.572
+   I/O buffers                  0.001   0.0%     0.000   0.0%    0.04   -0.001
+   fillers and taps             0.000   0.0%     0.000   0.0%       -    0.000
+   rest                         0.869   3.6%     2.661   7.6%    3.06    1.793
+   standard cells              24.395 100.0%    35.174 100.0%   1.442   10.779
+   ======================== ========= ====== ========= ====== ======= ========
+
+Only the I/O buffers are quieter in the virus, by 1 uW: the workload drives the tile's ports, and the virus, as the specification defines it, does not. ``make check-ir-placements`` passes at 1.25 times this virus power (at most 1.10%), and the whole sign-off of both levels ran on it (record runs S-tile-7 and S-top-6).
+
 Not simulated and open
 ----------------------
 
 - Glitch power is not simulated in either run. The simulation has no delays.
-- The RTL change has not been made. Once it is, the tile and the top must be rebuilt, and ``make check-virus-ratio``, ``make report-power-units``, ``make check-ir-placements`` and the sign-off must be run again. The trial's virus draws 2.8 mW more in standard cells, and the IR check at one lane has not been run at either virus power. The top's one-lane layout had not finished routing when these runs were made.
-- The top-level bench's virus run was not repeated on the trial copy.
+- The top-level bench's virus run passed on the final RTL in both sign-off runs; it was not repeated on the trial copy.
 - Some parts of the virus stay quieter than in the workload, and the specification leaves these out. The lanes' captured rows (0.97) take no SRAM rows, and their return queue and ``shared_head_d`` (0.83) stay still, because no lane takes the shared unit's tag 7. The shared unit's valid and tag registers are constant, and a few control flags are static.
 - The register file's entries toggle 0.017 times a bit a cycle in the virus and 0.018 in the workload (0.019 in the trial). The write addresses and the operand phase both repeat every 32 cycles, so each write puts the same word into an entry that it held a frame earlier. The file is not quieter than in the workload, so we propose no change here. A virus that skipped one operand flip per frame would change every write, at the cost of one cycle of operand toggling per frame.
