@@ -512,16 +512,23 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +39.6 / +8.3
      - passed
      - 349.05
-   * - one-lane record and release runs: to be added
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-
-The reports of the last run of each level are ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, and the recorded figures are in ``signoff.csv``.
+   * - S-tile-7
+     - tile, one lane
+     - 28e167e
+     - R8
+     - PASS, ``--record``
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.89
+   * - S-top-6
+     - top, one lane
+     - 28e167e
+     - T13c
+     - PASS, ``--record``
+     - +23.3 / +7.4
+     - 0.76 %
+     - 282.20
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, and the recorded figures are in ``signoff.csv``.
 
 IR maps
 -------

@@ -106,7 +106,7 @@ T13c synthesized to 36,360 cells. Global routing left 268 gcells over the margin
 Before and after
 ----------------
 
-The two-lane figures are those of the layouts that were signed off (tile R7, top T12) unless a run is named. The one-lane figures of the whole sign-off come from the record run.
+The two-lane figures are those of the layouts that were signed off (tile R7, top T12) unless a run is named. The one-lane figures of the whole sign-off come from the record runs S-tile-7 and S-top-6 (``--record``, commit 28e167e).
 
 .. list-table::
    :header-rows: 1
@@ -134,22 +134,22 @@ The two-lane figures are those of the layouts that were signed off (tile R7, top
      - 667.008 x 211.410 um, 141,012.2 um²
    * - setup, hold at sign-off, tile (ps)
      - +33.4, +7.9 (S-tile-6)
-     - from the record run (slack alone on R8: +35.4, +6.3)
+     - +35.4, +6.3 (S-tile-7)
    * - setup, hold at sign-off, top (ps)
      - +39.6, +8.3 (S-top-5)
-     - from the record run (slack alone on T13c: +23.3, +7.4)
+     - +23.3, +7.4 (S-top-6)
    * - IR drop at sign-off, tile and top
      - 0.36 % (S-tile-4), 0.54 % (S-top-3)
-     - from the record run
+     - 0.36 % (S-tile-7), 0.76 % (S-top-6)
    * - virus ratio, standard cells (``make check-virus-ratio``)
      - 1.209 (R7)
      - 1.442 (R8)
    * - power under the virus at sign-off, tile and top (mW)
      - 57.07 (S-tile-6), 349.05 (S-top-5)
-     - from the record run
+     - 45.89 (S-tile-7), 282.20 (S-top-6)
    * - step of 256 cells
      - 8,256 cycles x 2 lanes = 16,512 lane-cycles (bench in S-top-5: 8,257 and 16,514)
-     - about 16,512 cycles x 1 lane by the schedule, the bench's count from the record run
+     - 16,512 cycles x 1 lane = 16,512 lane-cycles (bench in S-tile-7 and S-top-6)
 
 The tile's die shrank by 21.5% in area and the top's by 17.4%. The top's own netlist hardly changed, so its west column grew from 50.544 to 56.592 um on the lower die.
 
@@ -167,7 +167,5 @@ The build folder of R8 and T13c also holds the reports of these checks, and all 
 Not run or not checked
 ----------------------
 
-- No whole sign-off has run at one lane. Sign-off ran only its slack check on R8 and T13c.
-- ``make check-ir-placements``, ``make check-slvt``, ``make check-tile-floorplan``, ``make check-tile-routed``, ``make check-tile-scan``, ``make check-top-floorplan``, ``make check-top-routed`` and the hand-off have no report on these layouts.
 - T13a and T13b were not kept. Their figures are those noted when they ran, and T13a's timing and area were not noted.
-- The pictures in this folder are still those of R7 and T12.
+- Every own check and the whole sign-off of both levels have since run on these layouts, rebuilt byte for byte from commit 28e167e: ``make check-ir-placements`` (at most 1.10% at 1.25 times the virus power), ``make check-slvt`` (tile 4.0%, top 4.9%), the floorplan, routing and scan checks of both levels, and SIGNOFF PASS at both levels (S-tile-7, S-top-6). The pictures in this folder are of R8 and T13c.

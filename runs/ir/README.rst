@@ -34,4 +34,4 @@ The check adds the tile's own drop to the top's drop at the tile's feed points, 
    g_tile[5].u_tile   FS  VDD        2.54       3.46    6.00 mV    0.86%    7.50 mV    1.07% PASS
    g_tile[5].u_tile   FS  VSS        2.61       3.34    5.96 mV    0.85%    7.44 mV    1.06% PASS
 
-The worst is 0.88% of the 0.7 V supply at the virus power and 1.10% at 1.25 times it (VSS, tiles 0 to 2), against the specification's 3%. The virus power of the tile in this check is 45.67 mW (cells, the three SRAMs at 3.5 mW each, and the clock tree); sign-off's own drop analyses, one level at a time, give the tile 0.36% on VSS fed at its worst placement (S-tile-7, limit 0.8%) and the top TOP_IR (S-top-6, limit 1.6%). The maps do not include glitch power, which the gate-level simulation leaves out.
+The worst is 0.88% of the 0.7 V supply at the virus power and 1.10% at 1.25 times it (VSS, tiles 0 to 2), against the specification's 3%. The virus power of the tile in this check is 45.67 mW (cells, the three SRAMs at 3.5 mW each, and the clock tree); sign-off's own drop analyses, one level at a time, give the tile 0.36% on VSS fed at its worst placement (S-tile-7, limit 0.8%) and the top 0.76% on VSS (S-top-6, limit 1.6%). The maps do not include glitch power, which the gate-level simulation leaves out.
