@@ -3,12 +3,12 @@ Drumfish-FVS integration notes
 
 Drumfish-FVS is a hardened block, ``fvs_top``, that holds six hardened tiles (``fvs_tile``, each with three ``fakeram_256x128`` SRAMs) and the logic of its west column. It runs ``core_clk`` at 952 ps (1.05 GHz) at the slow corner of ASAP7 and talks to the chip over two 128-bit host streams on ``link_clk`` and a start/done pair on ``core_clk``.
 
-The layout is being rebuilt at one lane a tile. Figures that depend on the layout are collected in one table (Layout figures) with the run that made them. Where the one-lane layout is not final yet, the table gives the figure of the two-lane layout, with its runs named, and leaves the one-lane figure to be filled from the final run.
+The block is built with one solver lane a tile. Figures that depend on the layout are collected in one table (Layout figures) with the run that made them, beside those of the earlier two-lane layout.
 
 Views
 -----
 
-``make handoff`` writes the views to ``build/handoff/`` from the databases that the flow leaves in ``build/fvs_tile`` and ``build/fvs_top``. The tile's abstract and timing views are the ones its flow writes and the top's sign-off reads. The top's abstract, bump list and timing models are written by the hand-off itself from the top's final DEF and SPEF. Nothing in the folder is committed. The make variables ``HANDOFF_TILE_DIR``, ``HANDOFF_TOP_DIR`` and ``HANDOFF_DIR`` move the sources and the hand-off, and ``HANDOFF_SIGNOFF_DIR`` the sign-off runs that the manifest reads. On the two-lane databases ``make handoff`` took 26 s, ``make check-handoff`` 3 min 39 s and ``make check-handoff-self-test`` 2 min 10 s, on four threads.
+``make handoff`` writes the views to ``build/handoff/`` from the databases that the flow leaves in ``build/fvs_tile`` and ``build/fvs_top``. The tile's abstract and timing views are the ones its flow writes and the top's sign-off reads. The top's abstract, bump list and timing models are written by the hand-off itself from the top's final DEF and SPEF. Nothing in the folder is committed. The make variables ``HANDOFF_TILE_DIR``, ``HANDOFF_TOP_DIR`` and ``HANDOFF_DIR`` move the sources and the hand-off, and ``HANDOFF_SIGNOFF_DIR`` the sign-off runs that the manifest reads. On the two-lane databases ``make handoff`` took 26 s, ``make check-handoff`` 3 min 39 s and ``make check-handoff-self-test`` 2 min 10 s, on four threads. On the one-lane databases (tile R8, top T13c) ``make handoff`` and ``make check-handoff`` took 3 min 3 s together.
 
 .. list-table::
    :header-rows: 1
@@ -232,42 +232,42 @@ Layout figures
 
    * - Figure
      - Two lanes (tile R7, top T12, sign-off S-tile-6 and S-top-5)
-     - One lane
+     - One lane (tile R8, top T13c, sign-off S-tile-7 and S-top-6)
    * - top outline
      - 722.304 x 236.250 um
-     - from the final run
+     - 667.008 x 211.410 um
    * - tile outline
      - 218.16 x 109.08 um
-     - from the final run
+     - 193.320 x 96.660 um
    * - bump array
      - 15 columns by 5 rows, first site at (11.152, 18.125) um, 38 VDD and 37 VSS
-     - from the final run (``fvs_top_bumps.csv``)
+     - 14 columns by 4 rows, first site at (8.504, 30.705) um, 28 VDD and 28 VSS (``fvs_top_bumps.csv``)
    * - virus power of the top, supply current at 0.70 V
      - 349.05 mW, 499 mA (S-top-5)
-     - from the final run's sign-off record
+     - 282.20 mW, 403 mA (S-top-6)
    * - static drop of the top (sign-off, bumps as sources)
      - 0.54% (S-top-5)
-     - from the final run
+     - 0.76% (S-top-6)
    * - ``core_clk`` insertion in the top's models, slow, typical, fast
      - 512 to 683, 392 to 534, 322 to 450 ps
-     - from the final run
+     - 488 to 622, 366 to 473, 296 to 388 ps
    * - ``link_clk`` insertion in the top's models, slow, typical, fast
      - 177 to 260, 134 to 202, 110 to 171 ps
-     - from the final run
+     - 174 to 256, 130 to 198, 105 to 163 ps
    * - ``core_clk`` mean arrival at the top's registers, slow, typical, fast (sign-off)
      - 626.4, 481.0, 398.2 ps
-     - from the final run
+     - 557.6, 417.4, 337.2 ps
    * - ``core_clk`` insertion in the tile's views, slow, typical, fast
      - 213 to 308, 159 to 233, 127 to 190 ps
-     - from the final run
+     - 192 to 278, 142 to 210, 112 to 171 ps
    * - scan chains 0 to 3, 4, 5 (flops)
      - 20,298, 20,298, 20,298, 20,304, 14,441, 2,381
-     - from the final run
+     - 14,460, 14,466, 14,460, 14,466, 14,441, 2,381
    * - worst setup and hold of the top, ``func`` (sign-off)
      - +39.6 ps at slow, +8.3 ps at fast
-     - from the final run
+     - +23.3 ps at slow, +7.4 ps at fast
 
-The insertion figures span the models' range of input slew at the clock pin. The chains 0 to 3 are six times the tile's chains of 3,383, 3,383, 3,383 and 3,384 flops. The insertion figures come from ``make check-handoff`` on a copy of the two-lane databases, and the others from the sign-off reports and scan chain lists of those databases.
+The insertion figures span the models' range of input slew at the clock pin. The chains 0 to 3 are six times the tile's chains, of 3,383, 3,383, 3,383 and 3,384 flops at two lanes and 2,410, 2,411, 2,410 and 2,411 at one. The insertion figures come from ``make check-handoff`` on each set of databases, and the others from the sign-off reports and scan chain lists of those databases.
 
 Read-back
 ---------
@@ -280,7 +280,7 @@ Read-back
 - The top's netlist, SPEF and SDC are timed with the tile's views in OpenROAD's ``sta``, one corner a session, at the slow and fast corners. In the layout's mode the worst setup and hold must be within 5 ps of the top flow's final report, and in ``func`` and ``shift`` no end may fail. The tile's netlist is timed with its SRAM in both modes as well.
 - Both GDS files are opened in KLayout. Each must have one top cell of the level's name, every cell defined and not empty except the SRAM, and the LEF's outline. The top must hold six instances of a tile cell with the same shapes as the tile's GDS.
 
-On the copy of the two-lane databases, at the slow and fast corners:
+On the one-lane databases (tile R8, top T13c), at the slow and fast corners:
 
 .. list-table::
    :header-rows: 1
@@ -292,42 +292,42 @@ On the copy of the two-lane databases, at the slow and fast corners:
      - Hold, fast
      - Flow's final report (slow, fast)
    * - top, layout's SDC
-     - +23.6
-     - +26.3
-     - +295.7
-     - +8.4
-     - +23.5 and +26.3, +295.8 and +8.4
+     - +6.5
+     - +23.4
+     - +331.2
+     - +8.6
+     - +5.8 and +23.5, +332.9 and +8.6
    * - top, ``func``
-     - +23.6
-     - +26.3
-     - +324.9
-     - +8.4
+     - +6.5
+     - +23.4
+     - +331.2
+     - +8.6
      -
    * - top, ``shift``
-     - +189.5
-     - +26.3
-     - +295.7
-     - +10.8
+     - +283.7
+     - +27.4
+     - +336.9
+     - +10.9
      -
    * - tile, ``func``
-     - +25.8
-     - +19.1
-     - +252.0
-     - +7.9
-     - +21.3 and +19.1, +235.8 and +7.9
+     - +29.8
+     - +16.4
+     - +245.3
+     - +6.4
+     - +28.7 and +16.4, +237.1 and +6.4
    * - tile, ``shift``
-     - +9,073.8
-     - +25.4
-     - +9,298.3
-     - +8.1
+     - +9,077.8
+     - +18.8
+     - +9,291.7
+     - +6.8
      -
 
-Slacks are in ps. Sign-off, which extracts its own parasitics, reads the top's worst setup path (tile 1's ``cfl_wave[10]`` into station 1) 16 ps better, at +39.6 ps. The tile's figures differ from its flow's report, which times some of the tile's nets slower than ``sta`` does, so they are held to no bound. On the worst slow path an ``OA33x2`` in ``u_slope`` with six loads takes 53.3 ps there and 47.2 ps in ``sta``. ``make check-handoff-self-test`` breaks three copies of the hand-off, each with a manifest that agrees with it, and the check must fail on each: a pin taken out of the tile's slow view, a standard cell's definition dropped from the tile's GDS, and the tile's cell emptied in the top's GDS.
+Slacks are in ps. Sign-off, which extracts its own parasitics, reads the top's worst setup 16.8 ps better, at +23.3 ps (S-top-6). The tile's figures differ from its flow's report, which times some of the tile's nets slower than ``sta`` does, so they are held to no bound. ``make check-handoff-self-test`` breaks three copies of the hand-off, each with a manifest that agrees with it, and the check must fail on each: a pin taken out of the tile's slow view, a standard cell's definition dropped from the tile's GDS, and the tile's cell emptied in the top's GDS.
 
 What is not signed off
 ----------------------
 
-- The one-lane layout has no sign-off yet. Until the final runs pass, the manifest marks every file whose SHA-256 no passing sign-off run read as not signed off.
+- The manifest marks every file whose SHA-256 no passing sign-off run read as not signed off. The common SDC files, the top's abstract, bump list and timing models are among them by design.
 - The top's abstract, bump list and timing models are written by the hand-off from the signed-off DEF and SPEF and read by no sign-off run. The read-back is all that checks them.
 - The common SDC files are read by sign-off through the mode files but are not among its hashed inputs.
 - Paths through the SRAMs rest on its typical view alone, derated by 10% either way at every corner, and sign-off calls them estimates. The tile's slow and fast views carry those paths.
