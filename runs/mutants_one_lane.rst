@@ -207,11 +207,17 @@ Open
 - Top 94 and top 99. Each removes one of the two frames of margin in the row wait, and by the earlier analysis about nine cycles remain. The tile's row timing is fixed by its schedule, and the host cannot delay a busy tile's row writes, so no bench input narrows that margin.
 - Tile 29, tile 108 and top 2, as above.
 
+Tile 108 and the virus ratio
+----------------------------
+
+Tile 108 was then built into a copy of the tile at the release commit (5932816, ``rtl/mbist.sv`` line 119 as ``issuing & 1'b0``), laid out with the committed flow and run through ``make check-virus-ratio``, which CI and ``make signoff`` run. The virus's standard-cell power fell from 35.174 to 12.974 mW against a workload of 24.658 mW, and the check failed at 0.526 against 1.2. The project's own power check therefore kills tile 108; the bench alone does not.
+
+
 Not run
 -------
 
 - Sign-off's mutant draws were not repeated, so the "after" scores are our count.
-- The virus ratio of the power flow was not run on mutants 29, 108 or top 2. It is where a loss of virus activity would show, most likely for tile 108, which stops the lanes, the slope unit and the shared unit.
+- The virus ratio of the power flow was not run on mutants 29 or top 2.
 - No proof was attempted for tiles 94, 101, 103 and 105 and tops 94 and 99, which depend on sequences or on the reset length. Runs of the tile 103 and 105 copies were queued and then dropped before they started.
 - The simulations above applied each mutant in all six tiles, not in the one instance of the draw.
 - The unmutated RTL was not synthesized through the mutant script, so we have not checked that its netlist matches the flow's byte for byte at four threads. Synthesis states that the thread count does not change the netlist.
