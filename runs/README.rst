@@ -544,6 +544,7 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +23.3 / +7.4
      - 0.76 %
      - 282.20
+
 The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, and the recorded figures are in ``signoff.csv``.
 
 IR maps
