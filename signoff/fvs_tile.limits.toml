@@ -1,7 +1,7 @@
 # Drumfish-FVS tile: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 92000                  # ceiling: twice the tile's estimate of 46,000 at two lanes
+cells = 92000                  # ceiling: twice the tile's estimate of 46,000
 
 [limits]
 ir_drop_pct = 0.8              # tile share of 3% at 1.25x virus power: 1.0% there, 0.8% at the virus power analysed
@@ -26,3 +26,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.029]
+
+# OUTLINE: the re-frozen tile, 193.320 x 96.660 um (18,686.3 um2) from 2:1 at 66%
+[[goal]]
+figure = "die_area_um2"
+max = 18700

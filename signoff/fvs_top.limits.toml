@@ -77,3 +77,8 @@ load_ff = 5
 figure = "step_lane_cycles"
 value = "bench_step_cycles * bench_lanes"
 max = 16800
+
+# OUTLINE: the re-frozen top, 667.008 x 211.410 um (141,012.2 um2), from the tiles and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 141100
