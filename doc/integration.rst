@@ -170,7 +170,7 @@ Both counts must be met. At the nominal periods that is 20 ns, against the 15.8 
 
 - A core reset clears the run, the tiles' lanes, queues and ghost versions, and keeps the memories and the tiles' configuration. All six tiles enter and leave it in the same cycle, at most 9 core cycles after the pin changes.
 - A link reset clears the host FIFOs and the link side, and output restarts at a packet header. It can cost two output packets.
-- After a run has stopped on an error, the host applies a core reset before the next run.
+- After a run has stopped on a CFL error, the host applies a core reset before the next run. A tile error needs none from release 1.1 (see Recovery after an error).
 - ``host_in_ready`` and ``host_out_valid`` are low at the end of every reset. ``host_out_last`` and ``host_out_data`` have no reset and are unknown until the first 16 beats have passed the output FIFO, so the chip must qualify them with ``host_out_valid``.
 
 In test mode the synchronizers pass the pins straight through, and ``core_rst_n`` drives the tiles' resets directly.
@@ -181,6 +181,18 @@ Host and scheduler
 The host streams follow the usual valid/ready rule on ``link_clk``: a beat moves when both are high at a rising edge. ``host_out_valid`` never falls before its beat is taken, and ``host_out_data`` and ``host_out_last`` hold while it waits. ``host_in_ready`` may fall at any time. Each input FIFO and output FIFO is 16 beats deep. The packets, the top's registers (target 14) and the tiles' registers are given in the interface notes (Drumfish-FVS interface, sections Packets, Top registers and Tile registers).
 
 ``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and a pulse while a tile access or BIST is pending is held until they end. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error sends the error packet (type 12) before the pulse.
+
+Recovery after an error
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 a run that a tile error stopped ends only when every stage that it issued has finished, so the tiles are idle at ``sched_done``. The host then starts again without a core reset:
+
+1. Write ``SPEED`` to target 15. Each tile clears its error flag, wave maxima and ghost versions and runs a speed pass, and the top stops throwing boundary values away.
+2. Rewrite the rows that the next run needs.
+3. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear.
+4. Send the boundary values of steps 0 and 1, and pulse ``sched_start``.
+
+The next run then gives the dt and end states of a run started after a core reset. A CFL error (top ``STATUS`` bit 8) stays set until a core reset, and so does release 1.0's whole error state: on that release the host applies a core reset after every error stop.
 
 Power
 -----

@@ -180,6 +180,8 @@ Chip to host:
 
 A packet whose type is unknown, or whose length field disagrees with its ``last``, is dropped up to its ``last`` beat and counted in the top's status register. A row read is the exception: its count field gives the rows to send back, and the packet itself is the header alone.
 
+Boundary-values packets are read through their ``last`` beat and thrown away, without being counted as dropped, while an error flag is set, and after a run that an error ended until the next ``SPEED`` write to a tile. Release 1.0 keeps them queued once the flags are clear, and needs a core reset after an error stop.
+
 Top registers (target 14)
 -------------------------
 
@@ -218,6 +220,8 @@ Top registers (target 14)
      - ``GHOST_SRC[e]``
      - read/write
      - source of runner end e: [1:0] kind (0 host, 1 wall, 2 partner), [12:8] partner end, [16] negate the partner's velocity
+
+A partner end above 23 names no runner end and is read as end 0. Release 1.0 leaves such a ghost undefined.
 
 Tile registers (target 0 to 5, or 15 for all)
 ---------------------------------------------
@@ -266,7 +270,7 @@ Tile registers (target 0 to 5, or 15 for all)
      - largest face wave speed of the last step
    * - 0x0c
      - ``SPEED`` (write)
-     - any write starts the speed pass
+     - any write starts the speed pass; in a tile that is not busy it also clears the error flag, the wave maxima and the ghost versions
 
 Runner ends of a tile: end 0 is the left end of cell 0, end 1 the right end of cell SPLIT - 1, end 2 the left end of cell SPLIT and end 3 the right end of cell CELLS - 1. With SPLIT = CELLS the tile holds one runner and ends 1 and 2 are unused.
 

@@ -226,12 +226,14 @@ Errors
 
 The reference model finishes a step before it looks at the error flags, loads dt into the tiles before it checks the CFL error, and emits no end states for a step with an error. We follow it:
 
-- A tile error stops the run after the step it came in. That step's remaining stage is still issued, no further step or dt follows, and the step's end states are not sent. A step counts as completed without error only when no flag has come in for 32 cycles after its last stage, the time a last row's flag may lag its done pulse.
+- A tile error stops the run after the step it came in. That step's remaining stage is still issued, no further step follows, and the step's end states are not sent. From release 1.1 a next step's first stage that was issued before the error still gets its dt, so that it can finish. A step counts as completed without error only when no flag has come in for 32 cycles after its last stage, the time a last row's flag may lag its done pulse.
 - A CFL error for dt(r) stops the run before step r. The bad dt still goes to the tiles, which raise their own flags on it, and those flags do not count against the steps before r, whose end states are sent.
-- Once the completed steps' end states have left and every stage that can still finish has finished, the sequencer waits 128 cycles for late flags, sends the error packet with the flags as they stand, and pulses ``sched_done``.
+- Once the completed steps' end states have left and every stage that can still finish has finished, the sequencer waits 128 cycles for late flags, sends the error packet with the flags as they stand, and pulses ``sched_done``. From release 1.1 it waits for every issued stage, so that the tiles are idle at ``sched_done``.
 - A run started while an error flag is set sends the error packet and ends at once.
 
-A tile can be left inside a stage after an error, and the boundary banks and ghost versions keep what the stopped run left in them, so the host applies a core reset before the next run. Boundary packets that come before that reset are read and thrown away (see Boundary buffer).
+In release 1.0 a tile can be left inside a stage after an error, and the boundary banks and ghost versions keep what the stopped run left in them, so the host applies a core reset before the next run. Boundary packets that come before that reset are read and thrown away (see Boundary buffer).
+
+Release 1.1 recovers without a reset. Every issued stage finishes before ``sched_done``, and from then on the boundary buffer counts every bank as taken by all three readers, those loaded meanwhile too, until the host writes ``SPEED`` to a tile. The host's ``SPEED`` write clears the tiles' error flags, wave maxima and ghost versions, and the next run starts from the first bank loaded after it. A partner or beat index above 23 is read as 0 at every use, so no read leaves the 24-entry arrays. The host's sequence is in the integration notes (section Recovery after an error).
 
 Spine
 -----
