@@ -188,8 +188,8 @@ Recovery after an error
 From release 1.1 a run that a tile error stopped ends only when every stage that it issued has finished, so the tiles are idle at ``sched_done``. The host then starts again without a core reset:
 
 1. Write ``SPEED`` to target 15. Each tile clears its error flag, wave maxima and ghost versions and runs a speed pass, and the top stops throwing boundary values away.
-2. Rewrite the rows that the next run needs.
-3. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear.
+2. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear. A tile ignores register writes while it is busy.
+3. Rewrite the registers and rows that the next run needs.
 4. Send the boundary values of steps 0 and 1, and pulse ``sched_start``.
 
 The next run then gives the dt and end states of a run started after a core reset. A CFL error (top ``STATUS`` bit 8) stays set until a core reset, and so does release 1.0's whole error state: on that release the host applies a core reset after every error stop.

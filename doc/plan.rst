@@ -124,7 +124,7 @@ Errors
 
 A tile sets its sticky error flag when it writes a primitive row whose rho or p is not above zero, or a word that is not finite, or when it receives a dt that is zero or not finite. The top then starts no further step, sends an error packet, and ends the run with ``sched_done``.
 
-From release 1.1 the run ends only once every stage that was issued has finished, so every tile is idle at ``sched_done``, and the host can go on without a core reset. A ``SPEED`` write to an idle tile clears its error flag, its wave maxima and its ghost versions and starts its speed pass. After a run that an error ended, the top throws boundary values away until the host's next ``SPEED`` write, so that no bank of the stopped run reaches the next one. A CFL error stays set until a core reset. Release 1.0 needs a core reset after every error stop.
+From release 1.1 the run ends only once every stage that was issued has finished, so every tile is idle at ``sched_done``, and the host can go on without a core reset. A ``SPEED`` write to an idle tile clears its error flag, its wave maxima and its ghost versions and starts its speed pass. After a run that an error ended, the top throws boundary values away until the host's next ``SPEED`` write, so that no bank of the stopped run reaches the next one. A stage 1 that was issued before the error still runs, so the error packet can also name a tile that failed only in that stage. A CFL error stays set until a core reset. Release 1.0 needs a core reset after every error stop.
 
 Reset
 -----
