@@ -1,0 +1,172 @@
+Functional ECO of the top for release 1.1
+=========================================
+
+The top of release 1.1 is the routed top of release 1.0 with three patches of ``eco/`` in its sequencer, boundary buffer and ghost exchange (``21-run-end``, ``22-boundary-discard``, ``23-array-bounds``), and with the ECO'd tile's views (``build/eco/fvs_tile/views``). The method is the tile's (``runs/eco_tile.rst``): ``make eco-top`` synthesizes the patched RTL, ``scripts/eco_cones.py`` finds the changed registers by proof and writes the edit list, ``flow/eco/top.tcl`` edits the routed database with every start cell locked, and the flow's ``flow/top/final.tcl`` and GDS command finish it in ``build/eco/fvs_top``. The ECO leaves the power grid as it was, so ``power_sources.toml`` is the release's.
+
+The result is equivalent to the patched RTL and routes clean, but it misses setup at the slow corner by 138.8 ps. The cause and the tried remedies are below.
+
+Index clamps
+------------
+
+The ghost exchange reads its three runner-end indices (``current``, ``partner``, ``beat_index``) as 0 above 23 at every use, as the patch text shows: ``current`` only through ``current_end``, ``partner`` only through ``partner_end``, and ``beat_index`` only through ``beat_end``. Each index gets its clamp where the register stands, so the readers need no new logic:
+
+* t = NOR2(QN[4], QN[3]), which is high above 23,
+* QN'[i] = OR2(QN[i], t) for each bit, which takes every load of QN[i].
+
+The scan path keeps the raw output. Where a hold buffer fed both the next SI and functional loads, the next SI got a buffer of its own on the raw net. The logic that only feeds a register back to its own D stays on the raw net too, since the RTL holds the raw value. Cones copied from the patched netlist clamp inside and read the raw register. ``first_eligible`` never passes 23, and the register read of ``top_regs`` needs no change. The comparison found none of the top's registers outside the list below.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Edit
+     - Patch
+   * - ``u_sequencer.settled``, ``u_cfl.launch``
+     - 2
+     - cone copied
+     - 21
+   * - ``u_sequencer.target``, ``u_sequencer.stage_first``
+     - 18
+     - removed, bypassed in chain 4
+     - 21
+   * - ``u_boundary.discarding``
+     - 1
+     - added
+     - 22
+   * - ``u_boundary.step_count``, ``ghost_count``, ``speed_count``
+     - 6
+     - cone copied
+     - 22
+   * - ``u_boundary.key_q``
+     - 32
+     - cone copied
+     - 23
+   * - ``u_ghost.current``, ``partner``, ``beat_index``
+     - 15
+     - clamped; 13 cones copied
+     - 23
+   * - ``u_ghost.pending``, ``u_ghost.pending_stage``
+     - 120
+     - cone copied
+     - 23
+
+The added flop is an ``SDFHx1_ASAP7_75t_R`` on the clock leaf and scan enable of ``u_boundary``'s first register by name, and it is stitched into chain 4 right after that register. The removed flops' successors take their SI nets. ``build/eco/fvs_top/scan_chains.txt`` lists 16,805 flops (release 1.0: 16,822), and ``scripts/check_scan_chains.py`` traces both chains from port to port.
+
+Of the 34,108 compared inputs, 29,770 were equal by structure, 4,165 were proved equal, and 173 were shown to differ. ``pending`` and ``pending_stage`` were equal in an earlier run against the first patched synthesis. They differ from the synthesis made after the ECO'd tile's views changed, which had to be redone. Both netlists come from the same RTL, so the two can only differ where the RTL does not fix the value. We did not trace which read that is. Copying the cones is correct either way, and the committed list ``eco/fvs_top.registers`` is the later one.
+
+Edits
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - cells copied, clamp gates, scan buffers
+     - 1,890, 18, 8
+     - ``logs/eco_cones.log``, ``final.v``
+   * - cells swept
+     - 1,047 of 3,019 candidates, with the 18 removed flops
+     - ``logs/eco.log``
+   * - buffers added, cells sized by the repair
+     - 667, 1,202 (all the ECO's own)
+     - ``logs/eco.log`` (RSZ-0040, RSZ-0051)
+   * - nets whose wires were removed
+     - 3,490
+     - ``logs/eco.log``
+   * - cells added, removed, resized
+     - 2,826, 1,047, 0
+     - sign-off ``frozen``
+   * - start cells moved, nets rerouted
+     - 0, 7,452
+     - sign-off ``frozen``
+
+Timing and routing
+------------------
+
+Slack is from each final stage's report (``reports/6_final_slack.rpt``), with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS / TNS, 1.0 (ps)
+     - Setup WNS / TNS, ECO (ps)
+     - Hold WNS / TNS, 1.0 (ps)
+     - Hold WNS / TNS, ECO (ps)
+   * - slow
+     - 5.8 / 0
+     - -138.8 / -5,613.8 (134 ends)
+     - 23.5 / 0
+     - 27.3 / 0
+   * - fast
+     - 332.9 / 0
+     - 336.1 / 0
+     - 8.6 / 0
+     - 8.6 / 0
+   * - typical
+     - 269.7 / 0
+     - 183.2 / 0
+     - 18.5 / 0
+     - 18.4 / 0
+
+Detailed routing ended with 0 violations (``drc: 0 violations after routing``), and the antenna check found none.
+
+Of the 134 failing ends, 130 are registers of ``u_ghost`` (``ghost_p``, ``ghost_u``, ``ghost_rho``, ``pending``, ``pending_stage``, ``current``, ``current_stage``, ``end_data``), and the others are two bits of ``u_bus_arbiter.bus_data``, one of ``u_decode.answer_data`` and ``u_sequencer.settled``. The exchange's index paths were the release's slowest (5.8 ps), and the clamp puts two gates on each of them, behind start cells that the repair may not size. The copied cones are slow too. They were placed at the centroids of their pins and repaired, but never placed by timing. The worst path runs from ``u_ghost.pending_stage[60]`` (138 ps from clock to output, with the old and the copied logic both on it) through the copied search for the first eligible end into ``u_ghost.current[1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edit
+     - Slow setup WNS (ps)
+     - Router DRC
+   * - 1
+     - clamps, 55 inputs copied, first synthesis
+     - -93.4 (49 ends)
+     - 0
+   * - 2
+     - as 1, and the cones of ``pending``, ``current_stage`` and ``ghost_*`` copied (5,379 cells)
+     - -943.8 at global routing, after 9,385 buffers
+     - 2,100, not kept
+   * - 3
+     - as 1, with the feedback kept raw (53 inputs)
+     - -101.6 (66 ends)
+     - 0
+   * - 4
+     - as 3, second synthesis (173 inputs)
+     - -138.8 (134 ends)
+     - 0
+
+Run 2's copied cones were placed at the centroids of 24-way multiplexers and spread by legalization at 88% utilization, so its route overflowed. Closing the top needs either leave to size the start cells on the exchange's index paths, or the copied cones placed by timing instead of centroid. We did neither.
+
+Equivalence
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Time
+   * - ``make check-eq-top-eco``: ``final.v`` against the patched RTL, with ``golden_x: free``
+     - equivalent (exit 0)
+     - 15 s
+   * - sign-off ``equiv``, ``build/h3/so_top_eq``
+     - pass
+     - 117 s
+   * - sign-off ``rtl``, ``build/h3/so_top_eq``
+     - pass
+     - 133 s
+
+Open
+----
+
+* Setup at the slow corner fails by 138.8 ps on 134 ends, so the ECO'd top is not ready for sign-off.
+* The ``frozen`` check of ``signoff/fvs_top_eco.toml`` fails on placement (the 1,047 swept cells, the removed flops among them) and on the clock tree (the added flop and the 18 removed ones as sinks). Its ``except`` list is empty and its ECO size goals are at 0, so the configuration still has to take the figures above. Ports, pins, pin order and outline pass.
+* No sign-off check but ``frozen``, ``equiv`` and ``rtl`` was run on the ECO'd top. The top's own scan shift and the gate-level checks were not run on it.
