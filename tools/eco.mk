@@ -10,33 +10,22 @@ eco_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 
 # The cells' functions for the cone comparison, as the equivalence jobs read them.
 ECO_TILE_LIBERTY := $(EQ_CELL_LIBS) $(EQ_SRAM_LIB)
-ECO_TOP_LIBERTY := $(EQ_CELL_LIBS) $(abspath $(ECO_TILE_DIR)/views/fvs_tile_slow.lib)
 
-# The top's ghost-exchange indices are clamped where the registers stand.
-ECO_TOP_CLAMPS := u_ghost.current u_ghost.partner u_ghost.beat_index
-
-.PHONY: eco-src eco-tile eco-top check-eq-tile-eco check-eq-top-eco
+.PHONY: eco-src eco-tile eco-top eco-top-floorplan eco-top-pins check-eq-tile-eco check-eq-top-eco
 
 eco-src: $(ECO_SRC)/designs/fvs_tile.json
 
 eco-tile: $(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/final.spef $(ECO_TILE_DIR)/final.gds \
   $(ECO_TILE_DIR)/views/fvs_tile.lef $(ECO_TILE_DIR)/views/fakeram_256x128_power.lib
 
-eco-top: $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.spef $(ECO_TOP_DIR)/final.gds \
-  $(ECO_TOP_DIR)/power_sources.toml
-
 # CONTENT STAMPS
 $(eval $(call content_rule,eco_src,scripts/eco_copy.py $(ECO_PATCHES) $(TOP_RTL)))
 $(eval $(call content_rule,eco_tile_synth,tools/fvs_tile_synth.tcl $(TILE_SDC) flow/common/dont_use.tcl \
   $(TOP_RTL) $(ECO_PATCHES)))
-$(eval $(call content_rule,eco_top_synth,tools/top_synth.tcl $(TOP_SDC) flow/common/dont_use.tcl \
-  $(TOP_RTL) $(ECO_PATCHES)))
 $(eval $(call content_rule,eco_tile_cones,scripts/eco_cones.py eco/fvs_tile.registers))
-$(eval $(call content_rule,eco_top_cones,scripts/eco_cones.py eco/fvs_top.registers))
 $(eval $(call content_rule,eco_tile_layout,flow/eco/tile.tcl flow/eco/edit.tcl flow/eco/repair.tcl \
   flow/eco/antennas.tcl $(LAYOUT_COMMON)))
-$(eval $(call content_rule,eco_top_layout,flow/eco/top.tcl flow/eco/edit.tcl flow/eco/repair.tcl \
-  flow/eco/antennas.tcl $(filter-out $(TILE_LEF) $(TILE_LIB),$(TOP_LAYOUT_COMMON))))
+$(eval $(call content_rule,eco_top_pins,flow/eco/top_pins.tcl $(filter-out $(TILE_LEF) $(TILE_LIB),$(TOP_LAYOUT_COMMON))))
 
 # PATCHED SOURCES
 $(ECO_SRC)/designs/fvs_tile.json $(ECO_SRC)/designs/fvs_top.json &: $(call content,eco_src)
@@ -51,13 +40,6 @@ $(ECO_TILE_DIR)/synth/fvs_tile.v: $(call content,eco_tile_synth) $(ECO_SRC)/desi
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep 'FLOW-040' $(@D)/synth.log
 
-$(ECO_TOP_DIR)/synth/fvs_top.v: $(call content,eco_top_synth) $(ECO_SRC)/designs/fvs_top.json \
-    $(ECO_TILE_DIR)/views/fvs_tile_slow.lib
-	mkdir -p $(@D)
-	$(eco_pinned) $(SYNTHESIS) tools/top_synth.tcl $(@D) $(abspath $(ECO_TILE_DIR)/views/fvs_tile_slow.lib) \
-	  $(call eco_files,$(ECO_SRC)/designs/fvs_top.json) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep 'FLOW-040' $(@D)/synth.log
-
 # EDIT LISTS
 # The registers whose next state changed, by proof, must be those of the
 # committed list; the edit list copies their cones from the patched netlist.
@@ -70,11 +52,6 @@ $(ECO_TILE_DIR)/eco_edits.tcl $(ECO_TILE_DIR)/scan_chains.txt &: $(call content,
     $(ECO_TILE_DIR)/synth/fvs_tile.v $(TILE_DIR)/6_final.odb $(TILE_DIR)/scan_chains.txt
 	mkdir -p $(ECO_TILE_DIR)/logs
 	$(eco_pinned) $(call eco_cones,fvs_tile,$(TILE_DIR),$(ECO_TILE_DIR),$(ECO_TILE_LIBERTY))
-
-$(ECO_TOP_DIR)/eco_edits.tcl $(ECO_TOP_DIR)/scan_chains.txt &: $(call content,eco_top_cones) \
-    $(ECO_TOP_DIR)/synth/fvs_top.v $(TOP_DIR)/6_final.odb $(TOP_DIR)/scan_chains.txt
-	mkdir -p $(ECO_TOP_DIR)/logs
-	$(eco_pinned) $(call eco_cones,fvs_top,$(TOP_DIR),$(ECO_TOP_DIR),$(ECO_TOP_LIBERTY),$(addprefix --clamp ,$(ECO_TOP_CLAMPS)))
 
 # TILE LAYOUT
 # The edits on the release's routed database, then the flow's own final stage,
@@ -116,42 +93,41 @@ $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/klayout.lyt
 	  || { tail -20 $(ECO_TILE_DIR)/logs/gds.log; exit 1; }
 
 # TOP LAYOUT
-# As for the tile, with the ECO'd tile's views in place of the release's.
+# The top's change is not local: the cones of its 173 changed register inputs
+# hold 1,890 cells, 5% of the synthesized top, and copied into the routed
+# top they missed setup by 139 ps (runs/eco_top.rst). The patched top is laid
+# out again by the release's own flow in the ECO's folder, with the ECO'd
+# tile's views, its own content stamps, and the release's signal pins.
 ECO_TILE_LEF := $(abspath $(ECO_TILE_DIR)/views/fvs_tile.lef)
 ECO_TILE_GDS := $(abspath $(ECO_TILE_DIR)/final.gds)
 
-eco_top_stage = mkdir -p $(ECO_TOP_DIR)/logs && TOP_DIR=$(ECO_TOP_DIR) TILE_LEF=$(ECO_TILE_LEF) \
-  TILE_VIEWS=$(abspath $(ECO_TILE_DIR)/views) $(eco_pinned) $(LAYOUT) -exit $(2) \
-  > $(ECO_TOP_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/$(1).log; exit 1; }
+eco_top_flow = $(MAKE) TOP_DIR=$(ECO_TOP_DIR) STAMP_DIR=$(ECO_DIR)/stamps TOP_CPUS=$(ECO_CPUS) \
+  TOP_RTL="$(call eco_files,$(ECO_SRC)/designs/fvs_top.json)" TILE_LEF=$(ECO_TILE_LEF) TILE_GDS=$(ECO_TILE_GDS) \
+  TILE_LIB=$(abspath $(ECO_TILE_DIR)/views/fvs_tile_slow.lib) TILE_FAST_LIB=$(abspath $(ECO_TILE_DIR)/views/fvs_tile_fast.lib) \
+  TILE_TYPICAL_LIB=$(abspath $(ECO_TILE_DIR)/views/fvs_tile_typical.lib)
 
-$(ECO_TOP_DIR)/5_2_route.odb: $(call content,eco_top_layout) $(ECO_TOP_DIR)/eco_edits.tcl $(TOP_DIR)/6_final.odb \
-    $(ECO_TILE_VIEWS)
-	export ECO_START=$(TOP_DIR) ECO_EDITS=$(ECO_TOP_DIR)/eco_edits.tcl; $(call eco_top_stage,eco,flow/eco/top.tcl)
-	grep -E '^eco: ' $(ECO_TOP_DIR)/logs/eco.log
-	grep 'DRT-0199' $(ECO_TOP_DIR)/logs/eco.log | tail -1
+# The recursive calls read this file again with TOP_DIR set to the ECO's
+# folder, where these rules would name the ECO's own DEF as their start.
+ifneq ($(TOP_DIR),$(ECO_TOP_DIR))
+eco-top-floorplan: $(ECO_TILE_VIEWS) $(ECO_TILE_DIR)/final.gds $(ECO_SRC)/designs/fvs_top.json
+	$(eco_top_flow) $(ECO_TOP_DIR)/2_1_floorplan.odb
 
-$(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef &: \
-    $(call content,top_final) $(ECO_TOP_DIR)/5_2_route.odb
-	$(call eco_top_stage,6_final,flow/top/final.tcl)
-	grep -E '^6_final: |^drc:' $(ECO_TOP_DIR)/logs/6_final.log
+# The pins come from the release's DEF. A new pin stage removes the later
+# stages, which the flow below then redoes, since it takes the pins as given.
+eco-top-pins: $(ECO_TOP_DIR)/2_2_pins.odb
 
-# The ECO leaves the power grid as it was, so its feed points stand.
-$(ECO_TOP_DIR)/power_sources.toml: $(TOP_DIR)/power_sources.toml
-	mkdir -p $(@D)
-	cp $< $@
+$(ECO_TOP_DIR)/2_2_pins.odb: $(call content,eco_top_pins) $(ECO_TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/final.def
+	mkdir -p $(ECO_TOP_DIR)/logs
+	ECO_START_DEF=$(TOP_DIR)/final.def TOP_DIR=$(ECO_TOP_DIR) TILE_LEF=$(ECO_TILE_LEF) \
+	  TILE_VIEWS=$(abspath $(ECO_TILE_DIR)/views) $(eco_pinned) $(LAYOUT) -exit flow/eco/top_pins.tcl \
+	  > $(ECO_TOP_DIR)/logs/2_2_pins.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/2_2_pins.log; exit 1; }
+	grep '^pins: ' $(ECO_TOP_DIR)/logs/2_2_pins.log
+	rm -f $(addprefix $(ECO_TOP_DIR)/,2_3_pdn.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb)
 
-$(ECO_TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_TILE_DIR)/views/fvs_tile.lef
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(ECO_TILE_LEF) --reference-dir $(abspath $(ECO_TOP_DIR))
-
-$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/klayout.lyt $(ECO_TILE_DIR)/final.gds
-	GDS_ALLOW_EMPTY=fakeram_256x128 $(KLAYOUT) -zz -rd design_name=fvs_top -rd in_def=$< \
-	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ECO_TILE_GDS)" \
-	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(ECO_TOP_DIR)/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+eco-top: eco-top-floorplan
+	$(MAKE) eco-top-pins
+	$(eco_top_flow) -o $(ECO_TOP_DIR)/2_2_pins.odb route-top gds-top top-power-sources
+endif
 
 # EQUIVALENCE
 # Each ECO'd netlist against the patched RTL, with the jobs of the release's
