@@ -5,6 +5,7 @@ include tools/power.mk
 include tools/flat.mk
 include tools/eq.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 .PHONY: synth-tile place-tile cts-tile route-tile views-tile gds-tile pictures-tile \
   check-tile-floorplan check-tile-routed check-tile-scan clean
@@ -42,18 +43,21 @@ $(TILE_DIR)/views/fakeram_256x128_power.lib: scripts/sram_power_view.py $(PLATFO
 	python3 $^ $@
 
 # SIGN-OFF
-# Each level in one whole run, the tile first, since the top reads its views
-# and its run's power.
-.PHONY: signoff signoff-tile signoff-top
+# Release 1.1 is the functional ECO of release 1.0 (tools/eco.mk): the 1.0
+# flow builds both levels, the ECO patches the routed tile and lays the
+# patched top out again in build/eco, and sign-off judges the ECO's
+# configurations, the tile first, since the top reads its views and its run's
+# power. The 1.0 configurations stay runnable as signoff-1.0.
+.PHONY: signoff signoff-tile signoff-top signoff-1.0 signoff-tile-eco signoff-top-eco own-checks-eco
 
-# Every level to GDS, its sign-off, and then the project's own checks.
+# Every level to GDS, the ECOs, their sign-off, and then the project's own
+# checks on the ECO'd layouts.
 signoff:
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
-	$(MAKE) check-scan-shift check-reset-x check-mbist-netlist check-virus-ratio report-power-units check-ir-placements \
-	  check-slvt check-flat-timing check-eq-tile check-eq-top
+	$(MAKE) signoff-tile-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) own-checks-eco
 
-# SIGNOFF_ARGS adds options to both runs, such as --release or --record.
+# SIGNOFF_ARGS adds options to every run, such as --release or --record.
 SIGNOFF_ARGS ?=
 
 signoff-tile: route-tile views-tile gds-tile
@@ -61,6 +65,39 @@ signoff-tile: route-tile views-tile gds-tile
 
 signoff-top: route-top gds-top top-power-sources
 	signoff run signoff/fvs_top.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-1.0:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) $(OWN_CHECKS) check-eq-tile check-eq-top
+
+signoff-tile-eco: eco-tile
+	signoff run signoff/fvs_tile_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+signoff-top-eco: eco-top
+	signoff run signoff/fvs_top_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+# OWN CHECKS
+# The same scripts as for release 1.0, pointed at the ECO's folders and the
+# patched RTL through their own variables, so that no rule of the 1.0 flow is
+# bound to an ECO folder. Each keeps its work in build/eco.
+OWN_CHECKS := check-scan-shift check-reset-x check-mbist-netlist check-virus-ratio report-power-units \
+  check-ir-placements check-slvt check-flat-timing
+
+eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/designs/$(1).json"))["files"]))')
+
+ECO_CHECK_VARS = GATESIM_INPUTS="--tile-netlist $(ECO_TILE_DIR)/final.v --tile-chains $(ECO_TILE_DIR)/scan_chains.txt \
+    --top-netlist $(ECO_TOP_DIR)/final.v --top-chains $(ECO_TOP_DIR)/scan_chains.txt --levels tile,top --build build/eco/gatesim" \
+  POWER_TILE_DIR=$(ECO_TILE_DIR) POWER_TOP_DIR=$(ECO_TOP_DIR) POWER_DIR=build/eco/power POWER_TILE_RTL="$(call eco_rtl,fvs_tile)" \
+  FLAT_DIR=build/eco/flat FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v FLAT_TILE_NETLIST=$(ECO_TILE_DIR)/final.v \
+  FLAT_TOP_SPEF=$(ECO_TOP_DIR)/final.spef FLAT_TILE_SPEF=$(ECO_TILE_DIR)/final.spef
+
+own-checks-eco: eco-top
+	$(MAKE) $(ECO_CHECK_VARS) $(OWN_CHECKS) check-eq-tile-eco check-eq-top-eco
+
+# The ECO'd tile's SRAM view for power, as for the release's tile.
+$(ECO_TILE_DIR)/views/fakeram_256x128_power.lib: scripts/sram_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+	python3 $^ $@
 
 # OTHER LANE COUNTS
 # Short tile simulations at LANES = 2 and LANES = 3, outside the sign-off

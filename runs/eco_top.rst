@@ -1,9 +1,9 @@
-Functional ECO of the top for release 1.1
-=========================================
+The top for release 1.1: cone copy tried, laid out again
+========================================================
 
 The top of release 1.1 is the routed top of release 1.0 with three patches of ``eco/`` in its sequencer, boundary buffer and ghost exchange (``21-run-end``, ``22-boundary-discard``, ``23-array-bounds``), and with the ECO'd tile's views (``build/eco/fvs_tile/views``). The method is the tile's (``runs/eco_tile.rst``): ``make eco-top`` synthesizes the patched RTL, ``scripts/eco_cones.py`` finds the changed registers by proof and writes the edit list, ``flow/eco/top.tcl`` edits the routed database with every start cell locked, and the flow's ``flow/top/final.tcl`` and GDS command finish it in ``build/eco/fvs_top``. The ECO leaves the power grid as it was, so ``power_sources.toml`` is the release's.
 
-The result is equivalent to the patched RTL and routes clean, but it misses setup at the slow corner by 138.8 ps. The cause and the tried remedies are below.
+The result is equivalent to the patched RTL and routes clean, but it misses setup at the slow corner by 138.8 ps, and its change is not local: the cones of the changed registers hold 1,890 cells, 5% of the 36,111 cells of the patched synthesis, and the repair added 909 more. The top was therefore laid out again from the patched copy under its ECO configuration (section Laid out again). The cone-copy rules for the top are in commit e50bea1 and d573e5e.
 
 Index clamps
 ------------
@@ -56,7 +56,7 @@ Registers
 
 The added flop is an ``SDFHx1_ASAP7_75t_R`` on the clock leaf and scan enable of ``u_boundary``'s first register by name, and it is stitched into chain 4 right after that register. The removed flops' successors take their SI nets. ``build/eco/fvs_top/scan_chains.txt`` lists 16,805 flops (release 1.0: 16,822), and ``scripts/check_scan_chains.py`` traces both chains from port to port.
 
-Of the 34,108 compared inputs, 29,770 were equal by structure, 4,165 were proved equal, and 173 were shown to differ. ``pending`` and ``pending_stage`` were equal in an earlier run against the first patched synthesis. They differ from the synthesis made after the ECO'd tile's views changed, which had to be redone. Both netlists come from the same RTL, so the two can only differ where the RTL does not fix the value. We did not trace which read that is. Copying the cones is correct either way, and the committed list ``eco/fvs_top.registers`` is the later one.
+Of the 34,108 compared inputs, 29,770 were equal by structure, 4,165 were proved equal, and 173 were shown to differ. ``pending`` and ``pending_stage`` were equal in an earlier run against the first patched synthesis. The array-bounds patch changed in between: a partner end above 23 is now read as end 0 where arriving words are matched too, which feeds ``pending``.
 
 Edits
 -----
@@ -164,9 +164,37 @@ Equivalence
      - pass
      - 133 s
 
-Open
-----
+Laid out again
+--------------
 
-* Setup at the slow corner fails by 138.8 ps on 134 ends, so the ECO'd top is not ready for sign-off.
-* The ``frozen`` check of ``signoff/fvs_top_eco.toml`` fails on placement (the 1,047 swept cells, the removed flops among them) and on the clock tree (the added flop and the 18 removed ones as sinks). Its ``except`` list is empty and its ECO size goals are at 0, so the configuration still has to take the figures above. Ports, pins, pin order and outline pass.
-* No sign-off check but ``frozen``, ``equiv`` and ``rtl`` was run on the ECO'd top. The top's own scan shift and the gate-level checks were not run on it.
+``make eco-top`` now runs the release's own top flow in ``build/eco/fvs_top`` on the patched copy, with the ECO'd tile's views and content stamps of its own (``build/eco/stamps``). One stage differs: ``flow/eco/top_pins.tcl`` sets all 282 signal pins from the released DEF, since placing them again from the patched netlist's connections moved 271 of them (a trial with the flow's own pin stage, ``build/me/so_top_rl``). The configuration ``signoff/fvs_top_eco.toml`` keeps ports, pins, pin order and outline, and its size goals allow the whole level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless given)
+     - Release 1.0
+     - Cone copy
+     - Laid out again
+   * - setup WNS / TNS (ps)
+     - +5.8 / 0
+     - -138.8 / -5,613.8
+     - +7.4 / 0
+   * - hold WNS (ps), slow and fast
+     - +23.5, +8.6
+     - +27.3, +8.6
+     - +35.1, +8.9
+   * - router DRC
+     - 0
+     - 0
+     - 0
+   * - sign-off ``frozen``
+     - 
+     - fails placement and clock tree
+     - passes (ports, pins, pin order, outline)
+   * - sign-off ``equiv``
+     - 
+     - pass
+     - pass
+
+The slack figures are the final stage's reports (``reports/6_final_slack.rpt``) with extracted parasitics. The sign-off figures of the new layout are in ``runs/release_1_1.rst``.

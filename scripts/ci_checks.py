@@ -38,6 +38,13 @@ CHECKS = [
     ("signoff_top_function", "signoff run signoff/fvs_top.toml --only lock,design,bench,coverage --out build/ci/top_function", False),
     ("mutants_top", "signoff run signoff/fvs_top.toml --only bench,mutants -j 8 --out build/ci/top_mutants", False),
     ("routed_top", "make check-top-routed", False),
+    # The ECO of release 1.1 on the routed databases, and its configurations on the patched copy.
+    ("eco_tile", "make eco-tile", False),
+    ("signoff_tile_eco_function", "signoff run signoff/fvs_tile_eco.toml --only lock,design,bench --out build/ci/tile_eco_function", False),
+    ("eco_top", "make eco-top", False),
+    ("signoff_top_eco_function", "signoff run signoff/fvs_top_eco.toml --only lock,design,bench --out build/ci/top_eco_function", False),
+    ("eq_tile_eco", "make check-eq-tile-eco", False),
+    ("eq_top_eco", "make check-eq-top-eco", False),
     ("scan_shift", "make check-scan-shift", False),
     ("scan_shift_self_test", "make check-scan-shift-self-test", False),
     ("reset_x", "make check-reset-x", False),
