@@ -120,6 +120,17 @@ check-schedule-files:
 	  cmp build/schedule_files/$$file rtl/$$file || exit 1; \
 	done
 
+# MUTANT PROOFS
+# Surviving mutants that no port shows, proved equivalent on their own unit
+# (runs/mutants_1_1.rst). The self-test weakens each miter, which must fail.
+.PHONY: check-mutant-proofs check-mutant-proofs-self-test
+
+check-mutant-proofs:
+	python3 tests/formal/run.py
+
+check-mutant-proofs-self-test:
+	python3 tests/formal/run.py --bad
+
 # PROJECT CHECKS
 .PHONY: check
 

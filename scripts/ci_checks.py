@@ -23,6 +23,8 @@ CHECKS = [
     ("lanes2", "make check-lanes2", False),
     ("lanes3", "make check-lanes3", False),
     ("top_units", "python3 tests/top/run.py", False),
+    ("mutant_proofs", "make check-mutant-proofs", False),
+    ("mutant_proofs_self_test", "make check-mutant-proofs-self-test", False),
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function", False),
     # Mutants once the bench passes: the tile's draw here, the top's after its flow.
     ("mutants_tile", "signoff run signoff/fvs_tile.toml --only bench,mutants -j 8 --out build/ci/tile_mutants", False),

@@ -1,0 +1,215 @@
+Mutant survivors for release 1.1
+================================
+
+The one-lane draws of release 1.0 left nine survivors that no run of the bench catches and no proof had settled: tile 29, 94, 101, 103 and 105, and top 2, 22, 94 and 99. We took each up again, looking for a bench run that the specification supports or a proof that the mutant cannot be seen at the ports.
+
+Each mutant was applied by hand to a copy of ``rtl/``, in all six tiles where the draw names one, and the twelve runs were built and run on the copy with Verilator as sign-off runs them (``--binary --timing``, one run per entry, ``+period_ns=0.952`` last). The unmutated RTL passes all twelve. We also ran sign-off's top draw again (``signoff run signoff/fvs_top.toml --only mutants``), which gave the same five survivors (top 2, 22, 26, 94 and 99) and their exact changes, and its bench build, which switches mutants with ``+signoff_mutant=N``, for the directed runs below. No run that we found catches a survivor, so the bench's runs are unchanged and ``tb/`` holds no new test.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+     - Mutant
+     - Original
+   * - tile 105
+     - ``rcp_sqrt.sv:37``, reset does not clear ``u_shared.valid``
+     - proof on the shared unit behind the issue register, under the shortest reset that the tile sees
+     - equivalent (exit 0)
+     - passes
+   * - top 22
+     - ``fp_lzc.sv:31``, ``empty[165]`` inverted in the lane adder's leading-zero count
+     - proof on the adder alone
+     - equivalent (exit 0)
+     - passes
+   * - tile 29
+     - ``lane.sv:356``, ``!virus`` stuck at 1 in the FMA's product negation
+     - none, no port shows it
+     - open
+     - passes
+   * - top 2
+     - ``lane.sv:110``, bit 1 of ``virus_frame + 1`` stuck at 1
+     - none, no port shows it
+     - open
+     - passes
+   * - tile 94
+     - ``tile_seq.sv:128``, ``running || speed_next`` stuck at 1 in ``advance_next``
+     - none
+     - open, passes all twelve runs
+     - passes
+   * - tile 101
+     - ``tile_seq.sv:900``, ``wave_in_parity`` stuck at 0
+     - none
+     - open, passes all twelve runs
+     - passes
+   * - tile 103
+     - ``fvs_tile.sv:505``, ``request_solver_q[2]`` inverted in the hold of ``if (advance_sram)``
+     - none
+     - open, passes all twelve runs
+     - passes
+   * - top 94
+     - ``tile_seq_sweep.sv:235``, bit 2 of a constant inverted in the ``written_count`` update (``$mux``, pin A)
+     - none
+     - open, passes all twelve runs
+     - passes
+   * - top 99
+     - ``tile_seq_sweep.sv:252``, ``row_ready`` at 1 for a lane that has written nothing, in the logic of ``ready``
+     - none
+     - open, passes all twelve runs
+     - passes
+
+Proofs
+------
+
+The equivalence checker gave no answer for either unit (exit 2), with the jobs of ``tools/mutant_eq.mk``. In both it pairs a register by name (``s2_leading`` in the adder, the valid pipe of the shared unit), finds it different in a reachable state and finds no relation that hides it. SymbiYosys was used in its place, with k-induction on a miter of the unmutated and the mutated RTL. Each proof was also seen to fail on a copy that is not equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Job
+     - Result
+     - Exit
+     - Time
+   * - top 22
+     - equivalence checker, adder alone, ``mode: settled`` after three ticks
+     - no answer, ``s2_leading`` differs with no port showing it
+     - 2
+     - 319 s
+   * - top 22
+     - SymbiYosys, adder miter, depth 5
+     - proved by k-induction
+     - 0
+     - 10 s
+   * - top 22, bad input
+     - as above, with the count's top node (``empty[0][31]``, the total's top bit) inverted
+     - fails in the base case
+     - 2
+     - 1 s
+   * - tile 105
+     - equivalence checker, shared unit and issue register, ``mode: reset`` for 19 cycles
+     - no answer, budget used up
+     - 2
+     - 1,625 s
+   * - tile 105
+     - SymbiYosys, shared-unit miter, depth 40, resets of 19 cycles
+     - proved by k-induction
+     - 0
+     - 1 s
+   * - tile 105
+     - as above, resets of 17 cycles
+     - proved by k-induction
+     - 0
+     - 1 s
+   * - tile 105, bad input
+     - as above, resets of 16 cycles
+     - fails in the base case
+     - 2
+     - 1 s
+
+The checker's runs:
+
+.. code-block:: text
+
+   make -f Makefile -f tools/mutant_eq.mk check-eq-unit-mutant UNIT=fp_add MUTANT=top22 \
+     MUTANT_RTL=build/h2/rtl_top22 EQ_DIR=build/h2/eq EQ_THREADS=3
+   make -f Makefile -f tools/mutant_eq.mk check-eq-unit-mutant UNIT=rcp_sqrt_issue MUTANT=tile105 \
+     MUTANT_RTL=build/h2/rtl_tile105 EQ_DIR=build/h2/eq EQ_THREADS=3
+
+The SymbiYosys proofs are ``make check-mutant-proofs`` (``tests/formal/run.py`` with the miters ``tests/formal/top22_miter.sv`` and ``tile105_miter.sv``). The script copies the RTL files, renames the mutated modules and applies the draw's change, reads both with ``read_slang`` and proves with ``smtbmc z3``, since the installed Yices can pass a false property on wide sums. Under z3 both pass in 12 s together (``build/formal``). ``make check-mutant-proofs-self-test`` checks the adder's miter in every cycle, before the pipeline has filled, and the shared unit's with resets of 16 cycles, and both fail (exit 2). The first runs above used Yices. The checker's own verdict lines are kept with the tool scripts in ``tools/``.
+
+Top 22
+~~~~~~
+
+The adder is a pipeline of three register stages with no feedback and no reset, so every register of both adders is a function of the last three inputs once three edges have passed. The miter feeds the unmutated and the mutated ``fp_add`` the same inputs and asserts that the results agree from the third edge on. The mutated node is bit 1 of the 28-bit total. As the 1.0 record derives, the count changes only for a total of 0 to 3, a total of 0 is covered by the zero flag, and 1 to 3 cannot occur. The proof confirms this for every input.
+
+Tile 105
+~~~~~~~~
+
+Without its reset, the shared unit's 16-stage valid pipe still fills only from ``issue_valid_q``, which reset clears. A reset of 17 cycles therefore empties it, and 16 leave one stale bit at the output. The interface's minimum ``core_rst_n`` is 20 ``core_clk`` cycles. The pin's two-stage synchronizer can lose one cycle at the edges, and the registers after it (the top's reset register, the spine stations and the tile's own) delay both edges alike, so the tile sees at least 19 cycles. The miter holds every reset for 19 cycles (a shorter pulse on its pin is stretched), feeds both shared units from one issue register, and compares ``result_valid`` outside resets. The results and tags need no comparison, because the mutation touches only the valid pipe and ``result_valid`` is its only reader. Inside a reset the lanes' return buffers and the sequencer, which take ``result_valid``, are in reset too. We read that from the RTL and did not prove it.
+
+Note that the checker's job first ran with later resets of any length, and then found the mutant different at ``result_valid`` in frame 72, after a reset of one cycle (exit 1). The specification does not allow that reset, so ``tools/eqcheck/rcp_sqrt_issue.sv`` stretches it.
+
+Top 94 and top 99
+-----------------
+
+Both survive all twelve runs in sign-off's draw. The 1.0 record reads top 99 as ``row_ready`` at 1 whenever the lane has written nothing. Applied that way, in all five readiness tests that make up ``ready``, it is caught by ``core_reset``, ``both_resets`` and ``link_reset``, even in tile 4 alone, at end 0 of tile 4 in the first end-states packet of the ``small`` case. The draw's mutant acts in the logic of ``ready`` only, and its note does not say which of the five tests it changes. Top 94 changes a constant of the ``written_count`` update, and a hand copy with the count moving on by 5 at every write also survives all twelve runs.
+
+We tried to narrow the row wait further with three cases made by the model's case generator (not committed), each run with the draw's bench at ``+signoff_mutant=94``, ``99`` and with no mutant:
+
+- tiles 1 and 4 of 8 cells split at 4, the others of 16 split at 8;
+- tiles 1 and 4 of 8 cells split at 2, with end 2 of each fed from end 3 of a one-runner tile of 64 cells, so that the rows after the split are written long after the rows before it;
+- as the second, split at 4.
+
+All nine runs passed, so none of these is in the bench.
+
+The virus mutants
+-----------------
+
+A first form of this release's bench bound an assertion module into every ``lane`` that checked the virus definition (operands complemented each cycle, plain sums, both results written, register addresses moving on by one). Sign-off's design check refuses it (``fail bench/inside: 1 places where the bench reaches inside the design: tb/fvs_tb.sv:1884 bind lane``), so it was removed, and the design check passes at both levels again. Tile 29 and top 2 change only what the lanes compute during the virus. The memory pattern comes from ``mbist`` alone and is the same with both mutants, so an assertion in the bench's SRAM model would not catch them either. No port shows them, as the 1.0 record found. The tile proofs of 1.0 ended with exit 1 from a power-up that no reset reaches and with exit 2 under a reset. We ran top 2 once more on the tile, with ``core_rst_n`` held for 19 cycles and the unset registers chosen after the reset, as the checker's last verdict proposed, and it again ended without an answer (exit 2, 890 s, budget used up):
+
+.. code-block:: text
+
+   make -f Makefile -f tools/mutant_eq.mk check-eq-mutant MUTANT=top2 MUTANT_RTL=build/h2/rtl_top2 \
+     EQ_DIR=build/h2/eq EQ_THREADS=3 MUTANT_THREADS=3 MUTANT_CONSTANTS='scan_en: 0, test_mode: 0' \
+     MUTANT_RESET_CYCLES=19 MUTANT_UNSET=chosen_after_reset
+
+Whether the virus ratio of the power flow catches either, as it does tile 108, was not run because it needs a layout of each mutant.
+
+Open
+----
+
+- Tile 29 and top 2, as above.
+- Tile 94. ``advance`` also runs while the tile is idle, so a stage that follows idle starts at another frame phase. Every run gave the same results, and the specification does not fix that phase.
+- Tile 101. At one lane the waves of a step arrive in issue order, and the last one of a step empties its maximum before the first one of the next arrives, so the two parities never hold waves at once. No input changes that order.
+- Tile 103. While busy, ``advance_sram`` falls only at the dt gate, 152 cycles into a step's first iteration, and the frame's slot table places no ``cons`` request there at one lane. The early access can therefore never happen, but that follows from the schedule and is not proved.
+- Top 94 and top 99. Each loosens the row wait. The margin left is fixed by the schedule (about nine cycles by the 1.0 analysis), the host cannot move a busy tile's row writes, and the directed cases above did not narrow it. Which of the five readiness tests top 99 changes should be found from the draw's netlist before more cases are tried.
+
+Bench time
+----------
+
+The twelve runs are those of release 1.0, so the bench time is unchanged. Sign-off's ``rtl_simulation_s`` gave 20.4 s with ``signoff run signoff/fvs_top.toml --only design,bench`` and 21.1 s with ``--only bench`` (66 s for the check with its build), on a machine shared with the proofs. The limit is 40 s.
+
+Score
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutants
+     - Caught
+     - Equivalent
+     - Survived
+     - Caught of the non-equivalent
+   * - top, sign-off's draw again
+     - 50
+     - 45
+     - 0
+     - 5
+     - 90.0 %
+   * - top, with top 26 (1.0) and top 22 proved
+     - 50
+     - 45
+     - 2
+     - 3
+     - 93.8 %
+   * - tile, with tile 105 proved
+     - 55
+     - 44
+     - 6
+     - 5
+     - 89.8 %
+
+The tile draw was not run again, and its row starts from the 1.0 record's count. Tile 108, which the 1.0 record has caught by the virus-ratio check of the power flow, is not caught by the bench and is counted as it was.
+
+Not run
+-------
+
+- The gate-level bench (sign-off's gates check), since the bench is the one that passes it at release 1.0.
+- The virus ratio on layouts of tile 29 and top 2.
+- Tile-level proofs of tile 29, tile 94, tile 101, tile 103, top 94 and top 99.
