@@ -209,3 +209,33 @@ Review at one lane
      - moderate
      - The top's bound into the tiles' reset pins keeps the capture clock's latency, so the top, its flow and flat timing judge the same path. The tile's arc from the pin to its reset register is held by its input budget on ``core_rst_n`` (570 ps of the period).
      - ``make check-flat-timing`` in shift on the one-lane layouts, and the top's flow, which repairs the path at the functional bound
+
+Review of release 1.0
+---------------------
+
+The released one-lane design was reviewed from its release record, both sign-off reports, the constraints, the mutant record and the equivalence jobs. The findings that release 1.1 answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After a tile error late in a stage 2, a ``SPEED`` write and a new run without a core reset may read the old wave maximum, and a stage-2 error that comes before the next dt may leave the tiles held at the dt gate. Release 1.0 asked the host for a core reset after every error stop.
+     - serious
+     - The specification now gives a recovery without a reset (section Errors, and the integration notes' section Recovery after an error). Every issued stage finishes before ``sched_done``, a ``SPEED`` write clears a tile's error flag, wave maxima and ghost versions, and the top throws boundary values away until that write. The fix is the functional ECO of release 1.1 (``eco/20`` to ``eco/24``): the tile's routed database with the changed registers' cones copied in, and the top laid out again, since its change is not local.
+     - The test patch ``eco/10-recovery-runs.patch`` in the bench runs ``nonphysical`` and ``uneven``: late and early stage-2 errors, the stop of the ``uneven`` case and a partner end of 31, each failing on 1.0 and passing on the patched RTL (``runs/recovery_1_0.rst``), with each fix patch left out in turn.
+   * - E2
+     - The top's RTL reads past the end of 24-entry arrays (synthesis finding SV-276), so the top's equivalence job passed only with ``golden_x: dont_care``. A partner end of 24 to 31, which the host can write, reached state on 1.0: the run hung.
+     - moderate
+     - Every index into a runner-end table stays inside it, and a partner end above 23 is read as end 0 where its words are matched and where they are read (``eco/23-array-bounds.patch``).
+     - ``make check-eq-top-eco`` with ``golden_x: free``, and the partner end test of ``nonphysical``.
+   * - E3
+     - Nine mutant survivors of the one-lane draws had reasoning only.
+     - moderate
+     - Top 22 and tile 105 are proved equivalent on their own units. No port-level run was found for the other seven, and a checker bound into the lanes, which would test the virus by its activity, is refused by sign-off's design check as reaching inside the design.
+     - ``make check-mutant-proofs`` and its self-test, and the record ``runs/mutants_1_1.rst``, which lists the seven that stay open with their reasons.
