@@ -3,8 +3,9 @@ HANDOFF_STA ?= sta
 HANDOFF_OPENROAD ?= openroad
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-HANDOFF_TILE_DIR ?= build/fvs_tile
-HANDOFF_TOP_DIR ?= build/fvs_top
+# Release 1.1 hands off the ECO's databases (eco.mk).
+HANDOFF_TILE_DIR ?= build/eco/fvs_tile
+HANDOFF_TOP_DIR ?= build/eco/fvs_top
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_THREADS ?= 4
