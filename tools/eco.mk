@@ -124,7 +124,9 @@ $(ECO_TOP_DIR)/2_2_pins.odb: $(call content,eco_top_pins) $(ECO_TOP_DIR)/2_1_flo
 	grep '^pins: ' $(ECO_TOP_DIR)/logs/2_2_pins.log
 	rm -f $(addprefix $(ECO_TOP_DIR)/,2_3_pdn.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb)
 
+# The release's top, laid out with the release's tile views, gives the pins.
 eco-top: eco-top-floorplan
+	$(MAKE) views-tile route-top
 	$(MAKE) eco-top-pins
 	$(eco_top_flow) -o $(ECO_TOP_DIR)/2_2_pins.odb route-top gds-top top-power-sources
 endif
