@@ -111,7 +111,7 @@ Slack is the worst setup slack after detailed placement at the slow corner, with
      - not run
      - ``one_lane.rst``
 
-From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. R8 is the tile at one lane, on the RTL of commit 8d31c87 and the flow of b5413fe (44,610 cells, core 189.00 x 92.34 um). Two earlier routes of the one-lane tile, at e0957b3 and c12b942, gave setup +19.0 and +22.9 ps at the slow corner and hold +7.3 and +7.8 ps at the fast corner, with no router violations, and are not tabled. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. Pictures of R7: ``fvs_tile_placed.png`` and ``fvs_tile_routed.png``.
+From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. R8 is the tile at one lane, on the RTL of commit 8d31c87 and the flow of b5413fe (44,610 cells, core 189.00 x 92.34 um). Two earlier routes of the one-lane tile, at e0957b3 and c12b942, gave setup +19.0 and +22.9 ps at the slow corner and hold +7.3 and +7.8 ps at the fast corner, with no router violations, and are not tabled. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. The pictures ``fvs_tile_placed.png`` (R8, whose placement E1 keeps) and ``fvs_tile_routed.png`` (E1) show the tile of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Runs of the top, newest last. T1 to T4 place a stand-in top (31,500 cells, the r
      - 21 passed, 4 failed
      - ``top_checks.rst``
 
-From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² in T11 and T12, 112,118 um² in T13c) left out. Pictures of T12: ``fvs_top_placed.png`` and ``fvs_top_routed.png``.
+From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² in T11 and T12, 112,118 um² in T13c) left out. Pictures of T12 were ``fvs_top_placed.png`` and ``fvs_top_routed.png``, which now show the top of release 1.1 (E6).
 
 T13a to T13c are at one lane. T13a and T13b ran on earlier routes of the one-lane tile, whose centre pins stood on neighbouring tracks, and T13c on R8. Where global routing left gcells over the router's margin, the overflow column gives their count and the worst excess. The builds of T13a and T13b were replaced by T13c's, so their figures are those noted when they ran.
 
@@ -407,6 +407,78 @@ T13a to T13c are at one lane. T13a and T13b ran on earlier routes of the one-lan
      - 0
      - 11,638
      - ``one_lane.rst``
+
+ECO runs
+--------
+
+Runs of the ECO of release 1.1 on the routed 1.0 databases (tile R8, top T13c), newest last. WNS, TNS and hold are the worst at any corner of the final stage's report, with extracted parasitics, unless the stage reached says otherwise. The DRC count is the router's. Area is the sign-off's standard-cell area where a sign-off run read the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and method
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - DRC count
+     - Area (um²)
+     - Record
+   * - E1
+     - tile, cones of 74 register bits copied, 157 gates swept
+     - routed, fill, views, GDS
+     - +28.7
+     - 0
+     - +6.4
+     - 0
+     - 7,739.6
+     - ``eco_tile.rst``
+   * - E2
+     - top, cones of the changed registers copied, first variant
+     - routed
+     - -93.4
+     - -1,352.0
+     - +8.6
+     - 0
+     - 
+     - ``eco_top.rst``
+   * - E3
+     - top, every cone of the ghost exchange copied
+     - global route, stopped
+     - -943.8
+     - -74,039.9
+     - +6.3
+     - about 2,100
+     - 
+     - ``eco_top.rst``
+   * - E4
+     - top, cones of 173 register inputs copied, index clamps
+     - routed
+     - -138.8
+     - -5,613.8
+     - +8.6
+     - 0
+     - 
+     - ``eco_top.rst``
+   * - E5
+     - top laid out again, the flow's own pin stage (trial)
+     - routed
+     - +9.3
+     - 0
+     - +8.3
+     - 0
+     - 
+     - ``eco_top.rst`` (271 pins moved)
+   * - E6
+     - top laid out again, the released pins
+     - routed, fill, GDS
+     - +7.4
+     - 0
+     - +8.9
+     - 0
+     - 11,526.1
+     - ``eco_top.rst``
 
 Sign-off runs
 -------------
@@ -544,8 +616,32 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +23.3 / +7.4
      - 0.76 %
      - 282.20
+   * - S-tile-9
+     - tile, release 1.1 (ECO)
+     - c85d038, working tree
+     - E1
+     - FAIL, only ``record`` (no row yet)
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-tile-10
+     - tile, release 1.1 (ECO)
+     - 57e892c (Release 1.1)
+     - E1, rebuilt
+     - PASS under ``--release``
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-8
+     - top, release 1.1 (laid out again)
+     - 57e892c (Release 1.1)
+     - E6, rebuilt
+     - PASS under ``--release``
+     - +25.6 / +9.5
+     - 0.79 %
+     - 282.27
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, and the recorded figures are in ``signoff.csv``.
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt``, and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and the release runs matched them.
 
 IR maps
 -------

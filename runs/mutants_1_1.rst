@@ -213,3 +213,10 @@ Not run
 - The gate-level bench (sign-off's gates check), since the bench is the one that passes it at release 1.0.
 - The virus ratio on layouts of tile 29 and top 2.
 - Tile-level proofs of tile 29, tile 94, tile 101, tile 103, top 94 and top 99.
+
+Draws of release 1.1
+--------------------
+
+The release runs of the ECO configurations drew mutants of the patched RTL (runs S-tile-10 and S-top-8, ``runs/signoff/fvs_tile_eco_release.txt`` and ``fvs_top_eco_release.txt``). The tile's draw caught 29 of 30 and 15 of 20 control mutants, as in 1.0, with the same survivors: 29, 94, 101, 102 (1.0's 103, renumbered), 105 and 108. The top's caught 26 of 30 and 18 of 20. Its survivors are 2, 22, 26, 94 and 99, as in 1.0, and a new one:
+
+- Top 1: ``ghost_xchg.sv:193``, bit 1 of ``ghost_kind[21]`` stuck at 1 in ``ghost_kind[runner_end] == KIND_PARTNER``, in the logic of ``pending_set``. A host or wall end 21 (tile 5, end 1) would then also take the words of the end that its ``GHOST_SRC`` names. Every run of the bench keeps tile 5 in one runner or gives end 21 no host ghost beside a partner source, so none shows it. A run with tile 5 split and end 1 fed by the host would. It has no test yet and is listed in the README.
