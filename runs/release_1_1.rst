@@ -92,7 +92,7 @@ Every own check that ``make signoff`` runs passed on the ECO's layouts: scan shi
    PASS timing   fvs_top func slow   setup +15.1 ps, hold +35.1 ps, flow's final report +7.4 and +35.1 ps (7.7, -0.0)
    PASS timing   fvs_tile func slow  setup +29.8 ps, hold +15.7 ps, flow's final report +28.7 and +16.4 ps (1.1, -0.7)
 
-The read-back is the more optimistic of the two, and sign-off's own timing of the top (+25.6 ps) passes. On release 1.0 the same comparison agreed within 0.7 ps. We have not compared the paths that the two timers rank first on the re-laid top, so the cause is open, and the miss stands in ``signoff/pending`` (key ``handoff``).
+The read-back is the more optimistic of the two, and sign-off's own timing of the top (+25.6 ps) passes. On release 1.0 the same comparison agreed within 0.7 ps. The flow's worst path on the re-laid top starts at tile 5's ``cfl_wave`` output, an arc of the tile's timing model, and ends in station 2 (``reports/6_final_paths.rpt``); release 1.0's worst path did not start in a tile. We have not compared it with the read-back's worst path, so the cause is open, and the miss stands in ``signoff/pending`` (key ``handoff``).
 
 The new survivor of the top's draw, top 1, is bit 1 of end 21's ghost kind stuck at 1 where arriving partner words are matched (``ghost_xchg.sv``, in the array-bounds patch's line). No run of the bench has a host or wall end 21 next to a partner source, so it has no test yet. The other survivors are those of 1.0 (``runs/mutants_1_1.rst``).
 
