@@ -289,7 +289,8 @@ Read-back
 - Every file must match its size and SHA-256 in the manifest.
 - The pins of each Liberty view must be the module ports of the final netlist, and the top's connections to each tile must match the tile's views.
 - Both abstracts are loaded in OpenROAD with the kit's technology LEF. They must load without a warning, be of class ``BLOCK``, have the netlist's pins and VDD and VSS, and keep every pin inside the outline.
-- The top's netlist, SPEF and SDC are timed with the tile's views in OpenROAD's ``sta``, one corner a session, at the slow and fast corners. In the layout's mode the worst setup and hold must be within 5 ps of the top flow's final report, and in ``func`` and ``shift`` no end may fail. The tile's netlist is timed with its SRAM in both modes as well.
+- The top's netlist, SPEF and SDC are timed with the tile's views in OpenROAD's ``sta``, one corner a session as sign-off times them, at the slow and fast corners, in the layout's mode, ``func`` and ``shift``. No end may fail. The tile's netlist is timed with its SRAM in ``func`` and ``shift`` as well.
+- Each level's netlist, SPEF and views are timed again with the layout's own SDC by the timer of the layout flow, with the three corners loaded and the SDC read before the SPEF, as the flow's final report does. At every corner the worst setup and hold must be within 1 ps of that report.
 - Both GDS files are opened in KLayout. Each must have one top cell of the level's name, every cell defined and not empty except the SRAM, and the LEF's outline. The top must hold six instances of a tile cell with the same shapes as the tile's GDS.
 
 On the one-lane databases (tile R8, top T13c), at the slow and fast corners:
@@ -334,7 +335,14 @@ On the one-lane databases (tile R8, top T13c), at the slow and fast corners:
      - +6.8
      -
 
-Slacks are in ps. Sign-off, which extracts its own parasitics, reads the top's worst setup 16.8 ps better, at +23.3 ps (S-top-6). The tile's figures differ from its flow's report, which times some of the tile's nets slower than ``sta`` does, so they are held to no bound. ``make check-handoff-self-test`` breaks three copies of the hand-off, each with a manifest that agrees with it, and the check must fail on each: a pin taken out of the tile's slow view, a standard cell's definition dropped from the tile's GDS, and the tile's cell emptied in the top's GDS.
+Slacks are in ps. Sign-off, which extracts its own parasitics, reads the top's worst setup 16.8 ps better, at +23.3 ps (S-top-6).
+
+The ``sta`` figures are printed beside the flow's final report and held to no bound, because the two timers differ in two ways:
+
+- The flow's timer adds delay where inputs of one gate switch together, and ``sta`` does not. On the re-laid top of release 1.1 the worst path (tile 5's ``cfl_wave`` into station 2) reads +7.4 ps in the flow's timer and +15.1 ps in ``sta``, and 6.6 ps of the difference is one ``OA33x2`` gate, at the same input slew and load.
+- The port budgets count from the clock tree's mean arrival, which the SDC takes from the timer when it is read. The flow's final report reads the SDC before the SPEF and ``sta`` after it, so a different register can become the reference. On the tile of release 1.1 the flow's timer, with the SDC read after the SPEF, reads fast setup at +231.3 ps and typical at +182.5 ps, against +237.1 and +190.9 ps in the final report, and ``sta`` reads fast setup at +245.8 ps. The slow figures and every hold figure move by less than 1.2 ps.
+
+The flow's timer, reading the hand-off's files in the order of the final report, agrees with that report within 0.1 ps at both levels and every corner. ``make check-handoff-self-test`` breaks four copies of the hand-off, each with a manifest that agrees with it, and the check must fail on each: a pin taken out of the tile's slow view, the top's slow setup figure of the flow's final report moved by 10 ps, a standard cell's definition dropped from the tile's GDS, and the tile's cell emptied in the top's GDS.
 
 What is not signed off
 ----------------------

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("fvs_tile", "fvs_top")
 CORNERS = ("slow", "fast", "typical")
 TIMED_CORNERS = ("slow", "fast")
-TOLERANCE_PS = 5.0
+TOLERANCE_PS = 1.0
 PARTS = ("manifest", "pins", "lef", "timing", "gds")
 
 # The SRAM has no layout, so its cell stays a reference without a definition.
@@ -25,13 +25,19 @@ WITHOUT_LAYOUT = {"fakeram_256x128"}
 # boxes.
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
 
-# The top is also timed in the layout's own mode, which its flow's final
-# report gives, and is held to that report within the tolerance. The SDC of
-# each mode is timed as handed off. The tile's figures are printed beside its
-# flow's report and held to no bound, since that report reads some of the
-# tile's nets a few ps slower than sta does.
-SESSIONS = [("fvs_top", mode, corner) for mode in ("flow", "func", "shift") for corner in TIMED_CORNERS] + \
-           [("fvs_tile", mode, corner) for mode in ("func", "shift") for corner in TIMED_CORNERS]
+# Two timers read the hand-off back. sta times each level in each mode that
+# is handed off, one corner a session as sign-off does, and passes where no
+# end fails; its figures are printed beside the flow's final report and held
+# to no bound, since the two timers differ by design: the flow's adds delay
+# where inputs of one gate switch together, and its final report loads the
+# three corners at once. The flow's own timer then reads the hand-off's
+# netlist, SPEF, views and the flow's SDC with the three corners loaded, as
+# the final report does, and is held to that report within the tolerance at
+# every corner, so that a view that differs from the layout shows.
+FLOW_CORNERS = "slow fast typical"
+SESSIONS = [("sta", "fvs_top", mode, corner) for mode in ("flow", "func", "shift") for corner in TIMED_CORNERS] + \
+           [("sta", "fvs_tile", mode, corner) for mode in ("func", "shift") for corner in TIMED_CORNERS] + \
+           [("flow", level, "flow", FLOW_CORNERS) for level in LEVELS]
 
 
 class Results:
@@ -292,17 +298,19 @@ def check_lef(root, results, data, openroad, work):
                     "VDD and VSS, pins on %s" % (kind, width, height, len(signals), level, " ".join(layers)))
 
 
-def timing_session(root, work, sta, level, mode, corner):
+def timing_session(root, work, timers, timer, level, mode, corners):
     views = root / level
-    sdc = ROOT / "constraints" / "fvs_top_flow.sdc" if mode == "flow" else views / "constraints" / (
+    sdc = ROOT / "constraints" / ("%s_flow.sdc" % level) if mode == "flow" else views / "constraints" / (
         "%s_%s.sdc" % (level, mode))
-    env = dict(os.environ, READBACK_LEVEL=level, READBACK_MODE=mode, READBACK_CORNER=corner,
+    env = dict(os.environ, READBACK_LEVEL=level, READBACK_MODE=mode, READBACK_CORNERS=corners,
                READBACK_VIEWS=str(views.resolve()), READBACK_SDC=str(sdc.resolve()),
-               READBACK_REPORTS=str((work / "timing").resolve()),
-               READBACK_TILE_VIEWS=str((root / "fvs_tile").resolve()))
-    run = subprocess.run([sta, "-no_splash", "-threads", "1", "-exit", "flow/handoff/readback.tcl"], cwd=ROOT, env=env,
-                         capture_output=True, text=True)
-    log = work / "timing" / ("%s_%s_%s.log" % (level, mode, corner))
+               READBACK_REPORTS=str((work / "timing" / timer).resolve()),
+               READBACK_TILE_VIEWS=str((root / "fvs_tile").resolve()), READBACK_LEF="1" if timer == "flow" else "0",
+               READBACK_SDC_FIRST="1" if timer == "flow" else "0")
+    command = [timers[timer]] + (["-no_splash", "-threads", "1"] if timer == "sta" else []) + \
+        ["-exit", "flow/handoff/readback.tcl"]
+    run = subprocess.run(command, cwd=ROOT, env=env, capture_output=True, text=True)
+    log = work / "timing" / timer / ("%s_%s_%s.log" % (level, mode, corners.replace(" ", "_")))
     log.write_text(run.stdout + run.stderr)
     return run.returncode, run.stdout + run.stderr
 
@@ -317,44 +325,54 @@ def flow_figures(path):
     return figures
 
 
-def check_timing(root, results, sta, work, jobs, only):
-    (work / "timing").mkdir(parents=True, exist_ok=True)
-    sessions = [session for session in SESSIONS if not only or "/".join(session) in only]
+def session_key(timer, level, mode, corners):
+    return "/".join((timer, level, mode, corners.replace(" ", "+")))
+
+
+def check_timing(root, results, timers, work, jobs, only):
+    for timer in ("sta", "flow"):
+        (work / "timing" / timer).mkdir(parents=True, exist_ok=True)
+    sessions = [session for session in SESSIONS if not only or session_key(*session) in only]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        runs = {session: pool.submit(timing_session, root, work, sta, *session) for session in sessions}
-    for (level, mode, corner), future in runs.items():
+        runs = {session: pool.submit(timing_session, root, work, timers, *session) for session in sessions}
+    for (timer, level, mode, corners), future in runs.items():
         code, text = future.result()
-        name = "%s %s %s" % (level, mode, corner)
-        summary = re.search(r"^readback \S+ \S+ \S+: setup (\S+) ps, hold (\S+) ps,\s+(\d+) and (\d+) failing ends",
-                            text, re.M)
         bare = re.search(r"^readback parasitics: (\d+) loaded drivers without", text, re.M)
         boxes = sorted({box for box in re.findall(r"module (\S+) not found", text) if not PHYSICAL.match(box)})
-        if code or not summary or not bare:
-            tail = [line for line in text.splitlines() if line.strip()][-1:] or ["no output"]
-            results.add("timing", name, False, "exit %d, no summary: %s" % (code, tail[0]))
-            continue
-        setup, hold = float(summary.group(1)), float(summary.group(2))
-        failing = int(summary.group(3)) + int(summary.group(4))
-        words = []
-        if int(bare.group(1)):
-            words.append("%s loaded drivers without parasitics" % bare.group(1))
-        if boxes:
-            words.append("black boxes %s" % " ".join(boxes))
-        if failing:
-            words.append("%d failing ends" % failing)
         flow = flow_figures(root / "reports" / ("%s_6_final_slack.rpt" % level))
-        against = ""
-        if mode in ("flow", "func") and (corner, "setup") in flow and (corner, "hold") in flow:
-            setup_delta, hold_delta = setup - flow[(corner, "setup")], hold - flow[(corner, "hold")]
-            against = ", flow's final report %+.1f and %+.1f ps (%.1f, %.1f)" % (
-                flow[(corner, "setup")], flow[(corner, "hold")], setup_delta, hold_delta)
-            if mode == "flow" and max(abs(setup_delta), abs(hold_delta)) > TOLERANCE_PS:
-                words.append("%.1f ps from the flow's final report, more than %.0f ps" % (
-                    max(abs(setup_delta), abs(hold_delta), key=abs), TOLERANCE_PS))
-        elif mode == "flow":
-            words.append("no figures of %s in the flow's final report" % corner)
-        results.add("timing", name, not words, "setup %+.1f ps, hold %+.1f ps%s%s" % (
-            setup, hold, against, "; " + "; ".join(words) if words else ""))
+        for corner in corners.split():
+            name = "%s %s %s%s" % (level, mode, corner, " (flow's timer)" if timer == "flow" else "")
+            summary = re.search(r"^readback %s %s %s: setup (\S+) ps, hold (\S+) ps,\s+(\d+) and (\d+) failing ends"
+                                % (level, mode, corner), text, re.M)
+            if code or not summary or not bare:
+                tail = [line for line in text.splitlines() if line.strip()][-1:] or ["no output"]
+                results.add("timing", name, False, "exit %d, no summary: %s" % (code, tail[0]))
+                continue
+            try:
+                setup, hold = float(summary.group(1)), float(summary.group(2))
+            except ValueError:
+                results.add("timing", name, False, "unparsed figures: %s" % summary.group(0))
+                continue
+            failing = int(summary.group(3)) + int(summary.group(4))
+            words = []
+            if int(bare.group(1)):
+                words.append("%s loaded drivers without parasitics" % bare.group(1))
+            if boxes:
+                words.append("black boxes %s" % " ".join(boxes))
+            if failing:
+                words.append("%d failing ends" % failing)
+            against = ""
+            if mode in ("flow", "func") and (corner, "setup") in flow and (corner, "hold") in flow:
+                setup_delta, hold_delta = setup - flow[(corner, "setup")], hold - flow[(corner, "hold")]
+                against = ", flow's final report %+.1f and %+.1f ps (%.1f, %.1f)" % (
+                    flow[(corner, "setup")], flow[(corner, "hold")], setup_delta, hold_delta)
+                if timer == "flow" and max(abs(setup_delta), abs(hold_delta)) > TOLERANCE_PS:
+                    words.append("%.1f ps from the flow's final report, more than %.0f ps" % (
+                        max(setup_delta, hold_delta, key=abs), TOLERANCE_PS))
+            elif timer == "flow":
+                words.append("no figures of %s in the flow's final report" % corner)
+            results.add("timing", name, not words, "setup %+.1f ps, hold %+.1f ps%s%s" % (
+                setup, hold, against, "; " + "; ".join(words) if words else ""))
 
 
 def gds_summary(path, level):
@@ -468,7 +486,7 @@ def check(args):
     if "lef" in parts:
         check_lef(root, results, data, args.openroad, work)
     if "timing" in parts:
-        check_timing(root, results, args.sta, work, args.jobs, args.sessions.split(",") if args.sessions else None)
+        check_timing(root, results, {"sta": args.sta, "flow": args.flow_timer}, work, args.jobs, args.sessions.split(",") if args.sessions else None)
     if "gds" in parts:
         check_gds(root, results)
     failed = results.failed()
@@ -514,6 +532,19 @@ def drop_pin(source, target, pin):
     Path(target).write_text(text[:line] + text[close + 1:].lstrip(" \n"))
 
 
+def move_figure(source, target, corner, side, step):
+    lines = Path(source).read_text().splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        match = re.match(r"(%s\s+%s\s+worst\s+)(-?[\d.]+)" % (corner, side), line)
+        if match:
+            figure = "%.1f" % (float(match.group(2)) + step)
+            lines[index] = match.group(1) + figure.rjust(len(match.group(2))) + line[match.end():]
+            break
+    else:
+        raise ValueError("no %s %s figure in %s" % (corner, side, source))
+    Path(target).write_text("".join(lines))
+
+
 # GDS records: a length of two bytes, a type and a data type, then the data.
 # A structure runs from BGNSTR (5) through STRNAME (6) to ENDSTR (7). The
 # first structure that fits loses its body or, when emptied, keeps its name.
@@ -548,7 +579,9 @@ def self_test(args):
     work.mkdir(parents=True, exist_ok=True)
     cases = [
         ("liberty", "fvs_tile/fvs_tile_slow.lib", "pin cfl_wave[10] taken out of the tile's slow view",
-         "manifest,pins,lef,timing", "fvs_top/flow/slow", "pins"),
+         "manifest,pins,lef,timing", "sta/fvs_top/flow/slow", "pins"),
+        ("flow_report", "reports/fvs_top_6_final_slack.rpt", "the flow's slow setup figure of the top moved by 10 ps",
+         "manifest,timing", session_key("flow", "fvs_top", "flow", FLOW_CORNERS), "timing"),
         ("gds_undefined", "fvs_tile/fvs_tile.gds", "a standard cell's definition dropped from the tile's GDS",
          "manifest,gds", "", "gds"),
         ("gds_empty", "fvs_top/fvs_top.gds", "the tile's cell emptied in the top's GDS", "manifest,gds", "", "gds"),
@@ -559,10 +592,13 @@ def self_test(args):
         target = mirror(root, copy, broken)
         if name == "liberty":
             drop_pin(root / broken, target, "cfl_wave[10]")
+        elif name == "flow_report":
+            move_figure(root / broken, target, "slow", "setup", 10.0)
         else:
             what += " (%s)" % break_gds(root / broken, target, "undefined" if name == "gds_undefined" else "empty")
         agree(root, copy, broken)
         command = [sys.executable, str(Path(__file__).resolve()), "--sta", args.sta, "--openroad", args.openroad,
+                   "--flow-timer", args.flow_timer,
                    "--jobs", str(args.jobs), "check", "--root", str(copy), "--work", str(work / name / "check"),
                    "--parts", parts]
         if sessions:
@@ -584,6 +620,7 @@ def self_test(args):
 def main():
     parser = argparse.ArgumentParser(description="Read-back of the hand-off views, and its self-test.")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--flow-timer", required=True, help="the layout flow's own timer, which wrote its final report")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--jobs", type=int, default=4, help="timing sessions at once, one thread each")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -591,7 +628,7 @@ def main():
     run.add_argument("--root", required=True, help="hand-off folder, with manifest.csv")
     run.add_argument("--work", required=True, help="folder for logs and reports")
     run.add_argument("--parts", help="comma-separated, of %s" % ", ".join(PARTS))
-    run.add_argument("--sessions", help="comma-separated LEVEL/MODE/CORNER timing sessions, all by default")
+    run.add_argument("--sessions", help="comma-separated TIMER/LEVEL/MODE/CORNERS timing sessions (corners joined by +), all by default")
     test = commands.add_parser("self-test", help="broken copies of the hand-off must fail the check")
     test.add_argument("--root", required=True)
     test.add_argument("--work", required=True)
