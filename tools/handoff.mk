@@ -113,10 +113,11 @@ $(HANDOFF_DIR)/manifest.csv: scripts/handoff_manifest.py $(HANDOFF_FILES) $(hand
 
 # READ-BACK
 # sta times the top's netlist, SPEF and SDC with the tile's views at the slow
-# and fast corners, and the tile's with its SRAM; OpenROAD loads both
+# and fast corners, and the tile's with its SRAM; laypnr, the flow's timer,
+# times both levels as the flow's final report does; OpenROAD loads both
 # abstracts with the kit's technology LEF; KLayout opens both GDS.
 handoff_check = $(HANDOFF_PYTHON) scripts/check_handoff.py --sta $(HANDOFF_STA) --openroad $(HANDOFF_OPENROAD) \
-  --jobs $(HANDOFF_THREADS)
+  --flow-timer $(LAYOUT) --jobs $(HANDOFF_THREADS)
 
 check-handoff: $(HANDOFF_DIR)/manifest.csv scripts/check_handoff.py flow/handoff/readback.tcl flow/handoff/abstracts.tcl
 	$(handoff_check) check --root $(HANDOFF_DIR) --work $(HANDOFF_DIR)/check
