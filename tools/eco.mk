@@ -19,7 +19,9 @@ eco-tile: $(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/final.spef $(ECO_TILE_DIR)/f
   $(ECO_TILE_DIR)/views/fvs_tile.lef $(ECO_TILE_DIR)/views/fakeram_256x128_power.lib
 
 # CONTENT STAMPS
-$(eval $(call content_rule,eco_src,scripts/eco_copy.py $(ECO_PATCHES) $(TOP_RTL)))
+# The copy holds every file of these folders, bench and cases included.
+ECO_COPIED := $(shell find rtl tb tests model designs -type f -not -path '*/__pycache__/*' | sort)
+$(eval $(call content_rule,eco_src,scripts/eco_copy.py $(ECO_PATCHES) $(ECO_COPIED)))
 $(eval $(call content_rule,eco_tile_synth,tools/fvs_tile_synth.tcl $(TILE_SDC) flow/common/dont_use.tcl \
   $(TOP_RTL) $(ECO_PATCHES)))
 $(eval $(call content_rule,eco_tile_cones,scripts/eco_cones.py eco/fvs_tile.registers))
