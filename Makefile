@@ -122,14 +122,17 @@ check-schedule-files:
 
 # MUTANT PROOFS
 # Surviving mutants that no port shows, proved equivalent on their own unit
-# (runs/mutants_1_1.rst). The self-test weakens each miter, which must fail.
+# (runs/mutants_1_1.rst), on the frozen RTL and on the patched copy. The
+# self-test drops the assumption that each miter rests on, and must fail.
 .PHONY: check-mutant-proofs check-mutant-proofs-self-test
 
-check-mutant-proofs:
+check-mutant-proofs: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/run.py
+	python3 tests/formal/run.py --rtl $(ECO_SRC)/rtl --build build/formal_eco
 
-check-mutant-proofs-self-test:
+check-mutant-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/run.py --bad
+	python3 tests/formal/run.py --bad --rtl $(ECO_SRC)/rtl --build build/formal_eco
 
 # PROJECT CHECKS
 .PHONY: check
