@@ -38,18 +38,18 @@ Outcome
      - passes
    * - tile 94
      - ``tile_seq.sv:128``, ``running || speed_next`` stuck at 1 in ``advance_next``
-     - none
+     - none, it shows only as event times and stall counts that the specification leaves free
      - open, passes all twelve runs
      - passes
    * - tile 101
      - ``tile_seq.sv:900``, ``wave_in_parity`` stuck at 0
-     - none
-     - open, passes all twelve runs
+     - proof on the sequencer's wave-speed section, with the stages' issue order assumed
+     - equivalent (exit 0)
      - passes
    * - tile 103
      - ``fvs_tile.sv:505``, ``request_solver_q[2]`` inverted in the hold of ``if (advance_sram)``
-     - none
-     - open, passes all twelve runs
+     - proof at the SRAM pins on the request registers, frame counter, slot table and lane ROM
+     - equivalent (exit 0)
      - passes
    * - top 94
      - ``tile_seq_sweep.sv:235``, bit 2 of a constant inverted in the ``written_count`` update (``$mux``, pin A)
@@ -110,6 +110,26 @@ The equivalence checker gave no answer for either unit (exit 2), with the jobs o
      - fails in the base case
      - 2
      - 1 s
+   * - tile 101
+     - SymbiYosys, wave-speed miter, depth 6
+     - proved by k-induction
+     - 0
+     - 1 s
+   * - tile 101, bad input
+     - as above, without the issue-order assumption
+     - fails at step 3
+     - 2
+     - 1 s
+   * - tile 103
+     - SymbiYosys, request miter, depth 32
+     - proved by k-induction
+     - 0
+     - 28 to 32 s
+   * - tile 103, bad input
+     - as above, without the slot-table assumption
+     - fails at step 28, at the ``cons`` macro's enable
+     - 2
+     - about 30 s
 
 The checker's runs:
 
@@ -120,7 +140,7 @@ The checker's runs:
    make -f Makefile -f tools/mutant_eq.mk check-eq-unit-mutant UNIT=rcp_sqrt_issue MUTANT=tile105 \
      MUTANT_RTL=build/h2/rtl_tile105 EQ_DIR=build/h2/eq EQ_THREADS=3
 
-The SymbiYosys proofs are ``make check-mutant-proofs`` (``tests/formal/run.py`` with the miters ``tests/formal/top22_miter.sv`` and ``tile105_miter.sv``). The script copies the RTL files, renames the mutated modules and applies the draw's change, reads both with ``read_slang`` and proves with ``smtbmc z3``, since the installed Yices can pass a false property on wide sums. Under z3 both pass in 12 s together (``build/formal``). ``make check-mutant-proofs-self-test`` checks the adder's miter in every cycle, before the pipeline has filled, and the shared unit's with resets of 16 cycles, and both fail (exit 2). The first runs above used Yices. The checker's own verdict lines are kept with the tool scripts in ``tools/``.
+The SymbiYosys proofs are ``make check-mutant-proofs`` (``tests/formal/run.py`` with the miters ``tests/formal/top22_miter.sv``, ``tile105_miter.sv``, ``tile101_miter.sv`` and ``tile103_miter.sv``). The script copies the RTL files, or cuts a unit out of a larger module between two of its section comments, renames the mutated modules and applies the draw's change, reads both with ``read_slang`` and proves with ``smtbmc z3``, since the installed Yices can pass a false property on wide sums. The target runs all four on the frozen RTL and again on the patched copy of release 1.1; each pass takes about 40 s. ``make check-mutant-proofs-self-test`` drops the assumption that each miter rests on (the adder's miter is checked in every cycle, before the pipeline has filled, and the shared unit's with resets of 16 cycles), and each must end in a counterexample (exit 2) on both sources. The first runs above used Yices. The checker's own verdict lines are kept with the tool scripts in ``tools/``.
 
 Top 22
 ~~~~~~
@@ -133,6 +153,23 @@ Tile 105
 Without its reset, the shared unit's 16-stage valid pipe still fills only from ``issue_valid_q``, which reset clears. A reset of 17 cycles therefore empties it, and 16 leave one stale bit at the output. The interface's minimum ``core_rst_n`` is 20 ``core_clk`` cycles. The pin's two-stage synchronizer can lose one cycle at the edges, and the registers after it (the top's reset register, the spine stations and the tile's own) delay both edges alike, so the tile sees at least 19 cycles. The miter holds every reset for 19 cycles (a shorter pulse on its pin is stretched), feeds both shared units from one issue register, and compares ``result_valid`` outside resets. The results and tags need no comparison, because the mutation touches only the valid pipe and ``result_valid`` is its only reader. Inside a reset the lanes' return buffers and the sequencer, which take ``result_valid``, are in reset too. We read that from the RTL and did not prove it.
 
 Note that the checker's job first ran with later resets of any length, and then found the mutant different at ``result_valid`` in frame 72, after a reset of one cycle (exit 1). The specification does not allow that reset, so ``tools/eqcheck/rcp_sqrt_issue.sv`` stretches it.
+
+Tile 101
+~~~~~~~~
+
+At one lane the waves of a step arrive in issue order, and the last one of a step empties its maximum before the first one of the next arrives, so the two parities never hold a maximum at once. The miter cuts the sequencer's wave-speed section out of ``tile_seq.sv`` (original and mutant) and feeds both the same waves. It assumes only that a wave's parity does not change while a step is open, from its first wave to its last stage-2 wave, which ends the step, as does a reset. The specification's issue order gives this (sweep, stages and steps): the schedule's proof has the left and right waves finish at cycles 51 and 53 of an iteration, with the end flag on the later one, and iterations issue one frame apart. On the patched RTL of release 1.1 a speed pass that starts on an idle tile also clears the maxima and ends the step, and the script sets the miter to match. The assumption held in all twelve runs (72,746 waves, 30,672 of them of parity 1). Without it the proof fails at step 3, where waves of two steps interleave and ``wave`` and ``wave_last`` differ.
+
+Note that on the frozen RTL a step cut short by an error stop is ended only by a core reset, which release 1.0 requires after such a stop. With the speed-pass ending of 1.1 applied to the frozen RTL, the proof fails (exit 2), which is the stale maximum that the wave-maxima patch fixes.
+
+Tile 103
+~~~~~~~~
+
+The miter holds the request registers cut from ``fvs_tile.sv`` (original and mutant), the frame counter and solver enable cut from ``tile_seq.sv``, the generated slot table (``tile_seq_slots``) and the lane ROM. It asserts that every SRAM pin agrees: the enable in every cycle, and write, row and data whenever enabled. The dt gate closes at frame cycle 24, and frame positions 17 to 25 hold no slot for any memory (the nearest ``cons`` slot is at 21), so a held request never reaches a pin. The assumptions are facts of the neighbouring RTL and the notes, which are not proved together in one unit: a reset lasts at least 2 cycles (the interface asks for 20), no memory test runs while the tile is busy (the tile's own one-master assertion), a lambda wait happens only while running and at the lane's ROM gate row, ``speed_active`` follows ``speed_next`` by one cycle, and a ``cons`` request needs a ``cons`` slot of the registered slot table. The ROM and slot table are read as logic, since as memories their words would be free state in the induction. In simulation the mutant's ``request_solver_q`` differs from the original's in 9,707 cycles, and ``sram_enable`` never does.
+
+Tile 94
+-------
+
+A side-by-side bench (not committed) held the original tile, which drives the ports, and a mutant copy fed the same inputs, in all six tiles, and compared every output at each falling edge. Paired with itself it found no difference in the twelve runs. With tile 94 the outputs differ in ten of the twelve runs (none in ``virus`` and ``mbist_fault``), by 134 to 1,063 cycles a run, and every difference is the same event moved by 27 cycles at most (``step_done``, ``cfl_valid``, end-cell words on the bus, the rise of ``step_error``), with the same values, but for ``STATUS`` stall counts (197 against 215 in tile 0 of ``partner_loops``, and 64 against 32 in tile 5 of ``boundary_jump``). The frame counter keeps turning while the tile is idle, so a stage after idle starts at another frame phase. In the original the wait from ``step_go`` to the first iteration is already anywhere from 1 to about 33 cycles. The specification and the interface fix neither that wait nor the number of idle frames in a stall count, so the mutant stays a survivor. Since the solver's enable now also runs while idle, the power flow's virus ratio might tell it apart, as it does tile 108; that needs a layout of the mutant and was not run. The tile tests of ``tests/tile/run.py`` (13 cases) also pass on all three mutants.
 
 Top 94 and top 99
 -----------------
@@ -164,9 +201,7 @@ Open
 ----
 
 - Tile 29 and top 2, as above.
-- Tile 94. ``advance`` also runs while the tile is idle, so a stage that follows idle starts at another frame phase. Every run gave the same results, and the specification does not fix that phase.
-- Tile 101. At one lane the waves of a step arrive in issue order, and the last one of a step empties its maximum before the first one of the next arrives, so the two parities never hold waves at once. No input changes that order.
-- Tile 103. While busy, ``advance_sram`` falls only at the dt gate, 152 cycles into a step's first iteration, and the frame's slot table places no ``cons`` request there at one lane. The early access can therefore never happen, but that follows from the schedule and is not proved.
+- Tile 94. ``advance`` also runs while the tile is idle, so a stage that follows idle starts at another frame phase (section Tile 94). The specification does not fix that phase, the stage-start latency or the stall count, so no test of the specification tells the mutant apart.
 - Top 94 and top 99. Each loosens the row wait. The margin left is fixed by the schedule (about nine cycles by the 1.0 analysis), the host cannot move a busy tile's row writes, and the directed cases above did not narrow it. Which of the five readiness tests top 99 changes should be found from the draw's netlist before more cases are tried.
 
 Bench time
@@ -204,6 +239,12 @@ Score
      - 6
      - 5
      - 89.8 %
+   * - tile, with tile 105, 101 and 103 proved
+     - 55
+     - 44
+     - 8
+     - 3
+     - 93.6 %
 
 The tile draw was not run again, and its row starts from the 1.0 record's count. Tile 108, which the 1.0 record has caught by the virus-ratio check of the power flow, is not caught by the bench and is counted as it was.
 
@@ -211,8 +252,8 @@ Not run
 -------
 
 - The gate-level bench (sign-off's gates check), since the bench is the one that passes it at release 1.0.
-- The virus ratio on layouts of tile 29 and top 2.
-- Tile-level proofs of tile 29, tile 94, tile 101, tile 103, top 94 and top 99.
+- The virus ratio on layouts of tile 29, tile 94 and top 2.
+- Tile-level proofs of tile 29, tile 94, top 94 and top 99. The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL, and were checked in the twelve runs, but are not proved at the tile's level.
 
 Draws of release 1.1
 --------------------
