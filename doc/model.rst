@@ -165,6 +165,26 @@ Test cases
      - 2
      - end 1 of tile 0 partnered with end 2 of tile 1, and the right ends of tiles 4 and 5 joined with the velocity negated; ``prim`` readback of tile 1
      - 0.2 s
+   * - ``uneven``
+     - 8 to 64 (1 to 40)
+     - 3, 2 and 1, in three runs
+     - tiles of different sizes, one of one runner and one with a first runner of one cell, partner pairs inside tiles 0 and 2, one with the velocity negated; a second run on damaged words that stops with errors, and a third start that stops at once; reads of every tile's ``prim`` rows
+     - 0.1 s
+   * - ``partner_wrap``
+     - 256 (128, tile 0 256)
+     - 2
+     - tile 0 one runner closed on itself, and tile 3's second runner closed on itself, so that an end reads the row that a stage writes last
+     - 0.2 s
+   * - ``partner_ring``
+     - 256 (128)
+     - 2
+     - tiles 1 and 2, and tiles 4 and 5, feed each other's end 0 from the row that a lane writes last
+     - 0.2 s
+   * - ``partner_host``
+     - 32 (16)
+     - 3
+     - tile 4's intake runner joined to tile 5's exhaust runner (ends 17 and 22), beside tile 5's end 21 fed by the host with values that change every step; the bench holds the third boundary packet back until the end states of step 1 have arrived, so partner words reach the top while it holds no host ghost for end 21; ``prim`` readback of tile 5
+     - 0.1 s
 
 In ``in.hex`` the first digit holds the flags: bit 0 the beat's ``last``, bit 1 wait before the beat until the run has ended and all expected output has arrived, bit 2 pulse ``sched_start`` once after the beat and every beat before it have been accepted, and bit 3 the end of the input (its data are ignored). ``out.hex`` holds the expected beats in order with ``last`` in the first digit. ``meta.txt`` gives ``steps``, ``tiles``, ``cells``, ``lanes``, ``runs``, the beat and packet counts, and ``nominal_step_cycles``, the frames of a step without stalls times 32 (8,256 for the workload). The generator takes the lane count from the RTL package and writes it into the ID answer of ``small``.
 

@@ -310,6 +310,29 @@ def partner(lanes):
     return case, {"nominal_step_cycles": nominal_step_cycles(256, 128, lanes)}
 
 
+def partner_host(lanes):
+    case = Case("partner_host", lanes)
+    layouts = [(32, 16, [intake(tile), exhaust(tile)]) for tile in range(TILES)]
+    hosts = [4 * tile + end for tile in range(TILES) for end in (0, 3)] + [21]
+    sources = {end: (HOST, 0, False) for end in hosts}
+    # Tile 4's intake runner continues into tile 5's exhaust runner. Tile 5's intake runner ends at a valve
+    # that the host feeds (end 21), with values that change every step.
+    sources[17] = (PARTNER, 22, False)
+    sources[22] = (PARTNER, 17, False)
+    steps = 3
+    configure(case, layouts, sources, steps)
+
+    def values(step):
+        table = {end: plenum(step) if end % 4 == 0 else collector(step) for end in hosts}
+        table[21] = (2.0, 20.0 + 4 * step, 1.3e5 * (1 + 0.02 * step))
+        return table
+
+    for step in range(steps):
+        case.send(boundary(values(step)), start=step == 0)
+    final_reads(case, memory_tile=5, memory=PRIM, rows=32)
+    return case, {"nominal_step_cycles": nominal_step_cycles(32, 16, lanes)}
+
+
 def partner_loop(name, lanes, pairs, one_runner=(), lead=None):
     """Full tiles over two steps, with host ghosts at every end that no pair names."""
     case = Case(name, lanes)
@@ -433,6 +456,7 @@ CASES = {
     "uneven": uneven,
     "partner_wrap": partner_wrap,
     "partner_ring": partner_ring,
+    "partner_host": partner_host,
 }
 
 

@@ -1663,6 +1663,7 @@ module fvs_tb;
   task automatic run_late_bank(string name);
     int start_line;
     int held_line;
+    int first_packet;
     logic [31:0] status;
     load_case(name);
     start_line = find_start_line();
@@ -1675,8 +1676,9 @@ module fvs_tb;
     assert (held_line > 0 && meta_steps >= 2)
     else fail("the case sends no boundary packet after its start");
 
+    first_packet = end_state_cycles.size();
     drive_case(0, held_line);
-    while (end_state_cycles.size() < meta_steps - 1) begin
+    while (end_state_cycles.size() < first_packet + meta_steps - 1) begin
       @(posedge link_clk);
     end
     wait_core(LATE_BANK_CYCLES);
@@ -1795,7 +1797,15 @@ module fvs_tb;
       "link_reset":    test_link_reset();
       "both_resets":   test_both_resets();
       "backpressure":  test_backpressure();
-      "boundary_jump", "nonphysical", "partner", "small", "uneven": test_case(test_name, fault_tile);
+      "boundary_jump", "nonphysical", "small", "uneven": test_case(test_name, fault_tile);
+      // Tile 5 of partner_host has a host end beside a partner end. Its third bank is held back, so
+      // partner words arrive while the top has no host ghost to write, and a host end that took them
+      // would get a stale bank's ghost.
+      "partner": begin
+        test_case(test_name);
+        run_late_bank("partner_host");
+      end
+      "partner_host":  run_late_bank(test_name);
       "partner_wrap", "partner_ring": run_partner_loop(test_name);
       "partner_loops": begin
         run_partner_loop("partner_wrap");
