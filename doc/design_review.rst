@@ -237,5 +237,5 @@ The released one-lane design was reviewed from its release record, both sign-off
    * - E3
      - Nine mutant survivors of the one-lane draws had reasoning only.
      - moderate
-     - Top 22 and tile 105 are proved equivalent on their own units. No port-level run was found for the other seven, and a checker bound into the lanes, which would test the virus by its activity, is refused by sign-off's design check as reaching inside the design.
-     - ``make check-mutant-proofs`` and its self-test, and the record ``runs/mutants_1_1.rst``, which lists the seven that stay open with their reasons.
+     - Top 22, tile 101, tile 103 and tile 105 are proved equivalent on their own units, on the frozen RTL and the patched copy. No port-level run was found for the other five (tile 29 and 94, top 2, 94 and 99), and a checker bound into the lanes, which would test the virus by its activity, is refused by sign-off's design check as reaching inside the design. The release 1.1 draw's new survivor, top 1, is caught by the case ``partner_host`` in the ``partner`` run.
+     - ``make check-mutant-proofs`` and its self-test, the ``partner`` run, and the record ``runs/mutants_1_1.rst``, which lists the five that stay open with their reasons.

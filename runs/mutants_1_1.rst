@@ -3,7 +3,7 @@ Mutant survivors for release 1.1
 
 The one-lane draws of release 1.0 left nine survivors that no run of the bench catches and no proof had settled: tile 29, 94, 101, 103 and 105, and top 2, 22, 94 and 99. We took each up again, looking for a bench run that the specification supports or a proof that the mutant cannot be seen at the ports.
 
-Each mutant was applied by hand to a copy of ``rtl/``, in all six tiles where the draw names one, and the twelve runs were built and run on the copy with Verilator as sign-off runs them (``--binary --timing``, one run per entry, ``+period_ns=0.952`` last). The unmutated RTL passes all twelve. We also ran sign-off's top draw again (``signoff run signoff/fvs_top.toml --only mutants``), which gave the same five survivors (top 2, 22, 26, 94 and 99) and their exact changes, and its bench build, which switches mutants with ``+signoff_mutant=N``, for the directed runs below. No run that we found catches a survivor, so the bench's runs are unchanged and ``tb/`` holds no new test.
+Each mutant was applied by hand to a copy of ``rtl/``, in all six tiles where the draw names one, and the twelve runs were built and run on the copy with Verilator as sign-off runs them (``--binary --timing``, one run per entry, ``+period_ns=0.952`` last). The unmutated RTL passes all twelve. We also ran sign-off's top draw again (``signoff run signoff/fvs_top.toml --only mutants``), which gave the same five survivors (top 2, 22, 26, 94 and 99) and their exact changes, and its bench build, which switches mutants with ``+signoff_mutant=N``, for the directed runs below. No run that we found catches one of the nine, so for them the bench's runs are unchanged. The one new survivor of the release 1.1 draw, top 1, is caught by a case added to the ``partner`` run (section Draws of release 1.1).
 
 Outcome
 -------
@@ -260,4 +260,16 @@ Draws of release 1.1
 
 The release runs of the ECO configurations drew mutants of the patched RTL (runs S-tile-10 and S-top-8, ``runs/signoff/fvs_tile_eco_release.txt`` and ``fvs_top_eco_release.txt``). The tile's draw caught 29 of 30 and 15 of 20 control mutants, as in 1.0, with the same survivors: 29, 94, 101, 102 (1.0's 103, renumbered), 105 and 108. The top's caught 26 of 30 and 18 of 20. Its survivors are 2, 22, 26, 94 and 99, as in 1.0, and a new one:
 
-- Top 1: ``ghost_xchg.sv:193``, bit 1 of ``ghost_kind[21]`` stuck at 1 in ``ghost_kind[runner_end] == KIND_PARTNER``, in the logic of ``pending_set``. A host or wall end 21 (tile 5, end 1) would then also take the words of the end that its ``GHOST_SRC`` names. Every run of the bench keeps tile 5 in one runner or gives end 21 no host ghost beside a partner source, so none shows it. A run with tile 5 split and end 1 fed by the host would. It has no test yet and is listed in the README.
+- Top 1: ``ghost_xchg.sv:193``, bit 1 of ``ghost_kind[21]`` stuck at 1 in ``ghost_kind[runner_end] == KIND_PARTNER``, in the logic of ``pending_set``. A host end 21 (tile 5, end 1) would then also take the words of the end that its ``GHOST_SRC`` names (a wall's kind becomes one that never matches). The ``uneven`` case already has end 21 fed by the host with a partner field of 0, and a debug copy showed the wrong ``pending_set[21]`` firing there, without effect: in a run it fired only while the host writer was already armed for the same stage, and after the last step the stale version it wrote was cleared by the next run's ``SPEED`` write. The mutant shows only when partner words arrive while the top's host writer is idle and the next bank is not yet loaded.
+
+The case ``partner_host`` (model/make_cases.py) has six tiles of 32 cells split at 16, ends 0 and 3 of every tile fed by the host, end 21 fed by the host with values that change every step, and ends 17 and 22 joined, over three steps, with a ``prim`` readback of tile 5. The ``partner`` run now runs it after its own case, holding the third boundary packet back until the end states of step 1 are out and 3,000 cycles more. With the mutant the early write marks a version valid with the stale bank's ghost, the tile drops the right one, and the step uses the stale ghost:
+
+.. code-block:: text
+
+   BENCH FAIL: end-states packet, beat 22 (end 21), expected ...47cf3b34c128d25d3fa0b2f2, got ...47cf231ac127059f3fa0b05a
+
+The hand mutant on the patched RTL first stops at the RTL's own assertion (ghost word dropped: end 1 version 0 is still valid). Sign-off's mutant bench rebuilt with the new bench fails at ``+signoff_mutant=1`` and passes with no mutant, with and without random register start values. Its draw of the patched copy (``--only mutants`` on a configuration that names a copy with this bench, 906 s) marks top 1 caught by ``test=partner``, 27 of 30 and 18 of 20. The twelve runs pass at both levels on the frozen RTL and on the patched copy (``--only lock,design,bench``), and ``partner`` and ``partner_loops`` pass at two lanes. The ``partner`` run grew by about 0.8 s; sign-off's ``rtl_simulation_s`` read 29.9 s for the patched top on a loaded machine (limit 40 s).
+
+The tile's draw with the new bench gave the same survivors as the release draw (29, 94, 101, 102, 105 and 108) and the same 29 of 30 and 15 of 20 (436 s).
+
+For top 94 and top 99 the draw's bench acts in one tile each: top 94 in tile 1 (``written_count`` leaves reset at 5 instead of 1) and top 99 in tile 4. A debug copy that compared each mutant's ``ready`` with the original's found, in the ``small`` case and in a variant with tiles 1 and 4 of 8 cells in one runner with walls at both ends, that each mutant issues exactly one frame earlier, once a run, with identical results. The lag between a stage's row write and the next stage's read is set by the runner's geometry, and idle frames inside a stage do not change it, since the next stage starts only after the last issue of the stage before. One frame earlier then still reads after the write. This is an argument from the schedule and is not proved, so both stay open.
