@@ -1,12 +1,12 @@
 Deck windows at further seeds, release 1.1
 ==========================================
 
-Sign-off's DRC runs the kit's deck on a fifth of a die's windows, drawn by the run's seed: 40 of the tile's 200 and 295 of the top's 1,474. On the ECO'd layouts of release 1.1 we ran the ``drc`` check alone at four further seeds of the tile and one of the top, each in a folder of its own:
+Sign-off's DRC runs the kit's deck on a fifth of a die's windows, drawn by the run's seed: 40 of the tile's 200 and 295 of the top's 1,474. On the ECO'd layouts of release 1.1 we ran the ``drc`` check alone at four further seeds of each level, each in a folder of its own:
 
 .. code-block:: text
 
    signoff run signoff/fvs_tile_eco.toml --only drc --seed N -j 4 --out build/drc/tile_seedN
-   signoff run signoff/fvs_top_eco.toml --only drc --seed N -j 3 --out build/drc/top_seedN
+   signoff run signoff/fvs_top_eco.toml --only drc --seed N -j 3 --out build/drc/top_seedN   (seed 1; -j 6 for seeds 2 to 4)
 
 The layouts are those of ``make eco-tile eco-top`` in the working build. Their DEF files and netlists are the same, byte for byte, as those of the release run (``runs/release_1_1.rst``), and so are their GDS files but for the date in the header (KLayout's layout compare found no difference in either level).
 
@@ -50,8 +50,14 @@ The layouts are those of ``make eco-tile eco-top`` in the working build. Their D
      - 373,876 in 14 rules
      - 5,481 s
    * - top
-     - 2 to 4
-     - not run
+     - 2
+     - PASS, 3 of 3 items
+     - 0
+     - 366,126 in 14 rules
+     - 3,131 s
+   * - top
+     - 3 and 4
+     - running at the release commit
      - 
      - 
      - 
