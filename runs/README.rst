@@ -640,8 +640,24 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +25.6 / +9.5
      - 0.79 %
      - 282.27
+   * - S-tile-11
+     - tile, release 1.1 (ECO)
+     - 5d3ecd7 (Release 1.1, second release run)
+     - E1, rebuilt
+     - PASS under ``--release``
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-9
+     - top, release 1.1 (laid out again)
+     - 5d3ecd7 (Release 1.1, second release run)
+     - E6, rebuilt
+     - PASS under ``--release``
+     - +25.6 / +9.5
+     - 0.79 %
+     - 282.27
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt``, and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and the release runs matched them.
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and the release runs matched them.
 
 IR maps
 -------

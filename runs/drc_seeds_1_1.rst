@@ -56,14 +56,20 @@ The layouts are those of ``make eco-tile eco-top`` in the working build. Their D
      - 366,126 in 14 rules
      - 3,131 s
    * - top
-     - 3 and 4
-     - running at the release commit
-     - 
-     - 
-     - 
+     - 3
+     - PASS, 3 of 3 items
+     - 0
+     - 376,591 in 14 rules
+     - 3,026 s
+   * - top
+     - 4
+     - PASS, 3 of 3 items
+     - 0
+     - 370,677 in 14 rules
+     - 3,304 s
 
 Each run also checks that every wire, via and pin of the database is in the GDS and that no cell differs between the two (items ``gds/wires`` and ``gds/cells``), and both passed in every run. No marker fell in a rule that the deck judges, so nothing needed a fix. The markers that the deck does not judge are in rules that a stock block of the kit breaks too (sign-off's own list), and their count moves with the windows drawn.
 
-The report does not list which windows a draw took, but the counts of unjudged markers differ from draw to draw (29,493 in the tile's release run, 28,121 to 30,359 here, and 373,876 in the top's seed 1), so the draws cover different windows. Five draws of the tile cover at most all of its 200 windows, fewer where draws overlap.
+The report does not list which windows a draw took, but the counts of unjudged markers differ from draw to draw (29,493 in the tile's release run and 28,121 to 30,359 here; 366,126 to 376,591 in the top's four seeds), so the draws cover different windows. Five draws of a level cover at most all of its windows, fewer where draws overlap.
 
-The top's seeds 2 to 4 were not run. One seed of the top took 91 minutes on three threads beside the release run, and a second was stopped after 17 minutes so as not to slow the release run. They stay open.
+The top's seeds 2 to 4 ran one after another on six threads, seeds 3 and 4 at the lowest priority beside the release run of commit 5d3ecd7 (50 to 55 minutes each). The layouts they read are those of the working build, whose DEF files are the same, byte for byte, as those of the release run of commit 5d3ecd7.

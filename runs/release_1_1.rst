@@ -1,30 +1,31 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 57e892c. A new checkout of that commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff check-handoff`` on the machine's installed tools, whole, in 94 min 54 s of wall time (``make signoff`` 91 min 41 s). ``make signoff`` passed. ``check-handoff`` failed one of its 29 items, below. The make targets rebuilt both levels of release 1.0 from the frozen RTL and scripts, applied the patches of ``eco/`` to a copy of the sources, patched the routed tile (ECO run E1) and laid the patched top out again (E6), signed off ``fvs_tile_eco`` and then ``fvs_top_eco`` under the release bars, ran the project's own checks on the ECO's layouts, and built and read back the hand-off views.
+Release 1.1 is commit 5d3ecd7. A new checkout of that commit, with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff check-handoff`` on the machine's installed tools, whole, in 102 min 23 s of wall time (``make signoff`` 98 min 47 s, the hand-off 3 min 36 s). Both passed. The make targets rebuilt both levels of release 1.0 from the frozen RTL and scripts, applied the patches of ``eco/`` to a copy of the sources, patched the routed tile (ECO run E1) and laid the patched top out again (E6), signed off ``fvs_tile_eco`` and then ``fvs_top_eco`` under the release bars (runs S-tile-11 and S-top-9), ran the project's own checks on the ECO's layouts, and built and read back the hand-off views. A first start of this run with ``--record`` added was stopped within a minute, since sign-off refuses that option in a release run, and the run was started again from an emptied build folder and a cleaned checkout.
 
-Two earlier starts did not get through. At commit 0e44421 sign-off refused ``--record`` in a release run ("CI and releases compare figures with the record; write it in a run of your own"), so the figures were recorded first in runs of our own (commit 51b819e). At commit 620ba03 the tile passed (SIGNOFF PASS fvs_tile_eco, 30 checks), and then ``eco-top`` stopped because the release's tile views, from which the release's top and so the pins come, were not built in a clean checkout (fixed in fb2247d).
+The first release commit, 57e892c, passed the same ``make signoff`` (runs S-tile-10 and S-top-8, 91 min 41 s), but its read-back failed one of 29 items: the top's slow setup in the layout's mode read +15.1 ps in ``sta`` against +7.4 ps in the flow's final report, where the check then allowed 5 ps. The cause is the timers, not the views. The flow's timer adds delay where inputs of one gate switch together, 6.6 ps of it on one ``OA33x2`` of that path at the same input slew and load, and ``sta`` does not. Read by the flow's own timer, the same hand-off gives +7.4 ps. Since 5d3ecd7 the read-back holds the flow's timer to the final report within 1 ps at every corner of both levels, and ``sta`` to no failing end (``doc/integration.rst``, section Read-back). Between the two release commits the bench also gained the case ``partner_host`` in its ``partner`` run, and ``make check-mutant-proofs`` two more proofs. The RTL, the patches and the layouts are those of 57e892c: both levels' DEF files of this run are the same, byte for byte, as those of the working build, which matched the first release run's (``runs/drc_seeds_1_1.rst``).
+
+Before 57e892c, two starts did not get through. At commit 0e44421 sign-off refused ``--record`` in a release run ("CI and releases compare figures with the record; write it in a run of your own"), so the figures were recorded first in runs of our own (commit 51b819e). At commit 620ba03 the tile passed (SIGNOFF PASS fvs_tile_eco, 30 checks), and then ``eco-top`` stopped because the release's tile views, from which the release's top and so the pins come, were not built in a clean checkout (fixed in fb2247d).
 
 Sign-off
 --------
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 197 s
+   PASS  frozen       7 of 7 items passed, 162 s
            note: placement: frozen.except allows 157 changes
-   PASS  drc          3 of 3 items passed, 931 s
+   PASS  drc          3 of 3 items passed, 892 s
            note: the deck ran on 40 of the die's 200 windows; --seed draws others
-   PASS  mutants      2 of 2 items passed, 1388 s
-   PASS  ir           2 of 2 items passed, 1483 s
+   PASS  ir           2 of 2 items passed, 1350 s
+   PASS  mutants      2 of 2 items passed, 1402 s
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS fvs_tile_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-   PASS  frozen       4 of 4 items passed, 269 s
-   PASS  mutants      2 of 2 items passed, 2604 s
-   PASS  drc          3 of 3 items passed, 3166 s
+   PASS  frozen       4 of 4 items passed, 216 s
+   PASS  mutants      2 of 2 items passed, 2676 s
+   PASS  drc          3 of 3 items passed, 3546 s
            note: the deck ran on 295 of the die's 1474 windows; --seed draws others
-   PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS fvs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
@@ -34,9 +35,9 @@ Sign-off
 
    * - Figure
      - Release 1.0, tile (S-tile-8)
-     - Release 1.1, tile (S-tile-10)
+     - Release 1.1, tile (S-tile-11)
      - Release 1.0, top (S-top-7)
-     - Release 1.1, top (S-top-8)
+     - Release 1.1, top (S-top-9)
    * - setup, hold (worst of both modes and corners)
      - +35.4 ps, +6.3 ps
      - +35.4 ps, +6.3 ps
@@ -71,7 +72,12 @@ Sign-off
      - 29 of 30, 15 of 20
      - 29 of 30, 15 of 20
      - 27 of 30, 18 of 20
-     - 26 of 30, 18 of 20
+     - 27 of 30, 18 of 20 (26 of 30 in S-top-8)
+   * - bench time (``rtl_simulation_s``, limit 40 s)
+     - 
+     - 
+     - 
+     - 25.5 s
    * - step (``FIGURE step_cycles`` x ``FIGURE lanes``)
      - 16,512 x 1
      - 16,512 x 1
@@ -83,22 +89,28 @@ The whole reports are ``runs/signoff/fvs_tile_eco_release.txt`` and ``runs/signo
 Own checks and hand-off
 -----------------------
 
-Every own check that ``make signoff`` runs passed on the ECO's layouts: scan shift through every chain of both netlists, reset from an unknown state on both, MBIST on the tile's netlist with and without a fault in each memory, the virus ratio (1.442, as in 1.0) and its split by unit, IR at every placement (at most 1.10 % at 1.25 times the virus power, as in 1.0), the SLVT share (tile 4.4 %, top 5.7 %; 1.0: 4.0 % and 4.9 %), flat timing across both levels (setup +9.1 ps, hold +6.4 ps; in shift +290.0 ps and +6.4 ps; 1.0: +5.8 ps, +6.4 ps, +283.7 ps), and the equivalence of both routed netlists with the patched RTL (exit 0 each, the top's with ``golden_x: free``). ``make handoff`` wrote 21 files (468.7 MB) and a manifest that names commit 57e892c as clean and every file but the two common SDC files as read by a passing sign-off run. ``make check-handoff`` passed 28 of 29 items and failed one:
+Every own check that ``make signoff`` runs passed on the ECO's layouts: scan shift through every chain of both netlists, reset from an unknown state on both, MBIST on the tile's netlist with and without a fault in each memory, the virus ratio (1.442, as in 1.0) and its split by unit, IR at every placement (at most 1.10 % at 1.25 times the virus power, as in 1.0), the SLVT share (tile 4.4 %, top 5.7 %; 1.0: 4.0 % and 4.9 %), flat timing across both levels (setup +9.1 ps, hold +6.4 ps; in shift +290.0 ps and +6.4 ps; 1.0: +5.8 ps, +6.4 ps, +283.7 ps), and the equivalence of both routed netlists with the patched RTL (exit 0 each, the top's with ``golden_x: free``). ``make handoff`` wrote 21 files (468.7 MB) and a manifest that names commit 5d3ecd7 as clean and every file but the two common SDC files as read by a passing sign-off run. ``make check-handoff`` passed all 35 items. Its timing part:
 
 .. code-block:: text
 
-   FAIL timing   fvs_top flow slow   setup +15.1 ps, hold +35.1 ps, flow's final report +7.4 and +35.1 ps (7.7, -0.0);
-                                     7.7 ps from the flow's final report, more than 5 ps
-   PASS timing   fvs_top func slow   setup +15.1 ps, hold +35.1 ps, flow's final report +7.4 and +35.1 ps (7.7, -0.0)
-   PASS timing   fvs_tile func slow  setup +29.8 ps, hold +15.7 ps, flow's final report +28.7 and +16.4 ps (1.1, -0.7)
+   PASS timing   fvs_top flow slow              setup +15.1 ps, hold +35.1 ps, flow's final report +7.4 and +35.1 ps (7.7, -0.0)
+   PASS timing   fvs_top func slow              setup +15.1 ps, hold +35.1 ps, flow's final report +7.4 and +35.1 ps (7.7, -0.0)
+   PASS timing   fvs_top shift slow             setup +290.0 ps, hold +35.1 ps
+   PASS timing   fvs_tile func slow             setup +29.8 ps, hold +15.7 ps, flow's final report +28.7 and +16.4 ps (1.1, -0.7)
+   PASS timing   fvs_tile func fast             setup +245.8 ps, hold +6.4 ps, flow's final report +237.1 and +6.4 ps (8.7, -0.0)
+   PASS timing   fvs_tile flow slow (flow's timer) setup +28.7 ps, hold +16.4 ps, flow's final report +28.7 and +16.4 ps (0.0, -0.0)
+   PASS timing   fvs_tile flow fast (flow's timer) setup +237.1 ps, hold +6.4 ps, flow's final report +237.1 and +6.4 ps (0.0, -0.0)
+   PASS timing   fvs_top flow slow (flow's timer) setup +7.4 ps, hold +35.0 ps, flow's final report +7.4 and +35.1 ps (-0.0, -0.1)
+   PASS timing   fvs_top flow fast (flow's timer) setup +344.0 ps, hold +8.9 ps, flow's final report +344.0 and +8.9 ps (0.0, 0.0)
+   PASS timing   fvs_top flow typical (flow's timer) setup +291.2 ps, hold +20.5 ps, flow's final report +291.2 and +20.5 ps (0.0, -0.0)
 
-The read-back is the more optimistic of the two, and sign-off's own timing of the top (+25.6 ps) passes. On release 1.0 the same comparison agreed within 0.7 ps. The flow's worst path on the re-laid top starts at tile 5's ``cfl_wave`` output, an arc of the tile's timing model, and ends in station 2 (``reports/6_final_paths.rpt``); release 1.0's worst path did not start in a tile. We have not compared it with the read-back's worst path, so the cause is open, and the miss stands in ``signoff/pending`` (key ``handoff``).
+The ``sta`` lines are held to no failing end, and the flow's timer to the final report within 1 ps. Sign-off's own timing of the top reads +25.6 ps. After the run, ``make check-handoff-self-test`` in the same checkout broke four copies of the hand-off and the read-back failed on each (2 min 18 s).
 
-The new survivor of the top's draw, top 1, is bit 1 of end 21's ghost kind stuck at 1 where arriving partner words are matched (``ghost_xchg.sv``, in the array-bounds patch's line). No run of the bench has a host or wall end 21 next to a partner source, so it has no test yet. The other survivors are those of 1.0 (``runs/mutants_1_1.rst``).
+The top's draw marks 27 of 30 mutants caught. Top 1, the survivor of S-top-8 (bit 1 of end 21's ghost kind stuck at 1 where arriving partner words are matched), is caught by the ``partner`` run's new case ``partner_host``. The other survivors are those of 1.0 (``runs/mutants_1_1.rst``).
 
 Not part of this run
 --------------------
 
-- The self-tests of the own checks and the mutant proofs (``make check-mutant-proofs``) ran in CI and in the working build, not in this run.
+- The self-tests of the own checks and the mutant proofs (``make check-mutant-proofs``) ran in CI and in the working build, not in this run, but for the hand-off's self-test above.
 - The deck checks a fifth of each die's windows, as in every sign-off run; the further draws are in ``runs/drc_seeds_1_1.rst``.
 - What stays open is listed in the README, section Open and unchecked.
