@@ -184,6 +184,32 @@ We tried to narrow the row wait further with three cases made by the model's cas
 
 All nine runs passed, so none of these is in the bench.
 
+The draw's mutated netlist shows what each mutant changes. Top 94 inverts bit 2 of the constant 1 that ``written_count`` takes when a lane writes the first row of a new stage or parity, so the count restarts at 5 at every stage, not only after reset (the hand copy above is another mutant). Top 99 forces the result of the whole ``if (!written_any[l])`` chain to 1 in one of the five readiness tests only, the ``above`` row of the planned slope item, so that row always counts as ready; host and partner ghosts are still waited for. The side-by-side bench of section Tile 94 then ran both, each applied in all six tiles, and the original paired with itself (no difference in any run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top 94, cycles that differ
+     - Top 99, cycles that differ
+     - What differs
+   * - ``core_reset``, ``link_reset``, ``both_resets``
+     - 86 each (tiles 1 and 4)
+     - 86 each (tiles 1 and 4)
+     - the last step's end-cell words of ends 0 and 3, ``cfl_valid``, ``step_done`` and ``cfl_wave``, all 32 cycles early with the same values
+   * - ``uneven``
+     - 8 (tile 3)
+     - 8 (tile 3)
+     - end 2's words 32 cycles early, twice, with the same values
+   * - the other eight
+     - 0
+     - 0
+     - 
+
+The two mutants act alike, cycle for cycle. In each, the first iteration of a stage 2 issues one frame early: in ``core_reset`` stage 1 writes row 1 of tile 1 at cycle 12,465, and the mutant reads it 10 cycles later, the original 42. Across the runs with memory probes, the smallest gap from a primitive row's write to its read is 10 cycles in the mutant and 41 in the original, and every memory word written and read is the same. Where a core reset cuts a run short, the mutant has written one more ``cons`` and ``slope`` row, which the rerun writes again. The only register value that differs is a tile's ``STATUS`` stall count (32 against 64) for about 1,500 cycles after the last stage 2, which no run reads then; the bench holds stall counts only to an upper bound. A further case with the right ends of tiles 1 and 4 joined, meant to make stage 1 wait part-way, waited only in stage 2, and passed for the original and both mutants.
+
+So both mutants move events by one frame and keep every value, which the specification does not fix, as with tile 94. The 10-cycle margin holds because the row that a stage 2 reads first is the one that stage 1 writes last, about 284 cycles after its issue, and stage 2 starts only after stage 1's last issue. That is an argument from the schedule and the runs, not a proof, and no configuration was found that delays a stage 1 part-way through its cells.
+
 The virus mutants
 -----------------
 
@@ -202,7 +228,7 @@ Open
 
 - Tile 29 and top 2, as above.
 - Tile 94. ``advance`` also runs while the tile is idle, so a stage that follows idle starts at another frame phase (section Tile 94). The specification does not fix that phase, the stage-start latency or the stall count, so no test of the specification tells the mutant apart.
-- Top 94 and top 99. Each loosens the row wait. The margin left is fixed by the schedule (about nine cycles by the 1.0 analysis), the host cannot move a busy tile's row writes, and the directed cases above did not narrow it. Which of the five readiness tests top 99 changes should be found from the draw's netlist before more cases are tried.
+- Top 94 and top 99. Each loosens the row wait, and each moves a stage 2's start one frame early with every value kept (section Top 94 and top 99). The margin left, 10 cycles in the runs, follows from the schedule and is not proved.
 
 Bench time
 ----------
@@ -272,4 +298,4 @@ The hand mutant on the patched RTL first stops at the RTL's own assertion (ghost
 
 The tile's draw with the new bench gave the same survivors as the release draw (29, 94, 101, 102, 105 and 108) and the same 29 of 30 and 15 of 20 (436 s).
 
-For top 94 and top 99 the draw's bench acts in one tile each: top 94 in tile 1 (``written_count`` leaves reset at 5 instead of 1) and top 99 in tile 4. A debug copy that compared each mutant's ``ready`` with the original's found, in the ``small`` case and in a variant with tiles 1 and 4 of 8 cells in one runner with walls at both ends, that each mutant issues exactly one frame earlier, once a run, with identical results. The lag between a stage's row write and the next stage's read is set by the runner's geometry, and idle frames inside a stage do not change it, since the next stage starts only after the last issue of the stage before. One frame earlier then still reads after the write. This is an argument from the schedule and is not proved, so both stay open.
+For top 94 and top 99 the draw's bench acts in one tile each: top 94 in tile 1 and top 99 in tile 4. A debug copy that compared each mutant's ``ready`` with the original's found, in the ``small`` case and in a variant with tiles 1 and 4 of 8 cells in one runner with walls at both ends, that each mutant issues exactly one frame earlier, once a run, with identical results. The lag between a stage's row write and the next stage's read is set by the runner's geometry, and idle frames inside a stage do not change it, since the next stage starts only after the last issue of the stage before. One frame earlier then still reads after the write. This is an argument from the schedule and is not proved, so both stay open.
