@@ -656,8 +656,24 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +25.6 / +9.5
      - 0.79 %
      - 282.27
+   * - S-tile-12
+     - tile, release 1.1 (ECO)
+     - 3b736d8, working build
+     - E1
+     - PASS, with ``--record``
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-10
+     - top, release 1.1 (laid out again)
+     - 3b736d8, working build
+     - E6
+     - PASS, with ``--record``
+     - +25.6 / +9.5
+     - 0.79 %
+     - 282.27
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and the release runs matched them.
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them.
 
 IR maps
 -------
