@@ -134,6 +134,16 @@ check-mutant-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/run.py --bad
 	python3 tests/formal/run.py --bad --rtl $(ECO_SRC)/rtl --build build/formal_eco
 
+# MUTANTS THAT THE TILE BENCH KILLS
+# Sign-off's surviving mutants that a case or checker of the tile bench kills,
+# applied by hand to a copy of the frozen RTL and of the patched copy. Each
+# must fail its case, which the unmutated RTL passes (runs/mutants_1_1.rst).
+.PHONY: check-tile-mutants
+
+check-tile-mutants: $(ECO_SRC)/designs/fvs_tile.json
+	python3 tests/tile/mutants.py
+	python3 tests/tile/mutants.py --rtl $(ECO_SRC)/rtl --build build/tile_mutants_eco
+
 # PROJECT CHECKS
 .PHONY: check
 

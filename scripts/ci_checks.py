@@ -20,6 +20,7 @@ CHECKS = [
     ("fp_units", "python3 tests/fp/run.py", False),
     ("periph_units", "python3 tests/periph/run.py", False),
     ("tile_units", "python3 tests/tile/run.py --no-lane-counts", False),
+    ("tile_mutants", "make check-tile-mutants", False),
     ("lanes2", "make check-lanes2", False),
     ("lanes3", "make check-lanes3", False),
     ("top_units", "python3 tests/top/run.py", False),

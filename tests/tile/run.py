@@ -326,7 +326,7 @@ def runner_states(rng, count, shock):
 
 
 def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False, partners=None,
-                  queued=False, step_cycles=0):
+                  queued=False, step_cycles=0, late_version=1):
     import fvs_model
     rng = random.Random(seed)
     gamma = word(1.4)
@@ -381,7 +381,7 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
                 hosts[version][end] = ghost
                 if kinds[end] == 0 and (end in (0, 3) or split != cells):
                     text = "ghost %d %d %08x %08x %08x" % (end, version, *ghost)
-                    (later if late_ghost and version == 1 else lines).append(text)
+                    (later if late_ghost and version == late_version else lines).append(text)
         if not late_dt:
             lines.append("dt %08x" % dt)
         lines.append("go 0 %d" % parity)
@@ -416,10 +416,25 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
     path.write_text("\n".join(lines) + "\n")
 
 
+# The virus operands of the tile core notes (section Power virus and BIST): FMA a, b, c and adder a, b in the
+# cycles of one toggle value, and their complements in the others. The checker bound into every lane of the tile
+# bench (virus_check.sv) holds the written results to the model's multiply-add and sum of each set.
+VIRUS_OPERANDS = {"fma": (0xBF800000, 0x3F800000, 0x3FC00000), "add": (0xBF800000, 0xBF000000)}
+
+
+def virus_arguments():
+    arguments = []
+    for index, flip in enumerate((0, 0xFFFFFFFF)):
+        fma = [x ^ flip for x in VIRUS_OPERANDS["fma"]]
+        add = [x ^ flip for x in VIRUS_OPERANDS["add"]]
+        arguments += ["+virus_fma%d=%08x" % (index, fp32.fma(*fma)), "+virus_add%d=%08x" % (index, fp32.sum(*add))]
+    return arguments
+
+
 def tile_tests(results, only=None):
     tests = ROOT / "tests" / "tile"
     files = [SOURCES / f for f in TILE_RTL] + [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv",
-                                                   tests / "tb_tile.sv"]
+                                                   tests / "virus_check.sv", tests / "tb_tile.sv"]
     binary = verilate("tile", "tb_tile", files)
     cases = [
         ("tile 32 cells, split in the middle, host ends", 32, 16, (0, 1, 1, 0), 2, {}),
@@ -441,6 +456,11 @@ def tile_tests(results, only=None):
         # loopback within 34 cycles, so each stage of the second, queued step adds 9 idle frames to its 257.
         ("tile 256 cells, one runner, end 0 from end 3, queued steps", 256, 256, (2, 0, 0, 1), 2,
          {"partners": {0: (3, False)}, "queued": True, "step_cycles": 2 * (257 + 9) * 32}),
+        # The stage-1 ghost of end 3 comes 1,500 cycles after both stages are queued, so the first stage waits
+        # before its last cells and writes its last rows frames after the others, while the second stage starts
+        # at once. The second stage must then wait for those rows where its slope items read them.
+        ("tile 8 cells, one runner, stage-1 ghost of end 3 late", 8, 8, (1, 0, 0, 0), 2,
+         {"late_ghost": 1500, "late_version": 0}),
     ]
     for index, (name, cells, split, kinds, steps, options) in enumerate(cases):
         if only and only not in name:
@@ -450,7 +470,7 @@ def tile_tests(results, only=None):
             continue
         commands = BUILD / ("tile%d.cmd" % index)
         tile_commands(commands, cells, split, kinds, steps, seed=index + 7, **options)
-        ok, text = run(binary, ["+commands=%s" % commands], BUILD / ("tile%d.log" % index))
+        ok, text = run(binary, ["+commands=%s" % commands] + virus_arguments(), BUILD / ("tile%d.log" % index))
         results.append((name, ok, text.strip().splitlines()[-14:] if not ok else ""))
 
 
@@ -470,7 +490,9 @@ LANE_COUNT_CASES = {
     1: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1, {})],
     2: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1, {}),
         ("256 cells, two runners, two steps", 256, 128, (0, 1, 1, 0), 2, {})] + PARTNER_CASES + [
-        ("32 cells, two periodic runners", 32, 16, (2, 2, 2, 2), 2, {"partners": PERIODIC})],
+        ("32 cells, two periodic runners", 32, 16, (2, 2, 2, 2), 2, {"partners": PERIODIC}),
+        ("8 cells, one runner, row readiness", 8, 8, (1, 0, 0, 1), 2, {}),
+        ("16 cells, split in lane 0, row readiness", 16, 3, (1, 0, 1, 0), 2, {})],
     3: [("32 cells, one step", 32, 12, (0, 1, 1, 0), 1, {}),
         ("40 cells, one runner, two steps", 40, 40, (1, 0, 0, 1), 2, {}),
         ("32 cells, split at the first cut, two steps", 32, 10, (1, 0, 0, 1), 2, {}),

@@ -169,6 +169,13 @@ module tb_tile;
   // COMMANDS
   int errors = 0;
   int virus_cycles = 0;
+  int lane_virus_cycles = 0;               // every cycle of the lanes' virus flag, counted apart from the commands
+
+  always @(posedge clk) begin
+    if (dut.virus) begin
+      lane_virus_cycles++;
+    end
+  end
   logic toggle_last = 1'b0;
 
   task automatic pulse_go(input logic stage, input logic parity);
@@ -292,6 +299,7 @@ module tb_tile;
         while (bist_done && cycle < limit) begin
           @(posedge clk);
         end
+        row = lane_virus_cycles;
         while (!bist_done && cycle < limit) begin
           @(posedge clk);
           if (dut.virus) begin
@@ -305,6 +313,14 @@ module tb_tile;
         end
         if (!bist_done || bist_fail !== 1'(count)) begin
           $display("BIST mode %0d: done %b fail %b, expected fail %0d", memory, bist_done, bist_fail, count);
+          errors++;
+        end
+        // The lanes run the virus for exactly VIRUS_CYCLES cycles (tile port notes, section BIST). Their flag is
+        // registered, so it may still be high in the cycle that the BIST reports done.
+        repeat (2) @(posedge clk);
+        if (memory == 1 && lane_virus_cycles - row != int'(dut.cfg_virus_cycles)) begin
+          $display("virus: the lanes ran %0d cycles, VIRUS_CYCLES is %0d", lane_virus_cycles - row,
+                   dut.cfg_virus_cycles);
           errors++;
         end
         @(posedge clk);

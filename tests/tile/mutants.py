@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Runs sign-off's surviving mutants that the tile bench kills, each applied by hand to a copy of the RTL.
+
+Each mutant is the draw's one change, written as a text substitution (runs/mutants_1_1.rst gives the draw's own
+notes). The check passes only if the unmutated RTL passes each killing case and every mutant fails its case with
+the expected message. It therefore fails on a bench that has lost the case or the checker that kills a mutant.
+"""
+
+import argparse
+import concurrent.futures
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+RUN = ROOT / "tests" / "tile" / "run.py"
+
+VIRUS_CASE = "tile 24 cells, March test and virus between runs"
+LATE_CASE = "tile 8 cells, one runner, stage-1 ghost of end 3 late"
+
+# name: (file, original text, mutated text, killing case, text of the failure)
+MUTANTS = {
+    # lane.sv:356, !virus stuck at 1 in the FMA's product negation
+    "tile29": ("lane.sv", "unit_fma_negate_product <= issue.fma_negate_product && !virus;",
+               "unit_fma_negate_product <= issue.fma_negate_product && 1'b1;", VIRUS_CASE, "virus: lane"),
+    # lane.sv:110, bit 1 of virus_frame + 1 stuck at 1
+    "top2": ("lane.sv", "virus_frame <= virus ? virus_frame + 5'd1 : 5'd0;",
+             "virus_frame <= virus ? (virus_frame + 5'd1) | 5'd2 : 5'd0;", VIRUS_CASE, "virus: lane"),
+    # mbist.sv:119, virus stuck at 0 in 'issuing & virus', so the lanes never run the virus
+    "tile108": ("mbist.sv", "assign virus_active = issuing & virus;", "assign virus_active = issuing & 1'b0;",
+                VIRUS_CASE, "virus: the lanes ran 0 cycles"),
+    # tile_seq_sweep.sv:235, bit 2 of the constant 1 inverted in the written_count update of a new stage
+    "top94": ("tile_seq_sweep.sv", "            written_count[l] <= 9'd1;", "            written_count[l] <= 9'd5;",
+              LATE_CASE, "mismatching rows"),
+    # tile_seq_sweep.sv:252, the above row of the planned slope item always ready; ghosts are still waited for
+    "top99": ("tile_seq_sweep.sv", "        ready &= side_ready(planned_item[l].above, {stage, parity});",
+              "        ready &= !(planned_item[l].above.ghost && end_kind[2*planned_item[l].above.ghost_end +: 2] != 2'd1)"
+              " || ghost_valid[planned_item[l].above.ghost_end][stage];",
+              LATE_CASE, "mismatching rows"),
+}
+
+
+def run_case(source, case, build):
+    build.mkdir(parents=True, exist_ok=True)
+    done = subprocess.run([sys.executable, str(RUN), "--rtl", str(source), "--only", case, "--build", str(build)],
+                          capture_output=True, text=True)
+    (build / "run.log").write_text(done.stdout + done.stderr)
+    return done.returncode, done.stdout + done.stderr
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="folder of the RTL under test")
+    parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "tile_mutants")
+    parser.add_argument("--jobs", type=int, default=3)
+    args = parser.parse_args()
+    source = args.rtl.resolve()
+    build = args.build.resolve()
+    if build.exists():
+        shutil.rmtree(build)
+
+    jobs = {}
+    for case in sorted({m[3] for m in MUTANTS.values()}):
+        jobs[("original", case)] = (source, case, build / "original" / case.split(",")[0].replace(" ", "_"))
+    for name, (file, old, new, case, _) in MUTANTS.items():
+        copy = build / name / "rtl"
+        shutil.copytree(source, copy)
+        text = (copy / file).read_text()
+        if text.count(old) != 1:
+            print("FAIL %s: the draw's change does not apply to %s" % (name, source / file))
+            return 1
+        (copy / file).write_text(text.replace(old, new))
+        jobs[(name, case)] = (copy, case, build / name)
+
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        results = dict(zip(jobs, pool.map(lambda job: run_case(*job), jobs.values())))
+
+    failures = 0
+    for (name, case), (code, text) in results.items():
+        passed_case = code == 0 and "PASS " + case in text
+        if name == "original":
+            ok = passed_case
+            verdict = "passes" if ok else "fails"
+        else:
+            expected = MUTANTS[name][4]
+            ok = not passed_case and "FAIL " + case in text and expected in text
+            verdict = "killed" if ok else "not killed with '%s'" % expected
+        failures += not ok
+        print("%s %-8s %-52s %s" % ("PASS" if ok else "FAIL", name, case, verdict))
+    print("%d of %d as expected on %s" % (len(results) - failures, len(results), source))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
