@@ -185,6 +185,11 @@ Test cases
      - 3
      - tile 4's intake runner joined to tile 5's exhaust runner (ends 17 and 22), beside tile 5's end 21 fed by the host with values that change every step; the bench holds the third boundary packet back until the end states of step 1 have arrived, so partner words reach the top while it holds no host ghost for end 21; ``prim`` readback of tile 5
      - 0.1 s
+   * - ``partner_late``
+     - 16 (8), tiles 1 and 4 8 (8), tiles 0 and 3 32 (32)
+     - 2
+     - the right ends of the one-runner tiles 1 and 0, and 4 and 3, joined with the velocity negated; tiles 0 and 3 write that row last in a stage, so in step 1 the first stage of tiles 1 and 4 waits for its ghost at its last cells and writes its last row frames after the others, and the second stage waits for that row; ``prim`` readback of tiles 1 and 4
+     - 0.1 s
 
 In ``in.hex`` the first digit holds the flags: bit 0 the beat's ``last``, bit 1 wait before the beat until the run has ended and all expected output has arrived, bit 2 pulse ``sched_start`` once after the beat and every beat before it have been accepted, and bit 3 the end of the input (its data are ignored). ``out.hex`` holds the expected beats in order with ``last`` in the first digit. ``meta.txt`` gives ``steps``, ``tiles``, ``cells``, ``lanes``, ``runs``, the beat and packet counts, and ``nominal_step_cycles``, the frames of a step without stalls times 32 (8,256 for the workload). The generator takes the lane count from the RTL package and writes it into the ID answer of ``small``.
 

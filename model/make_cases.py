@@ -333,6 +333,31 @@ def partner_host(lanes):
     return case, {"nominal_step_cycles": nominal_step_cycles(32, 16, lanes)}
 
 
+def partner_late(lanes):
+    case = Case("partner_late", lanes)
+    # Tiles 1 and 4 are single runners of eight cells whose right ends continue into the right ends of the
+    # single runners of tiles 0 and 3, the largest tiles, which write that row last in a stage. In the second
+    # step the first stage of tiles 1 and 4 reaches its last cell before that ghost arrives and waits there, so
+    # its last row is written some frames after the rows before it, and the second stage must wait for that row
+    # where its slope items read it.
+    layouts = [(16, 8, [intake(tile), exhaust(tile)]) for tile in range(TILES)]
+    for small, large in ((1, 0), (4, 3)):
+        layouts[small] = (8, 8, [intake(small)])
+        layouts[large] = (32, 32, [intake(large)])
+    sources = {4 * tile: (HOST, 0, False) for tile in range(TILES)}
+    for small, large in ((1, 0), (4, 3)):
+        sources[4 * small + 3] = (PARTNER, 4 * large + 3, True)
+        sources[4 * large + 3] = (PARTNER, 4 * small + 3, True)
+    steps = 2
+    configure(case, layouts, sources, steps)
+    for step in range(steps):
+        table = {4 * tile: plenum(step) for tile in range(TILES)}
+        case.send(boundary(table), start=step == 0)
+    final_reads(case, memory_tile=1, memory=PRIM, rows=8)
+    case.send(row_read(4, PRIM, 0, 8), wait=True)
+    return case, {"nominal_step_cycles": nominal_step_cycles(32, 32, lanes)}
+
+
 def partner_loop(name, lanes, pairs, one_runner=(), lead=None):
     """Full tiles over two steps, with host ghosts at every end that no pair names."""
     case = Case(name, lanes)
@@ -457,6 +482,7 @@ CASES = {
     "partner_wrap": partner_wrap,
     "partner_ring": partner_ring,
     "partner_host": partner_host,
+    "partner_late": partner_late,
 }
 
 

@@ -1797,13 +1797,16 @@ module fvs_tb;
       "link_reset":    test_link_reset();
       "both_resets":   test_both_resets();
       "backpressure":  test_backpressure();
-      "boundary_jump", "nonphysical", "small", "uneven": test_case(test_name, fault_tile);
+      "boundary_jump", "nonphysical", "small", "uneven", "partner_late": test_case(test_name, fault_tile);
       // Tile 5 of partner_host has a host end beside a partner end. Its third bank is held back, so
       // partner words arrive while the top has no host ghost to write, and a host end that took them
       // would get a stale bank's ghost.
+      // In partner_late the first stage of tiles 1 and 4 waits part-way for a partner ghost, so its later rows
+      // are written frames after its first, and the second stage waits for each row that it reads.
       "partner": begin
         test_case(test_name);
         run_late_bank("partner_host");
+        test_case("partner_late");
       end
       "partner_host":  run_late_bank(test_name);
       "partner_wrap", "partner_ring": run_partner_loop(test_name);
