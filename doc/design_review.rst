@@ -237,5 +237,5 @@ The released one-lane design was reviewed from its release record, both sign-off
    * - E3
      - Nine mutant survivors of the one-lane draws had reasoning only.
      - moderate
-     - Top 22, tile 101, tile 103 and tile 105 are proved equivalent on their own units, on the frozen RTL and the patched copy. No port-level run was found for the other five (tile 29 and 94, top 2, 94 and 99), and a checker bound into the lanes, which would test the virus by its activity, is refused by sign-off's design check as reaching inside the design. The release 1.1 draw's new survivor, top 1, is caught by the case ``partner_host`` in the ``partner`` run.
-     - ``make check-mutant-proofs`` and its self-test, the ``partner`` run, and the record ``runs/mutants_1_1.rst``, which lists the five that stay open with their reasons.
+     - Top 22, tile 101, tile 103 and tile 105 are proved equivalent on their own units, on the frozen RTL and the patched copy. Top 94 is caught by the case ``partner_late`` in the ``partner`` run, where a stage 1 waits for a partner ghost before its last cells. Tile 29 and top 2, with tile 108, are caught in the tile bench by a checker of the virus's definition bound into every lane, which sign-off's design check refuses in its own bench, and top 99 by a tile case with a stage-1 ghost held back; at the top a stage 2 starts too late for top 99 to read a row early. Tile 94 moves only event times and stall counts and stays open. The release 1.1 draw's new survivor, top 1, is caught by the case ``partner_host`` in the ``partner`` run.
+     - ``make check-mutant-proofs`` and its self-test, ``make check-tile-mutants``, the ``partner`` run, and the record ``runs/mutants_1_1.rst``, which lists what stays open with its reason.

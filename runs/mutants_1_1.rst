@@ -3,7 +3,7 @@ Mutant survivors for release 1.1
 
 The one-lane draws of release 1.0 left nine survivors that no run of the bench catches and no proof had settled: tile 29, 94, 101, 103 and 105, and top 2, 22, 94 and 99. We took each up again, looking for a bench run that the specification supports or a proof that the mutant cannot be seen at the ports.
 
-Each mutant was applied by hand to a copy of ``rtl/``, in all six tiles where the draw names one, and the twelve runs were built and run on the copy with Verilator as sign-off runs them (``--binary --timing``, one run per entry, ``+period_ns=0.952`` last). The unmutated RTL passes all twelve. We also ran sign-off's top draw again (``signoff run signoff/fvs_top.toml --only mutants``), which gave the same five survivors (top 2, 22, 26, 94 and 99) and their exact changes, and its bench build, which switches mutants with ``+signoff_mutant=N``, for the directed runs below. No run that we found catches one of the nine, so for them the bench's runs are unchanged. The one new survivor of the release 1.1 draw, top 1, is caught by a case added to the ``partner`` run (section Draws of release 1.1).
+Each mutant was applied by hand to a copy of ``rtl/``, in all six tiles where the draw names one, and the twelve runs were built and run on the copy with Verilator as sign-off runs them (``--binary --timing``, one run per entry, ``+period_ns=0.952`` last). The unmutated RTL passes all twelve. We also ran sign-off's top draw again (``signoff run signoff/fvs_top.toml --only mutants``), which gave the same five survivors (top 2, 22, 26, 94 and 99) and their exact changes, and its bench build, which switches mutants with ``+signoff_mutant=N``, for the directed runs below. At first no run that we found caught one of the nine. The one new survivor of the release 1.1 draw, top 1, is caught by a case added to the ``partner`` run (section Draws of release 1.1). Runs after the release then caught four of the nine and tile 108 (section Kills in the bench): top 94 in sign-off's own bench, and tile 29, top 2, top 99 and tile 108 in the tile bench.
 
 Outcome
 -------
@@ -28,13 +28,13 @@ Outcome
      - passes
    * - tile 29
      - ``lane.sv:356``, ``!virus`` stuck at 1 in the FMA's product negation
-     - none, no port shows it
-     - open
+     - the tile bench's virus checker; no port of the top shows it, so sign-off's draw keeps it
+     - fails (FMA result 0x40200000)
      - passes
    * - top 2
      - ``lane.sv:110``, bit 1 of ``virus_frame + 1`` stuck at 1
-     - none, no port shows it
-     - open
+     - the tile bench's virus checker; no port of the top shows it, so sign-off's draw keeps it
+     - fails (read rotation 0 to 3)
      - passes
    * - tile 94
      - ``tile_seq.sv:128``, ``running || speed_next`` stuck at 1 in ``advance_next``
@@ -53,13 +53,13 @@ Outcome
      - passes
    * - top 94
      - ``tile_seq_sweep.sv:235``, bit 2 of a constant inverted in the ``written_count`` update (``$mux``, pin A)
-     - none
-     - open, passes all twelve runs
+     - case ``partner_late`` in the ``partner`` run, and the tile case with a stage-1 ghost held back
+     - caught by sign-off's draw (``test=partner``)
      - passes
    * - top 99
      - ``tile_seq_sweep.sv:252``, ``row_ready`` at 1 for a lane that has written nothing, in the logic of ``ready``
-     - none
-     - open, passes all twelve runs
+     - the tile case with a stage-1 ghost held back; sign-off's bench does not catch it
+     - fails in the tile bench, passes sign-off's twelve runs
      - passes
 
 Proofs
@@ -223,17 +223,64 @@ A first form of this release's bench bound an assertion module into every ``lane
 
 Whether the virus ratio of the power flow catches either, as it does tile 108, was not run because it needs a layout of each mutant.
 
+Kills in the bench
+------------------
+
+Runs after the release (commit 1d284bb and the working tree on top of it) found runs that kill five survivors: top 94 in sign-off's own bench, and tile 29, top 2, top 99 and tile 108 in the tile bench (``tests/tile/run.py``), which reaches inside the tile and which sign-off does not run. ``make check-tile-mutants`` (``tests/tile/mutants.py``) applies the draws' five changes by hand to copies of the frozen RTL and of the patched copy, and passes only if the unmutated RTL passes each killing case and every mutant fails its case with the expected message. It gave 7 of 7 on both sources (about 30 s each), and CI runs it. On a copy of the frozen RTL with the virus's first FMA operand 0xbf800001 in place of -1.0, it failed (6 of 7, exit 1), since the unmutated case then fails the checker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Killing case
+     - First failure
+   * - tile 29
+     - tile bench, ``tile 24 cells, March test and virus between runs``
+     - ``virus: lane 0 FMA result 40200000 is neither 3f000000 nor c197ffff``
+   * - top 2
+     - the same
+     - ``virus: lane 0 read port 0 moved from rotation 0 to 3``
+   * - tile 108
+     - the same
+     - ``virus: the lanes ran 0 cycles, VIRUS_CYCLES is 256``
+   * - top 94
+     - tile bench, ``tile 8 cells, one runner, stage-1 ghost of end 3 late``; sign-off's bench, ``partner_late`` in the ``partner`` run
+     - 27 mismatching rows; ``BENCH FAIL: output packet of type 8, beat 4``
+   * - top 99
+     - tile bench, ``tile 8 cells, one runner, stage-1 ghost of end 3 late``
+     - 22 mismatching rows
+
+The virus checker
+~~~~~~~~~~~~~~~~~
+
+``tests/tile/virus_check.sv`` is bound into every lane of the tile bench and checks the virus as the plan (section Power virus and memory test) and the tile core notes (section Power virus and BIST) define it: from the second cycle of the virus the five operands are the notes' values or their complements and every operand bit toggles each cycle; both results are written every cycle; from the twelfth cycle each written result is the model's multiply-add or sum of one operand set (``fp32.fma`` and ``fp32.sum``, given by ``run.py`` as plusargs: 0x3f000000 or 0xc197ffff, and 0xbfc00000 or 0x413fffff) and changes every cycle; and the rotation that the register file's seven read addresses and the two unit write addresses add to the schedule's moves on by one entry every cycle. The tile bench also counts the cycles of the lanes' virus flag and requires exactly ``VIRUS_CYCLES`` of them after a virus BIST (tile port notes, section BIST). A virus without the plusargs fails. Tile 29 negates the product, top 2 moves the rotation by 3, 3, 1, 3, 1, and tile 108 never raises the lanes' flag, which the checker alone would not see and the cycle count does. The same checker in sign-off's bench is refused by its design check (section The virus mutants), so sign-off's draws keep all three.
+
+The late stage-1 ghost
+~~~~~~~~~~~~~~~~~~~~~~
+
+Top 94 and top 99 loosen the row wait of a stage 2. The wait only matters where a stage 1 writes its rows unevenly, which needs a stage 1 that waits part-way. The tile case has one runner of 8 cells with a wall at end 0 and the host at end 3, and queues both stages of each step before the stage-1 ghost of end 3 arrives, 1,500 cycles later. A monitor bound to the sweep for the purpose (not committed) showed the original issue seven iterations, wait 39 idle frames for the ghost, issue the last two, start stage 2 in the next frame and hold its sixth iteration two idle frames for the row that stage 1 wrote last. Top 94 (the count restarts at 5) and top 99 (the ``above`` row always ready) issue that iteration early and read the row before its write.
+
+At the top a tile only waits part-way for a partner ghost, since the step's host ghosts are loaded before its first stage is issued. The case ``partner_late`` (model/make_cases.py) joins the right ends of one-runner tiles 1 and 0, and 4 and 3, with the velocity negated; tiles 0 and 3, of 32 cells, are the largest and write that row last. In step 1 the monitor showed tiles 1 and 4 held at the dt gate part-way through stage 1, then waiting four idle frames for the ghost before their last two iterations; stage 2 began two frames after stage 1's last issue and waited one idle frame for a row. The ``partner`` run now runs it after ``partner_host``. Sign-off's draw of ``fvs_top`` with this bench (``--only bench,mutants``, 608 s) marks top 94, which acts in tile 1, caught by ``test=partner``, and keeps top 99, which acts in tile 4:
+
+.. code-block:: text
+
+   note: survivor 99 (control): rtl/tile_seq_sweep.sv:252: the value after 'row_ready = reader == 2'b00;'
+     stuck at 1 in 'if (!written_any[l]) begin', in the logic of g_tile[4].u_tile.u_seq.u_sweep.ready
+
+The draw's mutated netlist confirms the reading of section Top 94 and top 99: the forced node is the result of the whole ``if`` chain in the last of the five readiness tests, that of the planned item's ``above`` row, and the ghost test after it is kept. A hand copy of that change passes the case when applied in tile 4 alone and fails it (end-states beat 8) when applied in tile 1 alone. The monitor's frame-level trace of the original is the same for both tiles, and we did not find what differs. With the draw's bench at ``+signoff_mutant=99``, 24 variants of the case passed (partner tiles of 24 to 48 cells, tile 4 paired with tile 2, 3 or 5). At the top a stage 2 is issued only once the step before has sent its end states (``step_seq``, ``packet_out``), and these include the partner row that the stage 1 waited for, so the stage 2 starts a frame later than in the tile bench. That frame is the margin that top 99's early issue uses up.
+
+The ``partner`` run took 4.0 s in the release run and 4.7 s with the new case. Sign-off's ``rtl_simulation_s`` read 29.0 s on the patched top (``--only lock,design,bench`` on ``fvs_top_eco``, all 16 items passed) on a machine shared with other runs, against the limit of 40 s. Two cases of row readiness at two lanes (8 cells in one runner, and 16 cells split at 3) were added to ``make check-lanes2`` on the way; they pass, and neither kills top 99.
+
 Open
 ----
 
-- Tile 29 and top 2, as above.
 - Tile 94. ``advance`` also runs while the tile is idle, so a stage that follows idle starts at another frame phase (section Tile 94). The specification does not fix that phase, the stage-start latency or the stall count, so no test of the specification tells the mutant apart.
-- Top 94 and top 99. Each loosens the row wait, and each moves a stage 2's start one frame early with every value kept (section Top 94 and top 99). The margin left, 10 cycles in the runs, follows from the schedule and is not proved.
+- Tile 29, tile 108, top 2 and top 99 survive sign-off's draws. The tile bench kills them (section Kills in the bench), but sign-off runs only its own bench, which may not reach inside the design, and at the top a stage 2 starts too late for top 99's early issue to read a row before its write.
 
 Bench time
 ----------
 
-The twelve runs are those of release 1.0, so the bench time is unchanged. Sign-off's ``rtl_simulation_s`` gave 20.4 s with ``signoff run signoff/fvs_top.toml --only design,bench`` and 21.1 s with ``--only bench`` (66 s for the check with its build), on a machine shared with the proofs. The limit is 40 s.
+The twelve runs were those of release 1.0 until the cases ``partner_host`` and ``partner_late`` were added to the ``partner`` run (sections Draws of release 1.1 and Kills in the bench, which give their times). Sign-off's ``rtl_simulation_s`` gave 20.4 s with ``signoff run signoff/fvs_top.toml --only design,bench`` and 21.1 s with ``--only bench`` (66 s for the check with its build), on a machine shared with the proofs. The limit is 40 s.
 
 Score
 -----
@@ -271,15 +318,39 @@ Score
      - 8
      - 3
      - 93.6 %
+   * - top, sign-off's draw with ``partner_late`` in the bench
+     - 50
+     - 46
+     - 0
+     - 4
+     - 92.0 %
+   * - top, with top 26 and top 22 proved
+     - 50
+     - 46
+     - 2
+     - 2
+     - 95.8 %
+   * - top, also counting the tile bench's kills of top 2 and top 99
+     - 50
+     - 48
+     - 2
+     - 0
+     - 100.0 %
+   * - tile, also counting the tile bench's kills of tile 29 and tile 108
+     - 55
+     - 46
+     - 8
+     - 1
+     - 97.9 %
 
-The tile draw was not run again, and its row starts from the 1.0 record's count. Tile 108, which the 1.0 record has caught by the virus-ratio check of the power flow, is not caught by the bench and is counted as it was.
+The tile draw of the 1.0 configuration was not run again, and its rows start from the 1.0 record's count. Tile 108, which the 1.0 record has caught by the virus-ratio check of the power flow, is not caught by sign-off's bench and is counted as a survivor but in the last row. The rows that count the tile bench's kills are our count, not sign-off's: its draws run its own bench only (section Kills in the bench).
 
 Not run
 -------
 
 - The gate-level bench (sign-off's gates check), since the bench is the one that passes it at release 1.0.
 - The virus ratio on layouts of tile 29, tile 94 and top 2.
-- Tile-level proofs of tile 29, tile 94, top 94 and top 99. The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL, and were checked in the twelve runs, but are not proved at the tile's level.
+- A tile-level proof of tile 94. The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL, and were checked in the twelve runs, but are not proved at the tile's level.
 
 Draws of release 1.1
 --------------------
