@@ -17,6 +17,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 RUN = ROOT / "tests" / "tile" / "run.py"
 
 VIRUS_CASE = "tile 24 cells, March test and virus between runs"
+FIRST_CASE = "tile 32 cells, split in the middle, host ends"
 LATE_CASE = "tile 8 cells, one runner, stage-1 ghost of end 3 late"
 
 # name: (file, original text, mutated text, killing case, text of the failure)
@@ -30,6 +31,10 @@ MUTANTS = {
     # mbist.sv:119, virus stuck at 0 in 'issuing & virus', so the lanes never run the virus
     "tile108": ("mbist.sv", "assign virus_active = issuing & virus;", "assign virus_active = issuing & 1'b0;",
                 VIRUS_CASE, "virus: the lanes ran 0 cycles"),
+    # tile_seq.sv:128, running || speed_next stuck at 1 in advance_next, so the solver clock runs while idle
+    "tile94": ("tile_seq.sv", "assign advance_next = ((running || speed_next) && !lambda_wait_next) || virus_next;",
+               "assign advance_next = ((1'b1) && !lambda_wait_next) || virus_next;", FIRST_CASE,
+               "while the tile was idle"),
     # tile_seq_sweep.sv:235, bit 2 of the constant 1 inverted in the written_count update of a new stage
     "top94": ("tile_seq_sweep.sv", "            written_count[l] <= 9'd1;", "            written_count[l] <= 9'd5;",
               LATE_CASE, "mismatching rows"),

@@ -166,6 +166,42 @@ module tb_tile;
     end
   end
 
+  // SOLVER CLOCK WHILE IDLE
+  // The enable that gates the solver clock is raised only while the tile is busy (STATUS bit 1: a stage or the
+  // speed pass) and during the virus (tile core notes, section Stalls). The clock's first edge may come at the
+  // edge where busy rises, and it may take one more edge after busy falls. Outside BIST, an edge after busy has
+  // been clear for two cycles, with busy still clear in the cycle after it, fails the run.
+  bit in_bist = 1'b0;
+  int quiet_cycles = 0;
+  bit edge_seen = 1'b0;
+  longint edge_cycle;
+  int idle_edges = 0;
+  longint first_idle_edge = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n || in_bist || dut.status_busy || dut.virus) begin
+      quiet_cycles <= 0;
+    end else if (quiet_cycles < 1000) begin
+      quiet_cycles <= quiet_cycles + 1;
+    end
+    if (edge_seen) begin
+      edge_seen = 1'b0;
+      if (!dut.status_busy && !dut.virus && !in_bist) begin
+        idle_edges++;
+        if (first_idle_edge < 0) begin
+          first_idle_edge = edge_cycle;
+        end
+      end
+    end
+  end
+
+  always @(posedge dut.solver_clk) begin
+    if (quiet_cycles >= 2) begin
+      edge_seen = 1'b1;
+      edge_cycle = cycle;
+    end
+  end
+
   // COMMANDS
   int errors = 0;
   int virus_cycles = 0;
@@ -290,6 +326,7 @@ module tb_tile;
         end
       end else if (command == "bist") begin
         code = $fscanf(file, "%d %d", memory, count);
+        in_bist = 1'b1;
         @(negedge clk);
         bist_start = 1'b1;
         bist_mode = 2'(memory);
@@ -318,6 +355,7 @@ module tb_tile;
         // The lanes run the virus for exactly VIRUS_CYCLES cycles (tile port notes, section BIST). Their flag is
         // registered, so it may still be high in the cycle that the BIST reports done.
         repeat (2) @(posedge clk);
+        in_bist = 1'b0;
         if (memory == 1 && lane_virus_cycles - row != int'(dut.cfg_virus_cycles)) begin
           $display("virus: the lanes ran %0d cycles, VIRUS_CYCLES is %0d", lane_virus_cycles - row,
                    dut.cfg_virus_cycles);
@@ -351,6 +389,10 @@ module tb_tile;
       end
     end
     $fclose(file);
+    if (idle_edges != 0) begin
+      $display("solver clock: %0d edges while the tile was idle, the first at cycle %0d", idle_edges, first_idle_edge);
+      errors++;
+    end
     $display("tile: %0d errors, %0d mismatching rows, %0d end words, %0d ghost words looped back, %0d cycles, %0d virus cycles",
              errors, mismatches, end_words, loopback_words, cycle, virus_cycles);
     if (errors == 0) begin
