@@ -237,5 +237,5 @@ The released one-lane design was reviewed from its release record, both sign-off
    * - E3
      - Nine mutant survivors of the one-lane draws had reasoning only.
      - moderate
-     - Top 22, tile 101, tile 103 and tile 105 are proved equivalent on their own units, on the frozen RTL and the patched copy. Top 94 is caught by the case ``partner_late`` in the ``partner`` run, where a stage 1 waits for a partner ghost before its last cells. Tile 29 and top 2, with tile 108, are caught in the tile bench by a checker of the virus's definition bound into every lane, which sign-off's design check refuses in its own bench, and top 99 by a tile case with a stage-1 ghost held back; at the top a stage 2 starts too late for top 99 to read a row early. Tile 94 moves only event times and stall counts and stays open. The release 1.1 draw's new survivor, top 1, is caught by the case ``partner_host`` in the ``partner`` run.
+     - Top 22, tile 101, tile 103 and tile 105 are proved equivalent on their own units, on the frozen RTL and the patched copy. Top 94 is caught by the case ``partner_late`` in the ``partner`` run, where a stage 1 waits for a partner ghost before its last cells. Tile 29 and top 2, with tile 108, are caught in the tile bench by a checker of the virus's definition bound into every lane, which sign-off's design check refuses in its own bench, tile 94 by a check there that the solver clock is still while the tile is idle, and top 99 by a tile case with a stage-1 ghost held back; at the top a stage 2 starts too late for top 99 to read a row early, and at the ports tile 94 moves only event times and stall counts. Sign-off's draws keep these five. The release 1.1 draw's new survivor, top 1, is caught by the case ``partner_host`` in the ``partner`` run.
      - ``make check-mutant-proofs`` and its self-test, ``make check-tile-mutants``, the ``partner`` run, and the record ``runs/mutants_1_1.rst``, which lists what stays open with its reason.

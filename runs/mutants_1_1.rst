@@ -3,7 +3,7 @@ Mutant survivors for release 1.1
 
 The one-lane draws of release 1.0 left nine survivors that no run of the bench catches and no proof had settled: tile 29, 94, 101, 103 and 105, and top 2, 22, 94 and 99. We took each up again, looking for a bench run that the specification supports or a proof that the mutant cannot be seen at the ports.
 
-Each mutant was applied by hand to a copy of ``rtl/``, in all six tiles where the draw names one, and the twelve runs were built and run on the copy with Verilator as sign-off runs them (``--binary --timing``, one run per entry, ``+period_ns=0.952`` last). The unmutated RTL passes all twelve. We also ran sign-off's top draw again (``signoff run signoff/fvs_top.toml --only mutants``), which gave the same five survivors (top 2, 22, 26, 94 and 99) and their exact changes, and its bench build, which switches mutants with ``+signoff_mutant=N``, for the directed runs below. At first no run that we found caught one of the nine. The one new survivor of the release 1.1 draw, top 1, is caught by a case added to the ``partner`` run (section Draws of release 1.1). Runs after the release then caught four of the nine and tile 108 (section Kills in the bench): top 94 in sign-off's own bench, and tile 29, top 2, top 99 and tile 108 in the tile bench.
+Each mutant was applied by hand to a copy of ``rtl/``, in all six tiles where the draw names one, and the twelve runs were built and run on the copy with Verilator as sign-off runs them (``--binary --timing``, one run per entry, ``+period_ns=0.952`` last). The unmutated RTL passes all twelve. We also ran sign-off's top draw again (``signoff run signoff/fvs_top.toml --only mutants``), which gave the same five survivors (top 2, 22, 26, 94 and 99) and their exact changes, and its bench build, which switches mutants with ``+signoff_mutant=N``, for the directed runs below. At first no run that we found caught one of the nine. The one new survivor of the release 1.1 draw, top 1, is caught by a case added to the ``partner`` run (section Draws of release 1.1). Runs after the release then caught the five of the nine that were left, and tile 108 (section Kills in the bench): top 94 in sign-off's own bench, and tile 29, tile 94, top 2, top 99 and tile 108 in the tile bench.
 
 Outcome
 -------
@@ -38,8 +38,8 @@ Outcome
      - passes
    * - tile 94
      - ``tile_seq.sv:128``, ``running || speed_next`` stuck at 1 in ``advance_next``
-     - none, it shows only as event times and stall counts that the specification leaves free
-     - open, passes all twelve runs
+     - the tile bench's check that the solver clock is still while the tile is idle; at the ports it shows only as event times and stall counts, so sign-off's draw keeps it
+     - fails (the clock runs while idle)
      - passes
    * - tile 101
      - ``tile_seq.sv:900``, ``wave_in_parity`` stuck at 0
@@ -226,7 +226,7 @@ Whether the virus ratio of the power flow catches either, as it does tile 108, w
 Kills in the bench
 ------------------
 
-Runs after the release (commit 1d284bb and the working tree on top of it) found runs that kill five survivors: top 94 in sign-off's own bench, and tile 29, top 2, top 99 and tile 108 in the tile bench (``tests/tile/run.py``), which reaches inside the tile and which sign-off does not run. ``make check-tile-mutants`` (``tests/tile/mutants.py``) applies the draws' five changes by hand to copies of the frozen RTL and of the patched copy, and passes only if the unmutated RTL passes each killing case and every mutant fails its case with the expected message. It gave 7 of 7 on both sources (about 30 s each), and CI runs it. On a copy of the frozen RTL with the virus's first FMA operand 0xbf800001 in place of -1.0, it failed (6 of 7, exit 1), since the unmutated case then fails the checker.
+Runs after the release (commit 1d284bb and the working tree on top of it) found runs that kill six survivors: top 94 in sign-off's own bench, and tile 29, tile 94, top 2, top 99 and tile 108 in the tile bench (``tests/tile/run.py``), which reaches inside the tile and which sign-off does not run. ``make check-tile-mutants`` (``tests/tile/mutants.py``) applies the draws' six changes by hand to copies of the frozen RTL and of the patched copy, and passes only if the unmutated RTL passes each killing case and every mutant fails its case with the expected message. It gave 9 of 9 on both sources (about 30 s each), and CI runs it. On a copy of the frozen RTL with the virus's first FMA operand 0xbf800001 in place of -1.0, it failed (8 of 9, exit 1), since the unmutated case then fails the checker.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +243,9 @@ Runs after the release (commit 1d284bb and the working tree on top of it) found 
    * - tile 108
      - the same
      - ``virus: the lanes ran 0 cycles, VIRUS_CYCLES is 256``
+   * - tile 94
+     - tile bench, ``tile 32 cells, split in the middle, host ends`` (and every other tile case)
+     - ``solver clock: 615 edges while the tile was idle, the first at cycle 9``
    * - top 94
      - tile bench, ``tile 8 cells, one runner, stage-1 ghost of end 3 late``; sign-off's bench, ``partner_late`` in the ``partner`` run
      - 27 mismatching rows; ``BENCH FAIL: output packet of type 8, beat 4``
@@ -254,6 +257,11 @@ The virus checker
 ~~~~~~~~~~~~~~~~~
 
 ``tests/tile/virus_check.sv`` is bound into every lane of the tile bench and checks the virus as the plan (section Power virus and memory test) and the tile core notes (section Power virus and BIST) define it: from the second cycle of the virus the five operands are the notes' values or their complements and every operand bit toggles each cycle; both results are written every cycle; from the twelfth cycle each written result is the model's multiply-add or sum of one operand set (``fp32.fma`` and ``fp32.sum``, given by ``run.py`` as plusargs: 0x3f000000 or 0xc197ffff, and 0xbfc00000 or 0x413fffff) and changes every cycle; and the rotation that the register file's seven read addresses and the two unit write addresses add to the schedule's moves on by one entry every cycle. The tile bench also counts the cycles of the lanes' virus flag and requires exactly ``VIRUS_CYCLES`` of them after a virus BIST (tile port notes, section BIST). A virus without the plusargs fails. Tile 29 negates the product, top 2 moves the rotation by 3, 3, 1, 3, 1, and tile 108 never raises the lanes' flag, which the checker alone would not see and the cycle count does. The same checker in sign-off's bench is refused by its design check (section The virus mutants), so sign-off's draws keep all three.
+
+The solver clock while idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile 94 keeps the enable of the solver clock raised while the tile is idle, so the lanes, the slope unit and the frame counter run on. The tile core notes said that the enable is lowered only at the dt gate, and also that a stage after idle starts a cycle late and that the clock may take one more edge after a stage, which hold only if the clock stops while the tile is idle. The notes (section Stalls) now say what the RTL does: the enable is raised while the tile is busy (a stage or the speed pass, ``STATUS`` bit 1) and during the virus, and lowered otherwise. The tile bench checks it in every case: outside BIST, a solver clock edge after busy has been clear for two cycles, with busy still clear in the cycle after it, fails the run. The original passes all 14 tile cases. A first form of the check flagged one edge in the original, at the edge where busy rises at the start of a speed pass, which the rule above allows. Tile 94 fails all 14 (295 to 615 edges while idle, the first at cycle 9, right after reset).
 
 The late stage-1 ghost
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -274,8 +282,7 @@ The ``partner`` run took 4.0 s in the release run and 4.7 s with the new case. S
 Open
 ----
 
-- Tile 94. ``advance`` also runs while the tile is idle, so a stage that follows idle starts at another frame phase (section Tile 94). The specification does not fix that phase, the stage-start latency or the stall count, so no test of the specification tells the mutant apart.
-- Tile 29, tile 108, top 2 and top 99 survive sign-off's draws. The tile bench kills them (section Kills in the bench), but sign-off runs only its own bench, which may not reach inside the design, and at the top a stage 2 starts too late for top 99's early issue to read a row before its write.
+- Tile 29, tile 94, tile 108, top 2 and top 99 survive sign-off's draws. The tile bench kills them (section Kills in the bench), but sign-off runs only its own bench, which may not reach inside the design; at the ports tile 94 moves only event times and stall counts, which the specification leaves free, and at the top a stage 2 starts too late for top 99's early issue to read a row before its write.
 
 Bench time
 ----------
@@ -336,12 +343,12 @@ Score
      - 2
      - 0
      - 100.0 %
-   * - tile, also counting the tile bench's kills of tile 29 and tile 108
+   * - tile, also counting the tile bench's kills of tile 29, tile 94 and tile 108
      - 55
-     - 46
+     - 47
      - 8
-     - 1
-     - 97.9 %
+     - 0
+     - 100.0 %
 
 The tile draw of the 1.0 configuration was not run again, and its rows start from the 1.0 record's count. Tile 108, which the 1.0 record has caught by the virus-ratio check of the power flow, is not caught by sign-off's bench and is counted as a survivor but in the last row. The rows that count the tile bench's kills are our count, not sign-off's: its draws run its own bench only (section Kills in the bench).
 
@@ -350,7 +357,7 @@ Not run
 
 - The gate-level bench (sign-off's gates check), since the bench is the one that passes it at release 1.0.
 - The virus ratio on layouts of tile 29, tile 94 and top 2.
-- A tile-level proof of tile 94. The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL, and were checked in the twelve runs, but are not proved at the tile's level.
+- The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL, and were checked in the twelve runs, but are not proved at the tile's level.
 
 Draws of release 1.1
 --------------------
