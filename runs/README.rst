@@ -672,8 +672,24 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +25.6 / +9.5
      - 0.79 %
      - 282.27
+   * - S-tile-13
+     - tile, release 1.1 (ECO)
+     - 0fd7a6f, working build
+     - E1
+     - PASS, with ``--record``
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-11
+     - top, release 1.1 (laid out again)
+     - 0fd7a6f, working build
+     - E6
+     - PASS, with ``--record``
+     - +25.6 / +9.5
+     - 0.79 %
+     - 282.27
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them.
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``.
 
 IR maps
 -------

@@ -277,6 +277,8 @@ At the top a tile only waits part-way for a partner ghost, since the step's host
 
 The draw's mutated netlist confirms the reading of section Top 94 and top 99: the forced node is the result of the whole ``if`` chain in the last of the five readiness tests, that of the planned item's ``above`` row, and the ghost test after it is kept. A hand copy of that change passes the case when applied in tile 4 alone and fails it (end-states beat 8) when applied in tile 1 alone. The monitor's frame-level trace of the original is the same for both tiles, and we did not find what differs. With the draw's bench at ``+signoff_mutant=99``, 24 variants of the case passed (partner tiles of 24 to 48 cells, tile 4 paired with tile 2, 3 or 5). At the top a stage 2 is issued only once the step before has sent its end states (``step_seq``, ``packet_out``), and these include the partner row that the stage 1 waited for, so the stage 2 starts a frame later than in the tile bench. That frame is the margin that top 99's early issue uses up.
 
+The whole record runs S-tile-13 and S-top-11 (commit 0fd7a6f, ``runs/signoff/fvs_tile_eco.txt`` and ``fvs_top_eco.txt``) drew the ECO configurations' mutants with this bench. The top's draw caught 27 of 30 and 19 of 20 control mutants, against 27 and 18 in the release run: top 94 and top 1 are caught by ``test=partner``, and the survivors are top 2, 22, 26 and 99. The tile's draw gave 29 of 30 and 15 of 20 with the release run's survivors (29, 94, 101, 102, 105 and 108).
+
 The ``partner`` run took 4.0 s in the release run and 4.7 s with the new case. Sign-off's ``rtl_simulation_s`` read 29.0 s on the patched top (``--only lock,design,bench`` on ``fvs_top_eco``, all 16 items passed) on a machine shared with other runs, against the limit of 40 s. Two cases of row readiness at two lanes (8 cells in one runner, and 16 cells split at 3) were added to ``make check-lanes2`` on the way; they pass, and neither kills top 99.
 
 Open

@@ -108,6 +108,16 @@ The ``sta`` lines are held to no failing end, and the flow's timer to the final 
 
 The top's draw marks 27 of 30 mutants caught. Top 1, the survivor of S-top-8 (bit 1 of end 21's ghost kind stuck at 1 where arriving partner words are matched), is caught by the ``partner`` run's new case ``partner_host``. The other survivors are those of 1.0 (``runs/mutants_1_1.rst``).
 
+After the release
+-----------------
+
+The tests below test the frozen RTL and the patched copy of this release, and change neither them, the ECO scripts nor the layouts (``runs/mutants_1_1.rst``, section Kills in the bench):
+
+- the ``partner`` run also runs the case ``partner_late``, which catches top 94;
+- the tile bench checks the virus's definition in every lane, the lanes' virus length and the solver clock while the tile is idle, and has a case whose stage-1 ghost comes late; ``make check-tile-mutants`` shows it catching tile 29, 94 and 108 and top 2, 94 and 99.
+
+The whole record runs S-tile-13 and S-top-11 (commit 0fd7a6f, working build) then passed with the same figures as this run. The top's draw caught 27 of 30 and 19 of 20 control mutants (top 94 now caught), the tile's 29 of 30 and 15 of 20, as here.
+
 Not part of this run
 --------------------
 
