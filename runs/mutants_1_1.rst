@@ -256,12 +256,12 @@ Runs after the release (commit 1d284bb and the working tree on top of it) found 
 The virus checker
 ~~~~~~~~~~~~~~~~~
 
-``tests/tile/virus_check.sv`` is bound into every lane of the tile bench and checks the virus as the plan (section Power virus and memory test) and the tile core notes (section Power virus and BIST) define it: from the second cycle of the virus the five operands are the notes' values or their complements and every operand bit toggles each cycle; both results are written every cycle; from the twelfth cycle each written result is the model's multiply-add or sum of one operand set (``fp32.fma`` and ``fp32.sum``, given by ``run.py`` as plusargs: 0x3f000000 or 0xc197ffff, and 0xbfc00000 or 0x413fffff) and changes every cycle; and the rotation that the register file's seven read addresses and the two unit write addresses add to the schedule's moves on by one entry every cycle. The tile bench also counts the cycles of the lanes' virus flag and requires exactly ``VIRUS_CYCLES`` of them after a virus BIST (tile port notes, section BIST). A virus without the plusargs fails. Tile 29 negates the product, top 2 moves the rotation by 3, 3, 1, 3, 1, and tile 108 never raises the lanes' flag, which the checker alone would not see and the cycle count does. The same checker in sign-off's bench is refused by its design check (section The virus mutants), so sign-off's draws keep all three.
+``tests/tile/virus_check.sv`` is bound into every lane of the tile bench and checks the virus as the Drumfish-FVS specification (section Power virus and memory test) and Solver core of the tile (section Power virus and BIST) define it: from the second cycle of the virus the five operands are the notes' values or their complements and every operand bit toggles each cycle; both results are written every cycle; from the twelfth cycle each written result is the model's multiply-add or sum of one operand set (``fp32.fma`` and ``fp32.sum``, given by ``run.py`` as plusargs: 0x3f000000 or 0xc197ffff, and 0xbfc00000 or 0x413fffff) and changes every cycle; and the rotation that the register file's seven read addresses and the two unit write addresses add to the schedule's moves on by one entry every cycle. The tile bench also counts the cycles of the lanes' virus flag and requires exactly ``VIRUS_CYCLES`` of them after a virus BIST (Tile port, section BIST). A virus without the plusargs fails. Tile 29 negates the product, top 2 moves the rotation by 3, 3, 1, 3, 1, and tile 108 never raises the lanes' flag, which the checker alone would not see and the cycle count does. The same checker in sign-off's bench is refused by its design check (section The virus mutants), so sign-off's draws keep all three.
 
 The solver clock while idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Tile 94 keeps the enable of the solver clock raised while the tile is idle, so the lanes, the slope unit and the frame counter run on. The tile core notes said that the enable is lowered only at the dt gate, and also that a stage after idle starts a cycle late and that the clock may take one more edge after a stage, which hold only if the clock stops while the tile is idle. The notes (section Stalls) now say what the RTL does: the enable is raised while the tile is busy (a stage or the speed pass, ``STATUS`` bit 1) and during the virus, and lowered otherwise. The tile bench checks it in every case: outside BIST, a solver clock edge after busy has been clear for two cycles, with busy still clear in the cycle after it, fails the run. The original passes all 14 tile cases. A first form of the check flagged one edge in the original, at the edge where busy rises at the start of a speed pass, which the rule above allows. Tile 94 fails all 14 (295 to 615 edges while idle, the first at cycle 9, right after reset).
+Tile 94 keeps the enable of the solver clock raised while the tile is idle, so the lanes, the slope unit and the frame counter run on. Solver core of the tile said that the enable is lowered only at the dt gate, and also that a stage after idle starts a cycle late and that the clock may take one more edge after a stage, which hold only if the clock stops while the tile is idle. That document (section Stalls) now says what the RTL does: the enable is raised while the tile is busy (a stage or the speed pass, ``STATUS`` bit 1) and during the virus, and lowered otherwise. The tile bench checks it in every case: outside BIST, a solver clock edge after busy has been clear for two cycles, with busy still clear in the cycle after it, fails the run. The original passes all 14 tile cases. A first form of the check flagged one edge in the original, at the edge where busy rises at the start of a speed pass, which the rule above allows. Tile 94 fails all 14 (295 to 615 edges while idle, the first at cycle 9, right after reset).
 
 The late stage-1 ghost
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -416,7 +416,7 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
     path.write_text("\n".join(lines) + "\n")
 
 
-# The virus operands of the tile core notes (section Power virus and BIST): FMA a, b, c and adder a, b in the
+# The virus operands of Solver core of the tile (section Power virus and BIST): FMA a, b, c and adder a, b in the
 # cycles of one toggle value, and their complements in the others. The checker bound into every lane of the tile
 # bench (virus_check.sv) holds the written results to the model's multiply-add and sum of each set.
 VIRUS_OPERANDS = {"fma": (0xBF800000, 0x3F800000, 0x3FC00000), "add": (0xBF800000, 0xBF000000)}

@@ -168,7 +168,7 @@ module tb_tile;
 
   // SOLVER CLOCK WHILE IDLE
   // The enable that gates the solver clock is raised only while the tile is busy (STATUS bit 1: a stage or the
-  // speed pass) and during the virus (tile core notes, section Stalls). The clock's first edge may come at the
+  // speed pass) and during the virus (Solver core of the tile, section Stalls). The clock's first edge may come at the
   // edge where busy rises, and it may take one more edge after busy falls. Outside BIST, an edge after busy has
   // been clear for two cycles, with busy still clear in the cycle after it, fails the run.
   bit in_bist = 1'b0;
@@ -352,7 +352,7 @@ module tb_tile;
           $display("BIST mode %0d: done %b fail %b, expected fail %0d", memory, bist_done, bist_fail, count);
           errors++;
         end
-        // The lanes run the virus for exactly VIRUS_CYCLES cycles (tile port notes, section BIST). Their flag is
+        // The lanes run the virus for exactly VIRUS_CYCLES cycles (Tile port, section BIST). Their flag is
         // registered, so it may still be high in the cycle that the BIST reports done.
         repeat (2) @(posedge clk);
         in_bist = 1'b0;

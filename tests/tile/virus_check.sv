@@ -1,12 +1,12 @@
-// Power-virus activity of a lane, checked against the virus as the plan and the tile core notes define it
-// (plan, section Power virus and memory test; tile core notes, section Power virus and BIST): in every cycle the
-// lane issues a multiply-add and an add on operands that alternate between a normal value and its bitwise
-// complement, writes both results into its register file, and moves the register file's read and write addresses
-// on by one entry every cycle in place of the frame rotation.
+// Power-virus activity of a lane, checked against the virus as the documents define it (Drumfish-FVS
+// specification, section Power virus and memory test; Solver core of the tile, section Power virus and BIST):
+// in every cycle the lane issues a multiply-add and an add on operands that alternate between a normal value and
+// its bitwise complement, writes both results into its register file, and moves the register file's read and
+// write addresses on by one entry every cycle in place of the frame rotation.
 //
 // The checker is bound into every lane of the tile bench. It reaches inside the design, which the sign-off bench
 // may not do, so it runs in the tile bench only. The expected results are the model's multiply-add and sum of the
-// notes' operands (model/fp32.py), given by tests/tile/run.py as plusargs; a virus without them fails.
+// documents' operands (model/fp32.py), given by tests/tile/run.py as plusargs; a virus without them fails.
 module lane_virus_check
   import lane_rom_pkg::*;
 #(
@@ -28,11 +28,11 @@ module lane_virus_check
   input logic [2:0][31:0] file_write_data
 );
 
-  // The notes' operand pairs: FMA a, b, c and adder a, b, each with its complement.
+  // The documents' operand pairs: FMA a, b, c and adder a, b, each with its complement.
   localparam logic [4:0][31:0] OPERAND = {32'hbf00_0000, 32'hbf80_0000, 32'h3fc0_0000, 32'h3f80_0000, 32'hbf80_0000};
 
-  // Results appear once the operands of the virus have passed both units; the longer unit has fewer than 12
-  // register stages from its operand registers (fp_units notes).
+  // Results appear once the operands of the virus have passed their registers and both units, whose latencies
+  // are 5 and 3 cycles (FP32 arithmetic units); the check of the results starts at the twelfth cycle of the virus.
   localparam int FILL = 12;
 
   logic [31:0] fma_result [2];
