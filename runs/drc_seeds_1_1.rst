@@ -70,6 +70,51 @@ The layouts are those of ``make eco-tile eco-top`` in the working build. Their D
 
 Each run also checks that every wire, via and pin of the database is in the GDS and that no cell differs between the two (items ``gds/wires`` and ``gds/cells``), and both passed in every run. No marker fell in a rule that the deck judges, so nothing needed a fix. The markers that the deck does not judge are in rules that a stock block of the kit breaks too (sign-off's own list), and their count moves with the windows drawn.
 
-The report does not list which windows a draw took, but the counts of unjudged markers differ from draw to draw (29,493 in the tile's release run and 28,121 to 30,359 here; 366,126 to 376,591 in the top's four seeds), so the draws cover different windows. Five draws of a level cover at most all of its windows, fewer where draws overlap.
+The report does not list which windows a draw took. Each run keeps one GDS file a window, though, holding the die clipped to that window and a halo of about 0.6 um, and ``scripts/drc_windows.py`` reads the window's place in the die's grid from the extent of its clipped routing layers (section Windows covered).
 
 The top's seeds 2 to 4 ran one after another on six threads, seeds 3 and 4 at the lowest priority beside the release run of commit 5d3ecd7 (50 to 55 minutes each). The layouts they read are those of the working build, whose DEF files are the same, byte for byte, as those of the release run of commit 5d3ecd7.
+
+Windows covered
+---------------
+
+The windows tile the die in a grid: 20 x 10 windows of 9.666 um on the tile, and 67 x 22 windows of 9.955 x 9.610 um on the top. ``scripts/drc_windows.py`` placed every window of every draw on a place of its own in that grid, with window edges within 0.6 um of a grid line on the tile and within 2.0 um on the top (half a window is 4.8 um). With a wrong grid (10 x 5) it finds windows on places already taken and exits 1, as it does for a folder without window files.
+
+.. code-block:: text
+
+   python3 scripts/drc_windows.py --die 193.32 96.66 --grid 20 10 build/signoff/fvs_tile_eco build/drc/tile_seed1 ... build/drc/tile_seed12
+   python3 scripts/drc_windows.py --die 667.008 211.41 --grid 67 22 build/signoff/fvs_top_eco build/drc/top_seed1 ... build/drc/top_seed4
+
+The first folder of each level is the working build's whole record run (S-tile-13, S-top-11), which draws the same windows as the release run, since neither gives a seed (both find 29,493 unjudged markers on the tile and 382,370 on the top). The draws do not take windows evenly, so they overlap more than even draws would (five even draws of 40 in 200 would cover 134 windows on average):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows read at least once
+   * - tile
+     - record run and seeds 1 to 4
+     - 113 of 200
+   * - tile
+     - record run and seeds 1 to 12
+     - 138 of 200
+   * - top
+     - record run and seeds 1 to 4
+     - 683 of 1,474
+
+Since the tile's draws saturated, we ran seeds 5 to 12 of the tile as well (each PASS, 3 of 3 items, no violation judged, 29,018 to 30,594 unjudged markers in 12 or 13 rules, 431 to 509 s at ``-j 4``). How often each tile window was read over the 13 draws, north at the top (``--map``):
+
+.. code-block:: text
+
+     .  .  .  1  1  3  3  2  5  1  2  1  6  3  1  2  1  .  1  .
+     .  .  .  .  3  4  2  3  3  9  5  3  2  5  6  2  4  2  1  1
+     .  .  1  .  5  6  5  3  5  2  7  2  4  4  1  .  2  5  .  .
+     .  .  .  .  6  3  4  .  3  6  5  8  1  2  5  4  2  1  .  .
+     .  .  1  .  4  8  3  7  3  4  6  4  5  8  2  3  4  6  .  .
+     .  .  1  .  2  5  8  3  7  5  5  6  7  2  7  5  6  3  .  .
+     .  .  .  .  3  3  4  8  3  7  3  4  4  6  5  6  6  4  .  .
+     .  .  .  .  5  4  2  4  1  3  6  4  5  5  6  2  2  1  1  .
+     .  .  1  .  3  3  6  2  5  3  6  3  5  1  4  3  .  .  .  .
+     .  .  .  .  .  .  .  .  4  3  3  6  2  4  4  2  .  .  .  .
+
+Of the 62 tile windows that no draw read, 51 lie half or more over one of the three SRAMs (columns 0 to 3 and 18 to 19), which the deck takes as their LEF pins only. The other 11 lie in logic: columns 4 to 7 and 16 to 17 of the bottom row, column 16 and 17 of the second row, and the windows at column 7 row 6, column 15 row 7 and column 17 row 9 (counted from 0 at the south-west corner). On the top, 791 of 1,474 windows were read by none of its five draws. So neither level has been checked by the deck over the whole die, and the tile's unread logic windows are where a marker could still stand.
