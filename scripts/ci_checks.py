@@ -1,70 +1,84 @@
 #!/usr/bin/env python3
-"""Runs the project's checks in order and prints one line a check and a summary."""
+"""Runs the project's checks, side by side where they are independent, and prints one line a check and a summary."""
 
 import argparse
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
 # CHECKS
-# name, command, and whether a failure stops the later checks
+# name, command, whether a failure stops the checks that come after it, and
+# the checks that must end first. Independent checks run side by side: the
+# unit tests, the sign-off function and mutant runs, and the layouts with the
+# checks on them. Checks that write the same build folder stay in one chain.
 CHECKS = [
-    ("schedule", "python3 model/schedule.py --check", False),
-    ("schedule_files", "make check-schedule-files", False),
-    ("model_units", "python3 -m unittest discover -s tests/model -q", False),
-    ("sod", "python3 model/check_sod.py", False),
-    ("mass", "python3 model/check_mass.py", False),
-    ("fp_units", "python3 tests/fp/run.py", False),
-    ("periph_units", "python3 tests/periph/run.py", False),
-    ("tile_units", "python3 tests/tile/run.py --no-lane-counts", False),
-    ("tile_mutants", "make check-tile-mutants", False),
-    ("lanes2", "make check-lanes2", False),
-    ("lanes3", "make check-lanes3", False),
-    ("top_units", "python3 tests/top/run.py", False),
-    ("mutant_proofs", "make check-mutant-proofs", False),
-    ("mutant_proofs_self_test", "make check-mutant-proofs-self-test", False),
-    ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function", False),
-    # Mutants once the bench passes: the tile's draw here, the top's after its flow.
-    ("mutants_tile", "signoff run signoff/fvs_tile.toml --only bench,mutants -j 8 --out build/ci/tile_mutants", False),
-    ("route_tile", "make route-tile views-tile gds-tile", True),
-    ("floorplan_tile", "make check-tile-floorplan check-tile-routed", False),
-    ("scan_tile", "make check-tile-scan", False),
-    ("early_tile", "signoff run signoff/fvs_tile.toml --early build/fvs_tile/3_place.def", False),
-    ("place_top", "make place-top", True),
-    ("floorplan_top", "make check-top-floorplan", False),
-    ("route_top", "make route-top gds-top top-power-sources", True),
-    # The top's configuration includes the bump feed points that its flow writes.
-    ("early_top", "signoff run signoff/fvs_top.toml --early build/fvs_top/3_place.def", False),
-    ("signoff_top_function", "signoff run signoff/fvs_top.toml --only lock,design,bench,coverage --out build/ci/top_function", False),
-    ("mutants_top", "signoff run signoff/fvs_top.toml --only bench,mutants -j 8 --out build/ci/top_mutants", False),
-    ("routed_top", "make check-top-routed", False),
-    # The ECO of release 1.1 on the routed databases, and its configurations on the patched copy.
-    ("eco_tile", "make eco-tile", False),
-    ("signoff_tile_eco_function", "signoff run signoff/fvs_tile_eco.toml --only lock,design,bench --out build/ci/tile_eco_function", False),
-    ("eco_top", "make eco-top", False),
-    ("signoff_top_eco_function", "signoff run signoff/fvs_top_eco.toml --only lock,design,bench --out build/ci/top_eco_function", False),
-    ("eq_tile_eco", "make check-eq-tile-eco", False),
-    ("eq_top_eco", "make check-eq-top-eco", False),
-    ("scan_shift", "make check-scan-shift", False),
-    ("scan_shift_self_test", "make check-scan-shift-self-test", False),
-    ("reset_x", "make check-reset-x", False),
-    ("reset_x_self_test", "make check-reset-x-self-test", False),
-    ("mbist_netlist", "make check-mbist-netlist", False),
-    ("mbist_netlist_self_test", "make check-mbist-netlist-self-test", False),
-    ("slvt", "make check-slvt", False),
-    ("virus_ratio", "make check-virus-ratio", False),
-    ("ir_placements", "make check-ir-placements", False),
-    ("power_self_test", "make check-power-selftest", False),
-    ("flat_timing", "make check-flat-timing", False),
-    ("flat_timing_self_test", "make check-flat-timing-selftest", False),
-    ("eq_tile", "make check-eq-tile", False),
-    ("eq_top", "make check-eq-top", False),
-    ("eq_self_test", "make check-eq-selftest", False),
-    ("handoff", "make check-handoff", False),
-    ("handoff_self_test", "make check-handoff-self-test", False),
+    ("schedule", "python3 model/schedule.py --check", False, []),
+    ("schedule_files", "make check-schedule-files", False, ["schedule"]),
+    ("model_units", "python3 -m unittest discover -s tests/model -q", False, ["schedule_files"]),
+    ("sod", "python3 model/check_sod.py", False, ["model_units"]),
+    ("mass", "python3 model/check_mass.py", False, ["sod"]),
+    ("fp_units", "python3 tests/fp/run.py", False, ["mass"]),
+    ("periph_units", "python3 tests/periph/run.py", False, ["fp_units"]),
+    ("tile_units", "python3 tests/tile/run.py --no-lane-counts", False, ["periph_units"]),
+    ("tile_mutants", "make check-tile-mutants", False, ["tile_units"]),
+    ("lanes2", "make check-lanes2", False, ["tile_mutants"]),
+    ("lanes3", "make check-lanes3", False, ["lanes2"]),
+    ("top_units", "python3 tests/top/run.py", False, ["lanes3"]),
+    ("mutant_proofs", "make check-mutant-proofs", False, ["top_units"]),
+    ("mutant_proofs_self_test", "make check-mutant-proofs-self-test", False, ["mutant_proofs"]),
+    # Sign-off's function and mutant runs of release 1.0, the top's once its flow has written the bump feed points
+    # that its configuration includes.
+    ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function",
+     False, []),
+    ("mutants_tile", "signoff run signoff/fvs_tile.toml --only bench,mutants -j 6 --out build/ci/tile_mutants", False,
+     ["signoff_tile_function"]),
+    ("early_tile", "signoff run signoff/fvs_tile.toml --early build/fvs_tile/3_place.def", False, ["mutants_tile", "route_tile"]),
+    ("early_top", "signoff run signoff/fvs_top.toml --early build/fvs_top/3_place.def", False, ["early_tile", "route_top"]),
+    ("signoff_top_function", "signoff run signoff/fvs_top.toml --only lock,design,bench,coverage --out build/ci/top_function",
+     False, ["early_top"]),
+    ("mutants_top", "signoff run signoff/fvs_top.toml --only bench,mutants -j 6 --out build/ci/top_mutants", False,
+     ["signoff_top_function"]),
+    # Both levels of release 1.0.
+    ("route_tile", "make route-tile views-tile gds-tile", True, []),
+    ("floorplan_tile", "make check-tile-floorplan check-tile-routed", False, ["route_tile"]),
+    ("scan_tile", "make check-tile-scan", False, ["floorplan_tile"]),
+    ("place_top", "make place-top", True, ["scan_tile"]),
+    ("floorplan_top", "make check-top-floorplan", False, ["place_top"]),
+    ("route_top", "make route-top gds-top top-power-sources", True, ["floorplan_top"]),
+    ("routed_top", "make check-top-routed", False, ["route_top"]),
+    # The ECO of release 1.1 on the routed databases, and its configurations on the patched copy, which the tile
+    # bench's mutant check builds first.
+    ("eco_tile", "make eco-tile", False, ["routed_top", "tile_mutants"]),
+    ("signoff_tile_eco_function", "signoff run signoff/fvs_tile_eco.toml --only lock,design,bench --out build/ci/tile_eco_function",
+     False, ["eco_tile"]),
+    ("eco_top", "make eco-top", False, ["signoff_tile_eco_function"]),
+    ("signoff_top_eco_function", "signoff run signoff/fvs_top_eco.toml --only lock,design,bench --out build/ci/top_eco_function",
+     False, ["eco_top"]),
+    ("eq_tile_eco", "make check-eq-tile-eco", False, ["signoff_top_eco_function"]),
+    ("eq_top_eco", "make check-eq-top-eco", False, ["eq_tile_eco"]),
+    # Own checks on the layouts of release 1.0, in two chains: netlist simulation, power and the hand-off, and
+    # flat timing with equivalence.
+    ("scan_shift", "make check-scan-shift", False, ["eq_top_eco"]),
+    ("scan_shift_self_test", "make check-scan-shift-self-test", False, ["scan_shift"]),
+    ("reset_x", "make check-reset-x", False, ["scan_shift_self_test"]),
+    ("reset_x_self_test", "make check-reset-x-self-test", False, ["reset_x"]),
+    ("mbist_netlist", "make check-mbist-netlist", False, ["reset_x_self_test"]),
+    ("mbist_netlist_self_test", "make check-mbist-netlist-self-test", False, ["mbist_netlist"]),
+    ("slvt", "make check-slvt", False, ["mbist_netlist_self_test"]),
+    ("virus_ratio", "make check-virus-ratio", False, ["slvt"]),
+    ("ir_placements", "make check-ir-placements", False, ["virus_ratio"]),
+    ("power_self_test", "make check-power-selftest", False, ["ir_placements"]),
+    ("handoff", "make check-handoff", False, ["power_self_test"]),
+    ("handoff_self_test", "make check-handoff-self-test", False, ["handoff"]),
+    ("flat_timing", "make check-flat-timing", False, ["eq_top_eco"]),
+    ("flat_timing_self_test", "make check-flat-timing-selftest", False, ["flat_timing"]),
+    ("eq_tile", "make check-eq-tile", False, ["flat_timing_self_test"]),
+    ("eq_top", "make check-eq-top", False, ["eq_tile"]),
+    ("eq_self_test", "make check-eq-selftest", False, ["eq_top"]),
 ]
 
 
@@ -82,41 +96,96 @@ def pending_keys():
     return keys
 
 
+def run_check(name, command, log_dir):
+    """Runs one check with its output in its own log; returns its exit code and seconds."""
+    started = time.time()
+    log = log_dir / f"{name}.log"
+    with open(log, "w") as out:
+        result = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+    return result.returncode, time.time() - started
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--only", nargs="*", help="names of the checks to run")
+    parser.add_argument("--only", nargs="*", help="names of the checks to run, in the order of the list")
     args = parser.parse_args()
+
+    names = [name for name, _, _, _ in CHECKS]
+    for name, _, _, after in CHECKS:
+        unknown = [other for other in after if other not in names]
+        if unknown:
+            print(f"check {name} waits for unknown checks {unknown}")
+            return 2
+    if args.only:
+        # Named checks run one after another, in the order of the list, without the checks they wait for.
+        selected = []
+        for name, command, stops, _ in CHECKS:
+            if name in args.only:
+                selected.append((name, command, stops, [selected[-1][0]] if selected else []))
+    else:
+        selected = CHECKS
 
     listed = pending_keys()
     log_dir = ROOT / "build" / "ci" / "logs"
     log_dir.mkdir(parents=True, exist_ok=True)
-    passed = failed = known = 0
-    for name, command, stops in CHECKS:
-        if args.only and name not in args.only:
-            continue
-        started = time.time()
+    lock = threading.Lock()
+    outcome = {}  # name: "pass", "fail" or "stopped"
+    waiting = {name: (command, stops, after) for name, command, stops, after in selected}
+    running = {}
+    counts = {"passed": 0, "failed": 0, "known": 0}
+    stopping = set()  # checks whose failure stops the checks after them
+
+    def report(name, code, seconds):
         log = log_dir / f"{name}.log"
-        with open(log, "w") as out:
-            result = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
-        seconds = time.time() - started
-        if result.returncode == 0:
-            passed += 1
-            print(f"PASS {name} ({seconds:.0f} s)")
-            continue
-        tail = log.read_text(errors="replace").splitlines()[-15:]
-        if name in listed:
-            known += 1
-            print(f"MISS {name} ({seconds:.0f} s), listed in signoff/pending: {listed[name]}")
-        else:
-            failed += 1
-            print(f"FAIL {name} ({seconds:.0f} s), exit {result.returncode}, log {log.relative_to(ROOT)}")
-        for line in tail:
-            print(f"    {line}")
-        if stops:
-            break
-    print(f"{known} listed misses")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        with lock:
+            if code == 0:
+                counts["passed"] += 1
+                print(f"PASS {name} ({seconds:.0f} s)", flush=True)
+                return
+            tail = log.read_text(errors="replace").splitlines()[-15:]
+            if name in listed:
+                counts["known"] += 1
+                print(f"MISS {name} ({seconds:.0f} s), listed in signoff/pending: {listed[name]}", flush=True)
+            else:
+                counts["failed"] += 1
+                print(f"FAIL {name} ({seconds:.0f} s), exit {code}, log {log.relative_to(ROOT)}", flush=True)
+            for line in tail:
+                print(f"    {line}", flush=True)
+
+    def worker(name, command):
+        code, seconds = run_check(name, command, log_dir)
+        report(name, code, seconds)
+        with lock:
+            outcome[name] = "pass" if code == 0 else "fail"
+            running.pop(name)
+
+    while waiting or running:
+        with lock:
+            for name in list(waiting):
+                command, stops, after = waiting[name]
+                blocked = [other for other in after if other in waiting or other in running]
+                if blocked:
+                    continue
+                del waiting[name]
+                failed_before = [other for other in after
+                                 if outcome.get(other) in ("fail", "stopped") and other in stopping]
+                if stops:
+                    stopping.add(name)
+                if failed_before:
+                    # A check that can't run fails, and stops what comes after it in the same way.
+                    outcome[name] = "stopped"
+                    stopping.add(name)
+                    counts["failed"] += 1
+                    print(f"FAIL {name}, not run: {', '.join(failed_before)} failed before it", flush=True)
+                    continue
+                thread = threading.Thread(target=worker, args=(name, command))
+                running[name] = thread
+                thread.start()
+        time.sleep(1)
+
+    print(f"{counts['known']} listed misses")
+    print(f"{counts['passed']} passed, {counts['failed']} failed")
+    return 1 if counts["failed"] else 0
 
 
 if __name__ == "__main__":
