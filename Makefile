@@ -134,6 +134,17 @@ check-mutant-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/run.py --bad
 	python3 tests/formal/run.py --bad --rtl $(ECO_SRC)/rtl --build build/formal_eco
 
+# The surroundings that the proofs of tile 101 and 103 assume, checked in
+# every tile through the twelve bench runs, on both sources. The self-test
+# breaks each one in a copy of the RTL, and the check must fire.
+.PHONY: check-proof-assumptions check-proof-assumptions-self-test
+
+check-proof-assumptions: $(ECO_SRC)/designs/fvs_tile.json
+	python3 tests/formal/check_assumptions.py
+
+check-proof-assumptions-self-test: $(ECO_SRC)/designs/fvs_tile.json
+	python3 tests/formal/check_assumptions.py --self-test
+
 # MUTANTS THAT THE TILE BENCH KILLS
 # Sign-off's surviving mutants that a case or checker of the tile bench kills,
 # applied by hand to a copy of the frozen RTL and of the patched copy. Each

@@ -58,6 +58,13 @@ def design_files():
     return rtl + ["tb/fakeram_256x128.sv"] + kit_cells(), BENCH_FILES, PLUSARGS, BENCH_TOP, PERIOD_NS
 
 
+def relocated(path, source):
+    """A path under rtl/ or tb/ moved into another source folder, such as a patched copy."""
+    if os.path.isabs(path) or path.split("/", 1)[0] not in ("rtl", "tb"):
+        return path
+    return os.path.join(source, path)
+
+
 def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
@@ -114,10 +121,16 @@ def main():
                         help="build at this lane count, with its schedule files and cases generated in the output folder")
     parser.add_argument("--run", action="append", metavar="PLUSARGS",
                         help="run these plusargs in place of the sign-off list (repeatable)")
+    parser.add_argument("--source", help="folder whose rtl/ and tb/ take the place of the working tree's")
+    parser.add_argument("--extra", nargs="*", default=[], help="more sources after the bench's, such as bound checkers")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "bench"))
     args = parser.parse_args()
 
     files, bench_files, plusargs_list, top, period = design_files()
+    if args.source:
+        source = os.path.abspath(args.source)
+        files = [relocated(path, source) for path in files]
+        bench_files = [relocated(path, source) for path in bench_files]
     if args.design:
         files = [os.path.abspath(path) for path in args.design]
     if args.run:
@@ -131,7 +144,10 @@ def main():
             return 1
         args.cases = args.cases or cases
         defines = ["+define+FVS_LANES=%d" % args.lanes]
-    binary = build(files + bench_files, top, args.out, defines)
+    if args.source:
+        # the bench of a patched copy may include files of its own folder
+        defines.append("+incdir+" + os.path.join(os.path.abspath(args.source), "tb"))
+    binary = build(files + bench_files + [os.path.abspath(path) for path in args.extra], top, args.out, defines)
     if binary is None:
         return 1
 

@@ -431,11 +431,19 @@ def virus_arguments():
     return arguments
 
 
+def speed_clears():
+    """Whether a speed pass on an idle tile also clears the wave maxima, as from release 1.1. The monitor of the
+    proofs' assumptions then ends an open step there, as the proof of tile 101 does."""
+    text = (SOURCES / "tile_seq.sv").read_text()
+    return "speed_start && !status_busy" in text[text.index("  // WAVE SPEEDS"):text.index("  // ASSERTIONS")]
+
+
 def tile_tests(results, only=None):
     tests = ROOT / "tests" / "tile"
     files = [SOURCES / f for f in TILE_RTL] + [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv",
-                                                   tests / "virus_check.sv", tests / "tb_tile.sv"]
-    binary = verilate("tile", "tb_tile", files)
+                                                   tests / "virus_check.sv", tests / "tb_tile.sv",
+                                                   ROOT / "tests" / "formal" / "assumptions.sv"]
+    binary = verilate("tile", "tb_tile", files, ["+define+PROOF_SPEED_CLEARS=%d" % speed_clears()])
     cases = [
         ("tile 32 cells, split in the middle, host ends", 32, 16, (0, 1, 1, 0), 2, {}),
         ("tile 40 cells, split in lane 0, wall ends", 40, 12, (1, 0, 0, 1), 1, {}),
