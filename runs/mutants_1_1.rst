@@ -157,7 +157,7 @@ Note that the checker's job first ran with later resets of any length, and then 
 Tile 101
 ~~~~~~~~
 
-At one lane the waves of a step arrive in issue order, and the last one of a step empties its maximum before the first one of the next arrives, so the two parities never hold a maximum at once. The miter cuts the sequencer's wave-speed section out of ``tile_seq.sv`` (original and mutant) and feeds both the same waves. It assumes only that a wave's parity does not change while a step is open, from its first wave to its last stage-2 wave, which ends the step, as does a reset. The specification's issue order gives this (sweep, stages and steps): the schedule's proof has the left and right waves finish at cycles 51 and 53 of an iteration, with the end flag on the later one, and iterations issue one frame apart. On the patched RTL of release 1.1 a speed pass that starts on an idle tile also clears the maxima and ends the step, and the script sets the miter to match. The assumption held in all twelve runs (72,746 waves, 30,672 of them of parity 1). Without it the proof fails at step 3, where waves of two steps interleave and ``wave`` and ``wave_last`` differ.
+At one lane the waves of a step arrive in issue order, and the last one of a step empties its maximum before the first one of the next arrives, so the two parities never hold a maximum at once. The miter cuts the sequencer's wave-speed section out of ``tile_seq.sv`` (original and mutant) and feeds both the same waves. It assumes only that a wave's parity does not change while a step is open, from its first wave to its last stage-2 wave, which ends the step, as does a reset. The specification's issue order gives this (sweep, stages and steps): the schedule's proof has the left and right waves finish at cycles 51 and 53 of an iteration, with the end flag on the later one, and iterations issue one frame apart. On the patched RTL of release 1.1 a speed pass that starts on an idle tile also clears the maxima and ends the step, and the script sets the miter to match. ``make check-proof-assumptions`` binds a monitor of the assumption into every tile of the top-level bench and runs the twelve runs on both sources. On the frozen RTL 75,954 of 76,158 waves (31,968 of parity 1) arrived while a step was open, and each had the step's parity. On the patched copy the same held for 80,310 of 80,598 waves, and 12 steps were ended by a speed pass. These counts replace those of a debug copy that is not kept (72,746 waves). Without the assumption the proof fails at step 3, where waves of two steps interleave and ``wave`` and ``wave_last`` differ.
 
 Note that on the frozen RTL a step cut short by an error stop is ended only by a core reset, which release 1.0 requires after such a stop. With the speed-pass ending of 1.1 applied to the frozen RTL, the proof fails (exit 2), which is the stale maximum that the wave-maxima patch fixes.
 
@@ -165,6 +165,8 @@ Tile 103
 ~~~~~~~~
 
 The miter holds the request registers cut from ``fvs_tile.sv`` (original and mutant), the frame counter and solver enable cut from ``tile_seq.sv``, the generated slot table (``tile_seq_slots``) and the lane ROM. It asserts that every SRAM pin agrees: the enable in every cycle, and write, row and data whenever enabled. The dt gate closes at frame cycle 24, and frame positions 17 to 25 hold no slot for any memory (the nearest ``cons`` slot is at 21), so a held request never reaches a pin. The assumptions are facts of the neighbouring RTL and the notes, which are not proved together in one unit: a reset lasts at least 2 cycles (the interface asks for 20), no memory test runs while the tile is busy (the tile's own one-master assertion), a lambda wait happens only while running and at the lane's ROM gate row, ``speed_active`` follows ``speed_next`` by one cycle, and a ``cons`` request needs a ``cons`` slot of the registered slot table. The ROM and slot table are read as logic, since as memories their words would be free state in the induction. In simulation the mutant's ``request_solver_q`` differs from the original's in 9,707 cycles, and ``sram_enable`` never does.
+
+The same monitor (``tests/formal/assumptions.sv``) checks each of these assumptions on the tile's own signals in every tile through the twelve runs, on both sources. On the frozen RTL it saw 228 core resets (the shortest 21 cycles), 150,792 memory-test cycles, 21,523 lambda waits, 108 speed passes and 149,178 ``cons`` requests, and no assumption failed. The patched copy gave the same result. ``make check-proof-assumptions-self-test`` breaks each assumption in a copy of the RTL, with eight edits (for example a ``cons`` request on every primitive slot, or resets after the first reaching the tile as one-cycle pulses), and the monitor fires on each of them, on both sources. The edit that starts the memory test with a step also turns off the tile's own one-master assertion, which fires in the same cycle. The tile bench binds the same monitor into its 14 tile cases. The lambda wait's condition that the tile was also running in the cycle before has no edit of its own, and the power-up reset can be broken only in the tile's reset register, since the simulator starts the reset synchronizers at 0.
 
 Tile 94
 -------
@@ -359,7 +361,7 @@ Not run
 
 - The gate-level bench (sign-off's gates check), since the bench is the one that passes it at release 1.0.
 - The virus ratio on layouts of tile 29, tile 94 and top 2.
-- The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL, and were checked in the twelve runs, but are not proved at the tile's level.
+- The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL. A monitor checks them in every tile through the twelve runs and the tile bench's cases (``make check-proof-assumptions``, at one lane only), but they are not proved at the tile's level.
 
 Draws of release 1.1
 --------------------
