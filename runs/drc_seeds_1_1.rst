@@ -117,4 +117,4 @@ Since the tile's draws saturated, we ran seeds 5 to 12 of the tile as well (each
      .  .  1  .  3  3  6  2  5  3  6  3  5  1  4  3  .  .  .  .
      .  .  .  .  .  .  .  .  4  3  3  6  2  4  4  2  .  .  .  .
 
-Of the 62 tile windows that no draw read, 51 lie half or more over one of the three SRAMs (columns 0 to 3 and 18 to 19), which the deck takes as their LEF pins only. The other 11 lie in logic: columns 4 to 7 and 16 to 17 of the bottom row, column 16 and 17 of the second row, and the windows at column 7 row 6, column 15 row 7 and column 17 row 9 (counted from 0 at the south-west corner). On the top, 791 of 1,474 windows were read by none of its five draws. So neither level has been checked by the deck over the whole die, and the tile's unread logic windows are where a marker could still stand.
+Of the 62 tile windows that no draw read, 51 lie half or more over one of the three SRAMs (columns 0 to 3 and 18 to 19), which the deck takes as their LEF pins only. The other 11 lie in logic: columns 4 to 7 and 16 to 17 of the bottom row, column 16 and 17 of the second row, and the windows at column 7 row 6, column 15 row 7 and column 17 row 9 (counted from 0 at the south-west corner). On the top, 791 of 1,474 windows were read by none of its five draws. The top's draws favour its own logic: each of the five read every window of the west column, and most read the rows of the spine. Of the 990 windows that lie wholly inside a tile, 364 were read, and of the other 484, which hold some of the top's own layout, 319 were read (``--blocks build/eco/fvs_top/final.def fvs_tile 193.32 96.66``). The 165 unread windows of the second kind lie along the die's edges and over the channels between the tiles. So neither level has been checked by the deck over the whole die. The tile's 11 unread logic windows, and the top's unread windows beside the tiles, are where a marker could still stand.

@@ -10,6 +10,7 @@ each axis. On each axis the edge nearest a window boundary gives the index.
 
 import argparse
 import glob
+import re
 import sys
 
 import klayout.db as db
@@ -52,11 +53,21 @@ def window_place(path, pitch_x, pitch_y, columns, rows):
     return (column, row), max(error_x, error_y)
 
 
+def block_outlines(def_path, master, width, height):
+    """Outlines of a hardened block's instances in a DEF (orientations N, S, FN and FS keep the outline)."""
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = re.findall(r"- \S+ %s \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)" % re.escape(master), text)
+    return [(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height) for x, y, _ in places]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"), help="um")
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--map", action="store_true", help="print how often each window was read, north at the top")
+    parser.add_argument("--blocks", nargs=4, metavar=("DEF", "MASTER", "WIDTH", "HEIGHT"),
+                        help="also count the windows that lie wholly inside an instance of this block")
     parser.add_argument("runs", nargs="+", help="output folders of DRC runs")
     args = parser.parse_args()
 
@@ -89,6 +100,21 @@ def main():
               f"{unplaced} not placed, worst edge {worst:.2f} um; {len(union)} of {args.grid[0] * args.grid[1]} so far")
         if shared or unplaced:
             status = 1
+    if args.blocks:
+        outlines = block_outlines(args.blocks[0], args.blocks[1], float(args.blocks[2]), float(args.blocks[3]))
+        if not outlines:
+            print(f"no instance of {args.blocks[1]} in {args.blocks[0]}")
+            status = 1
+
+        def inside(column, row):
+            x0, y0, x1, y1 = column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y
+            return any(x0 >= a and x1 <= c and y0 >= b and y1 <= d for a, b, c, d in outlines)
+
+        windows = [(column, row) for column in range(args.grid[0]) for row in range(args.grid[1])]
+        within = [place for place in windows if inside(*place)]
+        beside = [place for place in windows if not inside(*place)]
+        print(f"{len(outlines)} instances of {args.blocks[1]}: {sum(p in union for p in within)} of the "
+              f"{len(within)} windows inside them read, {sum(p in union for p in beside)} of the other {len(beside)}")
     if args.map:
         for row in reversed(range(args.grid[1])):
             print("".join(f"{reads[(column, row)]:3d}" if (column, row) in reads else "  ."
