@@ -114,9 +114,12 @@ After the release
 The tests below test the frozen RTL and the patched copy of this release, and change neither them, the ECO scripts nor the layouts (``runs/mutants_1_1.rst``, section Kills in the bench):
 
 - the ``partner`` run also runs the case ``partner_late``, which catches top 94;
-- the tile bench checks the virus's definition in every lane, the lanes' virus length and the solver clock while the tile is idle, and has a case whose stage-1 ghost comes late; ``make check-tile-mutants`` shows it catching tile 29, 94 and 108 and top 2, 94 and 99.
+- the tile bench checks the virus's definition in every lane, the lanes' virus length and the solver clock while the tile is idle, and has a case whose stage-1 ghost comes late; ``make check-tile-mutants`` shows it catching tile 29, 94 and 108 and top 2, 94 and 99;
+- ``make check-proof-assumptions`` checks in every tile, through the twelve runs, what the proofs of tile 101 and 103 assume of the units' surroundings.
 
-The whole record runs S-tile-13 and S-top-11 (commit 0fd7a6f, working build) then passed with the same figures as this run. The top's draw caught 27 of 30 and 19 of 20 control mutants (top 94 now caught), the tile's 29 of 30 and 15 of 20, as here.
+The whole record runs S-tile-13 and S-top-11 (commit 0fd7a6f, working build) then passed with the same figures as this run. The top's draw caught 27 of 30 and 19 of 20 control mutants (top 94 now caught), the tile's 29 of 30 and 15 of 20, as here. None of the files that the sign-off configurations name (RTL, bench, cases, specification, constraints and layout scripts) changed after 0fd7a6f.
+
+The deck's draws were also counted by window: 13 clean draws of the tile read 138 of its 200 windows, and 5 of the top 683 of its 1,474 (``runs/drc_seeds_1_1.rst``).
 
 Not part of this run
 --------------------
