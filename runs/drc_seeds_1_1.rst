@@ -82,7 +82,7 @@ The windows tile the die in a grid: 20 x 10 windows of 9.666 um on the tile, and
 .. code-block:: text
 
    python3 scripts/drc_windows.py --die 193.32 96.66 --grid 20 10 build/signoff/fvs_tile_eco build/drc/tile_seed1 ... build/drc/tile_seed12
-   python3 scripts/drc_windows.py --die 667.008 211.41 --grid 67 22 build/signoff/fvs_top_eco build/drc/top_seed1 ... build/drc/top_seed4
+   python3 scripts/drc_windows.py --die 667.008 211.41 --grid 67 22 build/signoff/fvs_top_eco build/drc/top_seed1 ... build/drc/top_seed8
 
 The first folder of each level is the working build's whole record run (S-tile-13, S-top-11), which draws the same windows as the release run, since neither gives a seed (both find 29,493 unjudged markers on the tile and 382,370 on the top). The draws do not take windows evenly, so they overlap more than even draws would (five even draws of 40 in 200 would cover 134 windows on average):
 
@@ -101,8 +101,11 @@ The first folder of each level is the working build's whole record run (S-tile-1
    * - top
      - record run and seeds 1 to 4
      - 683 of 1,474
+   * - top
+     - record run and seeds 1 to 8
+     - 928 of 1,474
 
-Since the tile's draws saturated, we ran seeds 5 to 12 of the tile as well (each PASS, 3 of 3 items, no violation judged, 29,018 to 30,594 unjudged markers in 12 or 13 rules, 431 to 509 s at ``-j 4``). How often each tile window was read over the 13 draws, north at the top (``--map``):
+We also ran seeds 5 to 12 of the tile, two at a time (and seeds 5 to 8 of the top, below). Each passed (each PASS, 3 of 3 items, no violation judged, 29,018 to 30,594 unjudged markers in 12 or 13 rules, 431 to 509 s at ``-j 4``). The tile's count grows slowly after the eighth draw. How often each tile window was read over the 13 draws, north at the top (``--map``):
 
 .. code-block:: text
 
@@ -117,4 +120,6 @@ Since the tile's draws saturated, we ran seeds 5 to 12 of the tile as well (each
      .  .  1  .  3  3  6  2  5  3  6  3  5  1  4  3  .  .  .  .
      .  .  .  .  .  .  .  .  4  3  3  6  2  4  4  2  .  .  .  .
 
-Of the 62 tile windows that no draw read, 51 lie half or more over one of the three SRAMs (columns 0 to 3 and 18 to 19), which the deck takes as their LEF pins only. The other 11 lie in logic: columns 4 to 7 and 16 to 17 of the bottom row, column 16 and 17 of the second row, and the windows at column 7 row 6, column 15 row 7 and column 17 row 9 (counted from 0 at the south-west corner). On the top, 791 of 1,474 windows were read by none of its five draws. The top's draws favour its own logic: each of the five read every window of the west column, and most read the rows of the spine. Of the 990 windows that lie wholly inside a tile, 364 were read, and of the other 484, which hold some of the top's own layout, 319 were read (``--blocks build/eco/fvs_top/final.def fvs_tile 193.32 96.66``). The 165 unread windows of the second kind lie along the die's edges and over the channels between the tiles. So neither level has been checked by the deck over the whole die. The tile's 11 unread logic windows, and the top's unread windows beside the tiles, are where a marker could still stand.
+Of the 62 tile windows that no draw read, 51 lie half or more over one of the three SRAMs (columns 0 to 3 and 18 to 19), which the deck takes as their LEF pins only. The other 11 lie in logic: columns 4 to 7 and 16 to 17 of the bottom row, column 16 and 17 of the second row, and the windows at column 7 row 6, column 15 row 7 and column 17 row 9 (counted from 0 at the south-west corner).
+
+Seeds 5 to 8 of the top ran two at a time on six threads each (each PASS, 3 of 3 items, no violation judged, 367,548 to 376,848 unjudged markers in 14 rules, 2,918 to 3,015 s). The top's draws favour its own logic: each of the first five read every window of the west column, and most read the rows of the spine. After the first five draws, 364 of the 990 windows that lie wholly inside a tile had been read, and 319 of the other 484, which hold some of the top's own layout (``--blocks build/eco/fvs_top/final.def fvs_tile 193.32 96.66``). After nine draws the counts are 559 of 990 and 369 of 484, so 546 windows of 1,474 are still unread. The 115 unread windows of the second kind lie along the die's edges and over the channels between the tiles. So neither level has been checked by the deck over the whole die. The tile's 11 unread logic windows, and the top's unread windows beside the tiles, are where a marker could still stand.

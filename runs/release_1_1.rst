@@ -119,7 +119,7 @@ The tests below test the frozen RTL and the patched copy of this release, and ch
 
 The whole record runs S-tile-13 and S-top-11 (commit 0fd7a6f, working build) then passed with the same figures as this run. The top's draw caught 27 of 30 and 19 of 20 control mutants (top 94 now caught), the tile's 29 of 30 and 15 of 20, as here. None of the files that the sign-off configurations name (RTL, bench, cases, specification, constraints and layout scripts) changed after 0fd7a6f.
 
-The deck's draws were also counted by window: 13 clean draws of the tile read 138 of its 200 windows, and 5 of the top 683 of its 1,474 (``runs/drc_seeds_1_1.rst``).
+The deck's draws were also counted by window: 13 clean draws of the tile read 138 of its 200 windows, and 9 of the top 928 of its 1,474 (``runs/drc_seeds_1_1.rst``).
 
 Not part of this run
 --------------------
