@@ -105,7 +105,7 @@ The first folder of each level is the working build's whole record run (S-tile-1
      - record run and seeds 1 to 8
      - 928 of 1,474
 
-We also ran seeds 5 to 12 of the tile, two at a time (and seeds 5 to 8 of the top, below). Each passed (each PASS, 3 of 3 items, no violation judged, 29,018 to 30,594 unjudged markers in 12 or 13 rules, 431 to 509 s at ``-j 4``). The tile's count grows slowly after the eighth draw. How often each tile window was read over the 13 draws, north at the top (``--map``):
+We also ran seeds 5 to 12 of the tile, two at a time (and seeds 5 to 8 of the top, below). Each passed (PASS, 3 of 3 items, no violation judged, 29,018 to 30,594 unjudged markers in 12 or 13 rules, 431 to 509 s at ``-j 4``). The tile's count grows slowly after the eighth draw. How often each tile window was read over the 13 draws, north at the top (``--map``):
 
 .. code-block:: text
 
