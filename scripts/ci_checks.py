@@ -2,6 +2,9 @@
 """Runs the project's checks, side by side where they are independent, and prints one line a check and a summary."""
 
 import argparse
+import os
+import shutil
+import signal
 import subprocess
 import sys
 import threading
@@ -9,6 +12,14 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+
+# LIMITS
+# The longest check took 662 s in a clean run (mutants_top); a check that runs
+# four times as long has hung, and is stopped and failed. A clean run's build
+# folder took 13 GB; a run begins only with over twice that free, since one
+# that runs out of space part-way fails on a cascade of unrelated checks.
+CHECK_SECONDS = 2700
+FREE_GB = 30
 
 # CHECKS
 # name, command, whether a failure stops the checks that come after it, and
@@ -98,18 +109,37 @@ def pending_keys():
     return keys
 
 
-def run_check(name, command, log_dir):
-    """Runs one check with its output in its own log; returns its exit code and seconds."""
+def run_check(name, command, log_dir, limit):
+    """Runs one check with its output in its own log; returns its exit code and seconds. A check that outlasts
+    the limit is stopped with its whole process group, and its code is None."""
     started = time.time()
     log = log_dir / f"{name}.log"
     with open(log, "w") as out:
-        result = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
-    return result.returncode, time.time() - started
+        process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            code = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            try:
+                process.wait(timeout=30)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+            code = None
+    return code, time.time() - started
+
+
+def free_gb(path):
+    """Free space, in GB, on the file system that holds path."""
+    return shutil.disk_usage(path).free / 1e9
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="names of the checks to run, in the order of the list")
+    parser.add_argument("--limit", type=float, default=CHECK_SECONDS, help="seconds a check may take")
+    parser.add_argument("--free", type=float, default=FREE_GB, help="GB that must be free on the build folder's disk")
     args = parser.parse_args()
 
     names = [name for name, _, _, _ in CHECKS]
@@ -130,6 +160,11 @@ def main():
     listed = pending_keys()
     log_dir = ROOT / "build" / "ci" / "logs"
     log_dir.mkdir(parents=True, exist_ok=True)
+    free = free_gb(log_dir)
+    print(f"{free:.0f} GB free on the build folder's disk at the start", flush=True)
+    if free < args.free:
+        print(f"FAIL disk: {free:.0f} GB free, and a run needs {args.free:.0f}; no check was run", flush=True)
+        return 1
     lock = threading.Lock()
     outcome = {}  # name: "pass", "fail" or "stopped"
     waiting = {name: (command, stops, after) for name, command, stops, after in selected}
@@ -140,6 +175,11 @@ def main():
     def report(name, code, seconds):
         log = log_dir / f"{name}.log"
         with lock:
+            if code is None:
+                counts["failed"] += 1
+                print(f"FAIL {name} ({seconds:.0f} s), stopped at the limit of {args.limit:.0f} s, "
+                      f"log {log.relative_to(ROOT)}", flush=True)
+                return
             if code == 0:
                 counts["passed"] += 1
                 print(f"PASS {name} ({seconds:.0f} s)", flush=True)
@@ -155,7 +195,7 @@ def main():
                 print(f"    {line}", flush=True)
 
     def worker(name, command):
-        code, seconds = run_check(name, command, log_dir)
+        code, seconds = run_check(name, command, log_dir, args.limit)
         report(name, code, seconds)
         with lock:
             outcome[name] = "pass" if code == 0 else "fail"
@@ -185,6 +225,7 @@ def main():
                 thread.start()
         time.sleep(1)
 
+    print(f"{free_gb(log_dir):.0f} GB free on the build folder's disk at the end")
     print(f"{counts['known']} listed misses")
     print(f"{counts['passed']} passed, {counts['failed']} failed")
     return 1 if counts["failed"] else 0
