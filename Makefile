@@ -145,6 +145,19 @@ check-proof-assumptions: $(ECO_SRC)/designs/fvs_tile.json
 check-proof-assumptions-self-test: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/check_assumptions.py --self-test
 
+# The same surroundings proved on the RTL that produces them, unbounded, on
+# both sources. The self-test breaks each property in a copy, and every break
+# must give a counterexample.
+.PHONY: check-surrounding-proofs check-surrounding-proofs-self-test
+
+check-surrounding-proofs: $(ECO_SRC)/designs/fvs_tile.json
+	python3 tests/formal/prove_surroundings.py
+	python3 tests/formal/prove_surroundings.py --rtl $(ECO_SRC)/rtl --build build/surroundings_eco
+
+check-surrounding-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
+	python3 tests/formal/prove_surroundings.py --bad
+	python3 tests/formal/prove_surroundings.py --bad --rtl $(ECO_SRC)/rtl --build build/surroundings_eco
+
 # MUTANTS THAT THE TILE BENCH KILLS
 # Sign-off's surviving mutants that a case or checker of the tile bench kills,
 # applied by hand to a copy of the frozen RTL and of the patched copy. Each

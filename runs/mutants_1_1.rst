@@ -168,6 +168,49 @@ The miter holds the request registers cut from ``fvs_tile.sv`` (original and mut
 
 The same monitor (``tests/formal/assumptions.sv``) checks each of these assumptions on the tile's own signals in every tile through the twelve runs, on both sources. On the frozen RTL it saw 228 core resets (the shortest 21 cycles), 150,792 memory-test cycles, 21,523 lambda waits, 108 speed passes and 149,178 ``cons`` requests, and no assumption failed. The patched copy gave the same result. ``make check-proof-assumptions-self-test`` breaks each assumption in a copy of the RTL, with eight edits (for example a ``cons`` request on every primitive slot, or resets after the first reaching the tile as one-cycle pulses), and the monitor fires on each of them, on both sources. The edit that starts the memory test with a step also turns off the tile's own one-master assertion, which fires in the same cycle. The tile bench binds the same monitor into its 14 tile cases. The lambda wait's condition that the tile was also running in the cycle before has no edit of its own, and the power-up reset can be broken only in the tile's reset register, since the simulator starts the reset synchronizers at 0.
 
+Surroundings proved
+~~~~~~~~~~~~~~~~~~~
+
+``make check-surrounding-proofs`` (``tests/formal/prove_surroundings.py``, property modules in ``tests/formal/surroundings/``) proves each fact that the monitor checks as a safety property of the RTL that produces it, on the frozen RTL and on the patched copy. Units are cut from ``fvs_tile.sv`` between its section comments, as for the mutant proofs. What a unit leaves out becomes a free input in every cycle, which covers every behaviour of the real block: the shared unit, the slope unit, the SRAMs and their request registers, and in the lane the FMA, the adder, the register file and the return FIFO. The lane's gated clock is core_clk with the gate's enable, which is what the gate does in functional mode. The RTL's own assertions are taken out of the copies, since the reader does not accept them, and are neither proved nor assumed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fact
+     - Proved on
+     - Engine
+     - Assumed at the ports
+   * - wave parity in an open step
+     - the tile's reset, port, virus register, sequencer and one lane
+     - k-induction, depth 4
+     - stages in order (stage 1, then stage 2 of the same parity), restarted by a core reset or, from 1.1, by a ``SPEED`` write that an idle tile takes; the tile's four-entry queue never full; no stage in the port register at such a write; the virus register low while busy (proved by the one-master proof)
+   * - power-up reset and reset length
+     - the whole top, each tile cut to its reset register
+     - k-induction, depth 30
+     - ``core_rst_n`` low for its minimum of 20 cycles from power-up and at every later reset, functional mode
+   * - ``speed_active``
+     - ``tile_seq_speed``
+     - k-induction, depth 2
+     - none
+   * - one master of the memories
+     - the tile's reset, port, memory-test register and controller, and sequencer
+     - PDR
+     - a test starts only after the last has ended and while ``STATUS`` shows the tile idle, with no ``step_go`` in its cycle or the one before, no ``SPEED`` write in its cycle or the two before, and no ``step_go`` until ``bist_done``
+   * - lambda wait
+     - the tile's reset, sequencer and lane
+     - k-induction, depth 3
+     - one reset cycle at the start
+   * - ``cons`` slot
+     - ``tile_seq``
+     - k-induction, depth 2
+     - none
+
+Under the reset assumption every tile's reset is low from cycle 7 to cycle 19, and every later reset at a tile lasts at least 20 cycles, so the mutant proofs' two-cycle reset holds from cycle 7. The parity proof goes through an invariant that keeps every stage on its way to the waves in step order, from the queue to the lane, and it is written for one lane (it does not elaborate at more). The tool reads a part-select out of range as 0, so the script makes those bits free instead. Each source takes about 7 s.
+
+The self-test (``make check-surrounding-proofs-self-test``) makes 13 breaks, each a small edit of a copy of the RTL or of a property, and each must end in a counterexample on the assertion it names. An undecided or timed-out run fails the self-test. The k-induction breaks run as bounded checks from power-up, to 200 cycles. All 13 gave a counterexample on both sources. The slowest, an end wave with the other parity, took 269 s on the frozen RTL, and the target took 8.5 minutes in all.
+
+The rules assumed at the ports come from the top's design notes (sections Sequencer and Tile accesses and runs) and are not proved on the top. The top's sequencer issues stages from a count, so the order looks provable there, but that proof was not written.
+
 Tile 94
 -------
 
@@ -361,7 +404,7 @@ Not run
 
 - The gate-level bench (sign-off's gates check), since the bench is the one that passes it at release 1.0.
 - The virus ratio on layouts of tile 29, tile 94 and top 2.
-- The assumptions of the tile 101 and tile 103 proofs come from the specification, the notes and the neighbouring RTL. A monitor checks them in every tile through the twelve runs and the tile bench's cases (``make check-proof-assumptions``, at one lane only), but they are not proved at the tile's level.
+- The assumptions of the tile 101 and tile 103 proofs are proved on the RTL that produces them (section Surroundings proved), but the parity and one-master proofs rest on rules at the tile's ports that are not proved on the top, and the parity proof covers one lane. A monitor checks all of them in every tile through the twelve runs and the tile bench's cases (``make check-proof-assumptions``, at one lane only).
 
 Draws of release 1.1
 --------------------

@@ -43,6 +43,8 @@ CHECKS = [
     ("mutant_proofs_self_test", "make check-mutant-proofs-self-test", False, ["mutant_proofs"]),
     ("proof_assumptions", "make check-proof-assumptions", False, ["mutant_proofs_self_test"]),
     ("proof_assumptions_self_test", "make check-proof-assumptions-self-test", False, ["proof_assumptions"]),
+    ("surrounding_proofs", "make check-surrounding-proofs", False, ["mutant_proofs_self_test"]),
+    ("surrounding_proofs_self_test", "make check-surrounding-proofs-self-test", False, ["surrounding_proofs"]),
     # Sign-off's function and mutant runs of release 1.0, the top's once its flow has written the bump feed points
     # that its configuration includes.
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function",
