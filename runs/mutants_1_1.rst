@@ -205,11 +205,37 @@ Surroundings proved
      - k-induction, depth 2
      - none
 
-Under the reset assumption every tile's reset is low from cycle 7 to cycle 19, and every later reset at a tile lasts at least 20 cycles, so the mutant proofs' two-cycle reset holds from cycle 7. The parity proof goes through an invariant that keeps every stage on its way to the waves in step order, from the queue to the lane, and it is written for one lane (it does not elaborate at more). The tool reads a part-select out of range as 0, so the script makes those bits free instead. Each source takes about 7 s.
+Under the reset assumption every tile's reset is low from cycle 7 to cycle 19, and every later reset at a tile lasts at least 20 cycles, so the mutant proofs' two-cycle reset holds from cycle 7. The parity proof goes through an invariant that keeps every stage on its way to the waves in step order, from the queue to the lane, and it is written for one lane (it does not elaborate at more). The tool reads a part-select out of range as 0, so the script makes those bits free instead. Each source takes under half a minute with the top's rules below.
 
-The self-test (``make check-surrounding-proofs-self-test``) makes 13 breaks, each a small edit of a copy of the RTL or of a property, and each must end in a counterexample on the assertion it names. An undecided or timed-out run fails the self-test. The k-induction breaks run as bounded checks from power-up, to 200 cycles. All 13 gave a counterexample on both sources. The slowest, an end wave with the other parity, took 269 s on the frozen RTL, and the target took 8.5 minutes in all.
+The self-test (``make check-surrounding-proofs-self-test``) makes 18 breaks, 13 for the tile's facts and 5 for the top's rules below, each a small edit of a copy of the RTL or of a property, and each must end in a counterexample on the assertion it names. An undecided or timed-out run fails the self-test. The k-induction breaks run as bounded checks from power-up, to 200 cycles. All 18 gave a counterexample on both sources. The slowest, an end wave with the other parity, took 207 s on the frozen RTL, and the target took about 7 minutes in all.
 
-The rules assumed at the ports come from the top's design notes (sections Sequencer and Tile accesses and runs) and are not proved on the top. The top's sequencer issues stages from a count, so the order looks provable there, but that proof was not written.
+The rules assumed at the ports come from the top's design notes (sections Sequencer and Tile accesses and runs). The same target proves four of them on the top, at each tile's inputs behind the stations, on both sources. These proofs keep the reset path, the decoder, the sequencer, the memory-test controller, the bus arbiter and the stations. The host link, the top's registers, the boundary buffer, the reduction, the output arbiter and all six tiles leave every output free, and the ghost exchange keeps only the kind of its bus words, so that its writes never look like a ``SPEED`` write. The pins keep the core reset's minimum low time and functional mode, and ``link_clk`` is ``core_clk``. Since the link is cut, any stream of beats at any timing is covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule at each tile's inputs
+     - Engine
+     - Result
+   * - no stage reaches the stage register in the cycle in which a ``SPEED`` write reaches the ``SPEED`` register
+     - PDR
+     - proved
+   * - stages in step order, the order starting again at a core reset or at any ``SPEED`` write that reaches the tile
+     - k-induction, depth 16
+     - proved
+   * - a memory test starts only after the tile's last one has ended or the tile has been reset
+     - PDR
+     - proved, with the tile's side (``bist_done`` rises only inside a test) proved on the tile's port and memory-test controller
+   * - no ``SPEED`` write at ``bist_start`` or in the two cycles before
+     - bounded, 60 cycles
+     - counterexample: a memory-test packet right behind a ``SPEED`` write packet starts the test in the cycle in which the write reaches column 2
+   * - no ``step_go`` at ``bist_start`` or in the cycle before, and none while the test runs
+     - bounded, 60 cycles
+     - counterexample with the tiles' ``step_done`` free: a run ends in the cycle of its last stage, and that stage reaches the far columns after ``bist_start``
+
+The two proofs about the memory test each assume the other's guarantee. Each guarantee in a cycle depends only on the other side's registers from earlier cycles, and the other side's assumption can always be met by holding its free input low, so the circle does not hide a counterexample. A first version of the top proofs passed without content: the tool folded the cut blocks' undefined outputs into constants, and the decoder never left its header state. The runner now frees those outputs first, and the six tile proofs above were run again that way and still pass.
+
+The first counterexample is a fault of the top. With the one-master proof's assumption relaxed to match it, that proof fails in 4 cycles: the memory test and a speed pass run together, and the virus pattern runs while the tile is busy (section The speed write and the memory test). The second needs the tiles' count of finished stages, which was not proved (PDR undecided after 600 s on the tile's port, sequencer and one lane), and so do the stage queue never being full, the busy flag being low at ``bist_start`` and an order that starts again only at a ``SPEED`` write that an idle tile takes. The runner lists both counterexamples as open (``MISS``) and fails if either stops being found, so a fix shows.
 
 Tile 94
 -------

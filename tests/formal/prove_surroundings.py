@@ -52,7 +52,55 @@ UNITS = {
     # port, BIST and sequencer
     "fvs_tile_control.sv": ("fvs_tile.sv", [TILE_RESET, TILE_DECLARATIONS, TILE_PORT, BIST_DECLARATIONS, TILE_BIST,
                                             TILE_SEQUENCER]),
+    # port, memory-test register and controller
+    "fvs_tile_bist.sv": ("fvs_tile.sv", [TILE_RESET, TILE_DECLARATIONS, TILE_PORT, BIST_DECLARATIONS, TILE_BIST]),
+    # ports only, every output free
+    "fvs_tile_free.sv": ("fvs_tile.sv", []),
+    "host_rx_free.sv": ("host_rx.sv", []),
+    "host_tx_free.sv": ("host_tx.sv", []),
+    "top_tx_arbiter_free.sv": ("top_tx_arbiter.sv", []),
+    "top_regs_free.sv": ("top_regs.sv", []),
+    "bnd_buffer_free.sv": ("bnd_buffer.sv", []),
+    "cfl_reduce_free.sv": ("cfl_reduce.sv", []),
 }
+
+# SKELETONS
+# A skeleton keeps a module's header, the sections between the marker comments given and the lines that begin as
+# given, each found once, with the named signals declared and left free. The ghost exchange keeps only the kind of
+# its bus words. The run sequencer keeps its start, stage issue and state machine, and leaves free the stage counts,
+# dt count, errors, step completion, end states and error report that only hold a stage back or end a run.
+SEQUENCER_HEAD = ("  localparam logic [3:0] TYPE_ERROR", "  // INPUT REGISTERS")
+SEQUENCER_INPUTS = ("  // INPUT REGISTERS", "  // START\n")
+SEQUENCER_START = ("  // START\n", "  // STAGE COUNTS")
+SEQUENCER_ISSUE = ("  // STAGE ISSUE", "  // STEP COMPLETION")
+SEQUENCER_STATES = ("  // STATE MACHINE", "\nendmodule")
+
+SKELETONS = {
+    "ghost_xchg_bus.sv": ("ghost_xchg.sv", [], ["  localparam logic [1:0] BUS_GHOST ", "  assign bus_addr = "],
+                          ["logic [4:0] current;", "logic [4:0] current_end;", "logic [3:0] current_stage;",
+                           "logic [1:0] word_index;"]),
+    "step_seq_issue.sv": ("step_seq.sv", [SEQUENCER_HEAD, SEQUENCER_INPUTS, SEQUENCER_START, SEQUENCER_ISSUE,
+                                          SEQUENCER_STATES], ["  assign counting = "],
+                          ["logic [16:0] goes;", "logic advance;", "logic counting;", "logic stop_now;",
+                           "logic [16:0] stop_step;", "logic [16:0] clean_steps;", "logic [16:0] dt_count;"]),
+}
+
+
+def skeleton_text(name, rtl):
+    source, sections, starts, declarations = SKELETONS[name]
+    text = (rtl / source).read_text()
+    header = text[:text.index("\n);\n") + 4]
+    body = []
+    for start, end in sections:
+        if text.count(start) != 1 or text.count(end) != 1:
+            raise ValueError(f"{source}: the markers of {name} are not found once")
+        body.append(text[text.index(start):text.index(end)])
+    lines = [line for line in text.splitlines() if any(line.startswith(start) for start in starts)]
+    if len(lines) != len(starts):
+        raise ValueError(f"{source}: the lines of {name} are not found once")
+    return header + "\n" + "".join(f"  {declaration}\n" for declaration in declarations) + "".join(body) + \
+        "".join(f"{line}\n" for line in lines) + "endmodule\n"
+
 
 # Kit cells: the project's model of the AO22, and the clock gate of cells.sv.
 CELLS = "AO22x1_ASAP7_75t_R.v"
@@ -67,7 +115,18 @@ SOLVER_EDGE = ("always_ff @(posedge clk) begin", "always_ff @(posedge core_clk) 
 # Every proof reads the named RTL files as they stand in the source, with the edits given, and its own wrapper
 # from surroundings/. Each break is one small edit of a copy, of the RTL or of the wrapper, that must give a
 # counterexample to the assertion named by its last field, within the proof's bad_depth cycles from power-up.
+# A break also takes the proof's bad_edits, which switch off an invariant that only the induction needs.
 SOLVER = SEQUENCER + ["clock_gate.sv", "lane.sv"]
+
+# RUN CONTROL OF THE TOP
+# The top proofs keep the reset path, the decoder, the run sequencer, the BIST control, the bus arbiter and the
+# stations. The host link, the registers, the boundary buffer, the reduction, the output arbiter and the tiles
+# leave every output free, and the ghost exchange every output but the kind of its bus words.
+RUN_CONTROL = PACKAGES + ["sync_bit.sv", "reset_sync.sv", "test_mux.sv", "pkt_decode.sv", "bist_ctrl.sv",
+               "step_seq.sv", "top_bus_arbiter.sv", "spine_station.sv", "host_rx_free.sv", "host_tx_free.sv",
+               "top_tx_arbiter_free.sv", "top_regs_free.sv", "bnd_buffer_free.sv", "cfl_reduce_free.sv",
+               "ghost_xchg_bus.sv", "fvs_tile_free.sv", "fvs_top.sv"]
+STAGE_ISSUE = [("step_seq_issue.sv" if file == "step_seq.sv" else file) for file in RUN_CONTROL]
 
 PROOFS = {
     "wave_parity": {
@@ -181,6 +240,103 @@ PROOFS = {
                            "assert (cons_slot)"),
         },
     },
+    "top_speed_gap": {
+        "fact": "top_speed_gap",
+        "rtl": RUN_CONTROL,
+        "cells": True,
+        "free_early": True,
+        "wrapper": ["cells.sv", "top_pins.sv", "top_speed_gap.sv"],
+        "top": "top_speed_gap_proof",
+        "engine": "abc pdr",
+        "depth": 20,
+        "breaks": {
+            # tile register writes no longer wait for the end of a run, so a host SPEED write meets the run's stages
+            "write_in_run": ("pkt_decode.sv", "          else if (tile_operation & tile_hold) begin\n",
+                             "          else if (tile_operation & tile_hold & (head_type != TYPE_REG_WRITE)) begin\n",
+                             "assert (!(speed_start && go_valid))"),
+        },
+    },
+    "top_order": {
+        "fact": "top_order",
+        "rtl": STAGE_ISSUE,
+        "cells": True,
+        "free_early": True,
+        "wrapper": ["cells.sv", "top_pins.sv", "top_order.sv"],
+        "bad_edits": [("top_order.sv", "parameter bit INVARIANT = 1'b1", "parameter bit INVARIANT = 1'b0")],
+        "top": "top_order_proof",
+        "engine": "smtbmc yices",
+        "depth": 16,
+        "bad_depth": 60,
+        "breaks": {
+            # a run goes on counting stages from where the run before stopped
+            "run_carry": ("step_seq_issue.sv", "      goes <= 17'd0;\n", "      goes <= rst_n ? goes : 17'd0;\n",
+                          "assert (step_stage == due)"),
+            # the sequencer leaves its SPEED write without waiting for the bus, so a run can start without it
+            "speed_skip": ("step_seq_issue.sv", "          else if (speed_grant) begin\n            state <= SPEED_WAIT;\n",
+                           "          else begin\n            state <= SPEED_WAIT;\n", "assert (step_stage == due)"),
+        },
+    },
+    "top_bist": {
+        "fact": "top_bist",
+        "rtl": RUN_CONTROL,
+        "cells": True,
+        "free_early": True,
+        "wrapper": ["cells.sv", "top_pins.sv", "top_bist.sv"],
+        "top": "top_bist_proof",
+        "engine": "abc pdr",
+        "depth": 20,
+        "breaks": {
+            # the controller ends a test once the first tile has finished
+            "bist_first": ("bist_ctrl.sv", "  assign result_valid = busy & (&finished);\n",
+                           "  assign result_valid = busy & (|finished);\n", "assert (!bist_open)"),
+        },
+    },
+    "top_bist_speed": {
+        "fact": "top_bist_speed",
+        "rtl": RUN_CONTROL,
+        "cells": True,
+        "free_early": True,
+        "wrapper": ["cells.sv", "top_pins.sv", "top_bist.sv"],
+        "edits": [("top_bist.sv", "parameter int RULE = 0 ", "parameter int RULE = 1 ")],
+        "top": "top_bist_proof",
+        "engine": "abc pdr",
+        "depth": 20,
+        "bad_depth": 60,
+        "breaks": {},
+        # A BIST packet right behind a SPEED write packet starts the test in the cycle in which the write reaches the
+        # tiles of column 2, and a run of no steps can end as soon as the tiles report their speed passes.
+        "open": "assert (!speed_write && speed_writes == '0)",
+    },
+    "top_bist_stages": {
+        "fact": "top_bist_stages",
+        "rtl": RUN_CONTROL,
+        "cells": True,
+        "free_early": True,
+        "wrapper": ["cells.sv", "top_pins.sv", "top_bist.sv"],
+        "edits": [("top_bist.sv", "parameter int RULE = 0 ", "parameter int RULE = 2 ")],
+        "top": "top_bist_proof",
+        "engine": "abc pdr",
+        "depth": 20,
+        "bad_depth": 60,
+        "breaks": {},
+        # With the tiles' step_done free a run can end in the cycle in which it issues a stage, which then reaches
+        # the far columns after bist_start. The tiles' count of finished stages is not proved.
+        "open": "assert (!step_go",
+    },
+    "tile_bist_done": {
+        "fact": "tile_bist_done",
+        "rtl": PACKAGES + ["tile_port.sv", "mbist.sv", "fvs_tile_bist.sv"],
+        "free_early": True,
+        "wrapper": ["top_tile_bist.sv"],
+        "top": "tile_bist_done_proof",
+        "engine": "abc pdr",
+        "depth": 20,
+        "breaks": {
+            # the controller's end is decoded without its running flag, so an idle controller reports a test done
+            "done_idle": ("mbist.sv", "      if (running & ~issuing & (check_pending == '0) & ~compare_valid) begin\n",
+                          "      if (~issuing & (check_pending == '0) & ~compare_valid) begin\n", "assert (bist_open)"),
+        },
+    },
 }
 
 TIMEOUT = 600
@@ -259,10 +415,17 @@ def prepare(name, proof, rtl, work, brk):
     if speed_clears(rtl):
         edits += proof.get("speed_clears", [])
     if brk:
+        edits += proof.get("bad_edits", [])
         edits.append(proof["breaks"][brk][:3])
     files = []
     for file in proof["rtl"]:
-        text = strip_assertions(unit_text(file, rtl) if file in UNITS else (rtl / file).read_text())
+        if file in UNITS:
+            text = unit_text(file, rtl)
+        elif file in SKELETONS:
+            text = skeleton_text(file, rtl)
+        else:
+            text = (rtl / file).read_text()
+        text = strip_assertions(text)
         for target, old, new in edits:
             if target == file:
                 text = edit(text, old, new, f"{name}: {file}")
@@ -281,10 +444,11 @@ def prepare(name, proof, rtl, work, brk):
     top = proof["top"]
     # A break runs the proof's own engine, or for k-induction a bounded check from power-up, which finds the
     # counterexamples of a hundred cycles and more that a step's frames need.
+    # An open rule is searched for its counterexample the same way.
     mode = "prove"
     depth = proof["depth"]
     engine = proof["engine"]
-    if brk and engine.startswith("smtbmc"):
+    if (brk and engine.startswith("smtbmc")) or (not brk and "open" in proof):
         mode = "bmc"
         depth = proof.get("bad_depth", 20)
         engine = "abc bmc3"
@@ -293,7 +457,11 @@ def prepare(name, proof, rtl, work, brk):
         "[engines]", engine, "",
         # The release 1.1 step_seq.sv uses a signal above its declaration, which the simulator takes.
         "[script]", f"read_slang {' '.join(files)} --top {top} --no-proc --allow-use-before-declare",
-        f"hierarchy -top {top}", "proc -norom", "flatten", f"prep -top {top}",
+        f"hierarchy -top {top}", "proc -norom", "flatten",
+        # A cut block's outputs are made free before the first optimization, which would otherwise fold their
+        # undefined values into constants.
+        *(["setundef -undriven -anyseq"] if proof.get("free_early") else []),
+        f"prep -top {top}",
         # Undriven nets, and the undefined bits of a part-select out of range, are free in every cycle.
         "techmap t:$shiftx", "setundef -undriven -anyseq", "opt_clean",
         *proof.get("prep", []), "",
@@ -314,6 +482,8 @@ def run(name, proof, rtl, build, brk):
     status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
     if brk:
         good = result.returncode == 2 and status == "FAIL" and proof["breaks"][brk][3] in failed_lines(work, result.stdout)
+    elif "open" in proof:
+        good = result.returncode == 2 and status == "FAIL" and proof["open"] in failed_lines(work, result.stdout)
     else:
         good = result.returncode == 0 and status == "PASS"
     return name, brk, good, status, result.returncode, seconds, result.stdout
@@ -330,6 +500,8 @@ def failed_lines(work, output):
 
 
 def describe(proof):
+    if "open" in proof:
+        return "open, its counterexample must stand"
     if proof["engine"].startswith("abc pdr"):
         return "unbounded, pdr"
     return f"unbounded, k-induction depth {proof['depth']}"
@@ -361,17 +533,25 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: run(*job), jobs))
 
+    # An open rule is listed as a miss while its known counterexample stands. A search that finds none, or
+    # finds another, fails the run, so that the list is kept up to date.
     failed = 0
+    missed = 0
     for name, brk, good, status, code, seconds, stdout in results:
         proof = PROOFS[name]
         what = f"break {brk}, must fail" if brk else describe(proof)
-        print(f"{'PASS' if good else 'FAIL'} {proof['fact']:<29} {args.rtl}: {status} ({what}), {seconds:.0f} s")
+        open_rule = not brk and "open" in proof
+        verdict = ("MISS" if open_rule else "PASS") if good else "FAIL"
+        missed += good and open_rule
+        print(f"{verdict} {proof['fact']:<29} {args.rtl}: {status} ({what}), {seconds:.0f} s")
         if not good:
             failed += 1
             print("\n".join("    " + line for line in stdout.splitlines()[-12:]))
         elif not args.keep:
             shutil.rmtree(build / (name if not brk else f"{name}_bad_{brk}"), ignore_errors=True)
-    print(f"{len(results) - failed} passed, {failed} failed, {time.time() - started:.0f} s")
+    if missed:
+        print(f"{missed} open, each with its counterexample")
+    print(f"{len(results) - failed - missed} passed, {failed} failed, {time.time() - started:.0f} s")
     return 1 if failed else 0
 
 

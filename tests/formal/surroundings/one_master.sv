@@ -64,7 +64,7 @@ module one_master_proof
     speed_writes <= {speed_writes[0], speed_write};
     go_before <= step_go;
     done_before <= bist_done;
-    if (!started) begin
+    if (!started || !rst_n) begin
       bist_open <= 1'b0;
     end else if (bist_start) begin
       bist_open <= 1'b1;
