@@ -158,6 +158,14 @@ check-surrounding-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/prove_surroundings.py --bad
 	python3 tests/formal/prove_surroundings.py --bad --rtl $(ECO_SRC)/rtl --build build/surroundings_eco
 
+# A BIST packet right behind a SPEED write, in the top-level testbench on both
+# sources. It fails while the memory test runs beside the speed pass, and is
+# listed in signoff/pending.
+.PHONY: check-speed-bist-hazard
+
+check-speed-bist-hazard: $(ECO_SRC)/designs/fvs_tile.json
+	python3 tests/hazards/run.py
+
 # MUTANTS THAT THE TILE BENCH KILLS
 # Sign-off's surviving mutants that a case or checker of the tile bench kills,
 # applied by hand to a copy of the frozen RTL and of the patched copy. Each

@@ -182,6 +182,11 @@ The host streams follow the usual valid/ready rule on ``link_clk``: a beat moves
 
 ``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and a pulse while a tile access or BIST is pending is held until they end. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error sends the error packet (type 12) before the pulse.
 
+Memory test after a speed write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``SPEED`` write starts a speed pass in each tile that it reaches, outside any run. The decoder holds a BIST packet only while a run is active or pending and while a BIST runs, so it does not wait for that pass. In releases 1.0 and 1.1 a BIST packet that reaches the decoder while the pass still runs starts the memory test beside it, the tile's SRAMs have two masters, and the pass reports a wrong wave speed. The host must therefore read ``STATUS`` of each tile until busy (bit 1) is clear after a ``SPEED`` write and before it sends a BIST packet, as step 2 below does. The pass takes about 80 cycles at 16 cells and grows with ``CELLS``. The BIST result and the next run were still correct in the cases run (``tests/hazards``), but the design does not promise that.
+
 Recovery after an error
 ~~~~~~~~~~~~~~~~~~~~~~~
 

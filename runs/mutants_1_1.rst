@@ -237,6 +237,18 @@ The two proofs about the memory test each assume the other's guarantee. Each gua
 
 The first counterexample is a fault of the top. With the one-master proof's assumption relaxed to match it, that proof fails in 4 cycles: the memory test and a speed pass run together, and the virus pattern runs while the tile is busy (section The speed write and the memory test). The second needs the tiles' count of finished stages, which was not proved (PDR undecided after 600 s on the tile's port, sequencer and one lane), and so do the stage queue never being full, the busy flag being low at ``bist_start`` and an order that starts again only at a ``SPEED`` write that an idle tile takes. The runner lists both counterexamples as open (``MISS``) and fails if either stops being found, so a fix shows.
 
+The speed write and the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first counterexample above was reproduced in the top-level testbench on both sources (``make check-speed-bist-hazard``, ``tests/hazards/run.py``, details in ``tests/hazards/README.rst``). The cases load the small case, write ``SPEED`` to target 15, send a BIST packet, and then run the small case again. With no gap the write reaches column 2 in the cycle of ``bist_start``, the tiles' memory tests start two cycles after their speed passes, and the tile's assertion ``a_one_master`` fires:
+
+.. code-block:: text
+
+   cycle 796: tile 2: bist_start, SPEED write in the same cycle
+   [760000] %Error: fvs_tile.sv:578: Assertion failed in fvs_tb.dut.g_tile[0].u_tile.a_one_master: 'assert' failed.
+
+With 0 to 38 one-beat writes between the two packets the assertion fires in every run, March and virus, and with 39 or more it does not. The window is the speed pass, about 80 cycles at 16 cells, which is wider than the two cycles of the tile proof's rule, since the one-master proof also assumes an idle tile at ``bist_start``. With the assertions off, the BIST results are right and the next run matches the model, but the speed pass reports a wave speed of NaN, 0 or a wrong value. The fault is in the decoder, which holds a BIST packet only during a run, and it was not fixed for 1.1, whose RTL and layouts are released. The integration notes give the host rule that avoids it (section Memory test after a speed write). The check is listed in ``signoff/pending`` and fails until the design changes.
+
 Tile 94
 -------
 

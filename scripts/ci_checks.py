@@ -45,6 +45,7 @@ CHECKS = [
     ("proof_assumptions_self_test", "make check-proof-assumptions-self-test", False, ["proof_assumptions"]),
     ("surrounding_proofs", "make check-surrounding-proofs", False, ["mutant_proofs_self_test"]),
     ("surrounding_proofs_self_test", "make check-surrounding-proofs-self-test", False, ["surrounding_proofs"]),
+    ("speed_bist_hazard", "make check-speed-bist-hazard", False, ["surrounding_proofs_self_test"]),
     # Sign-off's function and mutant runs of release 1.0, the top's once its flow has written the bump feed points
     # that its configuration includes.
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function",
