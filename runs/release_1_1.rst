@@ -117,6 +117,7 @@ The tests below test the frozen RTL and the patched copy of this release, and ch
 - the tile bench checks the virus's definition in every lane, the lanes' virus length and the solver clock while the tile is idle, and has a case whose stage-1 ghost comes late; ``make check-tile-mutants`` shows it catching tile 29, 94 and 108 and top 2, 94 and 99;
 - ``make check-proof-assumptions`` checks in every tile, through the twelve runs, what the proofs of tile 101 and 103 assume of the units' surroundings.
 - ``make check-surrounding-proofs`` proves the same facts on the RTL that produces them (``runs/mutants_1_1.rst``, section Surroundings proved).
+- ``make check-speed-bist-hazard`` shows a fault of both releases that the surrounding proofs found: a BIST packet right behind a ``SPEED`` write runs the memory test beside the speed pass. It is listed in ``signoff/pending``, and the integration notes give the host rule that avoids it (``runs/mutants_1_1.rst``, section The speed write and the memory test).
 
 The whole record runs S-tile-13 and S-top-11 (commit 0fd7a6f, working build) then passed with the same figures as this run. The top's draw caught 27 of 30 and 19 of 20 control mutants (top 94 now caught), the tile's 29 of 30 and 15 of 20, as here. None of the files that the sign-off configurations name (RTL, bench, cases, specification, constraints and layout scripts) changed after 0fd7a6f.
 
