@@ -16,7 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # LIMITS
 # The longest check took 662 s in a clean run (mutants_top); a check that runs
 # four times as long has hung, and is stopped and failed. A clean run's build
-# folder took 13 GB; a run begins only with over twice that free, since one
+# folder took 15 GB; a run begins only with about twice that free, since one
 # that runs out of space part-way fails on a cascade of unrelated checks.
 CHECK_SECONDS = 2700
 FREE_GB = 30
