@@ -158,9 +158,9 @@ check-surrounding-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/prove_surroundings.py --bad
 	python3 tests/formal/prove_surroundings.py --bad --rtl $(ECO_SRC)/rtl --build build/surroundings_eco
 
-# A BIST packet right behind a SPEED write, in the top-level testbench on both
-# sources. It fails while the memory test runs beside the speed pass, and is
-# listed in signoff/pending.
+# A BIST packet or a tile register write right behind a SPEED write, in the
+# top-level testbench on both sources. The frozen RTL must show the fault in
+# every committed case, and the patched copy in none.
 .PHONY: check-speed-bist-hazard
 
 check-speed-bist-hazard: $(ECO_SRC)/designs/fvs_tile.json

@@ -127,7 +127,9 @@ Tile accesses and runs
 
 Row writes, row reads, tile register writes and BIST wait in the decoder, with the input FIFO backed up, while a run is active, while a start is pending and while BIST runs, because the tiles take them only while idle. Tile register reads and top register accesses go on during a run.
 
-A ``sched_start`` that comes while no run is active is held as pending until the decoder has finished the tile access packet it is in and BIST has ended. It is then taken as the start of the run. A pulse during a run is ignored. This order keeps a row write from being split by the speed pass, and a run never waits on a row access whose packet stands ahead of its boundary values.
+A ``SPEED`` write from the host starts a speed pass in each tile that it reaches, and a tile that runs one ignores register writes and reads its primitive memory. From release 1.1 (patch ``25-speed-pass-hold``) the top keeps a flag for each tile, set when a host ``SPEED`` write for that tile or for all tiles leaves the decoder and cleared by the tile's ``step_done``. While any flag is set, tile accesses and BIST wait in the decoder as during a run, and a start stays pending. Only the pass can clear a flag, since nothing else runs in the tile meanwhile. Release 1.0, and release 1.1 as first released (5d3ecd7), have no flags, so a BIST packet or a tile register write right behind a ``SPEED`` write reaches a tile whose pass still runs (``tests/hazards``).
+
+A ``sched_start`` that comes while no run is active is held as pending until the decoder has finished the tile access packet it is in, BIST has ended and the tiles have ended the host's speed passes. It is then taken as the start of the run. A pulse during a run is ignored. This order keeps a row write from being split by the speed pass, and a run never waits on a row access whose packet stands ahead of its boundary values.
 
 Top registers
 -------------

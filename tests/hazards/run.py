@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Run the cases of a BIST packet behind a SPEED write on the frozen RTL and on the ECO copy.
 
-Exit status: 0 when no run shows the hazard, 1 while a hazard run shows it, 2 when a control run fails or a run
+The frozen RTL has the fault, and the ECO copy holds the BIST packet until the speed pass has ended. Exit status: 0
+when no run of the ECO copy shows the hazard and every committed hazard case shows it on the frozen RTL, 1 when a
+run of the ECO copy shows it or a committed case of the frozen RTL does not, 2 when a control run fails or a run
 could not be judged.
 """
 
@@ -173,11 +175,16 @@ def main():
                 ", ".join(map(str, wrong)),
                 ", ".join("%08x for %08x" % (result["waves"][tile], control["waves"][tile]) for tile in wrong)))
 
+    # On the frozen RTL the committed gap-0 cases must show the fault; the sweep's longer gaps are only reported.
     shown = 0
     broken = 0
+    missing = 0
+    committed = {name for name, path in cases if path.parent == arguments.cases}
     for result in results:
         control = "settled" in result["name"]
-        label = result["name"] + (" (control)" if control else "")
+        source, name = result["name"].split("/", 1)
+        expected = source == "rtl" and not control and name in committed
+        label = result["name"] + (" (control)" if control else " (fault of the frozen RTL)" if expected else "")
         if not result["judged"]:
             broken += 1
             print("HAZARD UNJUDGED %s: the run did not finish (%.0f s)\n%s" % (label, result["seconds"],
@@ -187,16 +194,18 @@ def main():
             print("HAZARD SHOWN %s: %s (%.0f s)" % (label, "; ".join(result["seen"]), result["seconds"]))
             if control:
                 broken += 1
-            else:
+            elif source == "eco":
                 shown += 1
         else:
             print("HAZARD NOT SHOWN %s (%s, %.0f s)" % (label, "; ".join(result["seen"]) or "clean",
                                                        result["seconds"]))
-    print("%d runs, %d show the hazard, %d controls failed or runs unjudged, %.0f s" % (
-        len(results), shown, broken, time.time() - started))
+            missing += expected
+    print("%d runs, %d of the ECO copy show the hazard, %d committed cases of the frozen RTL do not, "
+          "%d controls failed or runs unjudged, %.0f s" % (len(results), shown, missing, broken,
+                                                          time.time() - started))
     if broken:
         return 2
-    return 1 if shown else 0
+    return 1 if shown or missing else 0
 
 
 if __name__ == "__main__":
