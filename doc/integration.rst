@@ -180,12 +180,14 @@ Host and scheduler
 
 The host streams follow the usual valid/ready rule on ``link_clk``: a beat moves when both are high at a rising edge. ``host_out_valid`` never falls before its beat is taken, and ``host_out_data`` and ``host_out_last`` hold while it waits. ``host_in_ready`` may fall at any time. Each input FIFO and output FIFO is 16 beats deep. The packets, the top's registers (target 14) and the tiles' registers are given in the interface notes (Drumfish-FVS interface, sections Packets, Top registers and Tile registers).
 
-``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and a pulse while a tile access or BIST is pending is held until they end. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error sends the error packet (type 12) before the pulse.
+``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and a pulse while a tile access, BIST or the speed pass of a host ``SPEED`` write is pending is held until they end. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error sends the error packet (type 12) before the pulse.
 
 Memory test after a speed write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A ``SPEED`` write starts a speed pass in each tile that it reaches, outside any run. The decoder holds a BIST packet only while a run is active or pending and while a BIST runs, so it does not wait for that pass. In releases 1.0 and 1.1 a BIST packet that reaches the decoder while the pass still runs starts the memory test beside it, the tile's SRAMs have two masters, and the pass reports a wrong wave speed. The host must therefore read ``STATUS`` of each tile until busy (bit 1) is clear after a ``SPEED`` write and before it sends a BIST packet, as step 2 below does. The pass takes about 80 cycles at 16 cells and grows with ``CELLS``. The BIST result and the next run were still correct in the cases run (``tests/hazards``), but the design does not promise that.
+A ``SPEED`` write starts a speed pass in each tile that it reaches, outside any run. The pass takes about 80 cycles at 16 cells and grows with ``CELLS``. While it runs the tile reads its primitive memory and ignores register writes. From release 1.1 the top holds the packets that would meet the pass: tile register writes, row writes, row reads and BIST wait in the decoder, and a ``sched_start`` stays pending, until every tile that the write reached has reported its pass done (``step_done``). Tile register reads, such as ``STATUS``, and top register accesses go on meanwhile.
+
+Release 1.0, and release 1.1 as first released (5d3ecd7), do not hold them. There a BIST packet right behind a ``SPEED`` write starts the memory test beside the pass (the tile's SRAMs have two masters and the pass reports a wrong wave speed), and a tile register write right behind it is lost. On those releases the host reads ``STATUS`` of each tile until busy (bit 1) is clear after a ``SPEED`` write, before it sends anything else to the tiles (``tests/hazards``).
 
 Recovery after an error
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +195,7 @@ Recovery after an error
 From release 1.1 a run that a tile error stopped ends only when every stage that it issued has finished, so the tiles are idle at ``sched_done``. The host then starts again without a core reset:
 
 1. Write ``SPEED`` to target 15. Each tile clears its error flag, wave maxima and ghost versions and runs a speed pass, and the top stops throwing boundary values away.
-2. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear. A tile ignores register writes while it is busy.
+2. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear. From release 1.1 the top holds the writes of step 3 until then anyway, so this step only tells the host when the tiles are ready. On earlier builds a tile ignores register writes while it is busy.
 3. Rewrite the registers and rows that the next run needs.
 4. Send the boundary values of steps 0 and 1, and pulse ``sched_start``.
 

@@ -270,7 +270,7 @@ Tile registers (target 0 to 5, or 15 for all)
      - largest face wave speed of the last step
    * - 0x0c
      - ``SPEED`` (write)
-     - any write starts the speed pass; in a tile that is not busy it also clears the error flag, the wave maxima and the ghost versions
+     - any write starts the speed pass; in a tile that is not busy it also clears the error flag, the wave maxima and the ghost versions. From release 1.1 the top holds tile accesses, BIST and a run start until the pass has ended
 
 Runner ends of a tile: end 0 is the left end of cell 0, end 1 the right end of cell SPLIT - 1, end 2 the left end of cell SPLIT and end 3 the right end of cell CELLS - 1. With SPLIT = CELLS the tile holds one runner and ends 1 and 2 are unused.
 

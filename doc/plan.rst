@@ -114,6 +114,8 @@ Speed pass
 
 Before step 0 of a run each tile forms max(abs(u) + sqrtg(div(p, rho))) over its active cells, the Davis bound of a first-order face, with two shared-unit operations a cell (about 512 cycles).
 
+A host ``SPEED`` write starts the same pass outside a run. From release 1.1 the top holds tile register writes, row accesses, BIST and a run start until every tile that the write reached has ended its pass, since a tile ignores register writes while the pass runs and its memories take one master. Release 1.0 does not hold them, and the host waits for the tiles' busy flags to clear.
+
 CFL reduction
 -------------
 
