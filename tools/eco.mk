@@ -28,6 +28,8 @@ $(eval $(call content_rule,eco_tile_cones,scripts/eco_cones.py eco/fvs_tile.regi
 $(eval $(call content_rule,eco_tile_layout,flow/eco/tile.tcl flow/eco/edit.tcl flow/eco/repair.tcl \
   flow/eco/antennas.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_rule,eco_top_pins,flow/eco/top_pins.tcl $(filter-out $(TILE_LEF) $(TILE_LIB),$(TOP_LAYOUT_COMMON))))
+$(eval $(call content_rule,eco_top_floorplan,flow/eco/top_floorplan.tcl flow/top/floorplan.tcl flow/top/scan.tcl \
+  flow/tile/scan.tcl $(filter-out $(TILE_LEF) $(TILE_LIB),$(TOP_LAYOUT_COMMON))))
 
 # PATCHED SOURCES
 $(ECO_SRC)/designs/fvs_tile.json $(ECO_SRC)/designs/fvs_top.json &: $(call content,eco_src)
@@ -111,8 +113,20 @@ eco_top_flow = $(MAKE) TOP_DIR=$(ECO_TOP_DIR) STAMP_DIR=$(ECO_DIR)/stamps TOP_CP
 # The recursive calls read this file again with TOP_DIR set to the ECO's
 # folder, where these rules would name the ECO's own DEF as their start.
 ifneq ($(TOP_DIR),$(ECO_TOP_DIR))
+# The floorplan is the release's script with the release's west column, so
+# that the outline stays as released (flow/eco/top_floorplan.tcl).
 eco-top-floorplan: $(ECO_TILE_VIEWS) $(ECO_TILE_DIR)/final.gds $(ECO_SRC)/designs/fvs_top.json
-	$(eco_top_flow) $(ECO_TOP_DIR)/2_1_floorplan.odb
+	$(eco_top_flow) $(ECO_TOP_DIR)/synth/fvs_top.v
+	$(MAKE) route-top
+	$(MAKE) $(ECO_TOP_DIR)/2_1_floorplan.odb
+
+$(ECO_TOP_DIR)/2_1_floorplan.odb: $(call content,eco_top_floorplan) $(ECO_TOP_DIR)/synth/fvs_top.v $(TOP_DIR)/2_1_floorplan.odb
+	mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_DIR)/reports
+	ECO_FLOORPLAN_DEF=$(TOP_DIR)/2_1_floorplan.def TOP_DIR=$(ECO_TOP_DIR) TILE_LEF=$(ECO_TILE_LEF) \
+	  TILE_VIEWS=$(abspath $(ECO_TILE_DIR)/views)/ $(eco_pinned) $(LAYOUT) -exit flow/eco/top_floorplan.tcl \
+	  > $(ECO_TOP_DIR)/logs/2_1_floorplan.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/2_1_floorplan.log; rm -f $@; exit 1; }
+	grep '^eco floorplan: ' $(ECO_TOP_DIR)/logs/2_1_floorplan.log
+	cat $(ECO_TOP_DIR)/reports/floorplan.rpt
 
 # The pins come from the release's DEF. A new pin stage removes the later
 # stages, which the flow below then redoes, since it takes the pins as given.
