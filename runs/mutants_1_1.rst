@@ -207,7 +207,7 @@ Surroundings proved
 
 Under the reset assumption every tile's reset is low from cycle 7 to cycle 19, and every later reset at a tile lasts at least 20 cycles, so the mutant proofs' two-cycle reset holds from cycle 7. The parity proof goes through an invariant that keeps every stage on its way to the waves in step order, from the queue to the lane, and it is written for one lane (it does not elaborate at more). The tool reads a part-select out of range as 0, so the script makes those bits free instead. Each source takes under half a minute with the top's rules below.
 
-The self-test (``make check-surrounding-proofs-self-test``) makes 18 breaks, 13 for the tile's facts and 5 for the top's rules below, each a small edit of a copy of the RTL or of a property, and each must end in a counterexample on the assertion it names. An undecided or timed-out run fails the self-test. The k-induction breaks run as bounded checks from power-up, to 200 cycles. All 18 gave a counterexample on both sources. The slowest, an end wave with the other parity, took 207 s on the frozen RTL, and the target took about 7 minutes in all.
+The self-test (``make check-surrounding-proofs-self-test``) makes 18 breaks on the frozen RTL and 19 on the patched copy, 13 for the tile's facts and 5 or 6 for the top's rules below, each a small edit of a copy of the RTL or of a property, and each must end in a counterexample on the assertion it names. The sixth top break, on the patched copy only, makes the top wait for the speed passes of the tiles of column 0 alone. An undecided or timed-out run fails the self-test. The k-induction breaks run as bounded checks from power-up, to 200 cycles. All 18 gave a counterexample on both sources. The slowest, an end wave with the other parity, took 207 s on the frozen RTL, and the target took about 7 minutes in all.
 
 The rules assumed at the ports come from the top's design notes (sections Sequencer and Tile accesses and runs). The same target proves four of them on the top, at each tile's inputs behind the stations, on both sources. These proofs keep the reset path, the decoder, the sequencer, the memory-test controller, the bus arbiter and the stations. The host link, the top's registers, the boundary buffer, the reduction, the output arbiter and all six tiles leave every output free, and the ghost exchange keeps only the kind of its bus words, so that its writes never look like a ``SPEED`` write. The pins keep the core reset's minimum low time and functional mode, and ``link_clk`` is ``core_clk``. Since the link is cut, any stream of beats at any timing is covered.
 
@@ -228,14 +228,14 @@ The rules assumed at the ports come from the top's design notes (sections Sequen
      - proved, with the tile's side (``bist_done`` rises only inside a test) proved on the tile's port and memory-test controller
    * - no ``SPEED`` write at ``bist_start`` or in the two cycles before
      - bounded, 60 cycles
-     - counterexample: a memory-test packet right behind a ``SPEED`` write packet starts the test in the cycle in which the write reaches column 2
+     - frozen RTL: counterexample, a memory-test packet right behind a ``SPEED`` write packet starts the test in the cycle in which the write reaches column 2. Patched copy (patch 25): no counterexample within 60 cycles of power-up under a model of the tiles' ``step_done`` and ``STEPS`` held during runs, not proved (PDR undecided after 30 minutes)
    * - no ``step_go`` at ``bist_start`` or in the cycle before, and none while the test runs
      - bounded, 60 cycles
      - counterexample with the tiles' ``step_done`` free: a run ends in the cycle of its last stage, and that stage reaches the far columns after ``bist_start``
 
 The two proofs about the memory test each assume the other's guarantee. Each guarantee in a cycle depends only on the other side's registers from earlier cycles, and the other side's assumption can always be met by holding its free input low, so the circle does not hide a counterexample. A first version of the top proofs passed without content: the tool folded the cut blocks' undefined outputs into constants, and the decoder never left its header state. The runner now frees those outputs first, and the six tile proofs above were run again that way and still pass.
 
-The first counterexample is a fault of the top. With the one-master proof's assumption relaxed to match it, that proof fails in 4 cycles: the memory test and a speed pass run together, and the virus pattern runs while the tile is busy (section The speed write and the memory test). The second needs the tiles' count of finished stages, which was not proved (PDR undecided after 600 s on the tile's port, sequencer and one lane), and so do the stage queue never being full, the busy flag being low at ``bist_start`` and an order that starts again only at a ``SPEED`` write that an idle tile takes. The runner lists both counterexamples as open (``MISS``) and fails if either stops being found, so a fix shows.
+The first counterexample is a fault of the top. With the one-master proof's assumption relaxed to match it, that proof fails in 4 cycles: the memory test and a speed pass run together, and the virus pattern runs while the tile is busy (section The speed write and the memory test). Patch 25 fixes it, and the rule is checked on the patched copy with a model of the tiles' ``step_done`` (``DONE_MODEL`` in ``top_bist.sv``, not proved of the tile): a done ends the oldest stage that reached the tile, or else a speed pass that a ``SPEED`` write opened there, and none comes in the cycle after the tile's reset register was low. Without the reset clause, PDR found a done in the cycle in which a tile's reset register rose, which cleared the flag before the write reached the tile. With the model alone, a bounded search found a run ended by a change of ``STEPS`` while a stage was still on its way to the tiles (the register unit is cut, so ``STEPS`` may change in any cycle). The check therefore also assumes that the host writes ``STEPS`` only between runs, which the interface does not require (section Open and unchecked of the README). Under both, no counterexample comes within 60 cycles of power-up, where the frozen RTL fails at cycle 29, and PDR was undecided after 30 minutes, when it was stopped. The runner prints this rule as ``BOUNDED`` on the patched copy, an open item and no proof. The second needs the tiles' count of finished stages, which was not proved (PDR undecided after 600 s on the tile's port, sequencer and one lane), and so do the stage queue never being full, the busy flag being low at ``bist_start`` and an order that starts again only at a ``SPEED`` write that an idle tile takes. The runner lists both counterexamples as open (``MISS``) and fails if either stops being found, so a fix shows. With the tile model and the ``STEPS`` assumption the second rule was still undecided by PDR after 30 minutes on either source.
 
 The speed write and the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +247,7 @@ The first counterexample above was reproduced in the top-level testbench on both
    cycle 796: tile 2: bist_start, SPEED write in the same cycle
    [760000] %Error: fvs_tile.sv:578: Assertion failed in fvs_tb.dut.g_tile[0].u_tile.a_one_master: 'assert' failed.
 
-With 0 to 38 one-beat writes between the two packets the assertion fires in every run, March and virus, and with 39 or more it does not. The window is the speed pass, about 80 cycles at 16 cells, which is wider than the two cycles of the tile proof's rule, since the one-master proof also assumes an idle tile at ``bist_start``. With the assertions off, the BIST results are right and the next run matches the model, but the speed pass reports a wave speed of NaN, 0 or a wrong value. The fault is in the decoder, which holds a BIST packet only during a run, and it was not fixed for 1.1, whose RTL and layouts are released. The integration notes give the host rule that avoids it (section Memory test after a speed write). The check is listed in ``signoff/pending`` and fails until the design changes.
+With 0 to 38 one-beat writes between the two packets the assertion fires in every run, March and virus, and with 39 or more it does not. The window is the speed pass, about 80 cycles at 16 cells, which is wider than the two cycles of the tile proof's rule, since the one-master proof also assumes an idle tile at ``bist_start``. With the assertions off, the BIST results are right and the next run matches the model, but the speed pass reports a wave speed of NaN, 0 or a wrong value. The fault is in the decoder, which held a BIST packet only during a run. It was found after release 1.1 was first released (5d3ecd7), and the same window lets a tile register write reach a busy tile, which ignores it (the hazard runner's write cases). Patch 25 (``eco/25-speed-pass-hold.patch``) makes tile accesses, BIST and a run start wait until each tile that a host ``SPEED`` write reached has reported its pass done. On the patched copy none of the runner's 144 cases shows the hazard, while every committed case still shows it on the frozen RTL, which the runner now requires. The top of release 1.1 was laid out again with the patch (``runs/eco_top.rst``).
 
 Tile 94
 -------

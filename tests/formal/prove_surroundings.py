@@ -297,15 +297,27 @@ PROOFS = {
         "cells": True,
         "free_early": True,
         "wrapper": ["cells.sv", "top_pins.sv", "top_bist.sv"],
-        "edits": [("top_bist.sv", "parameter int RULE = 0 ", "parameter int RULE = 1 ")],
+        "edits": [("top_bist.sv", "parameter int RULE = 0,", "parameter int RULE = 1,"),
+                  ("top_bist.sv", "parameter int DONE_MODEL = 0 ", "parameter int DONE_MODEL = 1 ")],
         "top": "top_bist_proof",
         "engine": "abc pdr",
         "depth": 20,
         "bad_depth": 60,
-        "breaks": {},
-        # A BIST packet right behind a SPEED write packet starts the test in the cycle in which the write reaches the
-        # tiles of column 2, and a run of no steps can end as soon as the tiles report their speed passes.
+        "breaks": {
+            # the top waits for the speed passes of the tiles of column 0 only
+            "speed_hold_one": ("fvs_top.sv", "  assign tile_hold = run_active | start_pending | bist_busy | (|host_speed);\n",
+                               "  assign tile_hold = run_active | start_pending | bist_busy | host_speed[0];\n",
+                               "assert (!speed_write && speed_writes == '0)"),
+        },
+        # On the frozen RTL a BIST packet right behind a SPEED write packet starts the test in the cycle in which
+        # the write reaches the tiles of column 2, and a run of no steps can end as soon as the tiles report their
+        # speed passes. The patched copy holds the BIST packet until the tiles have reported the passes.
         "open": "assert (!speed_write && speed_writes == '0)",
+        "fixed_by": ("fvs_top.sv", "host_speed"),
+        # On the patched copy PDR was undecided after 30 minutes, so the rule is checked to this depth from power-up
+        # and stays open.
+        "fixed_bounded": 60,
+        "timeout": 1500,
     },
     "top_bist_stages": {
         "fact": "top_bist_stages",
@@ -313,7 +325,7 @@ PROOFS = {
         "cells": True,
         "free_early": True,
         "wrapper": ["cells.sv", "top_pins.sv", "top_bist.sv"],
-        "edits": [("top_bist.sv", "parameter int RULE = 0 ", "parameter int RULE = 2 ")],
+        "edits": [("top_bist.sv", "parameter int RULE = 0,", "parameter int RULE = 2,")],
         "top": "top_bist_proof",
         "engine": "abc pdr",
         "depth": 20,
@@ -452,8 +464,12 @@ def prepare(name, proof, rtl, work, brk):
         mode = "bmc"
         depth = proof.get("bad_depth", 20)
         engine = "abc bmc3"
+    elif not brk and "bounded" in proof:
+        mode = "bmc"
+        depth = proof["bounded"]
+        engine = "abc bmc3"
     script = "\n".join([
-        "[options]", f"mode {mode}", f"depth {depth}", "multiclock off", f"timeout {TIMEOUT}", "",
+        "[options]", f"mode {mode}", f"depth {depth}", "multiclock off", f"timeout {proof.get('timeout', TIMEOUT)}", "",
         "[engines]", engine, "",
         # The release 1.1 step_seq.sv uses a signal above its declaration, which the simulator takes.
         "[script]", f"read_slang {' '.join(files)} --top {top} --no-proc --allow-use-before-declare",
@@ -469,7 +485,23 @@ def prepare(name, proof, rtl, work, brk):
     (work / "proof.sby").write_text(script)
 
 
+def effective(proof, rtl):
+    """The proof as it stands for this source: an open rule that the source fixes is a proof like the others, and
+    a break that edits what the source lacks is left out."""
+    mark = proof.get("fixed_by")
+    fixed = bool(mark) and mark[1] in (rtl / mark[0]).read_text()
+    proof = dict(proof)
+    if fixed:
+        proof.pop("open", None)
+        if "fixed_bounded" in proof:
+            proof["bounded"] = proof["fixed_bounded"]
+    elif mark:
+        proof["breaks"] = {name: brk for name, brk in proof["breaks"].items() if brk[1] in (rtl / brk[0]).read_text()}
+    return proof
+
+
 def run(name, proof, rtl, build, brk):
+    proof = effective(proof, rtl)
     work = build / (name if not brk else f"{name}_bad_{brk}")
     try:
         prepare(name, proof, rtl, work, brk)
@@ -502,6 +534,8 @@ def failed_lines(work, output):
 def describe(proof):
     if "open" in proof:
         return "open, its counterexample must stand"
+    if "bounded" in proof:
+        return f"open, no counterexample within {proof['bounded']} cycles of power-up, not proved"
     if proof["engine"].startswith("abc pdr"):
         return "unbounded, pdr"
     return f"unbounded, k-induction depth {proof['depth']}"
@@ -526,7 +560,7 @@ def main():
     for name in args.proofs:
         if name not in PROOFS:
             sys.exit(f"unknown proof {name}")
-        for brk in (PROOFS[name]["breaks"] if args.bad else [None]):
+        for brk in (effective(PROOFS[name], rtl)["breaks"] if args.bad else [None]):
             jobs.append((name, PROOFS[name], rtl, build, brk))
 
     started = time.time()
@@ -538,10 +572,10 @@ def main():
     failed = 0
     missed = 0
     for name, brk, good, status, code, seconds, stdout in results:
-        proof = PROOFS[name]
+        proof = effective(PROOFS[name], rtl)
         what = f"break {brk}, must fail" if brk else describe(proof)
-        open_rule = not brk and "open" in proof
-        verdict = ("MISS" if open_rule else "PASS") if good else "FAIL"
+        open_rule = not brk and ("open" in proof or "bounded" in proof)
+        verdict = (("BOUNDED" if "bounded" in proof else "MISS") if open_rule else "PASS") if good else "FAIL"
         missed += good and open_rule
         print(f"{verdict} {proof['fact']:<29} {args.rtl}: {status} ({what}), {seconds:.0f} s")
         if not good:
@@ -550,7 +584,7 @@ def main():
         elif not args.keep:
             shutil.rmtree(build / (name if not brk else f"{name}_bad_{brk}"), ignore_errors=True)
     if missed:
-        print(f"{missed} open, each with its counterexample")
+        print(f"{missed} open, each with its counterexample or only bounded")
     print(f"{len(results) - failed - missed} passed, {failed} failed, {time.time() - started:.0f} s")
     return 1 if failed else 0
 
