@@ -19,6 +19,7 @@ RUN = ROOT / "tests" / "tile" / "run.py"
 VIRUS_CASE = "tile 24 cells, March test and virus between runs"
 FIRST_CASE = "tile 32 cells, split in the middle, host ends"
 LATE_CASE = "tile 8 cells, one runner, stage-1 ghost of end 3 late"
+BUSY_CASE = "tile 16 cells, slope row written during the speed pass"
 
 # name: (file, original text, mutated text, killing case, text of the failure)
 MUTANTS = {
@@ -43,6 +44,10 @@ MUTANTS = {
               "        ready &= !(planned_item[l].above.ghost && end_kind[2*planned_item[l].above.ghost_end +: 2] != 2'd1)"
               " || ghost_valid[planned_item[l].above.ghost_end][stage];",
               LATE_CASE, "mismatching rows"),
+    # tile_port.sv:263, request_pending inverted in request_free, so a row write to a busy tile with no request
+    # waiting is dropped; the port's own assertion fires, and without it the row stays as it was
+    "top91": ("tile_port.sv", "  assign request_free = ~request_pending | host_allowed;",
+              "  assign request_free = request_pending | host_allowed;", BUSY_CASE, "row request dropped"),
 }
 
 

@@ -326,7 +326,7 @@ def runner_states(rng, count, shock):
 
 
 def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False, partners=None,
-                  queued=False, step_cycles=0, late_version=1):
+                  queued=False, step_cycles=0, late_version=1, busy_write=False):
     import fvs_model
     rng = random.Random(seed)
     gamma = word(1.4)
@@ -359,7 +359,16 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
     for memory in range(3):
         for index in range(cells):
             lines.append("mem %d %d %032x" % (memory, index, row(*model.memory[memory][index])))
+    # A row write that reaches the port while the speed pass runs waits in the request register until the tile
+    # allows it (Tile port, section Spine bus). The slope row is first spoiled, then written again 10 cycles
+    # after the SPEED write, once the pass runs; the speed pass reads only the primitive memory.
+    busy_row = cells // 2
+    if busy_write:
+        lines.append("mem 1 %d %032x" % (busy_row, 0))
     lines.append("reg c 00000001")
+    if busy_write:
+        lines.append("idle 10")
+        lines.append("row 1 %d %032x" % (busy_row, row(*model.memory[1][busy_row])))
     lines.append("wait_done 1")
     lines.append("wave %08x" % model.speed())
     # Queued steps are issued together, so every stage follows the one before it without a gap. Their host ghosts
@@ -469,6 +478,7 @@ def tile_tests(results, only=None):
         # at once. The second stage must then wait for those rows where its slope items read them.
         ("tile 8 cells, one runner, stage-1 ghost of end 3 late", 8, 8, (1, 0, 0, 0), 2,
          {"late_ghost": 1500, "late_version": 0}),
+        ("tile 16 cells, slope row written during the speed pass", 16, 8, (0, 1, 1, 0), 1, {"busy_write": True}),
     ]
     for index, (name, cells, split, kinds, steps, options) in enumerate(cases):
         if only and only not in name:

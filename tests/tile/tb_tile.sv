@@ -272,6 +272,11 @@ module tb_tile;
           1: dut.u_sram_slope.u_macro.memory[row] = value;
           default: dut.u_sram_cons.u_macro.memory[row] = value;
         endcase
+      end else if (command == "row") begin
+        // a row write over the spine bus, low half first, as the top sends it
+        code = $fscanf(file, "%d %d %h", memory, row, value);
+        bus_write({2'd1, 2'(memory), 8'(row), 4'd0}, value[63:0]);
+        bus_write({2'd1, 2'(memory), 8'(row), 4'd1}, value[127:64]);
       end else if (command == "ghost") begin
         code = $fscanf(file, "%d %d %h %h %h", row, memory, word, second, third);
         bus_write({2'd3, 8'd0, 2'(row), 1'(memory), 1'b0, 2'd0}, {32'd0, word});
