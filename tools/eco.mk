@@ -117,7 +117,7 @@ ifneq ($(TOP_DIR),$(ECO_TOP_DIR))
 # that the outline stays as released (flow/eco/top_floorplan.tcl).
 eco-top-floorplan: $(ECO_TILE_VIEWS) $(ECO_TILE_DIR)/final.gds $(ECO_SRC)/designs/fvs_top.json
 	$(eco_top_flow) $(ECO_TOP_DIR)/synth/fvs_top.v
-	$(MAKE) route-top
+	$(MAKE) views-tile route-top
 	$(MAKE) $(ECO_TOP_DIR)/2_1_floorplan.odb
 
 $(ECO_TOP_DIR)/2_1_floorplan.odb: $(call content,eco_top_floorplan) $(ECO_TOP_DIR)/synth/fvs_top.v $(TOP_DIR)/2_1_floorplan.odb
