@@ -479,6 +479,24 @@ Runs of the ECO of release 1.1 on the routed 1.0 databases (tile R8, top T13c), 
      - 0
      - 11,526.1
      - ``eco_top.rst``
+   * - E7
+     - top with patch 25 laid out again, the released pins
+     - routed, fill, GDS
+     - +49.8
+     - 0
+     - +8.1
+     - 0
+     - 
+     - ``eco_top.rst`` (die 0.432 um narrower than released)
+   * - E8
+     - top with patch 25 laid out again, the released pins and west column
+     - routed, fill, GDS
+     - +77.4
+     - 0
+     - +9.9
+     - 0
+     - 11,217.6
+     - ``eco_top.rst``
 
 Sign-off runs
 -------------
@@ -688,8 +706,24 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +25.6 / +9.5
      - 0.79 %
      - 282.27
+   * - S-tile-14
+     - tile, release 1.1 (ECO)
+     - 2e54b71 with patch 25, working build
+     - E1
+     - PASS
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-12
+     - top, release 1.1 with patch 25 (laid out again)
+     - 2e54b71 with patch 25, working build
+     - E7
+     - stopped after 60 min, with ``frozen`` failed (outline) and every other finished check passed; ``drc`` did not finish
+     - 
+     - passed
+     - 
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``.
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``. With patch 25 the top's figures moved, and were recorded on E8 by partial runs with ``--record`` (``--only`` with the checks that give the recorded figures). The first of them left out ``macros``, so the tiles' power was missing and it wrote 6.77 mW; a second run of ``power`` and ``macros`` wrote the power again.
 
 IR maps
 -------
