@@ -202,7 +202,7 @@ The slack figures are the final stage's reports (``reports/6_final_slack.rpt``) 
 Patch 25
 --------
 
-Patch ``25-speed-pass-hold`` (a flag a tile for the speed pass of a host ``SPEED`` write, found after 1.1 was first released, ``tests/hazards``) changes the top alone, so ``make eco-top`` laid the top out again from the patched copy, as above, on the unchanged ECO'd tile. The patched netlist has 36,126 cells, 16,811 of them registers (six more flags), against 36,111 before the patch.
+Patch ``25-speed-pass-hold`` (a flag a tile for the speed pass of a host ``SPEED`` write, found after 1.1 was first released, ``tests/hazards``) changes the top alone, so ``make eco-top`` laid the top out again from the patched copy, as above, on the unchanged ECO'd tile. The patched netlist has 36,126 cells, 16,811 of them registers (six more flags), against 36,285 cells and 16,805 registers from the same patches without patch 25 (synthesis reports; the copy without patch 25 was synthesized from commit 8c0c9b9 with the same script). Synthesis maps the rest of the logic a little differently, so the count falls by 159 cells at nearly the same area (78,190.8 against 78,194.8 um²).
 
 The first layout (run E7) had a die of 666.576 um, 0.432 um narrower than released, and sign-off's ``frozen`` check failed its outline. The release's floorplan script sizes the west column from the top's own cells at 66%: the patched netlist's 7,835.2 um² give 56.155 um, which its grid of 0.432 um takes to 56.160 um, where release 1.0's 7,855.6 um² gave 56.592 um. The floorplan stage of the ECO (``flow/eco/top_floorplan.tcl``) now runs the release's script with the west column of the release's floorplan DEF, and stops unless the die comes out as released. With a fence one grid step narrower in a copy of that DEF it stopped (die width 666,576 DEF units, released 667,008). With it the top was laid out again (run E8): die 667.008 x 211.410 um, the column at 65.5%.
 
