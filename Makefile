@@ -166,6 +166,13 @@ check-surrounding-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 check-speed-bist-hazard: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/hazards/run.py
 
+# A host STEPS write during a run, on both sources (tests/steps_write). Both
+# show the faults, which signoff/pending lists.
+.PHONY: check-steps-write
+
+check-steps-write: $(ECO_SRC)/designs/fvs_tile.json
+	python3 tests/steps_write/run.py
+
 # MUTANTS THAT THE TILE BENCH KILLS
 # Sign-off's surviving mutants that a case or checker of the tile bench kills,
 # applied by hand to a copy of the frozen RTL and of the patched copy. Each

@@ -189,6 +189,11 @@ A ``SPEED`` write starts a speed pass in each tile that it reaches, outside any 
 
 Release 1.0, and release 1.1 as first released (5d3ecd7), do not hold them. There a BIST packet right behind a ``SPEED`` write starts the memory test beside the pass (the tile's SRAMs have two masters and the pass reports a wrong wave speed), and a tile register write right behind it is lost. On those releases the host reads ``STATUS`` of each tile until busy (bit 1) is clear after a ``SPEED`` write, before it sends anything else to the tiles (``tests/hazards``).
 
+Run length
+~~~~~~~~~~
+
+The host writes ``STEPS`` before ``sched_start`` and leaves it alone until ``sched_done``. Releases 1.0 and 1.1 compare the steps completed with the live register to end a run, so a write during a run is not safe. A write equal to the steps completed ends the run at once while the next step's stages still run in the tiles, and a ``SPEED`` write that follows can reach a busy tile and be lost. A write below the steps completed leaves the run active, with the tiles idle, until a core reset. A host that must stop a run early uses a core reset (``tests/steps_write``).
+
 Recovery after an error
 ~~~~~~~~~~~~~~~~~~~~~~~
 

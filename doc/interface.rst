@@ -203,7 +203,7 @@ Top registers (target 14)
    * - 0x02
      - ``STEPS``
      - read/write
-     - steps a run, 1 to 65,535
+     - steps a run, 1 to 65,535, written only while no run is active
    * - 0x03
      - ``CFL_DX``
      - read/write
