@@ -235,7 +235,7 @@ The rules assumed at the ports come from the top's design notes (sections Sequen
 
 The two proofs about the memory test each assume the other's guarantee. Each guarantee in a cycle depends only on the other side's registers from earlier cycles, and the other side's assumption can always be met by holding its free input low, so the circle does not hide a counterexample. A first version of the top proofs passed without content: the tool folded the cut blocks' undefined outputs into constants, and the decoder never left its header state. The runner now frees those outputs first, and the six tile proofs above were run again that way and still pass.
 
-The first counterexample is a fault of the top. With the one-master proof's assumption relaxed to match it, that proof fails in 4 cycles: the memory test and a speed pass run together, and the virus pattern runs while the tile is busy (section The speed write and the memory test). Patch 25 fixes it, and the rule is checked on the patched copy with a model of the tiles' ``step_done`` (``DONE_MODEL`` in ``top_bist.sv``, not proved of the tile): a done ends the oldest stage that reached the tile, or else a speed pass that a ``SPEED`` write opened there, and none comes in the cycle after the tile's reset register was low. Without the reset clause, PDR found a done in the cycle in which a tile's reset register rose, which cleared the flag before the write reached the tile. With the model alone, a bounded search found a run ended by a change of ``STEPS`` while a stage was still on its way to the tiles (the register unit is cut, so ``STEPS`` may change in any cycle). The check therefore also assumes that the host writes ``STEPS`` only between runs, which the interface does not require (section Open and unchecked of the README). Under both, no counterexample comes within 60 cycles of power-up, where the frozen RTL fails at cycle 29, and PDR was undecided after 30 minutes, when it was stopped. The runner prints this rule as ``BOUNDED`` on the patched copy, an open item and no proof. The second needs the tiles' count of finished stages, which was not proved (PDR undecided after 600 s on the tile's port, sequencer and one lane), and so do the stage queue never being full, the busy flag being low at ``bist_start`` and an order that starts again only at a ``SPEED`` write that an idle tile takes. The runner lists both counterexamples as open (``MISS``) and fails if either stops being found, so a fix shows. With the tile model and the ``STEPS`` assumption the second rule was still undecided by PDR after 30 minutes on either source.
+The first counterexample is a fault of the top. With the one-master proof's assumption relaxed to match it, that proof fails in 4 cycles: the memory test and a speed pass run together, and the virus pattern runs while the tile is busy (section The speed write and the memory test). Patch 25 fixes it, and the rule is checked on the patched copy with a model of the tiles' ``step_done`` (``DONE_MODEL`` in ``top_bist.sv``, not proved of the tile): a done ends the oldest stage that reached the tile, or else a speed pass that a ``SPEED`` write opened there, and none comes in the cycle after the tile's reset register was low. Without the reset clause, PDR found a done in the cycle in which a tile's reset register rose, which cleared the flag before the write reached the tile. With the model alone, a bounded search found a run ended by a change of ``STEPS`` while a stage was still on its way to the tiles (the register unit is cut, so ``STEPS`` may change in any cycle). The check therefore also assumes that the host writes ``STEPS`` only between runs, which the interface did not require. The bench run of such a write (``tests/steps_write``) then showed the fault on both sources: a write equal to the steps completed ends the run with stages still in the tiles, and the next ``SPEED`` write is lost at a busy tile. The interface now asks for ``STEPS`` to be written only between runs, and the fault is listed in ``signoff/pending``. Under both, no counterexample comes within 60 cycles of power-up, where the frozen RTL fails at cycle 29, and PDR was undecided after 30 minutes, when it was stopped. The runner prints this rule as ``BOUNDED`` on the patched copy, an open item and no proof. The second needs the tiles' count of finished stages, which was not proved (PDR undecided after 600 s on the tile's port, sequencer and one lane), and so do the stage queue never being full, the busy flag being low at ``bist_start`` and an order that starts again only at a ``SPEED`` write that an idle tile takes. The runner lists both counterexamples as open (``MISS``) and fails if either stops being found, so a fix shows. With the tile model and the ``STEPS`` assumption the second rule was still undecided by PDR after 30 minutes on either source.
 
 The speed write and the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
