@@ -123,3 +123,26 @@ We also ran seeds 5 to 12 of the tile, two at a time (and seeds 5 to 8 of the to
 Of the 62 tile windows that no draw read, 51 lie half or more over one of the three SRAMs (columns 0 to 3 and 18 to 19), which the deck takes as their LEF pins only. The other 11 lie in logic: columns 4 to 7 and 16 to 17 of the bottom row, column 16 and 17 of the second row, and the windows at column 7 row 6, column 15 row 7 and column 17 row 9 (counted from 0 at the south-west corner).
 
 Seeds 5 to 8 of the top ran two at a time on six threads each (each PASS, 3 of 3 items, no violation judged, 367,548 to 376,848 unjudged markers in 14 rules, 2,918 to 3,015 s). The top's draws favour its own logic: each of the first five read every window of the west column, and most read the rows of the spine. After the first five draws, 364 of the 990 windows that lie wholly inside a tile had been read, and 319 of the other 484, which hold some of the top's own layout (``--blocks build/eco/fvs_top/final.def fvs_tile 193.32 96.66``). After nine draws the counts are 559 of 990 and 369 of 484, so 546 windows of 1,474 are still unread. The 115 unread windows of the second kind lie along the die's edges and over the channels between the tiles. So neither level has been checked by the deck over the whole die. The tile's 11 unread logic windows, and the top's unread windows beside the tiles, are where a marker could still stand.
+
+The top with patch 25
+---------------------
+
+Patch 25 laid the top out again (ECO run E8), so the top's draws above read the top of the first release (E6) and say nothing of E8. The tile is unchanged: E1 gives the same DEF and the same sign-off figures. On E8 the release run of 8c0c9b9 drew its own 295 windows (PASS, no violation judged, 386,622 unjudged markers in 14 rules), and seed 1 was run in the working build, whose DEF is the same, byte for byte, as the release run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - Verdict
+     - Violations judged
+     - Markers in stock-block rules (not judged)
+     - Time
+   * - top, E8
+     - 1
+     - PASS, 3 of 3 items
+     - 0
+     - 378,646 in 14 rules
+     - 10,240 s (``-j 4``, beside the release run)
+
+Seeds 2 and 3 were started beside the release run and stopped unfinished (seed 3 after 91 of its 295 windows, seed 2 after 12), to give the release run the cores, and seed 4 was not started. So seeds 2 to 4 have not been run on E8. The release run's draw and seed 1 together read 421 of the top's 1,474 windows (``scripts/drc_windows.py`` on both folders), against 928 for the nine draws of E6.
