@@ -99,6 +99,15 @@ own-checks-eco: eco-top
 $(ECO_TILE_DIR)/views/fakeram_256x128_power.lib: scripts/sram_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 	python3 $^ $@
 
+# ROUTER DRC GATE
+# Every detailed-routing and final stage reads its DRC report through
+# scripts/check_drc_report.py. The self-test judges built reports: one
+# violation must fail, and pass only when signoff/pending lists it.
+.PHONY: check-drc-gate-self-test
+
+check-drc-gate-self-test:
+	python3 scripts/check_drc_report.py --self-test
+
 # OTHER LANE COUNTS
 # Short tile simulations at LANES = 2 and LANES = 3, outside the sign-off
 # bench: each generates its schedule, builds the tile with LANES overridden

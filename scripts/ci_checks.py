@@ -27,6 +27,7 @@ FREE_GB = 30
 # unit tests, the sign-off function and mutant runs, and the layouts with the
 # checks on them. Checks that write the same build folder stay in one chain.
 CHECKS = [
+    ("drc_gate_self_test", "make check-drc-gate-self-test", False, []),
     ("schedule", "python3 model/schedule.py --check", False, []),
     ("schedule_files", "make check-schedule-files", False, ["schedule"]),
     ("model_units", "python3 -m unittest discover -s tests/model -q", False, ["schedule_files"]),
