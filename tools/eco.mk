@@ -68,11 +68,13 @@ $(ECO_TILE_DIR)/5_2_route.odb: $(call content,eco_tile_layout) $(ECO_TILE_DIR)/e
 	export ECO_START=$(TILE_DIR) ECO_EDITS=$(ECO_TILE_DIR)/eco_edits.tcl; $(call eco_tile_stage,eco,flow/eco/tile.tcl)
 	grep -E '^eco: ' $(ECO_TILE_DIR)/logs/eco.log
 	grep 'DRT-0199' $(ECO_TILE_DIR)/logs/eco.log | tail -1
+	$(call drc_gate,$(ECO_TILE_DIR),$(ECO_TILE_DIR)/reports/eco_route_drc.rpt,$(ECO_TILE_DIR)/5_2_route.odb)
 
 $(ECO_TILE_DIR)/6_final.odb $(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/final.spef &: \
     $(call content,tile_final) $(ECO_TILE_DIR)/5_2_route.odb
 	$(call eco_tile_stage,6_final,flow/tile/final.tcl)
 	cat $(ECO_TILE_DIR)/reports/6_final_slack.rpt
+	$(call drc_gate,$(ECO_TILE_DIR),$(ECO_TILE_DIR)/reports/6_final_drc.rpt,$(ECO_TILE_DIR)/6_final.odb $(ECO_TILE_DIR)/final.def)
 
 ECO_TILE_VIEWS := $(ECO_TILE_DIR)/views/fvs_tile.lef \
   $(foreach corner,slow fast typical,$(ECO_TILE_DIR)/views/fvs_tile_$(corner).lib)

@@ -61,6 +61,12 @@ $(TILE_NETLIST): $(call content,tile_synth)
 layout_stage = mkdir -p $(TILE_DIR)/logs && TILE_DIR=$(TILE_DIR) $(LAYOUT) -exit $(2) \
   > $(TILE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TILE_DIR)/logs/$(1).log; exit 1; }
 
+# The router's DRC report of a stage: a violation that signoff/pending does not
+# list fails the stage and removes its databases, so that the next make runs
+# it again. The key is the folder below build/, as drc_fvs_tile.
+drc_gate = python3 scripts/check_drc_report.py --key drc_$(subst /,_,$(patsubst build/%,%,$(1))) $(2) \
+  || { rm -f $(3); exit 1; }
+
 $(TILE_DIR)/2_1_floorplan.odb: $(call content,tile_floorplan) $(TILE_NETLIST)
 	$(call layout_stage,2_1_floorplan,flow/tile/floorplan.tcl)
 	cat $(TILE_DIR)/reports/floorplan.rpt
@@ -90,10 +96,12 @@ $(TILE_DIR)/5_1_grt.odb $(TILE_DIR)/5_2_route.odb &: $(call content,tile_route) 
 	grep -E 'GRT-9010|GRT-9011' $(TILE_DIR)/logs/5_route.log || true
 	cat $(TILE_DIR)/reports/5_1_grt_slack.rpt
 	grep 'DRT-0199' $(TILE_DIR)/logs/5_route.log | tail -1
+	$(call drc_gate,$(TILE_DIR),$(TILE_DIR)/reports/5_2_route_drc.rpt,$(TILE_DIR)/5_2_route.odb)
 
 $(TILE_DIR)/6_final.odb $(TILE_DIR)/final.def &: $(call content,tile_final) $(TILE_DIR)/5_2_route.odb
 	$(call layout_stage,6_final,flow/tile/final.tcl)
 	cat $(TILE_DIR)/reports/6_final_slack.rpt
+	$(call drc_gate,$(TILE_DIR),$(TILE_DIR)/reports/6_final_drc.rpt,$(TILE_DIR)/6_final.odb $(TILE_DIR)/final.def)
 
 # VIEWS
 # Each corner's timing view in a session of its own; the slow one also

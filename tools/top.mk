@@ -93,10 +93,12 @@ $(TOP_DIR)/4_cts.odb: $(call content,top_cts) $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_2_route.odb &: $(call content,top_route) $(TOP_DIR)/4_cts.odb
 	$(call top_stage,5_route,flow/top/route.tcl)
 	grep -E '^5_(1_grt|2_route)(_first)?: |GRT-9010|GRT-9011|RCX-0911' $(TOP_DIR)/logs/5_route.log
+	$(call drc_gate,$(TOP_DIR),$(TOP_DIR)/reports/5_2_route_drc.rpt,$(TOP_DIR)/5_2_route.odb)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def &: $(call content,top_final) $(TOP_DIR)/5_2_route.odb
 	$(call top_stage,6_final,flow/top/final.tcl)
 	grep -E '^6_final: |^drc:' $(TOP_DIR)/logs/6_final.log
+	$(call drc_gate,$(TOP_DIR),$(TOP_DIR)/reports/6_final_drc.rpt,$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def)
 
 $(TOP_DIR)/power_sources.toml: $(call content,top_power_sources) $(TOP_DIR)/2_3_pdn.odb
 	$(call top_stage,power_sources,flow/top/power_sources.tcl)
