@@ -63,9 +63,9 @@ set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[5]}]
 # clock's source. From the tree's mean arrival they would start the bound
 # with the tree's whole latency.
 set_input_delay -clock core_clk -max $reset_budget [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min $reset_hold_budget [get_ports core_rst_n]
 set_input_delay -clock link_clk -max $reset_budget [get_ports link_rst_n]
-set_input_delay -clock link_clk -min 0 [get_ports link_rst_n]
+set_input_delay -clock link_clk -min $reset_hold_budget [get_ports link_rst_n]
 
 # ASYNCHRONOUS INPUTS AND CROSSINGS
 # Both resets are asserted without regard to either clock and enter two-flop
@@ -74,8 +74,13 @@ set_input_delay -clock link_clk -min 0 [get_ports link_rst_n]
 # muxes end there too, where test_mode holds the mux, and take no bound.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}] \
   -to [get_clocks {core_clk link_clk}]
-# A reset edge has no hold relation to the synchronizer clocks.
-set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
+# In func a reset edge has no hold relation to the synchronizer clocks, and
+# test_mode holds the bypass muxes shut. In shift the bypass drives the reset
+# registers behind the synchronizers and in the tiles straight from the pins,
+# so hold is timed there, from the tester's earliest reset edge.
+if {!$test_level} {
+  set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
+}
 # Each station's test-mode bypass joins core_rst_n to the reset pins of its two
 # tiles. Synthesis can build that mux with a term that keeps an arc from the
 # pin while test_mode is 0, so these paths get their own, longer bound.

@@ -117,7 +117,7 @@ Budgets are in ps, of the ``func`` mode. An input's budget is the delay outside 
    * - resets
      - ``core_rst_n``, ``link_rst_n`` in
      - asynchronous
-     - 400 from the pin to the first synchronizer stage (3,400 in ``shift``), no hold check
+     - 400 from the pin to the first synchronizer stage, no hold check. In ``shift`` 3,400, and the pins must move no earlier than 2,000 after the edge of their clock, because the test-mode bypass then drives reset registers straight from the pins and their hold is checked
    * - clocks
      - ``core_clk``, ``link_clk`` in
      -

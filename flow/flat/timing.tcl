@@ -204,6 +204,28 @@ report_checks -through $tile_inputs -path_delay min -format full_clock_expanded 
 report_checks -through $tile_outputs -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 >> $reports/boundary_paths.rpt
 
+# RESET PINS IN SHIFT
+# The test-mode bypass drives reset registers straight from the pins, so in
+# shift their hold must be timed. A pin with no hold path there fails.
+if {$mode eq "shift"} {
+  foreach port {core_rst_n link_rst_n} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1000000]
+    set worst none
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "none"} {
+      puts "reset hold $port: no timed path in shift FAIL"
+      set failed 1
+    } else {
+      puts [format "reset hold %s: %d ends, worst %.1f ps" $port [llength $ends] $worst]
+    }
+  }
+}
+
 append line [expr {$failed ? " FAIL" : " pass"}]
 set summary [open $reports/summary.rpt w]
 puts $summary $line
