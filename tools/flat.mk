@@ -34,6 +34,7 @@ check-flat-timing: flow/flat/timing.tcl $(FLAT_INPUTS)
 	    grep -h '^port budgets\|^parasitics:' $$reports/timing.log; \
 	    grep -h '^boundary .* setup ' $$reports/timing.log | sort -k7,7g | head -3; \
 	    grep -h '^boundary .* hold ' $$reports/timing.log | sort -k7,7g | head -3; \
+	    grep -h '^reset hold ' $$reports/timing.log || true; \
 	    $(call flat_summary,$$reports); \
 	  done; \
 	done; \
@@ -55,8 +56,19 @@ $(FLAT_SELFTEST)/fvs_tile_heavy.spef: $(FLAT_TILE_SPEF)
 	sed '1,30{s/^\*C_UNIT 1 PF$$/*C_UNIT 10 PF/;s/^\*R_UNIT 1 OHM$$/*R_UNIT 10 OHM/}' $< > $@
 	head -30 $@ | grep -c '^\*[CR]_UNIT 10 ' | grep -qx 2
 
+# A third: the shift SDC with the reset pins' hold false path in both modes,
+# which leaves the test-mode bypass paths with no hold check.
+$(FLAT_SELFTEST)/fvs_top_common_reset_false.sdc: constraints/fvs_top_common.sdc
+	mkdir -p $(@D)
+	sed 's/^if {!$$test_level} {$$/if {1} {/' $< > $@
+	grep -q '^if {1} {$$' $@
+
+$(FLAT_SELFTEST)/fvs_top_shift_reset_false.sdc: constraints/fvs_top_shift.sdc $(FLAT_SELFTEST)/fvs_top_common_reset_false.sdc
+	sed 's#^source constraints/fvs_top_common.sdc$$#source $(FLAT_SELFTEST)/fvs_top_common_reset_false.sdc#' $< > $@
+	grep -q '^source $(FLAT_SELFTEST)/fvs_top_common_reset_false.sdc$$' $@
+
 check-flat-timing-selftest: flow/flat/timing.tcl $(FLAT_INPUTS) $(FLAT_SELFTEST)/fvs_top_func_600ps.sdc \
-    $(FLAT_SELFTEST)/fvs_tile_heavy.spef
+    $(FLAT_SELFTEST)/fvs_tile_heavy.spef $(FLAT_SELFTEST)/fvs_top_shift_reset_false.sdc
 	status=0; \
 	for case in period spef; do \
 	  reports=$(FLAT_SELFTEST)/$$case; \
@@ -74,4 +86,13 @@ check-flat-timing-selftest: flow/flat/timing.tcl $(FLAT_INPUTS) $(FLAT_SELFTEST)
 	  fi; \
 	  grep -h '^flat ' $$reports/timing.log || true; \
 	done; \
+	reports=$(FLAT_SELFTEST)/reset; \
+	if $(call flat_session,shift,fast,$$reports,$(FLAT_TILE_SPEF),$(FLAT_SELFTEST)/fvs_top_shift_reset_false.sdc); then \
+	  echo "flat self-test reset: the check passed a bad input"; status=1; \
+	elif grep -q '^reset hold core_rst_n: no timed path in shift FAIL$$' $$reports/timing.log; then \
+	  echo "flat self-test reset: failed as it should"; \
+	else \
+	  tail -20 $$reports/timing.log; echo "flat self-test reset: the check failed without its reset line"; status=1; \
+	fi; \
+	grep -h '^reset hold \|^flat ' $$reports/timing.log || true; \
 	exit $$status
