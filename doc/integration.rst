@@ -147,7 +147,7 @@ Clocks
      - 8 ps
      - the host side of the west column
 
-Both levels are timed with 5% early and late derates on cell and net delays. The tree of ``core_clk`` clocks the tiles' pins ahead of the top's registers by the tiles' own insertion delay, which it reads from the tile's timing views, so that the tiles' registers and the top's see about the same edge.
+The two clocks may have any ratio, with each period no shorter than the one in the table. Both levels are timed with 5% early and late derates on cell and net delays. The tree of ``core_clk`` clocks the tiles' pins ahead of the top's registers by the tiles' own insertion delay, which it reads from the tile's timing views, so that the tiles' registers and the top's see about the same edge.
 
 The top's timing models carry its insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and their arcs count from the clock pin. The chip's tree should clock the top's pins ahead of its own registers by that delay, as the top does for its tiles. The figures are in the table of layout figures.
 
@@ -168,8 +168,8 @@ Both reset pins are active low and asserted without regard to either clock. Each
 
 Both counts must be met. At the nominal periods that is 20 ns, against the 15.8 ns that the synchronizers and the FIFO pointer handshake need (Top-level logic, section Minimum lengths).
 
-- A core reset clears the run, the tiles' lanes, queues and ghost versions, and keeps the memories and the tiles' configuration. All six tiles enter and leave it in the same cycle, at most 9 core cycles after the pin changes.
-- A link reset clears the host FIFOs and the link side, and output restarts at a packet header. It can cost two output packets.
+- A core reset clears the run, the tiles' lanes, queues and ghost versions, and keeps the memories and the tiles' configuration. All six tiles enter and leave it in the same cycle, at most 9 core cycles after the pin changes. A ``sched_start`` pulse in the first four ``core_clk`` cycles after ``core_rst_n`` rises may be lost.
+- A link reset clears the host FIFOs and the link side, and output restarts at a packet header. It can cost two output packets. It also loses every input packet whose last beat the decoder has not taken, though rows already written stay written. After a link reset with input in flight, the host applies a core reset before the next run.
 - After a run has stopped on a CFL error, the host applies a core reset before the next run. A tile error needs none from release 1.1 (see Recovery after an error).
 - ``host_in_ready`` and ``host_out_valid`` are low at the end of every reset. ``host_out_last`` and ``host_out_data`` have no reset and are unknown until the first 16 beats have passed the output FIFO, so the chip must qualify them with ``host_out_valid``.
 
@@ -180,7 +180,7 @@ Host and scheduler
 
 The host streams follow the usual valid/ready rule on ``link_clk``: a beat moves when both are high at a rising edge. ``host_out_valid`` never falls before its beat is taken, and ``host_out_data`` and ``host_out_last`` hold while it waits. ``host_in_ready`` may fall at any time. Each input FIFO and output FIFO is 16 beats deep. The packets, the top's registers (target 14) and the tiles' registers are given in the interface notes (Drumfish-FVS interface, sections Packets, Top registers and Tile registers).
 
-``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and a pulse while a tile access, BIST or the speed pass of a host ``SPEED`` write is pending is held until they end. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error sends the error packet (type 12) before the pulse.
+``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and a pulse while a tile access, BIST or the speed pass of a host ``SPEED`` write is pending is held until they end. A pulse while a start is pending is ignored. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error hands the error packet (type 12) to the output FIFO before the pulse, and the packet can reach ``host_out`` after it.
 
 Memory test after a speed write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,7 +100,7 @@ A packet is one header beat followed by zero or more payload beats. ``last`` mar
    * - [127:124]
      - type
    * - [123:120]
-     - target: tile 0 to 5, 14 for the top, 15 for every tile
+     - target: tile 0 to 5, 14 for the top, 15 for every tile, ignored in boundary and BIST packets
    * - [119:112]
      - register address, or memory select in [113:112] (0 ``prim``, 1 ``slope``, 2 ``cons``)
    * - [111:104]
@@ -130,15 +130,15 @@ Host to chip:
    * - 2
      - row write
      - N rows
-     - writes N consecutive rows of one memory of one tile from the first row on; beat k holds word 0 in [31:0] up to word 3 in [127:96]
+     - writes N consecutive rows of one memory of one tile from the first row on (rows past 255 wrap to row 0); beat k holds word 0 in [31:0] up to word 3 in [127:96]
    * - 3
      - boundary values
      - 24 beats
-     - host ghost values of the next step that has none yet; beat e is runner end e = 4 * tile + end and holds rho in [31:0], u in [63:32], p in [95:64] and the ghost's wave speed abs(u) + c in [127:96]
+     - host ghost values of the next step that has none yet; beat e is runner end e = 4 * tile + end and holds rho in [31:0], u in [63:32], p in [95:64] and the ghost's wave speed abs(u) + c in [127:96]. At most two are held ahead of the steps that use them, and the input stalls behind a third until a run frees a bank
    * - 4
      - row read
      - none
-     - sends N rows of one memory of one tile back as a row data packet; N is in the count field
+     - sends N rows of one memory of one tile back as a row data packet, wrapping as a row write does; N is in the count field
    * - 5
      - register read
      - none
@@ -178,9 +178,11 @@ Chip to host:
      - none
      - the run stopped; immediate bits [5:0] are the tiles' error flags and bit 8 a CFL error
 
+The answers to register reads and row reads leave in the order of their requests.
+
 A packet whose type is unknown, or whose length field disagrees with its ``last``, is dropped up to its ``last`` beat and counted in the top's status register. A row read is the exception: its count field gives the rows to send back, and the packet itself is the header alone.
 
-Boundary-values packets are read through their ``last`` beat and thrown away, without being counted as dropped, while an error flag is set, and after a run that an error ended until the next ``SPEED`` write to a tile. Release 1.0 keeps them queued once the flags are clear, and needs a core reset after an error stop.
+Boundary-values packets are read through their ``last`` beat and thrown away while an error flag is set, and after a run that an error ended until the next ``SPEED`` write to a tile. While they are thrown away, a boundary packet whose header carries count 24 without ``last`` is not counted as dropped, whatever its length, and any other boundary header is dropped and counted. Release 1.0 keeps boundary packets queued once the flags are clear, and needs a core reset after an error stop.
 
 Top registers (target 14)
 -------------------------
@@ -207,11 +209,11 @@ Top registers (target 14)
    * - 0x03
      - ``CFL_DX``
      - read/write
-     - C times dx, FP32
+     - C times dx, FP32, a write during a run applies from a later dt on
    * - 0x04
      - ``DT_MAX``
      - read/write
-     - upper bound of dt, FP32
+     - upper bound of dt, FP32, a write during a run applies from a later dt on
    * - 0x05
      - ``STEP_COUNT``
      - read
@@ -219,7 +221,9 @@ Top registers (target 14)
    * - 0x10 to 0x27
      - ``GHOST_SRC[e]``
      - read/write
-     - source of runner end e: [1:0] kind (0 host, 1 wall, 2 partner), [12:8] partner end, [16] negate the partner's velocity
+     - source of runner end e: [1:0] kind (0 host, 1 wall, 2 partner, 3 none), [12:8] partner end, [16] negate the partner's velocity, written only while no run is active. Kind 3 may stand only on an unused end or on one whose ``END_KIND`` is wall. A partner must be an end that its tile uses
+
+A write to a read-only register is ignored and not counted as dropped. Other addresses read as 0.
 
 A partner end above 23 names no runner end and is read as end 0. Release 1.0 leaves such a ghost undefined.
 
@@ -272,9 +276,11 @@ Tile registers (target 0 to 5, or 15 for all)
      - ``SPEED`` (write)
      - any write starts the speed pass; in a tile that is not busy it also clears the error flag, the wave maxima and the ghost versions. From release 1.1 the top holds tile accesses, BIST and a run start until the pass has ended
 
+As at the top, a write to ``STATUS`` or ``WAVE`` is ignored and not counted as dropped.
+
 Runner ends of a tile: end 0 is the left end of cell 0, end 1 the right end of cell SPLIT - 1, end 2 the left end of cell SPLIT and end 3 the right end of cell CELLS - 1. With SPLIT = CELLS the tile holds one runner and ends 1 and 2 are unused.
 
-The partner of a runner end may be any runner end, in the same tile or another. A tile waits for a ghost with idle frames and keeps its pipeline running meanwhile. A partner end that the tile writes last in a stage (end 3 at one lane, end 1 or 2 at two lanes with SPLIT = CELLS / 2) that feeds an end read first in the next stage (end 0, or end 3 at two lanes) makes every stage wait about nine frames.
+The partner of a runner end may be in the same tile or another. A tile waits for a ghost with idle frames and keeps its pipeline running meanwhile. A partner end that the tile writes last in a stage (end 3 at one lane, end 1 or 2 at two lanes with SPLIT = CELLS / 2) that feeds an end read first in the next stage (end 0, or end 3 at two lanes) makes every stage wait about nine frames.
 
 Memory rows
 -----------

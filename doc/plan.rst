@@ -96,7 +96,7 @@ A new stage begins issuing in the frame after the last iteration of the previous
 Ghosts
 ------
 
-Each runner end has one ghost cell with zero slope. The source of each end is the host's boundary value for the current step, a wall (rho, -u, p of the end cell itself), or the end cell of any partner runner end, in the same tile or another, with its velocity negated where the configuration asks for it. A ghost used in a stage is the partner's value at the start of that stage. The tile keeps two versions of every ghost, one for each stage, and reads the version of the iteration's stage. A version is free for new data once the last iteration of the stage that reads it has issued.
+Each runner end has one ghost cell with zero slope. The source of each end is the host's boundary value for the current step, a wall (rho, -u, p of the end cell itself), or the end cell of a partner runner end, in the same tile or another, with its velocity negated where the configuration asks for it. A ghost used in a stage is the partner's value at the start of that stage. The tile keeps two versions of every ghost, one for each stage, and reads the version of the iteration's stage. A version is free for new data once the last iteration of the stage that reads it has issued.
 
 The sweep waits for a host or partner ghost before it issues the iteration or slope item that reads it, and issues idle frames in every lane until the version is valid. A ghost wait never holds the enable, because the row that a partner ghost comes from may still be in flight in the same tile, and its writer must go on. Rings of tiles therefore cannot deadlock on ghosts either.
 
@@ -119,7 +119,7 @@ A host ``SPEED`` write starts the same pass outside a run. From release 1.1 the 
 CFL reduction
 -------------
 
-The top forms s_max, the largest of the six tiles' wave speeds of step n (or of the speed pass) and of the host ghost wave speeds sent with step n+1's boundary values, and dt(n+1) = min(dt_max, RZ(C dx / s_max)). max treats NaN as larger than every number, and a NaN, an infinite or zero s_max, or a dt that is zero or not finite, sets the CFL error. The path takes 17 cycles from the last tile's wave-speed port register to the dt input register of the farthest tile, the limit: three spine stations merge the tiles' wave speeds, the running maximum and ten cycles of division follow, and three station registers carry dt back along the spine. Nearer tiles get dt one or two cycles earlier.
+The top forms s_max, the largest of the six tiles' wave speeds of step n (or of the speed pass) and of the host ghost wave speeds sent with step n+1's boundary values, and dt(n+1) = min(dt_max, RZ(C dx / s_max)). max treats NaN as larger than every number, and a NaN, an infinite or zero s_max, or a dt that is zero or not finite, sets the CFL error. The reduction of the last step's speeds forms no dt and raises no CFL error. The path takes 17 cycles from the last tile's wave-speed port register to the dt input register of the farthest tile, the limit: three spine stations merge the tiles' wave speeds, the running maximum and ten cycles of division follow, and three station registers carry dt back along the spine. Nearer tiles get dt one or two cycles earlier.
 
 Errors
 ------
