@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the cases of a host STEPS write during a run, one case root for each step count that the run may end
-with, each with the model's expected output."""
+"""Write the cases of a host STEPS write during a run, with the model's expected output for a run that keeps the
+length it was started with."""
 
 import argparse
 import sys
@@ -60,7 +60,7 @@ def read_back(case, layouts):
         case.send(register_read(tile, WAVE))
 
 
-def steps_write_case(completed, value, run_steps, fillers, lanes, first_reads=True):
+def steps_write_case(completed, value, fillers, lanes, first_reads=True):
     """The small geometry configured for STEPS = 3 with every boundary packet sent at the start, the fillers, the
     STEPS write and the read-back, then a second run of two steps after a SPEED write.
 
@@ -76,10 +76,8 @@ def steps_write_case(completed, value, run_steps, fillers, lanes, first_reads=Tr
     configure(case, layouts, sources, STEPS, dt_cap=DT_CAP)
 
     # FIRST RUN
-    # The model takes STEPS at the start. For the expectation of a run that ends after run_steps steps its own
-    # limit is set in its place, and the boundary packets behind the start then end the run there.
+    # The model takes STEPS at the start, so the write behind the boundary packets leaves the run's length alone.
     case.send(boundary(table), start=True)
-    case.chip.run["steps"] = run_steps
     for _ in range(STEPS - 1):
         case.send(boundary(table))
     for _ in range(fillers):
@@ -105,7 +103,7 @@ def steps_write_case(completed, value, run_steps, fillers, lanes, first_reads=Tr
         "first_steps": STEPS,
         "completed_at_write": completed,
         "steps_written": value,
-        "run_steps": run_steps,
+        "run_steps": STEPS,
         "fillers": fillers,
         "second_steps": SECOND_STEPS,
         "bound_first": (STEPS + 2) * step_cycles,
@@ -114,14 +112,6 @@ def steps_write_case(completed, value, run_steps, fillers, lanes, first_reads=Tr
         "first_reads": int(first_reads),
     }
     return case, extra
-
-
-def step_counts(completed, value):
-    """Step counts that a sensible reading of the write can end the run with: from the steps completed at the
-    write to the configured count, or the configured count alone when the write keeps it."""
-    if value == STEPS:
-        return [STEPS]
-    return list(range(max(completed, 1), STEPS + 1))
 
 
 def main():
@@ -137,13 +127,12 @@ def main():
     for name in arguments.only or CASES:
         completed, value = CASES[name]
         fillers = fillers_for(completed) if arguments.fillers is None else arguments.fillers
-        for run_steps in step_counts(completed, value):
-            for first_reads, suffix in ((True, ""), (False, "_second")):
-                case, extra = steps_write_case(completed, value, run_steps, fillers, lanes, first_reads)
-                root = "%s_n%d%s" % (name, run_steps, suffix)
-                case.write(arguments.out / root / "small", extra)
-                print("%-23s %5d beats in, %4d beats out, %4d fillers" % (
-                    root, len(case.lines), sum(len(packet) for packet in case.chip.outputs), fillers))
+        for first_reads, suffix in ((True, ""), (False, "_second")):
+            case, extra = steps_write_case(completed, value, fillers, lanes, first_reads)
+            root = "%s_n%d%s" % (name, STEPS, suffix)
+            case.write(arguments.out / root / "small", extra)
+            print("%-23s %5d beats in, %4d beats out, %4d fillers" % (
+                root, len(case.lines), sum(len(packet) for packet in case.chip.outputs), fillers))
     return 0
 
 

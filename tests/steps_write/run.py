@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Run the cases of a host STEPS write during a run on the frozen RTL and on the ECO copy, and judge each run.
+"""Run the cases of a host STEPS write during a run on release 1.1 and on the fixed copy, and judge each run.
 
-Exit status: 0 when every property holds in every run of both sources, 1 when a property fails, 2 when a run
-could not be judged (no build, a crash, a time-out, or a STEPS write that missed its step).
+Exit status: 0 when every case with a short write shows the fault on the faulty source and passes on the fixed one,
+and the control passes on both, 1 when a case passes on the faulty source or fails on the fixed one, 2 when a run
+could not be judged (no build, a crash, a time-out, or a STEPS write that missed its step) or the control fails.
 """
 
 import argparse
@@ -17,7 +18,8 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "steps_write"
 BENCH = ROOT / "tests" / "bench" / "run.py"
 WATCH = HERE / "steps_watch.sv"
-SOURCES = {"rtl": None, "eco": ROOT / "build" / "eco" / "src"}
+FAULTY = ROOT / "build" / "release_1_1" / "src"
+FIXED = ROOT / "build" / "eco" / "src"
 TIMEOUT = 1800
 
 WATCH_LINE = re.compile(r"steps watch: cycle (\d+) \(([\d.]+) ns\): (.*)")
@@ -133,24 +135,13 @@ def compare(expected, received):
     return results, extra
 
 
-def mismatches(expected, results, indices, received=(), others=None):
-    """Short phrases for the expected packets among indices that differ, then a count of those missing.
-
-    A read that differs is also looked up among the expectations of other step counts (others maps a step count
-    to its expected packets), to tell a read that another step count's model gives.
-    """
+def mismatches(expected, results, indices):
+    """Short phrases for the expected packets among indices that differ, then a count of those missing."""
     found = []
     for index in indices:
         if results[index] is None or not results[index][1]:
             continue
-        phrase = "%s differs (%s)" % (describe(expected[index]), results[index][1])
-        got = next((packet for when, packet in received if when == results[index][0]), None)
-        equal = sorted(count for count, packets in (others or {}).items()
-                       if got and any(describe(packet) == describe(expected[index]) and packet[:len(got)] == got
-                                      for packet in packets))
-        if equal:
-            phrase += ", as in the model after %s steps" % " or ".join(map(str, equal))
-        found.append(phrase)
+        found.append("%s differs (%s)" % (describe(expected[index]), results[index][1]))
     missing = [index for index in indices if results[index] is None]
     if missing:
         found.append("%d of %d packets not received, from %s on" % (len(missing), len(indices),
@@ -160,7 +151,7 @@ def mismatches(expected, results, indices, received=(), others=None):
 
 # JUDGEMENT
 
-def judge(text, bench_line, meta, expected, others=None):
+def judge(text, bench_line, meta, expected):
     """Properties a to d of one bench run, each as (state, note) with state holds, FAILS or not reached."""
     events = watch_events(text)
     runs = {}
@@ -245,7 +236,7 @@ def judge(text, bench_line, meta, expected, others=None):
     else:
         properties["b"] = ("holds", "no tile busy at sched_done")
 
-    # c. read-back of the first run against the model after STEP_COUNT steps
+    # c. read-back of the first run against the model after the steps it was started with
     # The testbench reads ID itself before it loads the case, and that answer is not in the case's output.
     received = received_packets(text)
     if received and received[0][1][0][1] >> 112 == 0xAE00:
@@ -257,9 +248,9 @@ def judge(text, bench_line, meta, expected, others=None):
     if count is None:
         properties["c"] = ("not reached", "the first run did not end")
     elif count != meta["run_steps"]:
-        properties["c"] = ("FAILS", "STEP_COUNT %d and no expectation of %d steps" % (count, count))
+        properties["c"] = ("FAILS", "STEP_COUNT %d, the run was started for %d steps" % (count, meta["run_steps"]))
     else:
-        found = mismatches(expected, results, range(boundary), received, others)
+        found = mismatches(expected, results, range(boundary))
         found += ["unexpected %s at %.0f ns" % (describe(packet), when) for when, packet in extra if when < split]
         found += ["bench stopped at %.0f ns: %s" % stop for stop in stops if stop[0] < split]
         what = "read-back" if meta["first_reads"] else "end-states packets"
@@ -295,15 +286,31 @@ def judge(text, bench_line, meta, expected, others=None):
     return properties, "", seen
 
 
-# RUNS
+# SOURCES
+# Shared with tests/port_faults/run.py: the two sources, their checks and the bench runs on each in turn.
 
-def bench_run(source, out, root, meta, observe):
-    plusargs = "+test=small +steps_write=%s +steps_write_bound_1=%d +steps_write_bound_2=%d +trace" % (
-        root.name, meta["bound_first"], meta["bound_second"]) + (" +steps_write_observe" if observe else "")
-    command = [sys.executable, str(BENCH), "--out", str(out), "--cases", str(root), "--run", plusargs,
-               "--extra", str(WATCH)]
-    if SOURCES[source] is not None:
-        command += ["--source", str(SOURCES[source])]
+def add_source_arguments(parser, out):
+    parser.add_argument("--faulty", type=Path, default=FAULTY, help="copy of release 1.1, which has the faults")
+    parser.add_argument("--fixed", type=Path, default=FIXED, help="copy that holds the fixes")
+    parser.add_argument("--faulty-only", action="store_true", help="run the faulty source alone")
+    parser.add_argument("--out", type=Path, default=out, help="work folder, with a folder for each source")
+
+
+def chosen_sources(arguments):
+    """(label, folder) of every source to run, or None after a message when a folder has no rtl/ or tb/."""
+    sources = [("faulty", arguments.faulty)] + ([] if arguments.faulty_only else [("fixed", arguments.fixed)])
+    for label, folder in sources:
+        if not (folder / "rtl").is_dir() or not (folder / "tb").is_dir():
+            print("the %s source %s has no rtl/ and tb/" % (label, folder))
+            return None
+    return [(label, folder.resolve()) for label, folder in sources]
+
+
+def bench_run(source, out, root, plusargs, watch):
+    """One run of the top-level testbench: the log and the bench's verdict line, or None and the reason, and the
+    seconds taken."""
+    command = [sys.executable, str(BENCH), "--source", str(source), "--out", str(out), "--cases", str(root),
+               "--run", plusargs, "--extra", str(watch)]
     started = time.time()
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=TIMEOUT)
@@ -320,55 +327,70 @@ def bench_run(source, out, root, meta, observe):
     return log.read_text(errors="replace"), bench_line, seconds
 
 
-def run_case(source, out, name, variants, observe=False):
-    """The case with the expectation of the configured step count, then with that of the step count that the
-    first run ended with when it differs, and then without the first read-back when that read-back stopped the
-    testbench before the second run."""
+def run_sources(sources, out, cases, run_one, jobs=2):
+    """run_one(label, source, work, case) for every case, one source after the other. The first run of a source
+    builds its testbench alone, and the others find the build in place, jobs at a time."""
+    results = []
+    for label, source in sources:
+        work = out / label
+        work.mkdir(parents=True, exist_ok=True)
+        results.append(run_one(label, source, work, cases[0]))
+        if not (work / "obj" / "fvs_tb").exists():
+            continue
+        with ThreadPoolExecutor(max_workers=jobs) as pool:
+            results += list(pool.map(lambda case: run_one(label, source, work, case), cases[1:]))
+    return results
+
+
+# RUNS
+
+def steps_run(source, out, root, meta, observe):
+    plusargs = "+test=small +steps_write=%s +steps_write_bound_1=%d +steps_write_bound_2=%d +trace" % (
+        root.name, meta["bound_first"], meta["bound_second"]) + (" +steps_write_observe" if observe else "")
+    return bench_run(source, out, root, plusargs, WATCH)
+
+
+def run_case(label, source, out, name, variants, observe=False):
+    """The case with the read-back of the first run, and then without it when that read-back stopped the testbench
+    before the second run."""
     tried = []
     seconds = 0.0
-    result = {"source": source, "name": name, "judged": False, "tried": tried}
-    others = {count: read_packets(root / "small" / "out.hex")[:read_meta(root)["first_run_packets"]]
-              for (count, full), root in variants.items() if full}
+    result = {"source": label, "name": name, "judged": False, "tried": tried}
 
     def attempt(root):
         nonlocal seconds
         meta = read_meta(root)
         expected = read_packets(root / "small" / "out.hex")
-        text, bench_line, spent = bench_run(source, out, root, meta, observe)
+        text, bench_line, spent = steps_run(source, out, root, meta, observe)
         seconds += spent
         tried.append(root.name)
         result["seconds"] = seconds
         if text is None:
             result["note"] = bench_line
             return None
-        properties, problem, seen = judge(text, bench_line, meta, expected, others)
+        properties, problem, seen = judge(text, bench_line, meta, expected)
         if properties is None:
             result["note"] = problem
             return None
         return properties, seen, meta
 
-    judged = attempt(variants[(max(count for count, _ in variants), True)])
+    judged = attempt(variants[True])
     if judged is None:
         return result
-    done = judged[1]["runs"][1].get("done")
-    if done and done["count"] != judged[2]["run_steps"] and (done["count"], True) in variants:
-        judged = attempt(variants[(done["count"], True)])
-        if judged is None:
-            return result
     properties, seen, meta = judged
-    key = (meta["run_steps"], False)
-    if properties["d"][0] == "not reached" and properties["c"][0] == "FAILS" and key in variants \
+    if properties["d"][0] == "not reached" and properties["c"][0] == "FAILS" and False in variants \
             and seen["runs"][1].get("done"):
-        second = attempt(variants[key])
+        second = attempt(variants[False])
         if second is None:
             return result
         state, note = second[0]["d"]
         properties["d"] = (state, note + ", without the first read-back")
-    result.update({"judged": True, "properties": properties, "seen": seen, "meta": meta})
+    result.update({"judged": True, "properties": properties, "seen": seen, "meta": meta,
+                   "control": meta["steps_written"] == meta["first_steps"]})
     return result
 
 
-def summary(result):
+def summary(result, shown, passed):
     if not result["judged"]:
         return "UNJUDGED %s %s: %s (%.0f s)" % (result["source"], result["name"], result["note"], result["seconds"])
     seen = result["seen"]
@@ -381,62 +403,70 @@ def summary(result):
             first["done"]["cycles"], first["done"]["count"]))
     for key, (state, note) in sorted(result["properties"].items()):
         parts.append("%s %s (%s)" % (key, state, note))
-    failed = any(state != "holds" for state, _ in result["properties"].values())
-    return "%s %s %s [%s, %.0f s]: %s" % ("FAIL" if failed else "PASS", result["source"], result["name"],
-                                         " then ".join(result["tried"]), result["seconds"], "; ".join(parts))
+    if result["control"]:
+        verdict = "CONTROL PASSES" if passed else "CONTROL FAILS"
+    elif result["source"] == "faulty":
+        verdict = "FAULT SHOWN" if shown else "FAULT NOT SHOWN"
+    else:
+        verdict = "PASS" if passed else "FAIL"
+    return "%s %s %s [%s, %.0f s]: %s" % (verdict, result["source"], result["name"], " then ".join(result["tried"]),
+                                         result["seconds"], "; ".join(parts))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--sources", nargs="*", default=list(SOURCES), choices=list(SOURCES))
     parser.add_argument("--cases", type=Path, default=HERE / "cases", help="folder of case roots")
     parser.add_argument("--only", nargs="*", help="cases whose name contains one of these words")
     parser.add_argument("--observe", action="store_true",
                         help="switch every assertion off at the first sched_done, to see what the second run does")
-    parser.add_argument("--out", type=Path, default=ROOT / "build" / "steps_write")
+    add_source_arguments(parser, ROOT / "build" / "steps_write")
     arguments = parser.parse_args()
 
     # SOURCES AND CASES
-    for source in arguments.sources:
-        if SOURCES[source] is not None and not SOURCES[source].is_dir():
-            print("%s is missing: make eco-src writes it" % SOURCES[source].relative_to(ROOT))
-            return 2
+    sources = chosen_sources(arguments)
+    if sources is None:
+        return 2
     cases = {}
     for path in sorted(arguments.cases.iterdir()):
         match = re.fullmatch(r"(\w+?)_n(\d+)(_second)?", path.name)
         if match and (path / "small" / "in.hex").exists():
-            cases.setdefault(match.group(1), {})[(int(match.group(2)), not match.group(3))] = path
+            cases.setdefault(match.group(1), {})[not match.group(3)] = path
     if arguments.only:
         cases = {name: variants for name, variants in cases.items() if any(word in name for word in arguments.only)}
-    if not cases or not arguments.sources:
-        print("no case or no source to run")
+    if not cases or any(True not in variants for variants in cases.values()):
+        print("no case to run, or a case without its full root")
         return 2
 
     # RUNS
-    # One bench run at a time for each source. The first builds the bench, the others find the build in place.
-    def source_runs(source):
-        out = arguments.out / source
-        out.mkdir(parents=True, exist_ok=True)
-        return [run_case(source, out, name, variants, arguments.observe) for name, variants in cases.items()]
-
     started = time.time()
-    with ThreadPoolExecutor(max_workers=len(arguments.sources)) as pool:
-        results = [result for runs in pool.map(source_runs, arguments.sources) for result in runs]
+    results = run_sources(sources, arguments.out, list(cases.items()),
+                          lambda label, source, work, case: run_case(label, source, work, case[0], case[1],
+                                                                     arguments.observe))
 
     # VERDICT
+    # A case shows the fault when a property fails, and passes when every one holds.
     unjudged = 0
-    failed = 0
+    wrong = 0
+    controls = 0
     for result in results:
-        print(summary(result))
+        passed = result["judged"] and all(state == "holds" for state, _ in result["properties"].values())
+        shown = result["judged"] and not passed
+        print(summary(result, shown, passed))
         if not result["judged"]:
             unjudged += 1
-        elif any(state != "holds" for state, _ in result["properties"].values()):
-            failed += 1
-    print("%d runs, %d with a property that fails, %d unjudged, %.0f s" % (len(results), failed, unjudged,
-                                                                       time.time() - started))
-    if unjudged:
+        elif result["control"]:
+            controls += not passed
+        elif result["source"] == "faulty":
+            wrong += not shown
+        else:
+            wrong += not passed
+    runs = len(cases) * len(sources)
+    unjudged += runs - len(results)
+    print("%d runs of %d, %d with the wrong outcome, %d controls failed, %d unjudged, %.0f s" % (
+        len(results), runs, wrong, controls, unjudged, time.time() - started))
+    if unjudged or controls:
         return 2
-    return 1 if failed else 0
+    return 1 if wrong else 0
 
 
 if __name__ == "__main__":
