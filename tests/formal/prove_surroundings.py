@@ -305,8 +305,8 @@ PROOFS = {
         "bad_depth": 60,
         "breaks": {
             # the top waits for the speed passes of the tiles of column 0 only
-            "speed_hold_one": ("fvs_top.sv", "  assign tile_hold = run_active | start_pending | bist_busy | (|host_speed);\n",
-                               "  assign tile_hold = run_active | start_pending | bist_busy | host_speed[0];\n",
+            "speed_hold_one": ("fvs_top.sv", "  assign tile_hold = ((run_active | run_start) & ~run_window) | bist_busy | (|host_speed);\n",
+                               "  assign tile_hold = ((run_active | run_start) & ~run_window) | bist_busy | host_speed[0];\n",
                                "assert (!speed_write && speed_writes == '0)"),
         },
         # On the frozen RTL a BIST packet right behind a SPEED write packet starts the test in the cycle in which

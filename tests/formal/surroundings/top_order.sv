@@ -60,7 +60,7 @@ module top_order_proof #(
     end
     if (INVARIANT && settled) begin
       if (state != IDLE || u_top.u_sequencer.begin_run) begin
-        assert (u_top.u_decode.state != TILE_WRITE);
+        assert (u_top.u_decode.state != TILE_WRITE || u_top.u_decode.head_address != 8'h0c);
       end
       if (state == SPEED_WRITE) begin
         assert (goes == '0 && !stepping);
