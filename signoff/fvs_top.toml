@@ -57,7 +57,7 @@ reason = "hold handshake of the FIFO sides, one register into a two-stage synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_rx.u_fifo.g_entry*.word*", "u_host_tx.u_fifo.g_entry*.word*"]
-reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+reason = "FIFO words, read at entries that the synchronized write pointer has passed. In this release the output data register also loads while the output FIFO is empty, when the entry it selects is being written; host_out_valid is low then, and the next word loaded replaces whatever was sampled"
 
 # PORTS: scan ports are inserted in layout and not timed in func
 [[timing.port]]
