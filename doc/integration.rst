@@ -180,27 +180,29 @@ Host and scheduler
 
 The host streams follow the usual valid/ready rule on ``link_clk``: a beat moves when both are high at a rising edge. ``host_out_valid`` never falls before its beat is taken, and ``host_out_data`` and ``host_out_last`` hold while it waits. ``host_in_ready`` may fall at any time. Each input FIFO and output FIFO is 16 beats deep. The packets, the top's registers (target 14) and the tiles' registers are given in the interface notes (Drumfish-FVS interface, sections Packets, Top registers and Tile registers).
 
-``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and a pulse while a tile access, BIST or the speed pass of a host ``SPEED`` write is pending is held until they end. A pulse while a start is pending is ignored. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error hands the error packet (type 12) to the output FIFO before the pulse, and the packet can reach ``host_out`` after it.
+``sched_start`` is a one-cycle pulse on ``core_clk`` that runs the configured number of steps (``STEPS``). A pulse during a run is ignored, and so is a pulse while a start is pending. A pulse that comes while the decoder holds a tile access (a row write, row read, tile register write or BIST packet whose header it has read), while BIST runs, or while a speed pass runs, is held until they have ended, and the run starts after them. A speed pass ends once the tile has sent its end-cell words, about 70 cycles after the tile's ``step_done``.
+
+A tile access that reaches the decoder during a run, such as one still in the input FIFO when the pulse came, waits for the run's end. If the run comes to wait, with every tile idle, for a boundary packet that stands behind the access, the access acts there, between two stages, and the run goes on once it has taken effect. A ``SPEED`` write or a BIST packet met in such a wait is thrown away and counted in ``STATUS[23:16]``, so the host sends them only between runs. ``sched_done`` is a one-cycle pulse when the run has ended, completed or stopped by an error. A run stopped by an error hands the error packet (type 12) to the output FIFO before the pulse, and the packet can reach ``host_out`` after it.
 
 Memory test after a speed write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A ``SPEED`` write starts a speed pass in each tile that it reaches, outside any run. The pass takes about 80 cycles at 16 cells and grows with ``CELLS``. While it runs the tile reads its primitive memory and ignores register writes. From release 1.1 the top holds the packets that would meet the pass: tile register writes, row writes, row reads and BIST wait in the decoder, and a ``sched_start`` stays pending, until every tile that the write reached has reported its pass done (``step_done``). Tile register reads, such as ``STATUS``, and top register accesses go on meanwhile.
+A ``SPEED`` write starts a speed pass in each tile that it reaches, outside any run. The pass takes about 80 cycles at 16 cells and grows with ``CELLS``. While it runs the tile reads its primitive memory and ignores register writes. The top holds the packets that would meet the pass: tile register writes, row writes, row reads and BIST wait in the decoder, and a ``sched_start`` stays pending, until every tile that the write reached has reported its pass done (``step_done``) and its end-cell words from the pass have reached the top. Tile register reads, such as ``STATUS``, and top register accesses go on meanwhile. BIST starts only once the tile writes ahead of it have taken effect in every tile.
 
 Release 1.0, and release 1.1 as first released (5d3ecd7), do not hold them. There a BIST packet right behind a ``SPEED`` write starts the memory test beside the pass (the tile's SRAMs have two masters and the pass reports a wrong wave speed), and a tile register write right behind it is lost. On those releases the host reads ``STATUS`` of each tile until busy (bit 1) is clear after a ``SPEED`` write, before it sends anything else to the tiles (``tests/hazards``).
 
 Run length
 ~~~~~~~~~~
 
-The host writes ``STEPS`` before ``sched_start`` and leaves it alone until ``sched_done``. Releases 1.0 and 1.1 compare the steps completed with the live register to end a run, so a write during a run is not safe. A write equal to the steps completed ends the run at once while the next step's stages still run in the tiles, and a ``SPEED`` write that follows can reach a busy tile and be lost. A write below the steps completed leaves the run active, with the tiles idle, until a core reset. A host that must stop a run early uses a core reset (``tests/steps_write``).
+A run takes ``STEPS`` with its ``sched_start`` pulse, and a write after the pulse acts from the next run. A host that must stop a run early uses a core reset. Releases 1.0 and 1.1 compare the steps completed with the live register, so there a write during a run can end the run with stages still in the tiles, or leave it active until a core reset (``tests/steps_write``), and the host writes ``STEPS`` only between runs.
 
 Recovery after an error
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.1 a run that a tile error stopped ends only when every stage that it issued has finished, so the tiles are idle at ``sched_done``. The host then starts again without a core reset:
+A run that a tile error stopped ends only when every stage that it issued has finished, so the tiles are idle at ``sched_done``. The host then starts again without a core reset:
 
 1. Write ``SPEED`` to target 15. Each tile clears its error flag, wave maxima and ghost versions and runs a speed pass, and the top stops throwing boundary values away.
-2. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear. From release 1.1 the top holds the writes of step 3 until then anyway, so this step only tells the host when the tiles are ready. On earlier builds a tile ignores register writes while it is busy.
+2. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear. The top holds the writes of step 3 until then anyway, so this step only tells the host when the tiles are ready. On release 1.0 a tile ignores register writes while it is busy.
 3. Rewrite the registers and rows that the next run needs.
 4. Send the boundary values of steps 0 and 1, and pulse ``sched_start``.
 

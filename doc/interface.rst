@@ -146,7 +146,7 @@ Host to chip:
    * - 6
      - BIST
      - none
-     - runs the March test (immediate 0) or the power-virus pattern (immediate 1) in all six tiles; answered by a BIST result packet
+     - runs the March test (immediate 0) or the power-virus pattern (immediate 1) in all six tiles; answered by a BIST result packet. One that reaches the decoder while a run waits for a boundary packet behind it is thrown away and counted as dropped
 
 Chip to host:
 
@@ -205,7 +205,7 @@ Top registers (target 14)
    * - 0x02
      - ``STEPS``
      - read/write
-     - steps a run, 1 to 65,535, written only while no run is active
+     - steps a run, 1 to 65,535, taken with ``sched_start``, so a write during a run acts from the next run
    * - 0x03
      - ``CFL_DX``
      - read/write
@@ -274,7 +274,7 @@ Tile registers (target 0 to 5, or 15 for all)
      - largest face wave speed of the last step
    * - 0x0c
      - ``SPEED`` (write)
-     - any write starts the speed pass; in a tile that is not busy it also clears the error flag, the wave maxima and the ghost versions. From release 1.1 the top holds tile accesses, BIST and a run start until the pass has ended
+     - any write starts the speed pass; in a tile that is not busy it also clears the error flag, the wave maxima and the ghost versions. The top holds tile accesses, BIST and a run start until the pass has ended and its end-cell words have reached the top. A ``SPEED`` write that reaches the decoder while a run waits for a boundary packet behind it is thrown away and counted as dropped
 
 As at the top, a write to ``STATUS`` or ``WAVE`` is ignored and not counted as dropped.
 

@@ -72,7 +72,7 @@ The budget of an iteration is 13 adder-only operations (selects, min, max, and t
 Sweep, stages and steps
 -----------------------
 
-The tile is built with one lane (``LANES`` = 1, from the sizing under Floorplan and clocks). Lane 0 sweeps up from cell 0 to cell CELLS - 1, with a face-only iteration at the left end of cell 0 and another at the left end of cell SPLIT. A stage of 256 cells in two runners of 128 has 258 iterations, so a step has 516 frames, or 16,512 cycles, against the throughput goal of 16,800 lane-cycles. Two and three lanes stay buildable, as follows.
+The tile is built with one lane (``LANES`` = 1, from the sizing under Floorplan and clocks). Lane 0 sweeps up from cell 0 to cell CELLS - 1, with a face-only iteration at the left end of cell 0 and another at the left end of cell SPLIT. A stage of 256 cells in two runners of 128 has 258 iterations, so a step sweeps 516 frames, or 16,512 cycles. A step's first stage also waits for its dt, which the reduction forms from the wave speeds of the step before, and the workload's step takes 16,672 cycles (bench run ``workload``), against the throughput goal of 16,800 lane-cycles. Two and three lanes stay buildable, as follows.
 
 With two lanes, lane 0 sweeps up from cell 0 and lane 1 down from cell CELLS - 1, and they meet in the middle. The lanes run in lockstep on one iteration counter, so a stall holds every lane and the slope unit together, and the two cells beside the meeting face are computed in the same frame. Where one lane needs a face-only iteration that the other does not, the other lane runs an idle iteration in that frame.
 
@@ -114,7 +114,7 @@ Speed pass
 
 Before step 0 of a run each tile forms max(abs(u) + sqrtg(div(p, rho))) over its active cells, the Davis bound of a first-order face, with two shared-unit operations a cell (about 512 cycles).
 
-A host ``SPEED`` write starts the same pass outside a run. From release 1.1 the top holds tile register writes, row accesses, BIST and a run start until every tile that the write reached has ended its pass, since a tile ignores register writes while the pass runs and its memories take one master. Release 1.0 does not hold them, and the host waits for the tiles' busy flags to clear.
+A host ``SPEED`` write starts the same pass outside a run. The top holds tile register writes, row accesses, BIST and a run start until every tile that the write reached has ended its pass and sent the pass's end-cell words, since a tile ignores register writes while the pass runs and its memories take one master. Release 1.0 does not hold them, and the host waits for the tiles' busy flags to clear.
 
 CFL reduction
 -------------

@@ -80,7 +80,7 @@ The store holds rho, u and p of two versions of each of the four ends. A ghost w
 End-cell queue
 --------------
 
-The queue holds eight words and takes a word in a cycle where ``end_valid`` and ``end_ready`` are both high. A word takes two slots on the bus, so the queue drains one word every 16 cycles.
+The queue holds eight words and takes a word in a cycle where ``end_valid`` and ``end_ready`` are both high. A word takes two slots on the bus, so the queue drains one word every 16 cycles. After a speed pass the words of the used ends are queued together, lowest end first, so end 3's word leaves last, and the top takes that word as the end of the pass.
 
 When requests meet
 ------------------

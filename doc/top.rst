@@ -102,7 +102,7 @@ The decoder checks a header's type, count and ``last`` as the reference model do
 
 We also drop, and count, a row write to a target other than a tile or 15, a row read of a target other than a tile, a register read of a target other than a tile or 14, and either row access to memory select 3. A register write to targets 6 to 13, or to a top address without a register, is ignored and not counted. The dropped count in ``STATUS`` wraps at 256, like the model's.
 
-A payload that ends early or runs past its count is counted as dropped as well. Rows already written stay written, and a boundary packet is kept only when its 24th beat carries ``last``.
+A payload that ends early or runs past its count is counted as dropped as well. A row write still writes every row that it carried up to its count, the row of the beat that shows the mismatch included, and a boundary packet is kept only when its 24th beat carries ``last``.
 
 Answers repeat the request's fields as the model builds them:
 
@@ -122,14 +122,18 @@ A row read sends one read request at a time, since a tile answers one read befor
 
 The BIST immediate 1 starts the power-virus pattern, and any other value March, as in the tile. A tile counts as finished on a rising edge of its ``bist_done``, because the flag may still be high from the last BIST when the start goes out.
 
+BIST starts no earlier than the fourth cycle after the decoder's last spine grant, because ``bist_start`` goes to the tiles without the stations' registers. A transfer granted in cycle g is applied in the far column's port at the end of cycle g + 5, and a row's memory request is registered a cycle later. A start sent in cycle b is taken there in b + 2, which latches ``VIRUS_CYCLES``, and holds the memories from b + 3.
+
 Tile accesses and runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Row writes, row reads, tile register writes and BIST wait in the decoder, with the input FIFO backed up, while a run is active, while a start is pending and while BIST runs, because the tiles take them only while idle. Tile register reads and top register accesses go on during a run.
+Row writes, row reads, tile register writes and BIST wait in the decoder, with the input FIFO backed up, while a run is active and while BIST runs, because the tiles take them only while idle. Tile register reads and top register accesses go on during a run.
 
-A ``SPEED`` write from the host starts a speed pass in each tile that it reaches, and a tile that runs one ignores register writes and reads its primitive memory. From release 1.1 (patch ``25-speed-pass-hold``) the top keeps a flag for each tile, set when a host ``SPEED`` write for that tile or for all tiles leaves the decoder and cleared by the tile's ``step_done``. While any flag is set, tile accesses and BIST wait in the decoder as during a run, and a start stays pending. Only the pass can clear a flag, since nothing else runs in the tile meanwhile. Release 1.0, and release 1.1 as first released (5d3ecd7), have no flags, so a BIST packet or a tile register write right behind a ``SPEED`` write reaches a tile whose pass still runs (``tests/hazards``).
+A held access acts at the run's end, unless the run comes to wait for a step's boundary packet with no stage queued or running and the end states of every earlier step sent. The packet may stand behind the access, so the decoder then lets tile accesses through, and the sequencer can issue the next stage only once that bank has loaded, which comes after them. A ``SPEED`` write or a BIST packet met in such a wait is thrown away and counted as dropped, because a speed pass would clear the run's ghost versions and BIST its memories.
 
-A ``sched_start`` that comes while no run is active is held as pending until the decoder has finished the tile access packet it is in, BIST has ended and the tiles have ended the host's speed passes. It is then taken as the start of the run. A pulse during a run is ignored. This order keeps a row write from being split by the speed pass, and a run never waits on a row access whose packet stands ahead of its boundary values.
+A ``SPEED`` write from the host starts a speed pass in each tile that it reaches, and a tile that runs one ignores register writes and reads its primitive memory. The top keeps a flag for each tile, set when a ``SPEED`` write for that tile or for all tiles leaves on the spine, the host's or the sequencer's at a run start. It is cleared once the tile has given ``step_done`` and the pass's last end-cell word, that of end 3, has reached the top, about 70 cycles later, because a word still on its way would become a ghost of the next run. While any flag is set, tile accesses and BIST wait in the decoder as during a run, and a start stays pending. Only the pass can clear a flag, since nothing else runs in the tile meanwhile.
+
+A ``sched_start`` that comes while no run is active is held as pending while the decoder holds a tile access, from the check of its header to its last spine grant or answer, while BIST runs and while the tiles' speed passes run and send their end-cell words. It is then taken as the start of the run, and from that cycle the decoder holds new tile accesses. A pulse during a run is ignored. This order keeps a row write from being split by the speed pass, and a run never waits on a row access whose packet stands ahead of its boundary values.
 
 Top registers
 -------------
@@ -142,7 +146,7 @@ Top registers
      - Notes
    * - ``STEPS``
      - 0
-     - 0 runs the speed pass and no step
+     - 0 runs the speed pass and no step. A run takes it with its ``sched_start`` pulse, so a write after the pulse acts from the next run
    * - ``CFL_DX``, ``DT_MAX``
      - 0
      -
@@ -156,25 +160,26 @@ Top registers
      - 0
      - [5:0] the tiles' error flags as they stand, [8] sticky until a core reset
 
-The top also keeps the ``CELLS`` and ``SPLIT`` values that it last wrote to each tile, because a tile sends words of ends 1 and 2 only while ``SPLIT`` is below ``CELLS``, and the end-states packet waits only for the ends that send.
+The top also keeps the ``CELLS`` and ``SPLIT`` values that it last wrote to each tile. A tile uses ends 1 and 2 only while ``SPLIT`` is below ``CELLS``, and only then does it send their words, does the top write their ghosts and does the end-states packet wait for them.
 
 Boundary buffer
 ---------------
 
-Boundary packets fill two banks in turn, so the packet of step n + 1 loads while step n runs. The buffer has three readers, and each counts the banks it has finished with: the sequencer, which issues step n's first stage only once bank n is loaded, the ghost exchange and the CFL reduction. A bank is free again when all three have moved past it, and a third packet waits in the decoder until then. The banks form a plain queue across runs: packets sent before a start serve steps 0 and 1.
+Boundary packets fill two banks in turn, so the packet of step n + 1 loads while step n runs. The buffer has three readers, and each counts the banks it has finished with: the sequencer, which issues step n's first stage only once bank n is loaded, the ghost exchange and the CFL reduction. A reader's take counts only while it has a loaded bank ahead of it, and the ghost exchange takes banks only during a run. A bank is free again when all three have moved past it, and a third packet waits in the decoder until then. The banks form a plain queue across runs: packets sent before a start serve steps 0 and 1.
 
 While a bank loads, it keeps the largest wave speed (word 3) over the ends whose ``GHOST_SRC`` kind is host, as an order key, for the reduction. Each beat's key is registered before it joins the maximum, so a bank counts as loaded one cycle after its last beat. The decoder needs four cycles at least before the next packet's first beat, so the bank in use never changes under it.
 
-After an error stop no bank is read again before a core reset, and a run started meanwhile ends at once. From the stop on, the decoder therefore reads a boundary packet through its last beat and throws it away, so that the banks never back up the input and a read of ``STATUS`` behind them is answered. Such a packet does not count as dropped. The reference model keeps these packets queued, but since its runs also end at once while an error flag is set, the outputs are the same.
+After an error stop every bank counts as taken by all three readers until the host writes ``SPEED`` to a tile (see Errors). Meanwhile the decoder reads a boundary packet through its last beat and throws it away, so that the banks never back up the input and a read of ``STATUS`` behind them is answered. Such a packet does not count as dropped. The reference model keeps these packets queued until a core reset, but since its runs also end at once while an error flag is set, the outputs are the same.
 
 Ghost exchange
 --------------
 
 The sequencer counts, for every tile, the stages that tile has finished (the first ``step_done`` of a run belongs to the speed pass and is not counted). Global stage j is 2 n + s for step n and stage s, and reads ghost version j mod 2. A tile has released that version when it has finished stage j - 2, so a ghost for stage j is written only once the tile has finished j - 2. This one rule covers host and partner ghosts.
 
-- Host ghosts of step n go to version 0 and then version 1 of every host end, once bank n is loaded and, for step 0, once the speed pass has ended. When both versions are written the bank is released.
-- End-cell words of stage g of a tile's end k go to version (g + 1) mod 2 of every end whose ``GHOST_SRC`` is partner 4 t + k, with u negated where bit 16 asks. The speed pass's words count as stage -1. The tag gives g modulo 4, and g is found from the stages all tiles have finished, since words of stage g arrive while that count is g - 1, g or g + 1.
-- No ghost is written for a stage beyond the run, so the versions are free when the next run's speed pass sends its words.
+- Host ghosts of step n go to version 0 and then version 1 of every used host end, once bank n is loaded and, for step 0, once the speed pass has ended. When both versions are written the bank is released.
+- End-cell words of stage g of a tile's end k go to version (g + 1) mod 2 of every used end whose ``GHOST_SRC`` is partner 4 t + k, with u negated where bit 16 asks. The speed pass's words count as stage -1. The tag gives g modulo 4, and g is found from the stages all tiles have finished, since words of stage g arrive while that count is g - 1, g or g + 1.
+- Ends 1 and 2 of a tile whose ``SPLIT`` equals ``CELLS`` get no ghost, since the tile never reads or releases them.
+- No ghost is written for a stage beyond the run, and the host writer and its waiting ghosts are cleared while no run is active, so a stopped run leaves nothing that can take a bank. The run's ``SPEED`` write clears the tiles' versions, so they are free when its speed pass sends its words.
 - Each end has at most one ghost waiting, with its stage modulo 16. A single engine writes them in end order, three spine transfers each, p last.
 
 The words of every end after a step's second stage go to a single end-state buffer. The sequencer issues step n's second stage only once step n - 1's end states have been handed to the output FIFO, so the buffer is always free when the next words come. The end-states packet of step n leaves once every tile has finished step n, every end that sends words has sent them, and the step has completed without error.
@@ -221,21 +226,20 @@ The path is 17 cycles, the specification's limit. An assertion in ``cfl_reduce``
 Sequencer
 ---------
 
-A start is taken one cycle after its conditions hold, because it clears the run state of three units and is registered for that. The conditions cannot fall back meanwhile, since a pending start keeps new tile accesses and BIST out. On a start the sequencer writes ``SPEED`` in every tile, then waits for every tile's speed pass to end, for dt(0), and for step 0's host ghosts. It issues the two stages of step 0, and then each further stage as soon as no tile would hold more than two: a step's first stage once its boundary values are in, a step's second stage once the previous step's end states have left. Each dt goes to the tiles as soon as it is computed. The run ends with ``sched_done`` when every step has completed, its end states have left and the last reduction has collected its speeds.
+A start is taken one cycle after its conditions hold, because it clears the run state of three units and is registered for that. The conditions cannot fall back meanwhile, since the decoder holds new tile accesses and BIST from the cycle in which the start is taken. On a start the sequencer writes ``SPEED`` in every tile, then waits for every tile's speed pass to end, for dt(0), and for step 0's host ghosts. It issues the two stages of step 0, and then each further stage as soon as no tile would hold more than two: a step's first stage once its boundary values are in and its dt has gone out without a CFL error, a step's second stage once the previous step's end states have left. Because a first stage waits for its dt, it cannot start before the step ahead of it has finished, which adds about five frames to a step (16,672 cycles at 256 cells and one lane). Each dt goes to the tiles as soon as it is computed. The run ends with ``sched_done`` when every step has completed, its end states have left and the last reduction has collected its speeds.
 
 Errors
 ~~~~~~
 
 The reference model finishes a step before it looks at the error flags, loads dt into the tiles before it checks the CFL error, and emits no end states for a step with an error. We follow it:
 
-- A tile error stops the run after the step it came in. That step's remaining stage is still issued, no further step follows, and the step's end states are not sent. From release 1.1 a next step's first stage that was issued before the error still gets its dt, so that it can finish. A step counts as completed without error only when no flag has come in for 32 cycles after its last stage, the time a last row's flag may lag its done pulse.
-- A CFL error for dt(r) stops the run before step r. The bad dt still goes to the tiles, which raise their own flags on it, and those flags do not count against the steps before r, whose end states are sent.
-- Once the completed steps' end states have left and every stage that can still finish has finished, the sequencer waits 128 cycles for late flags, sends the error packet with the flags as they stand, and pulses ``sched_done``. From release 1.1 it waits for every issued stage, so that the tiles are idle at ``sched_done``.
+- A tile error stops the run after the step it came in. That step's remaining stage is still issued, no further step follows, and the step's end states are not sent. A next step's first stage that was issued before the error finishes, since it already has its dt.
+- A flag is charged to the stage after those that its tile has finished when the flag comes, because a stage's last row raises its flag in the cycle of that stage's done. A step is completed without error in the cycle in which every tile has finished it, unless a flag is charged to one of its stages. The next stage's slope rows are written up to about six rows before that done and would be charged one stage early. Only a non-finite slope can raise such a flag, which needs a NaN ghost value whose wave speed word is finite, and the reference model would charge it to the later step.
+- A CFL error for dt(r) stops the run before step r. Step r's first stage waits for dt(r) and is never issued, so the rows stay as step r - 1 left them. The bad dt still goes to the tiles, which raise their own flags on it, and those flags do not count against the steps before r, whose end states are sent.
+- Once the completed steps' end states have left and every issued stage has finished, the sequencer waits 128 cycles for late flags, sends the error packet with the flags as they stand, and pulses ``sched_done``. The tiles are idle then.
 - A run started while an error flag is set sends the error packet and ends at once.
 
-In release 1.0 a tile can be left inside a stage after an error, and the boundary banks and ghost versions keep what the stopped run left in them, so the host applies a core reset before the next run. Boundary packets that come before that reset are read and thrown away (see Boundary buffer).
-
-Release 1.1 recovers without a reset. Every issued stage finishes before ``sched_done``, and from then on the boundary buffer counts every bank as taken by all three readers, those loaded meanwhile too, until the host writes ``SPEED`` to a tile. The host's ``SPEED`` write clears the tiles' error flags, wave maxima and ghost versions, and the next run starts from the first bank loaded after it. A partner or beat index above 23 is read as 0 at every use, so no read leaves the 24-entry arrays. The host's sequence is in the integration notes (section Recovery after an error).
+The top recovers without a reset. Every issued stage finishes before ``sched_done``, and from then on the boundary buffer counts every bank as taken by all three readers, those loaded meanwhile too, until the host writes ``SPEED`` to a tile. The host's ``SPEED`` write clears the tiles' error flags, wave maxima and ghost versions, and the next run starts from the first bank loaded after it. A partner or beat index above 23 is read as 0 at every use, so no read leaves the 24-entry arrays. The host's sequence is in the integration notes (section Recovery after an error).
 
 Spine
 -----
