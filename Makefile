@@ -167,6 +167,21 @@ check-surrounding-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/formal/prove_surroundings.py --bad
 	python3 tests/formal/prove_surroundings.py --bad --rtl $(ECO_SRC)/rtl --build build/surroundings_eco
 
+# RELEASE 1.1 SOURCES
+# The frozen RTL with release 1.1's patches only. The fault runs of release
+# 1.2 must fail on it and pass on the patched copy.
+RELEASE_1_1_PATCHES := $(addprefix eco/,10-recovery-runs.patch 20-tile-wave-maxima.patch 21-run-end.patch \
+  22-boundary-discard.patch 23-array-bounds.patch 24-tile-ghost-versions.patch 25-speed-pass-hold.patch)
+RELEASE_1_1_SRC := build/release_1_1/src
+.PHONY: release-1.1-src
+
+$(eval $(call content_rule,release_1_1_src,scripts/eco_copy.py $(RELEASE_1_1_PATCHES) $(ECO_COPIED)))
+
+release-1.1-src: $(RELEASE_1_1_SRC)/designs/fvs_top.json
+
+$(RELEASE_1_1_SRC)/designs/fvs_top.json: $(call content,release_1_1_src)
+	python3 scripts/eco_copy.py --out $(RELEASE_1_1_SRC) $(RELEASE_1_1_PATCHES)
+
 # A BIST packet or a tile register write right behind a SPEED write, in the
 # top-level testbench on both sources. The frozen RTL must show the fault in
 # every committed case, and the patched copy in none.
@@ -175,12 +190,20 @@ check-surrounding-proofs-self-test: $(ECO_SRC)/designs/fvs_tile.json
 check-speed-bist-hazard: $(ECO_SRC)/designs/fvs_tile.json
 	python3 tests/hazards/run.py
 
-# A host STEPS write during a run, on both sources (tests/steps_write). Both
-# show the faults, which signoff/pending lists.
-.PHONY: check-steps-write
+# Faults of release 1.1 in the top-level testbench: a host STEPS write during
+# a run (tests/steps_write), faults at the top's ports (tests/port_faults)
+# and faults of step ends, tiles and the output port (tests/step_faults).
+# Every case must show its fault on release 1.1 and pass on the patched copy.
+.PHONY: check-steps-write check-port-faults check-step-faults
 
-check-steps-write: $(ECO_SRC)/designs/fvs_tile.json
-	python3 tests/steps_write/run.py
+check-steps-write: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_1_SRC)/designs/fvs_top.json
+	python3 tests/steps_write/run.py --faulty $(RELEASE_1_1_SRC) --fixed $(ECO_SRC)
+
+check-port-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_1_SRC)/designs/fvs_top.json
+	python3 tests/port_faults/run.py --faulty $(RELEASE_1_1_SRC) --fixed $(ECO_SRC)
+
+check-step-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_1_SRC)/designs/fvs_top.json
+	python3 tests/step_faults/run.py --faulty $(RELEASE_1_1_SRC) --fixed $(ECO_SRC)
 
 # MUTANTS THAT THE TILE BENCH KILLS
 # Sign-off's surviving mutants that a case or checker of the tile bench kills,
