@@ -60,17 +60,18 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the gates of the old cones, which nothing reads once the new cones are in, are swept"
 
 # ECO SIZE
-# Planned from the edit list: the cones of the 74 changed register bits hold
-# 469 cells, with 20% more for repair buffers, and 446 old gates may be swept.
-# Each rerouted net is on a pin of one of those cells, about 1.5 a cell.
+# Planned from the edit list: the cones of the 122 changed register pins and
+# the one added register hold 698 cells, with 20% more for repair buffers,
+# and 673 old gates may be swept. Each rerouted net is on a pin of one of
+# those cells, about two a cell, as release 1.1's ECO gave (998 for 488).
 [[goal]]
 figure = "cells_added"
-max = 560
+max = 840
 
 [[goal]]
 figure = "cells_removed"
-max = 446
+max = 673
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1400
+max = 1680

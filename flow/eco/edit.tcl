@@ -1,6 +1,7 @@
 # SESSION STATE
 set eco_touched [dict create]
 set eco_added {}
+set eco_flops {}
 set eco_removed 0
 set eco_net_count 0
 set eco_scan_buffers 0
@@ -89,6 +90,8 @@ proc eco_cell {name master_name connections} {
 }
 
 proc eco_flop {name master_name connections} {
+  global eco_flops
+  lappend eco_flops $name
   eco_cell $name $master_name $connections
 }
 
@@ -303,13 +306,15 @@ proc eco_sweep {names} {
 # ones are listed for its except key, with the hierarchy as it prints it.
 set eco_swept {}
 
+# Sign-off's frozen check counts a removed cell as a placement change and an
+# added flop as a clock tree change, so both are listed.
 proc eco_write_except {path} {
-  global eco_swept
+  global eco_swept eco_flops
   set stream [open $path w]
-  puts $stream "# Written by the ECO's layout session: the start cells that its sweep removed."
+  puts $stream "# Written by the ECO's layout session: the start cells that its sweep removed and the flops that it added."
   puts $stream "\[frozen\]"
   puts $stream "except = \["
-  foreach name [lsort $eco_swept] {
+  foreach name [lsort [concat $eco_swept $eco_flops]] {
     puts $stream "  \"[string map {/ . \\ {}} $name]\","
   }
   puts $stream "\]"
