@@ -111,7 +111,7 @@ Slack is the worst setup slack after detailed placement at the slow corner, with
      - not run
      - ``one_lane.rst``
 
-From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. R8 is the tile at one lane, on the RTL of commit 8d31c87 and the flow of b5413fe (44,610 cells, core 189.00 x 92.34 um). Two earlier routes of the one-lane tile, at e0957b3 and c12b942, gave setup +19.0 and +22.9 ps at the slow corner and hold +7.3 and +7.8 ps at the fast corner, with no router violations, and are not tabled. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. The pictures ``fvs_tile_placed.png`` (R8, whose placement E1 keeps) and ``fvs_tile_routed.png`` (E1) show the tile of release 1.1.
+From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. R8 is the tile at one lane, on the RTL of commit 8d31c87 and the flow of b5413fe (44,610 cells, core 189.00 x 92.34 um). Two earlier routes of the one-lane tile, at e0957b3 and c12b942, gave setup +19.0 and +22.9 ps at the slow corner and hold +7.3 and +7.8 ps at the fast corner, with no router violations, and are not tabled. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. The pictures ``fvs_tile_placed.png`` (R8, whose placement E1 keeps) and ``fvs_tile_routed.png`` (E1a) show the tile of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Runs of the top, newest last. T1 to T4 place a stand-in top (31,500 cells, the r
      - 21 passed, 4 failed
      - ``top_checks.rst``
 
-From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² in T11 and T12, 112,118 um² in T13c) left out. Pictures of T12 were ``fvs_top_placed.png`` and ``fvs_top_routed.png``, which now show the top of release 1.1 with patch 25 (E8).
+From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² in T11 and T12, 112,118 um² in T13c) left out. Pictures of T12 were ``fvs_top_placed.png`` and ``fvs_top_routed.png``, which now show the top of release 1.2 (E9).
 
 T13a to T13c are at one lane. T13a and T13b ran on earlier routes of the one-lane tile, whose centre pins stood on neighbouring tracks, and T13c on R8. Where global routing left gcells over the router's margin, the overflow column gives their count and the worst excess. The builds of T13a and T13b were replaced by T13c's, so their figures are those noted when they ran.
 
@@ -411,7 +411,7 @@ T13a to T13c are at one lane. T13a and T13b ran on earlier routes of the one-lan
 ECO runs
 --------
 
-Runs of the ECO of release 1.1 on the routed 1.0 databases (tile R8, top T13c), newest last. WNS, TNS and hold are the worst at any corner of the final stage's report, with extracted parasitics, unless the stage reached says otherwise. The DRC count is the router's. Area is the sign-off's standard-cell area where a sign-off run read the layout.
+Runs of the ECOs of releases 1.1 and 1.2 on the routed 1.0 databases (tile R8, top T13c), newest last. WNS, TNS and hold are the worst at any corner of the final stage's report, with extracted parasitics, unless the stage reached says otherwise. The DRC count is the router's. Area is the sign-off's standard-cell area where a sign-off run read the layout.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +497,24 @@ Runs of the ECO of release 1.1 on the routed 1.0 databases (tile R8, top T13c), 
      - 0
      - 11,217.6
      - ``eco_top.rst``
+   * - E1a
+     - tile, release 1.2: cones of 122 register pins and one added register copied (patches 20 to 38)
+     - routed, fill, GDS
+     - +28.7
+     - 0
+     - +6.4
+     - 0
+     - 
+     - ``fixes_1_2.rst``
+   * - E9
+     - top of release 1.2 laid out again, the released pins and west column
+     - routed, fill, GDS
+     - +36.2
+     - 0
+     - +9.1
+     - 0
+     - 
+     - ``fixes_1_2.rst``
 
 Sign-off runs
 -------------
