@@ -264,6 +264,51 @@ def recovery_ghost_src(lanes):
     return case, {"fault": "6", "bound": bound}
 
 
+def recovery_waiting_ghosts(lanes):
+    """The first run of recovery_ghost_src with every end of kind host, then a recovery that leaves no end of kind
+    host, and a run of three steps.
+
+    With host ghosts at end 13 the flow of tile 3 fails in stage 1 of step 1. The flag comes while step 1's second
+    stage fills the tiles' queues, so step 2's first stage is never issued, with or without the wait for its dt. The
+    24 host ghosts of step 2's first stage go out only once a tile has finished step 1's first stage, one end after
+    the other at six cycles each, and the run ends about 130 cycles after that. So the last host ends still wait for
+    their ghosts when the run ends.
+    """
+    case = Case("small", lanes)
+    case.chip = StageChip(lanes)
+    layouts, _, rows, dt = error_geometry(lanes)
+    every_end = range(4 * TILES)
+    case.send(register_read(TARGET_TOP, TOP_ID))
+    configure(case, layouts, {end: (HOST, 0, False) for end in every_end}, 4, courant=100.0, dt_cap=dt)
+    for tile in range(TILES):
+        for memory, memory_rows in zip((PRIM, SLOPE, CONS), rows[tile]):
+            case.send(row_write(tile, memory, 0, memory_rows))
+    rest = {end: (1.2, 0.0, 1.0e5) for end in every_end}
+    for step in range(4):
+        case.send(boundary(rest), start=step == 0)
+    flags = [(step, stage) for step, stage, value in case.chip.stage_flags if value]
+    if not flags or flags[0] != (1, 1) or case.chip.outputs[-1][0][0] & 0xFFFFFFFF != 1 << ERROR_TILE:
+        raise RuntimeError("recovery_waiting_ghosts: the error is not in stage 1 of step 1 (%s)" % flags[:1])
+
+    # RECOVERY
+    # As in recovery_ghost_src, the model's error flags and queued banks are cleared by hand. The new table, written
+    # after the SPEED write, makes every end a wall or a partner.
+    case.send(register_write(TARGET_ALL, TILE_SPEED, 0), wait=True)
+    for tile in case.chip.tiles:
+        tile.error = False
+    case.chip.boundary.clear()
+    case.send(register_read(TARGET_TOP, TOP_STEP_COUNT), wait=True)
+    small, _ = small_layout()
+    partners = {9: (PARTNER, 14, False), 14: (PARTNER, 9, False), 11: (PARTNER, 12, False), 12: (PARTNER, 11, False)}
+    configure(case, small, partners, 3, dt_cap=DT_CAP)
+    for step in range(3):
+        case.send(boundary({}), start=step == 1)
+    final_reads(case, memory_tile=2, memory=PRIM, rows=16)
+    bound = max(run_bound(4, nominal_step_cycles(ERROR_CELLS, ERROR_CELLS // 2, lanes)),
+                run_bound(3, nominal_step_cycles(16, 8, lanes)))
+    return case, {"fault": "6", "bound": bound}
+
+
 # FAULT 7
 def one_runner(lanes, kind):
     """Six one-runner tiles of 16 cells with walls at ends 0 and 3 and ends 1 and 2 of kind host or partner, over
@@ -319,6 +364,7 @@ CASES = {
     "march_row": march_row,
     "march_settled": lambda lanes: march_row(lanes, settled=True),
     "recovery_ghost_src": recovery_ghost_src,
+    "recovery_waiting_ghosts": recovery_waiting_ghosts,
     "one_runner_host": lambda lanes: one_runner(lanes, "host"),
     "one_runner_partner": lambda lanes: one_runner(lanes, "partner"),
     "row_write_3_beats": lambda lanes: row_write_length(lanes, 3),
