@@ -116,6 +116,12 @@ def speed_clears(rtl):
     return False
 
 
+def first_stage_after_dt(rtl):
+    """Whether the sequencer of this RTL issues a step's first stage only once its dt has gone out. No tile then
+    waits at the dt gate in a run of the top, and lambda_wait is left to its surroundings proof."""
+    return "boundary_ready & dt_ready" in (Path(rtl) / "step_seq.sv").read_text()
+
+
 def bench_runs(source, out, runs=None):
     """Builds the bench with the monitor bound, runs it and returns its output; the logs stay in out."""
     if out.exists():
@@ -217,6 +223,9 @@ def check(name, source, build):
     required = dict(REQUIRED)
     if speed_clears(source_rtl(source)):
         required["wave_parity"] = REQUIRED["wave_parity"] + ["steps_speed"]
+    if first_stage_after_dt(source_rtl(source)):
+        del required["lambda_wait"]
+        print("     %-6s lambda_wait not required: a first stage waits for its dt, so no tile waits at the dt gate" % name)
     for check_name, keys in required.items():
         unexercised = [key for key in keys if not totals[key]]
         if unexercised:
