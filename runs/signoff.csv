@@ -16,21 +16,21 @@ fvs_tile,synth_cells,44607
 fvs_tile,timed_endpoints,39606
 fvs_tile,wire_length_um,340047
 fvs_tile_eco,bench_lanes,1
-fvs_tile_eco,bench_step_cycles,16512
+fvs_tile_eco,bench_step_cycles,16671
 fvs_tile_eco,bench_virus_end_ns,18257.4
 fvs_tile_eco,bench_virus_start_ns,1121.38
-fvs_tile_eco,cell_area_um2,7739.62
+fvs_tile_eco,cell_area_um2,7747.05
 fvs_tile_eco,core_area_um2,17452.3
 fvs_tile_eco,die_area_um2,18686.3
 fvs_tile_eco,excepted_endpoints,0
 fvs_tile_eco,exceptions,1
 fvs_tile_eco,hold_slack_ns,0.006332
 fvs_tile_eco,period_ns,0.952
-fvs_tile_eco,power_mw,45.9007
+fvs_tile_eco,power_mw,45.903
 fvs_tile_eco,setup_slack_ns,0.035372
-fvs_tile_eco,synth_cells,44745
-fvs_tile_eco,timed_endpoints,39606
-fvs_tile_eco,wire_length_um,343536
+fvs_tile_eco,synth_cells,44775
+fvs_tile_eco,timed_endpoints,39610
+fvs_tile_eco,wire_length_um,343676
 fvs_top,bench_lanes,1
 fvs_top,bench_step_cycles,16512
 fvs_top,bench_virus_end_ns,18257.4
