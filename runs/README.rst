@@ -764,8 +764,24 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +82.9 / +9.6
      - 0.78 %
      - 282.18
+   * - S-tile-17
+     - tile, release 1.2, release run
+     - b74266e, clean checkout
+     - E1a
+     - PASS, 30 checks
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-14
+     - top, release 1.2, release run (same build folder, checkout moved)
+     - eb3508c
+     - E9
+     - PASS, 31 checks
+     - +52.2 / +9.1
+     - 0.79 %
+     - 282.14
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.1 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-16 and S-top-13, which replace those of S-tile-11 and S-top-9), and the recorded figures are in ``signoff.csv``. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``. With patch 25 the top's figures moved, and were recorded on E8 by partial runs with ``--record`` (``--only`` with the checks that give the recorded figures). The first of them left out ``macros`` and ``levels``, so the tiles' power was missing and it wrote 6.77 mW, and its figures were not kept. The second, on f1239a3's working build with the report of S-tile-15, ran ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``, ``macros`` and ``levels`` (all passed, 24 min) and wrote the figures now in ``signoff.csv``: setup +82.9 ps, hold +9.6 ps, power 282.18 mW, 36,120 synthesized cells, 525,636 um of wire. The bench figures were not rerun at the top. S-tile-15, whose bench is the same top-level testbench on the same patched copy, gave the recorded values again (16,512 cycles a step, the virus from 1,121.4 to 18,257 ns).
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.2 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-17 and S-top-14, which replace release 1.1's S-tile-16 and S-top-13, in the history at 768ce84), and the recorded figures are in ``signoff.csv``. Release 1.2's figures were recorded by partial runs with ``--record`` (``runs/release_1_2.rst``): the top's on the release build, with the tile's release report, and the tile's on the working build, whose tile DEF is the same. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``. With patch 25 the top's figures moved, and were recorded on E8 by partial runs with ``--record`` (``--only`` with the checks that give the recorded figures). The first of them left out ``macros`` and ``levels``, so the tiles' power was missing and it wrote 6.77 mW, and its figures were not kept. The second, on f1239a3's working build with the report of S-tile-15, ran ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``, ``macros`` and ``levels`` (all passed, 24 min) and wrote the figures now in ``signoff.csv``: setup +82.9 ps, hold +9.6 ps, power 282.18 mW, 36,120 synthesized cells, 525,636 um of wire. The bench figures were not rerun at the top. S-tile-15, whose bench is the same top-level testbench on the same patched copy, gave the recorded values again (16,512 cycles a step, the virus from 1,121.4 to 18,257 ns).
 
 IR maps
 -------
