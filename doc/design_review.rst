@@ -182,7 +182,7 @@ Review at one lane
    * - L1
      - At one lane with end 0 fed from end 3 of the same tile, stage j reads the ghost of end 0 about 32 cycles after it begins, while cell CELLS - 1, the last iteration of stage j - 1, writes its row about 225 cycles after it issues. The ghost wait lowered the single enable, which also held that write, so no version arrived and the tile hung with no ``step_done`` and no dt. A ring of two tiles hangs the same way, and at two lanes so does end 0 or end 3 fed from end 1 or end 2.
      - serious
-     - The sweep waits for every host and partner ghost that an iteration and its slope item will read, and issues idle frames until the version is valid. A ghost no longer lowers the enable, and ``a_ghost_gate`` still checks every ghost read. Such a stage waits about nine frames, so a step of 256 cells in one runner at one lane takes 17,024 cycles against 16,448, above the goal of 16,800.
+     - The sweep waits for every host and partner ghost that an iteration and its slope item will read, and issues idle frames until the version is valid. A ghost no longer lowers the enable, and ``a_ghost_gate`` still checks every ghost read. A step's second stage then waits about nine frames for the ghost and its first stage most of that time for its dt, so a step of 256 cells in one runner at one lane takes 17,024 cycles against 16,448, above the goal of 16,800.
      - ``tests/tile/run.py``: at one lane the partner ends looped back, end 0 from end 3 with negated velocity, and a full tile with end 0 from end 3 over two queued steps with a bound on their cycles; at two lanes two periodic runners split in the middle. All four hung before the fix. The partner cases also run at two and three lanes. The bench's ``+test=partner_loops`` (one tile with end 0 from end 3 and a two-tile ring at one lane, and the two-lane hazards in other tiles), bit-exact, with at least eight idle frames a step counted in ``STATUS``; at one lane 17,023 and 17,088 cycles a step (wrap, ring), at two lanes 8,832 and 8,863 (17,664 and 17,726 lane-cycles), all above the goal of 16,800, which the workload (no such ends) meets at 16,512
    * - L2
      - The lane-count tests built other counts by replacing the text ``parameter int LANES = 2;``, which matches nothing once the package says 1, so the three-lane test would have built a one-lane tile around the three-lane ROM. The generated package's ``SCHEDULE_LANES`` was never compared with ``LANES``, and no build compared the generated files with their generator.

@@ -202,7 +202,7 @@ Recovery after an error
 A run that a tile error stopped ends only when every stage that it issued has finished, so the tiles are idle at ``sched_done``. The host then starts again without a core reset:
 
 1. Write ``SPEED`` to target 15. Each tile clears its error flag, wave maxima and ghost versions and runs a speed pass, and the top stops throwing boundary values away.
-2. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear. The top holds the writes of step 3 until then anyway, so this step only tells the host when the tiles are ready. On release 1.0 a tile ignores register writes while it is busy.
+2. Read ``STATUS`` of each tile (targets 0 to 5) until busy (bit 1) is clear. The top holds the writes of step 3 until then anyway. The poll, or any read answered after the ``SPEED`` write, also shows that the write has reached the decoder. A pulse before that starts a run that ends at once with the error packet, and the host then pulses again. On release 1.0 a tile ignores register writes while it is busy.
 3. Rewrite the registers and rows that the next run needs.
 4. Send the boundary values of steps 0 and 1, and pulse ``sched_start``.
 

@@ -280,7 +280,7 @@ As at the top, a write to ``STATUS`` or ``WAVE`` is ignored and not counted as d
 
 Runner ends of a tile: end 0 is the left end of cell 0, end 1 the right end of cell SPLIT - 1, end 2 the left end of cell SPLIT and end 3 the right end of cell CELLS - 1. With SPLIT = CELLS the tile holds one runner and ends 1 and 2 are unused.
 
-The partner of a runner end may be in the same tile or another. A tile waits for a ghost with idle frames and keeps its pipeline running meanwhile. A partner end that the tile writes last in a stage (end 3 at one lane, end 1 or 2 at two lanes with SPLIT = CELLS / 2) that feeds an end read first in the next stage (end 0, or end 3 at two lanes) makes every stage wait about nine frames.
+The partner of a runner end may be in the same tile or another. A tile waits for a ghost with idle frames and keeps its pipeline running meanwhile. A partner end that the tile writes last in a stage (end 3 at one lane, end 1 or 2 at two lanes with SPLIT = CELLS / 2) that feeds an end read first in the next stage (end 0, or end 3 at two lanes) makes a step's second stage wait about nine idle frames for the ghost. Its first stage waits most of that time for its dt, which ``STATUS`` does not count.
 
 Memory rows
 -----------

@@ -91,7 +91,7 @@ That readiness wait is the stall that three lanes cost. Every stage waits for th
 
 At LANES = 3 the lanes run 0, 12 and 22 cycles into the frame. The sequencer builds the sweep order and the held row above only at that count, and ``make check-lanes3`` runs them against the reference model (design review, D2 and S4).
 
-A new stage begins issuing in the frame after the last iteration of the previous stage. Each iteration carries its stage and the parity of its step through the pipeline. The tile holds two lambda registers, selected by parity. An incoming dt loads the register of the next parity, as lambda = div(dt, dx), and lambda/2 = half(lambda, -0). The first use of lambda by a step waits, with every lane and the slope unit held by one enable, until the register of its parity is valid. Every iteration produces its wave-speed results before any iteration issued one frame later first reads lambda, so a tile held at the dt gate has already sent the wave speed that the next dt needs.
+A stage queued in the tile begins issuing in the frame after the last iteration of the previous stage. A step's first stage is queued once its dt has gone out. Each iteration carries its stage and the parity of its step through the pipeline. The tile holds two lambda registers, selected by parity. An incoming dt loads the register of the next parity, as lambda = div(dt, dx), and lambda/2 = half(lambda, -0). The first use of lambda by a step waits, with every lane and the slope unit held by one enable, until the register of its parity is valid. Every iteration produces its wave-speed results before any iteration issued one frame later first reads lambda, so a tile held at the dt gate has already sent the wave speed that the next dt needs.
 
 Ghosts
 ------
@@ -100,7 +100,7 @@ Each runner end has one ghost cell with zero slope. The source of each end is th
 
 The sweep waits for a host or partner ghost before it issues the iteration or slope item that reads it, and issues idle frames in every lane until the version is valid. A ghost wait never holds the enable, because the row that a partner ghost comes from may still be in flight in the same tile, and its writer must go on. Rings of tiles therefore cannot deadlock on ghosts either.
 
-A partner end that the stage before writes last makes every stage wait. This is end 0 fed from end 3 at one lane, and end 0 or end 3 fed from end 1 or end 2 at two lanes with the split at the meeting face. The row is written 284 cycles after its iteration issues, so each stage waits about nine idle frames (288 cycles) for the ghost. A step of 256 cells in one runner at one lane then takes 17,024 cycles instead of 16,448, which is above the throughput goal of 16,800 lane-cycles. Such a configuration works but runs about 3.5% slower.
+A partner end that the stage before writes last makes every stage wait. This is end 0 fed from end 3 at one lane, and end 0 or end 3 fed from end 1 or end 2 at two lanes with the split at the meeting face. The row is written 284 cycles after its iteration issues, which makes a step's second stage wait about nine idle frames (288 cycles) for the ghost. Its first stage waits most of that time for its dt, which STATUS does not count. A step of 256 cells in one runner at one lane then takes 17,024 cycles instead of 16,448, which is above the throughput goal of 16,800 lane-cycles. Such a configuration works but runs about 3.5% slower.
 
 Slope unit
 ----------
