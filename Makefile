@@ -182,6 +182,23 @@ release-1.1-src: $(RELEASE_1_1_SRC)/designs/fvs_top.json
 $(RELEASE_1_1_SRC)/designs/fvs_top.json: $(call content,release_1_1_src)
 	python3 scripts/eco_copy.py --out $(RELEASE_1_1_SRC) $(RELEASE_1_1_PATCHES)
 
+# RELEASE 1.2 SOURCES
+# The frozen RTL with release 1.2's patches only. The fault runs of release
+# 1.3 must fail on it and pass on the patched copy.
+RELEASE_1_2_PATCHES := $(RELEASE_1_1_PATCHES) $(addprefix eco/,26-start-behind-tile-access.patch \
+  27-bist-after-tile-writes.patch 28-row-write-length.patch 30-dt-before-first-stage.patch 31-flags-by-stage.patch \
+  32-run-steps-latch.patch 33-speed-words-hold.patch 34-ghost-writer-idle.patch 35-unused-end-ghosts.patch \
+  36-shared-ghost-release.patch 37-stall-count-step.patch 38-host-out-load.patch)
+RELEASE_1_2_SRC := build/release_1_2/src
+.PHONY: release-1.2-src
+
+$(eval $(call content_rule,release_1_2_src,scripts/eco_copy.py $(RELEASE_1_2_PATCHES) $(ECO_COPIED)))
+
+release-1.2-src: $(RELEASE_1_2_SRC)/designs/fvs_top.json
+
+$(RELEASE_1_2_SRC)/designs/fvs_top.json: $(call content,release_1_2_src)
+	python3 scripts/eco_copy.py --out $(RELEASE_1_2_SRC) $(RELEASE_1_2_PATCHES)
+
 # A BIST packet or a tile register write right behind a SPEED write, in the
 # top-level testbench on both sources. The frozen RTL must show the fault in
 # every committed case, and the patched copy in none.
