@@ -222,6 +222,14 @@ check-port-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_1_SRC)/designs/f
 check-step-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_1_SRC)/designs/fvs_top.json
 	python3 tests/step_faults/run.py --faulty $(RELEASE_1_1_SRC) --fixed $(ECO_SRC)
 
+# Faults of release 1.2 after a core reset and in the recovery's SPEED write
+# (tests/restart_faults). Every case must show its fault on release 1.2 and
+# pass on the patched copy.
+.PHONY: check-restart-faults
+
+check-restart-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_2_SRC)/designs/fvs_top.json
+	python3 tests/restart_faults/run.py --faulty $(RELEASE_1_2_SRC) --fixed $(ECO_SRC)
+
 # MUTANTS THAT THE TILE BENCH KILLS
 # Sign-off's surviving mutants that a case or checker of the tile bench kills,
 # applied by hand to a copy of the frozen RTL and of the patched copy. Each

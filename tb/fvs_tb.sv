@@ -73,6 +73,8 @@ module fvs_tb;
   int    stall_percent = 0;
   int    seed = 1;
   bit    trace = 1'b0;
+  int    reset_line = -1;                   // core reset before this input line of a case
+  int    reset_cycles = -1;                 // core cycles after the last sched_start, else once settled
 
   // CLOCKS
   initial begin
@@ -884,9 +886,32 @@ module fvs_tb;
     return -1;
   endfunction
 
+  // A core reset inside the case, once the bench has settled or during the last run. A run that the reset cuts
+  // counts as ended, and the case expects none of its output.
+  task automatic reset_in_case();
+    wait_sent();
+    if (reset_cycles < 0) begin
+      wait_runs();
+      wait_quiet();
+    end
+    else begin
+      while (core_cycle < start_cycle + reset_cycles) begin
+        @(posedge core_clk);
+      end
+      assert (runs_done < runs_started && (end_state_cycles.size() == 0 || end_state_cycles[$] < start_cycle))
+      else fail("the run ended or sent end states before the core reset");
+    end
+    reset_core();
+    runs_done = runs_started;
+  endtask
+
   task automatic run_case(string name);
     load_case(name);
-    drive_case(0, case_in_count);
+    drive_case(0, (reset_line > 0) ? reset_line : case_in_count);
+    if (reset_line > 0) begin
+      reset_in_case();
+      drive_case(reset_line, case_in_count);
+    end
     settle();
     assert (outstanding() == 0)
     else fail("expected output missing");
@@ -1759,6 +1784,8 @@ module fvs_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("core_reset_line=%d", reset_line));
+    void'($value$plusargs("core_reset_cycles=%d", reset_cycles));
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
