@@ -111,7 +111,7 @@ Slack is the worst setup slack after detailed placement at the slow corner, with
      - not run
      - ``one_lane.rst``
 
-From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. R8 is the tile at one lane, on the RTL of commit 8d31c87 and the flow of b5413fe (44,610 cells, core 189.00 x 92.34 um). Two earlier routes of the one-lane tile, at e0957b3 and c12b942, gave setup +19.0 and +22.9 ps at the slow corner and hold +7.3 and +7.8 ps at the fast corner, with no router violations, and are not tabled. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. The pictures ``fvs_tile_placed.png`` (R8, whose placement E1 keeps) and ``fvs_tile_routed.png`` (E1a) show the tile of release 1.2.
+From R4 on the tile goes on to a routed database. R5 is the RTL of the registered operands (63,746 synthesized cells, core 213.30 x 104.49 um), R6 adds the virus's register-file traffic (64,382 cells, core 213.84 x 104.76 um), and R7 is R6's netlist on the second power grid. R8 is the tile at one lane, on the RTL of commit 8d31c87 and the flow of b5413fe (44,610 cells, core 189.00 x 92.34 um). Two earlier routes of the one-lane tile, at e0957b3 and c12b942, gave setup +19.0 and +22.9 ps at the slow corner and hold +7.3 and +7.8 ps at the fast corner, with no router violations, and are not tabled. Setup and hold are the worst at any corner on the extracted, routed tile, with the propagated tree; the check columns are those of ``make check-tile-routed`` and ``make check-tile-scan``. The pictures ``fvs_tile_placed.png`` (R8, whose placement E1 keeps) and ``fvs_tile_routed.png`` (E1a) show the tile of releases 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Runs of the top, newest last. T1 to T4 place a stand-in top (31,500 cells, the r
      - 21 passed, 4 failed
      - ``top_checks.rst``
 
-From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² in T11 and T12, 112,118 um² in T13c) left out. Pictures of T12 were ``fvs_top_placed.png`` and ``fvs_top_routed.png``, which now show the top of release 1.2 (E9).
+From T8 on the tiles are the tile's own abstract and timing views (the routed run R4), and the top RTL merges the wave speeds in the stations. WNS, TNS and hold are the worst at any corner of the stage reached, at the slow and fast corners from the clock tree on, with ideal clocks before it. Overflow counts routes over the real tracks, and the DRC count is the router's. Area is that of the standard cells, taps and fill aside, with the six tiles (152,849 um² up to T9c, 142,075 um² in T10, 142,781 um² in T11 and T12, 112,118 um² in T13c) left out. Pictures of T12 were ``fvs_top_placed.png`` and ``fvs_top_routed.png``, which now show the top of release 1.3 (E10).
 
 T13a to T13c are at one lane. T13a and T13b ran on earlier routes of the one-lane tile, whose centre pins stood on neighbouring tracks, and T13c on R8. Where global routing left gcells over the router's margin, the overflow column gives their count and the worst excess. The builds of T13a and T13b were replaced by T13c's, so their figures are those noted when they ran.
 
@@ -411,7 +411,7 @@ T13a to T13c are at one lane. T13a and T13b ran on earlier routes of the one-lan
 ECO runs
 --------
 
-Runs of the ECOs of releases 1.1 and 1.2 on the routed 1.0 databases (tile R8, top T13c), newest last. WNS, TNS and hold are the worst at any corner of the final stage's report, with extracted parasitics, unless the stage reached says otherwise. The DRC count is the router's. Area is the sign-off's standard-cell area where a sign-off run read the layout.
+Runs of the ECOs of releases 1.1 to 1.3 on the routed 1.0 databases (tile R8, top T13c), newest last. WNS, TNS and hold are the worst at any corner of the final stage's report, with extracted parasitics, unless the stage reached says otherwise. The DRC count is the router's. Area is the sign-off's standard-cell area where a sign-off run read the layout.
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +515,15 @@ Runs of the ECOs of releases 1.1 and 1.2 on the routed 1.0 databases (tile R8, t
      - 0
      - 
      - ``fixes_1_2.rst``
+   * - E10
+     - top of release 1.3 laid out again, the released pins and west column
+     - routed, fill, GDS
+     - +6.1
+     - 0
+     - +8.8
+     - 0
+     - 11,594
+     - ``fixes_1_3.rst``
 
 Sign-off runs
 -------------
@@ -780,8 +789,24 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +52.2 / +9.1
      - 0.79 %
      - 282.14
+   * - S-tile-18
+     - tile, release 1.3, release run
+     - 13a12d7, clean checkout
+     - E1a
+     - PASS, 30 checks
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-15
+     - top, release 1.3, release run
+     - 13a12d7, clean checkout
+     - E10
+     - PASS, 31 checks
+     - +46.2 / +8.8
+     - 0.77 %
+     - 282.2
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.2 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-17 and S-top-14, which replace release 1.1's S-tile-16 and S-top-13, in the history at 768ce84), and the recorded figures are in ``signoff.csv``. Release 1.2's figures were recorded by partial runs with ``--record`` (``runs/release_1_2.rst``): the top's on the release build, with the tile's release report, and the tile's on the working build, whose tile DEF is the same. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``. With patch 25 the top's figures moved, and were recorded on E8 by partial runs with ``--record`` (``--only`` with the checks that give the recorded figures). The first of them left out ``macros`` and ``levels``, so the tiles' power was missing and it wrote 6.77 mW, and its figures were not kept. The second, on f1239a3's working build with the report of S-tile-15, ran ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``, ``macros`` and ``levels`` (all passed, 24 min) and wrote the figures now in ``signoff.csv``: setup +82.9 ps, hold +9.6 ps, power 282.18 mW, 36,120 synthesized cells, 525,636 um of wire. The bench figures were not rerun at the top. S-tile-15, whose bench is the same top-level testbench on the same patched copy, gave the recorded values again (16,512 cycles a step, the virus from 1,121.4 to 18,257 ns).
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.3 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-18 and S-top-15, which replace release 1.2's S-tile-17 and S-top-14, in the history at 4278bc2), and the recorded figures are in ``signoff.csv``. Release 1.3's top figures were recorded by a partial run with ``--record`` on the release build after S-top-15 (``runs/release_1_3.rst``), and the tile's record was left as it stood, since S-tile-18 gave the same figures. Release 1.2's figures were recorded by partial runs with ``--record`` (``runs/release_1_2.rst``): the top's on the release build, with the tile's release report, and the tile's on the working build, whose tile DEF is the same. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``. With patch 25 the top's figures moved, and were recorded on E8 by partial runs with ``--record`` (``--only`` with the checks that give the recorded figures). The first of them left out ``macros`` and ``levels``, so the tiles' power was missing and it wrote 6.77 mW, and its figures were not kept. The second, on f1239a3's working build with the report of S-tile-15, ran ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``, ``macros`` and ``levels`` (all passed, 24 min) and wrote the figures now in ``signoff.csv``: setup +82.9 ps, hold +9.6 ps, power 282.18 mW, 36,120 synthesized cells, 525,636 um of wire. The bench figures were not rerun at the top. S-tile-15, whose bench is the same top-level testbench on the same patched copy, gave the recorded values again (16,512 cycles a step, the virus from 1,121.4 to 18,257 ns).
 
 IR maps
 -------

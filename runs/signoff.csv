@@ -53,17 +53,17 @@ fvs_top_eco,bench_lanes,1
 fvs_top_eco,bench_step_cycles,16671
 fvs_top_eco,bench_virus_end_ns,18257.4
 fvs_top_eco,bench_virus_start_ns,1121.38
-fvs_top_eco,cell_area_um2,11383.8
+fvs_top_eco,cell_area_um2,11593.8
 fvs_top_eco,core_area_um2,140652
 fvs_top_eco,die_area_um2,141012
 fvs_top_eco,excepted_endpoints,1488
 fvs_top_eco,exceptions,8
-fvs_top_eco,hold_slack_ns,0.009109
+fvs_top_eco,hold_slack_ns,0.008767
 fvs_top_eco,max_delays_ns,18.752
 fvs_top_eco,period_ns,0.952
-fvs_top_eco,power_mw,282.143
-fvs_top_eco,setup_slack_ns,0.05218
-fvs_top_eco,step_lane_cycles,16512
-fvs_top_eco,synth_cells,36720
-fvs_top_eco,timed_endpoints,69306
-fvs_top_eco,wire_length_um,534098
+fvs_top_eco,power_mw,282.198
+fvs_top_eco,setup_slack_ns,0.046179
+fvs_top_eco,step_lane_cycles,16671
+fvs_top_eco,synth_cells,36471
+fvs_top_eco,timed_endpoints,69330
+fvs_top_eco,wire_length_um,534608
