@@ -182,7 +182,7 @@ The answers to register reads and row reads leave in the order of their requests
 
 A packet whose type is unknown, or whose length field disagrees with its ``last``, is dropped up to its ``last`` beat and counted in the top's status register. A row read is the exception: its count field gives the rows to send back, and the packet itself is the header alone.
 
-Boundary-values packets are read through their ``last`` beat and thrown away while an error flag is set, and after a run that an error ended until the next ``SPEED`` write to a tile. While they are thrown away, a boundary packet whose header carries count 24 without ``last`` is not counted as dropped, whatever its length, and any other boundary header is dropped and counted. Release 1.0 keeps boundary packets queued once the flags are clear, and needs a core reset after an error stop.
+Boundary-values packets are read through their ``last`` beat and thrown away while an error flag is set, and after a run that an error ended until the next ``SPEED`` write to a tile. A packet behind a ``SPEED`` write is not thrown away for the flags that the write clears. While they are thrown away, a boundary packet whose header carries count 24 without ``last`` is not counted as dropped, whatever its length, and any other boundary header is dropped and counted. Release 1.0 keeps boundary packets queued once the flags are clear, and needs a core reset after an error stop.
 
 Top registers (target 14)
 -------------------------
@@ -201,7 +201,7 @@ Top registers (target 14)
    * - 0x01
      - ``STATUS``
      - read
-     - [5:0] tile error flags, [8] CFL error, [9] run active, [23:16] dropped packets
+     - [5:0] tile error flags, [8] CFL error, [9] run active, [23:16] dropped packets. A flag that a ``SPEED`` write clears reads set until the write has reached the tile, up to about ten cycles, and reads clear once a read of that tile has been answered after the write.
    * - 0x02
      - ``STEPS``
      - read/write

@@ -239,7 +239,7 @@ The reference model finishes a step before it looks at the error flags, loads dt
 - Once the completed steps' end states have left and every issued stage has finished, the sequencer waits 128 cycles for late flags, sends the error packet with the flags as they stand, and pulses ``sched_done``. The tiles are idle then.
 - A run started while an error flag is set sends the error packet and ends at once.
 
-The top recovers without a reset. Every issued stage finishes before ``sched_done``, and from then on the boundary buffer counts every bank as taken by all three readers, those loaded meanwhile too, until the host writes ``SPEED`` to a tile. The host's ``SPEED`` write clears the tiles' error flags, wave maxima and ghost versions, and the next run starts from the first bank loaded after it. A boundary packet is thrown away while the CFL error or a tile's flag stands, and the decoder takes a tile's flag as clear from the host's ``SPEED`` write to that tile on, because the cleared flag comes back from the tile tens of cycles after the write. A packet behind the write is therefore kept, one ahead of it is thrown away, and the flag of a tile that the write did not reach still throws packets away. A partner or beat index above 23 is read as 0 at every use, so no read leaves the 24-entry arrays. The host's sequence is in the integration notes (section Recovery after an error).
+The top recovers without a reset. Every issued stage finishes before ``sched_done``, and from then on the boundary buffer counts every bank as taken by all three readers, those loaded meanwhile too, until the host writes ``SPEED`` to a tile. The host's ``SPEED`` write clears the tiles' error flags, wave maxima and ghost versions, and the next run starts from the first bank loaded after it. A boundary packet is thrown away while the CFL error or a tile's flag stands, and the decoder takes a tile's flag as clear from the host's ``SPEED`` write to that tile on, because the cleared flag comes back from the tile only once the write has reached it. A packet behind the write is therefore kept, one ahead of it is thrown away, and the flag of a tile that the write did not reach still throws packets away. A partner or beat index above 23 is read as 0 at every use, so no read leaves the 24-entry arrays. The host's sequence is in the integration notes (section Recovery after an error).
 
 Spine
 -----
