@@ -1,7 +1,7 @@
 Whether a boundary packet is thrown away follows stream order. A host SPEED
 write clears the error flag of each tile that it reaches, but the cleared
-flag comes back over the spine tens of cycles after the decoder has sent the
-write, and a boundary header decoded in that time was thrown away. From the
+flag comes back over the spine only once the write has reached the tile, and
+a boundary header decoded before then was thrown away. From the
 write on, the decoder takes that tile's flag as clear until the flag reads
 clear or the tile's speed pass has ended. A flag of a tile that the write did
 not reach still throws packets away, and so does a CFL error.
@@ -26,7 +26,7 @@ not reach still throws packets away, and so does a CFL error.
    localparam logic [4:0] LAST_END_WORD = {2'd1, 2'd3, 1'b1};   // end-cell kind, end 3, pair 1
  
 +  // A host SPEED write clears the error flag of each tile that it reaches, and the cleared flag
-+  // comes back over the spine tens of cycles after the decoder has sent the write. From the write
++  // comes back over the spine only once the write has reached the tile. From the write
 +  // on, the decoder takes that tile's flag as clear until the flag reads clear or the pass has
 +  // ended, so that a boundary packet behind the write is kept in stream order. A packet ahead of
 +  // it has met the flag, and a flag of a tile that the write did not reach still stands.
