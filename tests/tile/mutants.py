@@ -9,6 +9,7 @@ the expected message. It therefore fails on a bench that has lost the case or th
 import argparse
 import concurrent.futures
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -20,6 +21,7 @@ VIRUS_CASE = "tile 24 cells, March test and virus between runs"
 FIRST_CASE = "tile 32 cells, split in the middle, host ends"
 LATE_CASE = "tile 8 cells, one runner, stage-1 ghost of end 3 late"
 BUSY_CASE = "tile 16 cells, slope row written during the speed pass"
+DT_CASE = "tile 24 cells, dt after the stages, dt gate"
 
 # name: (file, original text, mutated text, killing case, text of the failure)
 MUTANTS = {
@@ -48,6 +50,21 @@ MUTANTS = {
     # waiting is dropped; the port's own assertion fires, and without it the row stays as it was
     "top91": ("tile_port.sv", "  assign request_free = ~request_pending | host_allowed;",
               "  assign request_free = request_pending | host_allowed;", BUSY_CASE, "row request dropped"),
+    # lane_return.sv:30, read_pointer[1] inverted at the register's output: every reader, the increment too, sees the
+    # stored pointer with bit 1 inverted, so a result that waits in the return buffer is read from another slot
+    "tile12": ("lane_return.sv",
+               "      read_pointer <= '0;\n      count <= '0;\n      empty <= 1'b1;\n    end else begin\n"
+               "      empty <= count_next == '0;\n      if (push) begin\n        write_pointer <= write_pointer + 1'b1;\n"
+               "      end\n      if (pop) begin\n        read_pointer <= read_pointer + 1'b1;",
+               "      read_pointer <= POINTER'(2);\n      count <= '0;\n      empty <= 1'b1;\n    end else begin\n"
+               "      empty <= count_next == '0;\n      if (push) begin\n        write_pointer <= write_pointer + 1'b1;\n"
+               "      end\n      if (pop) begin\n        read_pointer <= (read_pointer + 1'b1) ^ POINTER'(2);",
+               DT_CASE, "mismatching rows"),
+    # lane_return.sv:42, bit 2 of the value that the pop selects for read_pointer stuck at 1, so the pointer leaves
+    # reset for slot 4 and stays in slots 4 to 7
+    "tile97": ("lane_return.sv", "      if (pop) begin\n        read_pointer <= read_pointer + 1'b1;\n      end\n",
+               "      read_pointer <= (pop ? read_pointer + 1'b1 : read_pointer) | POINTER'(4);\n",
+               DT_CASE, "mismatching rows"),
 }
 
 
@@ -72,7 +89,7 @@ def main():
 
     jobs = {}
     for case in sorted({m[3] for m in MUTANTS.values()}):
-        jobs[("original", case)] = (source, case, build / "original" / case.split(",")[0].replace(" ", "_"))
+        jobs[("original", case)] = (source, case, build / "original" / re.sub(r"[^0-9a-z]+", "_", case).strip("_"))
     for name, (file, old, new, case, _) in MUTANTS.items():
         copy = build / name / "rtl"
         shutil.copytree(source, copy)
