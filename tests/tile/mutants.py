@@ -65,6 +65,9 @@ MUTANTS = {
     "tile97": ("lane_return.sv", "      if (pop) begin\n        read_pointer <= read_pointer + 1'b1;\n      end\n",
                "      read_pointer <= (pop ? read_pointer + 1'b1 : read_pointer) | POINTER'(4);\n",
                DT_CASE, "mismatching rows"),
+    # clock_gate.sv:15, the test enable at the cell's SE pin stuck at 0 in the gate of register-file entry 1 of lane 0
+    "top27": ("lane_regfile.sv", "      .test_enable(test_mode),", "      .test_enable(e == 1 ? 1'b0 : test_mode),",
+              FIRST_CASE, "clock gate: tb_tile.dut.g_lane[0].u_lane.u_regfile.g_entry[1].u_gate "),
 }
 
 

@@ -422,6 +422,9 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
             for index in range(cells):
                 lines.append("check %d %d %032x" % (memory, index, row(*model.memory[memory][index])))
     lines.append("error %d" % int(model.error))
+    # Test mode clocks the lanes and loads every register-file entry, so it comes last and nothing is checked
+    # after it.
+    lines.append("test_mode 16")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -450,8 +453,8 @@ def speed_clears():
 def tile_tests(results, only=None):
     tests = ROOT / "tests" / "tile"
     files = [SOURCES / f for f in TILE_RTL] + [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv",
-                                                   tests / "virus_check.sv", tests / "tb_tile.sv",
-                                                   ROOT / "tests" / "formal" / "assumptions.sv"]
+                                                   tests / "virus_check.sv", tests / "clock_gate_check.sv",
+                                                   tests / "tb_tile.sv", ROOT / "tests" / "formal" / "assumptions.sv"]
     binary = verilate("tile", "tb_tile", files, ["+define+PROOF_SPEED_CLEARS=%d" % speed_clears()])
     cases = [
         ("tile 32 cells, split in the middle, host ends", 32, 16, (0, 1, 1, 0), 2, {}),
@@ -523,7 +526,8 @@ def mismatch_test(results):
     tests = ROOT / "tests" / "tile"
     name = "tile at LANES = 2 around the committed one-lane schedule: the build stops"
     files = [SOURCES / f for f in TILE_RTL]
-    files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
+    files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "clock_gate_check.sv",
+              tests / "tb_tile.sv"]
     folder = BUILD / "mismatch"
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--lint-only", "-Wno-fatal", "-Werror-USERFATAL", "-Wno-lint", "-Wno-style",
@@ -550,7 +554,8 @@ def lane_count_tests(results, counts=(2, 3)):
             continue
         lane_tests(results, lanes, folder, folder)
         files = [folder / f if f in GENERATED else SOURCES / f for f in TILE_RTL]
-        files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "tb_tile.sv"]
+        files += [tests / "icg_cell.sv", ROOT / "tb" / "fakeram_256x128.sv", tests / "clock_gate_check.sv",
+                  tests / "tb_tile.sv"]
         binary = verilate("tile_lanes%d" % lanes, "tb_tile", files, ["+define+FVS_LANES=%d" % lanes])
         for index, (name, (_, cells, split, kinds, steps, options)) in enumerate(zip(names, cases)):
             if binary is None:

@@ -24,6 +24,7 @@ module tb_tile;
   logic [1:0] bist_mode = '0;
   logic bist_done;
   logic bist_fail;
+  logic test_mode = 1'b0;
   logic [3:0] scan_out;
 
   always #5 clk = !clk;
@@ -53,7 +54,7 @@ module tb_tile;
     .bist_done(bist_done),
     .bist_fail(bist_fail),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(4'd0),
     .scan_out(scan_out)
   );
@@ -170,7 +171,8 @@ module tb_tile;
   // The enable that gates the solver clock is raised only while the tile is busy (STATUS bit 1: a stage or the
   // speed pass) and during the virus (Solver core of the tile, section Stalls). The clock's first edge may come at the
   // edge where busy rises, and it may take one more edge after busy falls. Outside BIST, an edge after busy has
-  // been clear for two cycles, with busy still clear in the cycle after it, fails the run.
+  // been clear for two cycles, with busy still clear in the cycle after it, fails the run. Test mode opens the gate
+  // too, so its window counts as busy.
   bit in_bist = 1'b0;
   int quiet_cycles = 0;
   bit edge_seen = 1'b0;
@@ -179,7 +181,7 @@ module tb_tile;
   longint first_idle_edge = -1;
 
   always @(posedge clk) begin
-    if (!rst_n || in_bist || dut.status_busy || dut.virus) begin
+    if (!rst_n || in_bist || test_mode || dut.status_busy || dut.virus) begin
       quiet_cycles <= 0;
     end else if (quiet_cycles < 1000) begin
       quiet_cycles <= quiet_cycles + 1;
@@ -196,7 +198,7 @@ module tb_tile;
   end
 
   always @(posedge dut.solver_clk) begin
-    if (quiet_cycles >= 2) begin
+    if (quiet_cycles >= 2 && !test_mode) begin
       edge_seen = 1'b1;
       edge_cycle = cycle;
     end
@@ -229,6 +231,23 @@ module tb_tile;
     step_dt = value;
     @(negedge clk);
     step_dt_valid = 1'b0;
+  endtask
+
+  // TEST MODE
+  // Every clock gate must pass its clock while test mode is high, whatever its enable. The checker bound into
+  // each gate (clock_gate_check.sv) judges a window when the bench raises clock_gate_check_pkg::closed.
+  int test_windows = 0;
+
+  task automatic test_window(input int cycles);
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    clock_gate_check_pkg::window_edges = cycles;
+    -> clock_gate_check_pkg::closed;
+    test_windows++;
+    @(posedge clk);
   endtask
 
   function automatic logic [127:0] peek(input int memory, input int row);
@@ -391,9 +410,24 @@ module tb_tile;
       end else if (command == "idle") begin
         code = $fscanf(file, "%d", count);
         repeat (count) @(posedge clk);
+      end else if (command == "test_mode") begin
+        code = $fscanf(file, "%d", count);
+        test_window(count);
       end
     end
     $fclose(file);
+    if (test_windows == 0 || clock_gate_check_pkg::gates == 0) begin
+      $display("clock gates: not checked in test mode, %0d windows, %0d gates with a checker", test_windows,
+               clock_gate_check_pkg::gates);
+      errors++;
+    end else if (clock_gate_check_pkg::passed != test_windows * clock_gate_check_pkg::gates) begin
+      $display("clock gates: %0d of %0d gates passed their clock through %0d test-mode windows",
+               clock_gate_check_pkg::passed, test_windows * clock_gate_check_pkg::gates, test_windows);
+      errors++;
+    end else begin
+      $display("clock gates: %0d gates passed their clock through %0d test-mode windows",
+               clock_gate_check_pkg::gates, test_windows);
+    end
     if (idle_edges != 0) begin
       $display("solver clock: %0d edges while the tile was idle, the first at cycle %0d", idle_edges, first_idle_edge);
       errors++;
