@@ -23,6 +23,8 @@ module fvs_tb;
   localparam int EARLY_ROWS = 8;            // rows read back while a run is active
   localparam int LATE_BANK_CYCLES = 3000;   // hold on the last boundary packet of a run
   localparam int LATE_BANK_STALL = 256;     // stall cycles allowed in the step of a held packet
+  localparam int STOP_ACCESS_MARGIN = 100;  // core cycles from an access's last beat to sched_done
+  localparam int SPEED_BUSY_CYCLES = 2000;  // from a SPEED write to every tile idle
 
   // PORTS
   logic         core_clk;
@@ -1680,6 +1682,107 @@ module fvs_tb;
     read_register(TARGET_TOP, TOP_STATUS, status);
     assert (status[8] && status[5:0] == 6'h3f)
     else fail($sformatf("STATUS %h after the CFL error", status));
+
+    accesses_while_stopping();
+  endtask
+
+  // Expected packets of one type from the case's output, in order. Returns the last one's id.
+  function automatic int expect_case_packets(logic [3:0] kind);
+    logic [128:0] beats [$];
+    int id;
+    id = -1;
+    for (int i = 0; i < case_out_count; i++) begin
+      beats.push_back(case_out[i][128:0]);
+      if (case_out[i][128]) begin
+        if (beats[0][127:124] == kind) begin
+          id = expect_packet(beats, 1'b0, '1);
+        end
+        beats.delete();
+      end
+    end
+    return id;
+  endfunction
+
+  // The case again from its loaded rows, with one step more than it sends banks for, so that the run has
+  // no bank for its next step when the flag comes. Once STATUS shows the flag, a SPEED write to every
+  // tile and a row read go in while the stopping run still has a stage and the report's wait ahead.
+  // Both must wait for the run's end: the rows leave after the error packet, the write is not counted
+  // as dropped, and it clears the flags once the speed passes have ended.
+  task automatic accesses_while_stopping();
+    logic [127:0] request;
+    logic [127:0] answer;
+    logic [127:0] none [$];
+    logic [31:0]  flagged;
+    logic [31:0]  status;
+    int     error_id;
+    int     rows_id;
+    longint flag_cycle;
+    longint taken_cycle;
+    longint limit;
+
+    reset_core();
+    resend_configuration(6'h3f);
+    write_register(TARGET_TOP, TOP_STEPS, 32'(meta_steps + 1));
+    void'(expect_case_packets(PKT_END_STATE));
+    error_id = expect_case_packets(PKT_ERROR);
+    drive_case(find_boundary_line(), find_wait_line(find_start_line()));
+
+    // flag seen while the run goes on
+    do begin
+      read_register(TARGET_TOP, TOP_STATUS, flagged, 1'b1);
+    end while (flagged[5:0] == 6'd0 && runs_done < runs_started);
+    flag_cycle = core_cycle;
+    assert (flagged[5:0] != 6'd0 && flagged[9] && runs_done < runs_started)
+    else fail($sformatf("STATUS %h: the run with a held bank ended before a flag read set", flagged));
+
+    // accesses behind the flag
+    request = header(PKT_ROW_READ, 4'd0, 8'd0, 8'd0, 16'(EARLY_ROWS), 32'd0);
+    rows_id = expect_capture(PKT_ROW_DATA, EARLY_ROWS + 1);
+    rows_after_run = 1'b1;
+    write_register(TARGET_TILES, TILE_SPEED, 32'd0);
+    send_packet(request, none);
+    wait_sent();
+    taken_cycle = core_cycle;
+    assert (runs_done < runs_started && !packet_received[error_id])
+    else fail("the run with a held bank ended before the SPEED write and row read were taken");
+    wait_runs();
+    $display("flag read at cycle %0d of the run, SPEED write and row read taken %0d cycles later, sched_done %0d later",
+             flag_cycle - start_cycle, taken_cycle - flag_cycle, core_cycle - taken_cycle);
+    assert (core_cycle - taken_cycle >= STOP_ACCESS_MARGIN)
+    else fail($sformatf("SPEED write and row read taken only %0d cycles before sched_done",
+                        core_cycle - taken_cycle));
+
+    while (!packet_received[rows_id]) begin
+      @(posedge link_clk);
+    end
+    rows_after_run = 1'b0;
+    answer = request;
+    answer[127:124] = PKT_ROW_DATA;
+    assert (packet_received[error_id])
+    else fail("row read sent while the run was stopping answered before the error packet");
+    assert (packet_header[rows_id] == answer)
+    else fail($sformatf("row data header %h, want %h", packet_header[rows_id], answer));
+
+    // write acted, not dropped
+    limit = core_cycle + SPEED_BUSY_CYCLES;
+    for (int tile = 0; tile < 6; tile++) begin
+      do begin
+        read_register(tile[3:0], TILE_STATUS, status);
+        if (status[1] && core_cycle > limit) begin
+          fail($sformatf("tile %0d still busy %0d cycles after the rows behind its SPEED write, STATUS %h", tile,
+                         SPEED_BUSY_CYCLES, status));
+        end
+      end while (status[1]);
+    end
+    read_register(TARGET_TOP, TOP_STATUS, status);
+    assert (status[23:16] == flagged[23:16])
+    else fail($sformatf("SPEED write sent while the run was stopping counted as dropped: STATUS %h, %h before",
+                        status, flagged));
+    assert (status[9:0] == 10'd0)
+    else fail($sformatf("STATUS %h after a SPEED write sent while the run was stopping", status));
+    settle();
+    assert (outstanding() == 0)
+    else fail("expected output of the run with a held bank missing");
   endtask
 
   // The last boundary packet held back until the step before it has sent its end states. A step's
