@@ -74,11 +74,11 @@ Sweep, stages and steps
 
 The tile is built with one lane (``LANES`` = 1, from the sizing under Floorplan and clocks). Lane 0 sweeps up from cell 0 to cell CELLS - 1, with a face-only iteration at the left end of cell 0 and another at the left end of cell SPLIT. A stage of 256 cells in two runners of 128 has 258 iterations, so a step sweeps 516 frames, or 16,512 cycles. A step's first stage also waits for its dt, which the reduction forms from the wave speeds of the step before, and the workload's step takes 16,672 cycles (bench run ``workload``), against the throughput goal of 16,800 lane-cycles. Two and three lanes stay buildable, as follows.
 
-With two lanes, lane 0 sweeps up from cell 0 and lane 1 down from cell CELLS - 1, and they meet in the middle. The lanes run in lockstep on one iteration counter, so a stall holds every lane and the slope unit together, and the two cells beside the meeting face are computed in the same frame. Where one lane needs a face-only iteration that the other does not, the other lane runs an idle iteration in that frame.
+With two lanes, lane 0 sweeps up from cell 0 and lane 1 down from cell CELLS - 1, and they meet in the middle. The lanes run in lockstep on one iteration counter, so a stall holds every lane and the slope unit together. Where one lane needs a face-only iteration that the other does not, the other lane runs an idle iteration in that frame. The two cells beside the meeting face are computed in the same frame, and a lane that reaches its last cell first runs idle iterations until the other lane's last cell can issue with it. Otherwise a ghost wait between the two would let the first lane's row write land before the other lane's face reads that row. For the same reason each lane's last slope item is left out when it reads three rows. It would form the half-slopes of the row across the meeting face from a row two cells into the other segment, which that lane may have rewritten by then, and the other lane formed the same half-slopes in an earlier frame. An item that reads a ghost is kept, because its two rows are those beside the face, which only the last cells rewrite.
 
 The iteration sequence of a stage, for lane 0, is a face-only iteration at the left end of cell 0, then cells 0 to the end of its segment, with another face-only iteration at the left end of cell SPLIT when SPLIT lies inside the segment. Lane 1 mirrors it. A stage of 256 cells in two runners of 128 has 129 iterations a lane, so a step has 258 frames, or 8,256 cycles.
 
-With three lanes the cells are cut at A = (171 CELLS) >> 9, about a third, and at B = 2A. Lane 0 sweeps up from cell 0 to A - 1, lane 1 down from cell CELLS - 1 to B, and lane 2 up from A to B - 1. Lanes 2 and 1 meet at the face between B - 1 and B as the two lanes meet in the middle. Lane 2 has A + 2 iterations and lane 1 has CELLS - 2A + 1, which differ by at most one, so each reads the rows beside that face long before the other writes them.
+With three lanes the cells are cut at A = (171 CELLS) >> 9, about a third, and at B = 2A. Lane 0 sweeps up from cell 0 to A - 1, lane 1 down from cell CELLS - 1 to B, and lane 2 up from A to B - 1. Lanes 2 and 1 meet at the face between B - 1 and B as the two lanes meet in the middle, with the same rules for their last cells and last slope items. Lane 2 has A + 2 iterations and lane 1 has CELLS - 2A + 1, which differ by at most one, so the lane that waits for the other's last cell does not lengthen the stage.
 
 At the face between A - 1 and A the order is reversed: lane 2 starts there and lane 0 arrives there last. The following rules keep both lanes on the rows of the previous stage.
 
