@@ -199,6 +199,21 @@ release-1.2-src: $(RELEASE_1_2_SRC)/designs/fvs_top.json
 $(RELEASE_1_2_SRC)/designs/fvs_top.json: $(call content,release_1_2_src)
 	python3 scripts/eco_copy.py --out $(RELEASE_1_2_SRC) $(RELEASE_1_2_PATCHES)
 
+# RELEASE 1.3 SOURCES
+# The frozen RTL with release 1.3's patches only. The fault runs of release
+# 1.4 must fail on it and pass on the patched copy.
+RELEASE_1_3_PATCHES := $(RELEASE_1_2_PATCHES) $(addprefix eco/,39-runner-layout-reset.patch \
+  40-discard-stream-order.patch)
+RELEASE_1_3_SRC := build/release_1_3/src
+.PHONY: release-1.3-src
+
+$(eval $(call content_rule,release_1_3_src,scripts/eco_copy.py $(RELEASE_1_3_PATCHES) $(ECO_COPIED)))
+
+release-1.3-src: $(RELEASE_1_3_SRC)/designs/fvs_top.json
+
+$(RELEASE_1_3_SRC)/designs/fvs_top.json: $(call content,release_1_3_src)
+	python3 scripts/eco_copy.py --out $(RELEASE_1_3_SRC) $(RELEASE_1_3_PATCHES)
+
 # A BIST packet or a tile register write right behind a SPEED write, in the
 # top-level testbench on both sources. The frozen RTL must show the fault in
 # every committed case, and the patched copy in none.
@@ -229,6 +244,14 @@ check-step-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_1_SRC)/designs/f
 
 check-restart-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_2_SRC)/designs/fvs_top.json
 	python3 tests/restart_faults/run.py --faulty $(RELEASE_1_2_SRC) --fixed $(ECO_SRC)
+
+# The fault of release 1.3 at the meeting face of two and three lanes
+# (tests/meeting_faults). Every fault case must show it on release 1.3 and
+# pass on the patched copy.
+.PHONY: check-meeting-faults
+
+check-meeting-faults: $(ECO_SRC)/designs/fvs_tile.json $(RELEASE_1_3_SRC)/designs/fvs_top.json
+	python3 tests/meeting_faults/run.py --faulty $(RELEASE_1_3_SRC) --fixed $(ECO_SRC)
 
 # MUTANTS THAT THE TILE BENCH KILLS
 # Sign-off's surviving mutants that a case or checker of the tile bench kills,

@@ -51,6 +51,7 @@ CHECKS = [
     ("port_faults", "make check-port-faults", False, ["steps_write"]),
     ("step_faults", "make check-step-faults", False, ["port_faults"]),
     ("restart_faults", "make check-restart-faults", False, ["port_faults"]),
+    ("meeting_faults", "make check-meeting-faults", False, ["port_faults"]),
     # Sign-off's function and mutant runs of release 1.0, the top's once its flow has written the bump feed points
     # that its configuration includes.
     ("signoff_tile_function", "signoff run signoff/fvs_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function",
