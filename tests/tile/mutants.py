@@ -22,6 +22,7 @@ FIRST_CASE = "tile 32 cells, split in the middle, host ends"
 LATE_CASE = "tile 8 cells, one runner, stage-1 ghost of end 3 late"
 BUSY_CASE = "tile 16 cells, slope row written during the speed pass"
 DT_CASE = "tile 24 cells, dt after the stages, dt gate"
+SPLIT_CASE = "tile 24 cells, stage-2 ghost of end 2 late, split stall"
 
 # name: (file, original text, mutated text, killing case, text of the failure)
 MUTANTS = {
@@ -68,6 +69,11 @@ MUTANTS = {
     # clock_gate.sv:15, the test enable at the cell's SE pin stuck at 0 in the gate of register-file entry 1 of lane 0
     "top27": ("lane_regfile.sv", "      .test_enable(test_mode),", "      .test_enable(e == 1 ? 1'b0 : test_mode),",
               FIRST_CASE, "clock gate: tb_tile.dut.g_lane[0].u_lane.u_regfile.g_entry[1].u_gate "),
+    # tile_seq_sweep.sv:382 of release 1.4, split_done inverted where a held or idle lane keeps it, so every idle
+    # frame of a wait flips it; a wait at the runner split then drops the split's face-only iteration
+    "top96": ("tile_seq_sweep.sv", "          record[l] <= '0;\n          item[l] <= '0;\n        end else begin\n",
+              "          record[l] <= '0;\n          item[l] <= '0;\n          split_done[l] <= !split_done[l];\n"
+              "        end else begin\n", SPLIT_CASE, "mismatching rows"),
 }
 
 

@@ -326,7 +326,7 @@ def runner_states(rng, count, shock):
 
 
 def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=0, bist=False, partners=None,
-                  queued=False, step_cycles=0, late_version=1, busy_write=False):
+                  queued=False, step_cycles=0, late_version=1, late_ends=(0, 1, 2, 3), busy_write=False):
     import fvs_model
     rng = random.Random(seed)
     gamma = word(1.4)
@@ -390,7 +390,8 @@ def tile_commands(path, cells, split, kinds, steps, seed, late_dt=0, late_ghost=
                 hosts[version][end] = ghost
                 if kinds[end] == 0 and (end in (0, 3) or split != cells):
                     text = "ghost %d %d %08x %08x %08x" % (end, version, *ghost)
-                    (later if late_ghost and version == late_version else lines).append(text)
+                    late = late_ghost and version == late_version and end in late_ends
+                    (later if late else lines).append(text)
         if not late_dt:
             lines.append("dt %08x" % dt)
         lines.append("go 0 %d" % parity)
@@ -481,6 +482,10 @@ def tile_tests(results, only=None):
         # at once. The second stage must then wait for those rows where its slope items read them.
         ("tile 8 cells, one runner, stage-1 ghost of end 3 late", 8, 8, (1, 0, 0, 0), 2,
          {"late_ghost": 1500, "late_version": 0}),
+        # Only end 2's stage-2 ghost is late, so the second stage waits at the face-only iteration of the runner
+        # split, after its first cells.
+        ("tile 24 cells, stage-2 ghost of end 2 late, split stall", 24, 12, (0, 0, 0, 0), 2,
+         {"late_ghost": 1500, "late_ends": (2,)}),
         ("tile 16 cells, slope row written during the speed pass", 16, 8, (0, 1, 1, 0), 1, {"busy_write": True}),
     ]
     for index, (name, cells, split, kinds, steps, options) in enumerate(cases):
