@@ -805,8 +805,24 @@ Whole runs of the sign-off on either level, newest last. Setup and hold are the 
      - +46.2 / +8.8
      - 0.77 %
      - 282.2
+   * - S-tile-19
+     - tile, release 1.4, release run
+     - 8c204f1, clean checkout
+     - E1a
+     - PASS, 30 checks
+     - +35.4 / +6.3
+     - 0.36 %
+     - 45.90
+   * - S-top-16
+     - top, release 1.4, release run
+     - 8c204f1, clean checkout
+     - E10
+     - PASS, 31 checks
+     - +46.2 / +8.8
+     - 0.77 %
+     - 282.2
 
-The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.3 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-18 and S-top-15, which replace release 1.2's S-tile-17 and S-top-14, in the history at 4278bc2), and the recorded figures are in ``signoff.csv``. Release 1.3's top figures were recorded by a partial run with ``--record`` on the release build after S-top-15 (``runs/release_1_3.rst``), and the tile's record was left as it stood, since S-tile-18 gave the same figures. Release 1.2's figures were recorded by partial runs with ``--record`` (``runs/release_1_2.rst``): the top's on the release build, with the tile's release report, and the tile's on the working build, whose tile DEF is the same. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``. With patch 25 the top's figures moved, and were recorded on E8 by partial runs with ``--record`` (``--only`` with the checks that give the recorded figures). The first of them left out ``macros`` and ``levels``, so the tiles' power was missing and it wrote 6.77 mW, and its figures were not kept. The second, on f1239a3's working build with the report of S-tile-15, ran ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``, ``macros`` and ``levels`` (all passed, 24 min) and wrote the figures now in ``signoff.csv``: setup +82.9 ps, hold +9.6 ps, power 282.18 mW, 36,120 synthesized cells, 525,636 um of wire. The bench figures were not rerun at the top. S-tile-15, whose bench is the same top-level testbench on the same patched copy, gave the recorded values again (16,512 cycles a step, the virus from 1,121.4 to 18,257 ns).
+The reports of the record runs at one lane are ``signoff/fvs_tile.txt`` and ``signoff/fvs_top.txt``, those of the release runs ``signoff/fvs_tile_release.txt`` and ``signoff/fvs_top_release.txt``, those of release 1.4 ``signoff/fvs_tile_eco_release.txt`` and ``signoff/fvs_top_eco_release.txt`` (runs S-tile-19 and S-top-16, which replace release 1.3's S-tile-18 and S-top-15, in the history at 85c6d2f, and release 1.2's, at 4278bc2). Release 1.4's figures are release 1.3's, and no record run was made for it, and the recorded figures are in ``signoff.csv``. Release 1.3's top figures were recorded by a partial run with ``--record`` on the release build after S-top-15 (``runs/release_1_3.rst``), and the tile's record was left as it stood, since S-tile-18 gave the same figures. Release 1.2's figures were recorded by partial runs with ``--record`` (``runs/release_1_2.rst``): the top's on the release build, with the tile's release report, and the tile's on the working build, whose tile DEF is the same. The figures of the ECO configurations were first recorded by partial runs (``--only`` with the figure checks and ``--record``), which the table leaves out, and then by the whole runs S-tile-12 and S-top-10 (``make signoff-tile-eco signoff-top-eco SIGNOFF_ARGS=--record``, 102 min), which wrote the same values. The release runs matched them. S-tile-13 and S-top-11 repeated those runs with the bench that catches top 94 (case ``partner_late``, ``runs/mutants_1_1.rst``), after the ECO was rebuilt from the new patched copy, in 80 min; they wrote the same values again, and their reports are ``signoff/fvs_tile_eco.txt`` and ``signoff/fvs_top_eco.txt``. With patch 25 the top's figures moved, and were recorded on E8 by partial runs with ``--record`` (``--only`` with the checks that give the recorded figures). The first of them left out ``macros`` and ``levels``, so the tiles' power was missing and it wrote 6.77 mW, and its figures were not kept. The second, on f1239a3's working build with the report of S-tile-15, ran ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``, ``macros`` and ``levels`` (all passed, 24 min) and wrote the figures now in ``signoff.csv``: setup +82.9 ps, hold +9.6 ps, power 282.18 mW, 36,120 synthesized cells, 525,636 um of wire. The bench figures were not rerun at the top. S-tile-15, whose bench is the same top-level testbench on the same patched copy, gave the recorded values again (16,512 cycles a step, the virus from 1,121.4 to 18,257 ns).
 
 IR maps
 -------
